@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was changed to fix it. A second reading of the plan later added the
+cases R2-1 to R2-3. The last column names the test or run that shows the fix
+holds. Test runs are those of the top-level testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Return and bounce credits that the mesh grants just after ``rst_n``
+       rises land on counters still held in reset and are lost. With four or
+       fewer return credits left, the return channel deadlocks at power-on.
+     - serious
+     - The counters of mesh-granted credits and their input registers are
+       reset by the synchronizer output, two edges ahead of the core. The
+       interface states edge E2 as the first counted grant.
+     - ``test=reset_core``: the mesh model grants from exactly E2 after every
+       reset, and once at E1 to show that grant is lost
+   * - DR-2
+     - A second completion for entry 5 (a replay, or one for a request sent
+       before a core reset) finds stale tail and next bits, sends entry 9
+       again, answers twice and returns a dispatch credit for a free entry.
+       Tags 96 to 127 name no entry when the bank has 96.
+     - serious
+     - T1 acts only on an entry that exists, is valid and has been issued.
+       Any other completion is dropped, counted in ``DROP_COUNT``, and its
+       return credit is given back at T5.
+     - ``test=bad_cpl``: completions to free, unsent and already completed
+       entries; the count is read and credits are conserved
+   * - DR-3
+     - After ``rst_n`` alone the range registers are cleared but the home map
+       is not. The block grants ingress credits at once and sends a local line
+       to a stale remote socket.
+     - serious
+     - ``CONTROL.INGRESS_ENABLE``, cleared by the core reset, holds back every
+       ``mesh_req`` credit until software sets it. ``STATUS.CORE_RESET`` is a
+       sticky record of the reset.
+     - ``test=reset_core``: core reset in mid-traffic; no credit and no flit
+       until the enable is set again
+   * - DR-4
+     - ``rst_n`` alone clears the ``clk`` half of the register-port handshake
+       while ``cfg_req`` is high, so ``cfg_ack`` falls early and the access
+       repeats. ``cfg_rst_n`` alone lets a write presented during the
+       register-port reset be made.
+     - serious
+     - ``cfg_req`` is registered on ``cfg_clk`` and held low in reset. Both
+       halves are reset by ``cfg_rst_n`` alone. The core reset only holds off
+       the start of an access.
+     - ``test=reset_cfg``: each reset alone in each ``cfg_clk`` cycle of a
+       register transfer, and an access in the first cycle after each reset
+   * - DR-5
+     - A tracker entry behind a clock gate keeps a random valid, tail and tag
+       through the whole reset, because the gate opens only on a write. The
+       bank then has fewer free entries than credits.
+     - serious
+     - Every clock gate enable includes the synchronized reset.
+     - ``test=reset_random`` from a random start state, then a fill of every
+       entry; the four-state run with no unknown control output
+   * - DR-6
+     - The return credit loop is about ten cycles, so a mesh that grants
+       eight return credits sustains only 0.8 completions a cycle.
+     - serious
+     - The specification derives the loop (10 cycles) and requires at least
+       10 return credits and 4 bounce credits. The mesh model grants exactly
+       that.
+     - ``test=workload``: ``completions_per_cycle`` at least 0.99 with the
+       minimum credits
+   * - DR-7
+     - Four issue credits per bank cover a four-cycle loop only with no
+       register on the credit. At five cycles a bank issues at most 0.8 a
+       cycle.
+     - minor
+     - The issue buffer holds 8 and the bank has 8 credits against a 5-cycle
+       loop.
+     - ``test=credits``: new lines to one bank at one a cycle
+   * - DR-8
+     - An issue read in one half and a completion read in the other in one
+       cycle both land on the single T3 read register. A new head issuing
+       from A2 can meet an issue read at the issue register.
+     - minor
+     - Issue reads have their own mux into the issue output register. A read
+       reserves that register for its cycle, and a new head issues from A2
+       only if the register is free and not reserved.
+     - pipeline model; ``test=workload`` and ``test=starve`` with completions
+       and released requests every cycle
+   * - DR-9
+     - The free-entry chooser, working from valid bits, picks the entry that
+       A2 is allocating in the same cycle, so two allocations in a row take
+       one entry.
+     - minor
+     - The chooser leaves out the entry that A2 is allocating.
+     - pipeline model; ``test=fill`` checks that every index is distinct
+   * - DR-10
+     - A partition output budget of 0.70 ns read against the clock pin leaves
+       no room for the partition's insertion delay behind clock gates.
+     - minor
+     - Budgets count from the mean clock arrival at both levels. Partition
+       port registers are not gated.
+     - sign-off ``clocks`` and ``sdc`` at both levels; flat timing across the
+       hierarchy
+   * - DR-11
+     - The 42 um home map does not fit the 37.5 um south half of the middle
+       region.
+     - serious
+     - The home map stands upright against the south edge at the east side
+       of the middle region and reaches into the north half.
+     - floorplan check in CI; sign-off ``macros`` and ``--early``
+   * - DR-12
+     - Repeaters and hold buffers placed in the 10 um channels have no supply,
+       because the top's grid was confined to the middle region.
+     - minor
+     - The top's rails and an M5 strap pair tied to M8 run through every
+       channel and margin.
+     - sign-off ``grid``; the flow's unconnected-supply check after placement
+   * - DR-13
+     - An ICGx1 driving one entry's 43 flops gives a 290 to 340 ps clock
+       transition at SS against the 320 ps limit. Header gates are worse.
+     - minor
+     - ``hrt_clock_gate`` takes a drive strength sized to its load, and the
+       gate stage is counted in the insertion budget.
+     - sign-off ``electrical`` and ``clocks`` on the routed partition
+   * - R2-1
+     - A completion for a request sent before a core reset arrives after
+       software has enabled the ingress again. A new request has taken the
+       same entry and been sent, so the T1 check accepts the old completion:
+       the new requester gets the old response and its successor is released
+       early.
+     - serious
+     - The completion tag has no room for a generation bit, so the rule is
+       put on software: ``INGRESS_ENABLE`` is set only after the link layer
+       reports every request sent before the reset completed or cancelled.
+       Until then every entry is free and late completions are dropped and
+       counted.
+     - ``test=reset_core``: a completion delayed across the reset is dropped
+       and counted; message model (the variant without the rule fails)
+   * - R2-2
+     - The top's IR analysis had no load for the four partitions. Their
+       eight SRAMs and about 88,000 cells hang on the top's M8/M9 mesh, which
+       could carry several times the analysed current.
+     - serious
+     - Each partition's power from the sustained workload, cells and SRAMs,
+       is the load on its supply pins in the top's IR analysis.
+     - sign-off ``ir`` at the top (each hardened block counts with its own
+       run's power); not run yet
+   * - R2-3
+     - Completions to half 0 of one bank every cycle keep its read port busy.
+       A released successor in that half waits as long as the traffic lasts,
+       and so do all requests chained behind it.
+     - serious
+     - Starvation guard: after 16 cycles with a pending entry and no issue
+       read, the bank stops direct issue from A2 until an issue read is
+       picked. Pending entries are picked round-robin within each half.
+       Completions keep their priority and latency.
+     - ``test=starve``: the successor is sent within 200 cycles; pipeline
+       model
+
+Checked and found sound in the first review: the A1, A2 and T1 bypass and the
+three release rules, at most one live tail per tag, the six-cycle completion
+latency with the bank mux inside it, the SRAM read and write cycles with the
+10% derate, the outline arithmetic, pin counts against the edges, M6 capacity
+over the inner partitions, the 2% and 1% IR split, and the macro areas.

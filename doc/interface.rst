@@ -1,0 +1,537 @@
+Knifefish-HRT interface
+=======================
+
+Knifefish-HRT sits between one mesh stop and the link layer of one coherent link
+port. It takes requests from the mesh, sends requests for local lines straight
+back to the mesh, and sends every remote request to the link layer. It keeps
+each remote request in a tracker entry until the link layer completes it, then
+answers the requester on the mesh return channel. Requests to one line are
+sent on the link one at a time, in arrival order.
+
+This document gives what is seen at the ports and registers. It is written so
+that a testbench can be built from it alone. The internal structure is in the
+specification (Knifefish-HRT specification).
+
+Conventions
+-----------
+
+Every core-side signal is sampled at rising edges of ``clk``. "Edge t" is one
+rising edge of ``clk`` and "the cycle after edge t" is the time between edge t
+and edge t+1. A transfer "at edge t" means that its qualifying signals were
+sampled high at edge t. Outputs of the block change only just after an edge.
+Register-port signals are sampled at rising edges of ``cfg_clk`` in the same
+way.
+
+A line address is bits 45:0 of a request header. Two requests are "to the
+same line" when their line addresses are equal.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz (1.176 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``mesh_req_valid``
+     - in
+     - 1
+     - request flit from the mesh stop
+   * - ``mesh_req_flit``
+     - in
+     - 96
+     - request flit
+   * - ``mesh_req_credit``
+     - out
+     - 1
+     - one ingress credit granted to the mesh stop per cycle high
+   * - ``mesh_bnc_valid``
+     - out
+     - 1
+     - bounce of a local request back to the mesh
+   * - ``mesh_bnc_flit``
+     - out
+     - 96
+     - the request flit, unchanged
+   * - ``mesh_bnc_credit``
+     - in
+     - 1
+     - one bounce credit granted by the mesh stop per cycle high
+   * - ``mesh_rsp_valid``
+     - out
+     - 1
+     - response to a completed remote request
+   * - ``mesh_rsp_data``
+     - out
+     - 64
+     - response data
+   * - ``mesh_rsp_credit``
+     - in
+     - 1
+     - one return credit granted by the mesh stop per cycle high
+   * - ``link_req_valid``
+     - out
+     - 1
+     - request flit to the link layer
+   * - ``link_req_flit``
+     - out
+     - 128
+     - link request flit
+   * - ``link_req_ready``
+     - in
+     - 1
+     - the link layer takes the flit
+   * - ``link_cpl_valid``
+     - in
+     - 1
+     - completion from the link layer
+   * - ``link_cpl_tag``
+     - in
+     - 9
+     - tracker index of the completed request, {bank, entry}
+   * - ``link_cpl_resp``
+     - in
+     - 4
+     - response code
+   * - ``link_cpl_ready``
+     - out
+     - 1
+     - the block takes the completion
+   * - ``cfg_clk``
+     - in
+     - 1
+     - register-port clock, 100 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - register-port reset, active low, asynchronous at the pin
+   * - ``cfg_req``
+     - in
+     - 1
+     - access request (four-phase)
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 10
+     - register word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - access done (four-phase)
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid while ``cfg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 40
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - scan chain outputs
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. ``scan_in`` is then
+not read and ``scan_out`` is not specified.
+
+Flit formats
+------------
+
+Mesh request flit and bounce flit (96 bits):
+
+============  =======  ====================================================
+bits          field    meaning
+============  =======  ====================================================
+45:0          line     line address
+49:46         opcode   request opcode, carried but not interpreted
+56:50         reqid    requester ID
+63:57         txnid    transaction ID
+95:64         route    the mesh's own route word, returned unchanged
+============  =======  ====================================================
+
+Bits 63:0 are the request header. The block does not interpret the opcode,
+requester ID, transaction ID or route word.
+
+Link request flit (128 bits):
+
+============  ==========  =================================================
+bits          field       meaning
+============  ==========  =================================================
+63:0          header      the request header
+72:64         index       tracker index {bank[1:0], entry[6:0]}
+104:73        home        home-map entry at ``home_hash(line)``
+107:105       type        3'b001 (tracked request)
+111:108       port        ``CONTROL.PORT_ID``
+127:112       zero        0
+============  ==========  =================================================
+
+The home-map entry and the port number are read when the request leaves its
+bank for the egress queue. A register write that lands before that moment is
+seen, one that lands after is not.
+
+Mesh response data (64 bits): the request header with bits 49:46 (opcode)
+replaced by the completion's ``link_cpl_resp``.
+
+Hashes
+------
+
+The bank, the partial tag and the home-map index are functions of the line
+address ``L`` alone:
+
+* ``bank = L[1:0] ^ L[3:2] ^ ... ^ L[45:44]`` (the XOR of the 23 two-bit
+  slices).
+* ``tag = L[31:0] ^ {18'b0, L[45:32]}`` (32 bits).
+* ``home_hash = L[7:0] ^ L[15:8] ^ L[23:16] ^ L[31:24] ^ L[39:32] ^ {2'b0, L[45:40]}``.
+
+Two requests "match" when they have the same bank and the same tag. Requests
+to the same line always match. Requests to different lines can also match (a
+false match), and are then ordered as if they were to the same line.
+
+Normal operation
+----------------
+
+Request path
+~~~~~~~~~~~~
+
+The block grants ingress credits on ``mesh_req_credit``, one per cycle in
+which it is high. The mesh stop may send one flit (``mesh_req_valid`` high
+with ``mesh_req_flit``) for each credit it holds. The block has an 8-flit
+ingress buffer, so it never holds more than 8 credits out. After a core reset
+the block grants nothing until software sets ``CONTROL.INGRESS_ENABLE``. It
+then grants its 8 credits, one per cycle, and after that one credit for each
+flit that leaves the ingress buffer. Clearing ``INGRESS_ENABLE`` stops new
+grants; flits sent on credits already granted are still accepted. Sending a
+flit without a credit is a protocol error and its outcome is not specified.
+
+Requests are taken from the ingress buffer in arrival order. Each is compared
+with the sixteen address ranges. A request whose line address ``L`` meets
+``RANGE_ENABLE[i] = 1`` and ``BASE[i] <= L <= LIMIT[i]`` for any ``i`` is
+local. A local request is bounced: its flit is sent back unchanged on
+``mesh_bnc_valid`` and ``mesh_bnc_flit``, in arrival order among bounces. Every
+other request is remote and goes to the tracker bank named by its bank hash.
+
+Each bank has ``TRACKER_ENTRIES`` entries (128). A remote request takes a free
+entry. If it matches a request that is still tracked in its bank, it is chained
+behind the newest such request and waits. Otherwise it is a head and is sent on
+the link. A request whose bank has no free entry stops the ingress, and every
+request behind it waits too, bounces included. A bounce that finds no bounce
+credit also stops the ingress.
+
+Link request
+~~~~~~~~~~~~
+
+The block sends tracked requests on ``link_req_valid`` and ``link_req_flit``.
+Once ``link_req_valid`` is high it stays high, with the flit unchanged, until
+the edge at which ``link_req_ready`` is also high. The flit's index field is
+the tracker index that the completion must return. The order of link requests
+for different lines is free. For matching requests the order is the arrival
+order, and a request is sent only after the completion of the request ahead
+of it has been taken. So at most one request of each match class (bank and
+tag) is outstanding on the link at any time.
+
+Completion and response
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The link layer offers a completion with ``link_cpl_valid``, ``link_cpl_tag``
+and ``link_cpl_resp``. It is taken at an edge at which ``link_cpl_ready`` is
+also high. ``link_cpl_ready`` is high whenever the block holds a return credit
+that no earlier completion has reserved, and the core is out of reset. The
+block takes at most one completion per cycle and never stalls a completion
+after taking it.
+
+A completion taken at edge t whose tag names a tracked request that has been
+sent on the link is answered by ``mesh_rsp_valid`` and ``mesh_rsp_data`` in
+the cycle after edge t+6. A monitor that samples both at rising edges sees the
+response at edge t+7. Responses therefore leave in the order in which their
+completions were taken. The block's completion latency, from its completion
+input register to its return output register, is 6 cycles (the edge count
+t+7 minus t, less the one edge of the input register). The specification's
+limit is 7.
+
+The completion frees the entry. If a matching request was chained behind it,
+that request becomes the head of its chain and is sent on the link.
+
+A completion is dropped when its tag names an entry that does not exist (entry
+``>= TRACKER_ENTRIES``), is free, or holds a request that has not yet been
+sent on the link. A dropped completion gives no response, frees nothing,
+releases nothing, returns its reserved return credit and adds one to
+``DROP_COUNT``.
+
+Credit channels towards the mesh
+--------------------------------
+
+``mesh_bnc`` and ``mesh_rsp`` are credit channels driven by the block. The
+mesh stop grants credits on ``mesh_bnc_credit`` and ``mesh_rsp_credit``, one
+per cycle high. The block sends one flit per credit. The block holds at most
+63 credits of each kind, and the mesh must not grant more than that.
+
+Credit loops and the minimum credits
+------------------------------------
+
+The figures below assume a mesh stop that takes every flit at once and grants
+the credit back in the cycle after it takes the flit (for a flit sampled at
+edge e, the credit is high in the cycle after edge e and sampled at edge e+1).
+A channel sustains one flit per cycle only if the credits in circulation are
+at least the loop length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - loop (cycles)
+     - how the loop is counted
+     - minimum
+   * - ``mesh_rsp``
+     - 10
+     - completion taken at edge t (credit reserved), response at edge t+7,
+       credit sampled at t+8, counted at t+9, ``link_cpl_ready`` high again
+       for edge t+10
+     - 10 return credits
+   * - ``mesh_bnc``
+     - 4
+     - credit sampled at edge e, counted at e+1, bounce driven after e+2 and
+       taken at e+3, credit sampled again at e+4
+     - 4 bounce credits
+   * - ``mesh_req``
+     - 5
+     - flit taken at edge e, buffered at e+1, leaves the buffer at e+2, credit
+       driven after e+3, next flit sampled at e+5
+     - granted by the block: 8
+
+The mesh stop must grant at least 10 return credits and 4 bounce credits.
+With fewer, the block still works but cannot sustain one completion (or one
+bounce) per cycle.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two matching requests (same line, or a false match) in consecutive
+       cycles or further apart
+     - both are taken at one per cycle. The second is sent on the link only
+       after the first's completion has been taken. Responses follow
+       completion order.
+   * - a request arrives in the cycle in which the completion of the request
+       it would chain behind is taken, or shortly after
+     - the new request is either chained and then released, or is a head at
+       once. Either way it is sent after that completion has been taken, and
+       it is sent exactly once.
+   * - a completion frees entry n, and a new request is allocated
+     - entry n can be reused by a request at the earliest one cycle after the
+       completion's release. The link flit of the new request carries index n
+       again. A second completion for the old request is then taken as the new
+       request's completion if the new request has been sent, which is why the
+       link layer must send exactly one completion per request.
+   * - two completions for one request
+     - the first is answered. The second is dropped and counted if the entry
+       is then free or not yet sent again (see above).
+   * - a completion for a request that is tracked but not yet sent
+     - dropped and counted. The request stays tracked and is sent later.
+   * - completions and released requests competing in one bank
+     - completions are never delayed. A released request waits for a cycle in
+       which its bank's read port is free. Once a waiting request has waited
+       16 cycles, the bank stops sending new heads directly until it has been
+       read, so every released request is eventually sent.
+   * - local and remote requests
+     - bounces leave in arrival order among bounces. The order of bounces
+       against link requests and responses is free.
+   * - requests in different banks, or to non-matching lines in one bank
+     - the order on the link is free.
+   * - a register write and traffic
+     - each request uses, for each register, either its value before or after
+       the write. A home-map entry is read as a whole 32-bit word. The home map
+       is read once per request, when the request leaves its bank.
+   * - a register-port access to the home map and request lookups
+     - they never share a cycle. A read returns the value of the last write to
+       that entry that completed.
+
+Register port
+-------------
+
+Protocol
+~~~~~~~~
+
+The port is a four-phase handshake on ``cfg_clk``. The requester drives
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, then raises ``cfg_req``, and holds
+all four until it sees ``cfg_ack`` high. The block makes the access once, then
+raises ``cfg_ack``. For a read, ``cfg_rdata`` holds the data while ``cfg_ack``
+is high. For a write, ``cfg_rdata`` is 0 while ``cfg_ack`` is high. The
+requester then drops ``cfg_req``, and the block drops ``cfg_ack``. A new
+request may start once ``cfg_ack`` has been seen low. An access takes about
+eight ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, since the request
+and the acknowledge each cross two synchronizers.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses on ``cfg_addr``. Unlisted addresses read as 0
+and ignore writes. Unlisted bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - address
+     - register
+     - reset
+     - fields
+   * - 0x000 + n, n = 0 to 255
+     - ``HOME_MAP[n]``
+     - none
+     - 31:0 home-map entry n, sent in link flit bits 104:73
+   * - 0x100 + 4i, i = 0 to 15
+     - ``RANGE_BASE_LO[i]``
+     - 0
+     - 31:0 base line address bits 31:0
+   * - 0x101 + 4i
+     - ``RANGE_BASE_HI[i]``
+     - 0
+     - 13:0 base line address bits 45:32
+   * - 0x102 + 4i
+     - ``RANGE_LIMIT_LO[i]``
+     - 0
+     - 31:0 limit line address bits 31:0
+   * - 0x103 + 4i
+     - ``RANGE_LIMIT_HI[i]``
+     - 0
+     - 13:0 limit line address bits 45:32
+   * - 0x140
+     - ``RANGE_ENABLE``
+     - 0
+     - 15:0 enable of range i
+   * - 0x141
+     - ``CONTROL``
+     - 0
+     - 0 ``INGRESS_ENABLE``; 7:4 ``PORT_ID``
+   * - 0x142
+     - ``STATUS``
+     - see below
+     - 0 ``CORE_RESET``, sticky, write 1 to clear
+   * - 0x143
+     - ``DROP_COUNT``
+     - 0
+     - 15:0 completions dropped, saturating at 0xFFFF; any write clears it
+
+The home map is not reset and reads as unknown until written. The range
+registers, ``RANGE_ENABLE``, ``CONTROL`` and ``DROP_COUNT`` are cleared by the
+core reset. ``STATUS.CORE_RESET`` is set in every cycle in which the core reset
+is active, and this takes priority over a clear. It is cleared by writing 1 to
+it, or by the register-port reset when the core reset is not active. After a
+power-up with both resets it reads 1.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. Each is
+synchronized inside the block, so its effect starts and ends a few edges after
+the pin changes.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 4 rising edges of ``clk``.
+
+Let F be the first ``clk`` edge that samples ``rst_n`` low. The block is in
+core reset from edge F+4 on. Let E0 be the first ``clk`` edge that samples
+``rst_n`` high again. The core leaves reset at edge E4: edge E4 is the first at
+which the core can take a transfer. The counters of mesh-granted credits leave
+reset earlier: a pulse on ``mesh_rsp_credit`` or ``mesh_bnc_credit`` is
+counted if it is sampled at edge E2 or later. Pulses sampled before E2 are
+lost.
+
+The core reset clears every tracker entry, every buffer, the egress queue, all
+credits, the range registers, ``RANGE_ENABLE``, ``CONTROL`` and
+``DROP_COUNT``. It does not clear the home map. From edge F+4 to edge E4 the
+block drives ``mesh_req_credit``, ``mesh_bnc_valid``, ``mesh_rsp_valid``,
+``link_req_valid`` and ``link_cpl_ready`` low and takes no transfer. Transfers
+between edges F+1 and F+3 may be taken and are then lost with the rest of the
+state. The mesh stop and the link layer must therefore treat the falling
+``rst_n`` as the end of every transfer and credit: the mesh stop drops the
+ingress credits it holds, and grants its return and bounce credits again from
+edge E2.
+
+Requests that were outstanding on the link when the core reset began are
+forgotten by the block. Their completions may still arrive. While
+``INGRESS_ENABLE`` is 0 after the reset, every entry is free, so each such
+completion is dropped and counted. Software must set ``INGRESS_ENABLE`` only
+after the link layer has reported that every request sent before the reset
+has completed or been cancelled. A late completion that arrives after new
+requests have been sent could otherwise complete a new request in the same
+entry.
+
+The core reset does not reset the register port's handshake. It only holds
+off the start of an access: a request seen while the core is in reset is made
+once the core leaves reset. An access that has started when the core reset
+begins still completes with ``cfg_ack``. If it writes a register that the core
+reset clears, the write is lost, and its read data is not specified. A write
+to the home map that overlaps the core reset may or may not land.
+
+Register-port reset (``cfg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` must be held low for at least 4 rising edges of ``cfg_clk``.
+It resets both halves of the register-port handshake and nothing else: no
+register, no traffic and no credit is affected. While it is low, and for three
+``cfg_clk`` edges after it rises, ``cfg_ack`` is low and no access is made. An
+access in progress when it falls is abandoned: if its write has already been
+made, it stays made, otherwise it is not made. The requester must drop
+``cfg_req`` while ``cfg_rst_n`` is low. A request that is still high after the
+reset ends counts as a new request and is made once.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Each behaves as above. After both have ended, the core needs ``INGRESS_ENABLE``
+set again and the registers written again.
+
+Test ports
+----------
+
+In scan shift mode ``test_mode`` is 1, ``scan_en`` is 1 and both clocks run at
+10 ns. The block then holds its resets at their pins' values without the
+synchronizers, and every register is on one of the 40 scan chains. The chains
+and their lengths are given in the specification.
+
+Figures of the sustained workload
+---------------------------------
+
+The testbench's sustained workload prints three figures, each on a line of
+its own:
+
+* ``FIGURE requests_per_cycle X``: requests taken on ``mesh_req`` per cycle,
+  over the measured window. Must be at least 0.99.
+* ``FIGURE completions_per_cycle X``: completions taken on ``link_cpl`` per
+  cycle, over the same window. Must be at least 0.99.
+* ``FIGURE completion_latency_cycles N``: the largest completion latency seen,
+  counted as above (6 for this design). Must be at most 7.

@@ -1,0 +1,486 @@
+Knifefish-HRT specification
+===========================
+
+Knifefish-HRT is the remote home resolver and request tracker of one coherent
+link port. There are four per chip. It takes read and write requests from the
+mesh stop, sends requests for local lines straight back to the mesh, and
+tracks every remote request from the moment it is sent on the link until its
+completion has been answered on the mesh return channel. Requests that match
+one another (same line, or equal bank and partial tag) are chained in the
+tracker, so only one of them is outstanding on the link at a time and they
+are served in arrival order.
+
+The block is built in ASAP7 at 850 MHz (1.176 ns). It is a top level,
+``knifefish_hrt``, with four hardened copies of one tracker partition,
+``hrt_tracker`` (``u_bank0`` to ``u_bank3`` from west to east). Each partition
+tracks 128 requests. The block sustains one request in and one completion out
+per cycle.
+
+What is seen at the ports and registers is given in the Knifefish-HRT
+interface document. This document describes how the block does it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 1.176 ns (850 MHz) in ``func``, 10 ns in ``shift``
+     - everything but the register port's own side
+   * - ``cfg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - the register port's ``cfg_clk`` side only
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift`` (scan shift), ``test_mode`` and ``scan_en`` are 1 and both clocks run
+at 10 ns. Every register uses a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one.
+
+Units
+-----
+
+The top holds the ingress, the decoder with the sixteen range registers, the
+register port, the egress (issue buffers, arbiter, home map and link queue),
+and the completion and return path. A partition holds one bank's tracker:
+the entry table, the allocation pipeline, the completion check and release,
+the issue path and the header store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - job
+   * - ``hrt_reset_ctrl``
+     - top
+     - reset synchronizers and the reset pipelines
+   * - ``hrt_ingress``
+     - top
+     - mesh input register, 8-flit ingress buffer, ingress credit grants
+   * - ``hrt_decode``
+     - top
+     - range compare, hashes, dispatch and bounce registers, dispatch and
+       bounce credits
+   * - ``hrt_regport``
+     - top
+     - four-phase register port, range and control registers
+   * - ``hrt_egress``
+     - top
+     - per-bank issue buffers, round-robin arbiter, home-map lookup, link
+       flit packing, 64-entry link queue
+   * - ``hrt_return``
+     - top
+     - completion input register, return credits, return merge and output
+   * - ``hrt_tracker``
+     - partition
+     - one bank's tracker
+   * - ``hrt_sram_2p64x64``, ``hrt_sram_1p256x32``
+     - both
+     - memory wrappers
+   * - ``hrt_clock_gate``, ``hrt_sync``
+     - both
+     - clock gate and synchronizer wrappers
+
+Request path
+------------
+
+One request is accepted every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - work
+   * - I0
+     - top
+     - mesh input register
+   * - I1
+     - top
+     - ingress buffer (8 flits) and credit return
+   * - I2
+     - top
+     - range compare (16 base/limit pairs on the line address), bank hash
+       (2 bits), partial tag (32-bit fold of the line address)
+   * - I3
+     - top
+     - dispatch register to the bank (64-bit header, 32-bit tag and a valid
+       per bank), or bounce register to the mesh
+   * - A0
+     - bank
+     - dispatch input register
+   * - A1
+     - bank
+     - tag compare against the live tails of all entries and against the
+       allocation now in A2; the newest matching tail is the predecessor
+   * - A2
+     - bank
+     - update: the new entry's tag, valid and tail are set, the predecessor's
+       tail is cleared and its next pointer written; the header is written
+       into its SRAM half; a head issues
+
+The I2 register holds the flit popped from the ingress buffer. In the cycle
+after it is loaded the range compare, the bank hash and the tag are worked
+out, and the request moves to I3 if it has the credit it needs: a bounce
+credit for a local request, a dispatch credit of its bank for a remote one.
+Otherwise I2 holds and the buffer does not pop. The ingress is in order, so a
+request that waits holds every request behind it.
+
+The dispatch bus is one 96-bit bus to all four partitions, with one valid bit
+per bank. The top keeps one dispatch credit for each free entry of each bank
+(128 at reset). A bank returns a credit for every entry it frees.
+
+Entry table
+~~~~~~~~~~~
+
+Each entry holds the fields below in flops. The entry's registers sit behind
+their own clock gate, whose enable is any update of that entry or the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``tag``
+     - 32
+     - partial tag of the request
+   * - ``valid``
+     - 1
+     - the entry holds a request
+   * - ``tail``
+     - 1
+     - the request is the newest of its match class
+   * - ``next``
+     - 7
+     - the entry chained behind this one (valid only when ``tail`` is 0)
+   * - ``pending``
+     - 1
+     - a head that waits for a header read to be sent
+   * - ``issued``
+     - 1
+     - the request has been sent on the link
+
+That is 43 flops per entry, 5,504 per bank. The 64-bit headers are in the
+two SRAM halves: entries 0 to 63 in the first, 64 to 127 in the second.
+
+Allocation loop
+~~~~~~~~~~~~~~~
+
+The allocation loop is the A1 compare, the predecessor select and the A2
+update, and it closes in one cycle. In A1 the A0 tag is compared with the tag
+of every entry that is valid and a tail. There is at most one live tail per
+tag, because a new request always takes the tail over from its predecessor.
+The one exception to reading registered state is the request now in A2: its
+entry becomes the tail at the end of this cycle, while the entry it links
+behind still shows its tail bit. So if the A2 tag equals the A0 tag, the A2
+entry is the predecessor and the registered match is ignored. This is the only
+bypass in the loop, and it is what lets two requests to one line be allocated
+in consecutive cycles.
+
+The free entry used in A2 is chosen a cycle ahead, from registered valid bits,
+into a register. In a cycle in which A2 allocates that entry, the chooser
+leaves it out, since its valid bit is not set yet (without this two requests
+in a row would take one entry). The chooser takes the lowest free index.
+
+Completion path
+---------------
+
+One completion is accepted every cycle. The latency is six cycles from the
+top's completion input register (T0) to its return output register (T6), one
+under the limit of seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - work
+   * - T0
+     - top
+     - link completion input register; a return credit is reserved
+   * - T1
+     - bank
+     - completion input register, which drives the read address of its SRAM
+       half; check that the entry exists, is valid and has been issued;
+       release
+   * - T2
+     - bank
+     - SRAM read (the macro's own register)
+   * - T3
+     - bank
+     - bank mux of the two halves into the read data register, opcode
+       replaced by the response code
+   * - T4
+     - bank
+     - return output register
+   * - T5
+     - top
+     - return merge register (at most one bank returns in a cycle)
+   * - T6
+     - top
+     - mesh return output register
+
+``link_cpl_ready`` is high when the return-credit counter holds a credit that
+no earlier completion has reserved. Because the credit is reserved at T0, the
+path never stalls. A completion for an entry that does not exist, is free or
+has not been issued is dropped at T1. The bank reports the drop at T4, and the
+top gives the reserved credit back at T5 and counts it in ``DROP_COUNT``.
+
+Release and its ordering rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release of entry q (valid cleared, its successor marked for issue, a
+dispatch credit returned) is applied in the cycle of T1, the same cycle stage
+in which A2 updates the entries. Three rules order the two:
+
+#. A request in A2 whose predecessor is q becomes a head and issues. It does
+   not link behind q, since q's chain ends in this cycle.
+#. A request in A1 does not match q.
+#. A freed entry is chosen again at the earliest in the next cycle, which is
+   after the macro has latched q's read address. So the header of the new
+   request (written at the end of its A2 cycle, two cycles later at the
+   earliest) never overwrites q's header before it is read.
+
+Issue path
+~~~~~~~~~~
+
+A new head issues straight from A2 into the bank's issue output register,
+since its header is still at hand. It does so when the issue output register
+is free, no issue read has reserved it, an issue credit is free and the
+starvation guard (below) does not block. Any other head, and every released
+successor, sets its ``pending`` bit.
+
+A pending entry is sent through a header read in a cycle in which its half's
+read port carries no completion read. Completion reads always have priority.
+At most one issue read is picked per cycle, round-robin between the halves
+and round-robin within each half. The read has its own two-halves mux
+straight into the issue output register, apart from the completion's read
+data register, so a completion read in one half and an issue read in the other
+can share a cycle. A read picked in cycle c loads the issue output register at
+the end of c+1, so it reserves that register: a direct issue from A2 in cycle
+c+1 is not allowed.
+
+Completions have priority, so a pending entry could wait for as long as its
+half receives a completion every cycle. The starvation guard bounds that
+wait. A counter counts the cycles in which some entry is pending and no issue
+read is picked. Once it reaches 16, the bank stops direct issue from A2 (new
+heads become pending too) until an issue read is picked. Fewer new requests
+go out, so after at most one round trip of the link the completions thin out
+and the read port comes free. Round-robin within the half then makes sure the
+oldest waiter is not overtaken again.
+
+The bank's issue output (64-bit header and 7-bit entry) goes to an 8-deep
+buffer for that bank in the top. The bank holds 8 issue credits and gets one
+back each time the top pops its buffer. The loop is five cycles (the bank
+loads its output at edge e, the top writes its buffer at e+1 and may pop it at
+e+2, the credit is captured in the bank at e+3 and counted at e+4, and the
+next issue loads at e+5), so 8 credits cover it with margin.
+
+Egress
+~~~~~~
+
+The top takes one request a cycle from the four bank buffers in round-robin
+order. In the pick cycle it presents the interleave hash of the line address
+(``home_hash``, an 8-bit fold) to the home map. In the next cycle the home-map
+entry comes out of the macro, and the 128-bit link flit is packed and written
+into the 64-entry link queue, whose two macros hold bits 63:0 and 127:64. The
+queue drives ``link_req_valid`` and ``link_req_flit`` from an output register
+that holds until ``link_req_ready``. It is bypassed when empty. The home map is
+read for every request that is sent, so a request released from a chain gets
+its socket like any other. A register-port access to the home map takes one
+lookup cycle from the arbiter.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - tracker header store
+     - fakeregfile_64x64 (two-port, 8.36 x 28.0 um)
+     - 2 per bank, 8
+     - entries 0 to 63 and 64 to 127
+   * - link queue
+     - fakeregfile_64x64
+     - 2
+     - bits 63:0 and 127:64 of 64 flits
+   * - home map
+     - fakeram7_256x32 (single port, 8.36 x 42.0 um)
+     - 1
+     - 256 entries of 32 bits
+
+The withdrawn two-port 128x64 shape (fakeregfile_128x64) is left out of every
+library list of the flow, so an instance of it stops the build. The macros
+are reached only through the wrappers ``hrt_sram_2p64x64`` and
+``hrt_sram_1p256x32``. Both macro views are typical only, so the constraints
+give them a 10% derate and figures that rest on them are estimates. The
+shipped simulation model of fakeregfile_64x64 has the wrong ports, and the
+shipped model of fakeram7_256x32 ORs a write into the old data, so the project
+has its own models of both. The rebank note gives the shapes, counts and
+areas before and after.
+
+Both memories are synchronous: the address is latched at a rising edge and
+the data is out in the following cycle. A two-port macro is never read and
+written at one address at the same edge. In the tracker this follows from
+rule 3 above and from the issue timing (a pending entry is read at the
+earliest one cycle after its header was written).
+
+Register port
+-------------
+
+``cfg_req`` is registered on ``cfg_clk`` together with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata``. The request level is synchronized into
+``clk`` by a two-flop synchronizer. There the access is made once, and a done
+level is raised with the read data held in a register. The done level is
+synchronized back to ``cfg_clk``, where ``cfg_ack`` rises together with
+``cfg_rdata``. The address, write data and read data are held by the
+handshake and cross as qualified data: they are stable for at least two
+cycles of the receiving clock before the synchronized control that selects
+them.
+
+Both halves of the handshake are reset by ``cfg_rst_n`` alone, the ``clk``
+half through its own synchronized copy. The core reset only holds off the
+start of an access and never clears a raised done, so the four-phase sequence
+survives a reset of either domain. The range registers sit behind one clock
+gate per range.
+
+Resets
+------
+
+``rst_n`` goes through a two-flop synchronizer on ``clk`` (the early reset)
+and then through a pipeline of two more registers. The first pipeline stage
+drives the partitions' ``rst`` ports, which register it once more, and the
+second is the top's core reset, so top and partitions leave reset at the same
+edge. The counters of credits that the mesh grants (return and bounce) and
+their input registers are reset by the early reset, so they count grants two
+edges before the rest of the core leaves reset (edge E2 against E4 in the
+Knifefish-HRT interface, Resets).
+
+``cfg_rst_n`` has a two-flop synchronizer on ``cfg_clk`` for the register
+port's own side and a second one on ``clk`` for the ``clk`` half of the
+handshake. It reaches nothing else.
+
+In ``test_mode`` each reset pin drives its reset directly, past the
+synchronizers, so that scan controls the resets.
+
+The minimum lengths are 4 edges of the reset's own clock. That covers the
+two-flop synchronizer (a pulse must be seen at least once for sure, and is
+then held by the pipeline) and leaves every synchronous reset at least one
+active edge. A pulse of 4 ``cfg_clk`` edges is about 34 ``clk`` edges in
+``func``, so the ``clk`` half of the handshake is also reset.
+
+Credit loops
+------------
+
+The loop lengths follow from the registers above, with a mesh stop that
+returns a credit in the cycle after it takes a flit.
+
+Return channel, counted from T0: a completion taken at edge t reserves a
+credit; the response register T6 loads at t+6 and the mesh samples it at t+7;
+the mesh's credit is sampled into the block's input register at t+8; the
+counter and ``link_cpl_ready`` are updated together at t+9; the next
+completion using that credit is taken at t+10. The loop is 10 cycles, so the
+mesh must grant at least 10 return credits (DR-6).
+
+Bounce channel: a credit sampled into the input register at edge e is counted
+at e+1; a request in I2 can use it in the next cycle, loading the bounce
+register at e+2; the mesh samples the bounce at e+3 and its credit returns at
+e+4. The loop is 4 cycles, so the mesh must grant at least 4 bounce credits.
+
+Ingress: the block grants 8 credits and its loop is 5 cycles, so one flit per
+cycle is sustained.
+
+Issue buffers: 8 credits against a 5-cycle loop (DR-7).
+
+Test
+----
+
+Full scan uses SDFHx1 to SDFHx4 flops, swapped in for the plain flops after
+the floorplan and stitched by placement, in chains of one clock domain each
+and at most about 1,000 flops. Each partition has 8 chains and its own scan
+ports, and the top has 8 chains of its own, so the top has 40 scan inputs and
+40 scan outputs. Clock gates have their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The die is a strip of about 475 x 79 um (6.0:1) between the mesh stop on the
+north long edge and the link layer on the south. From west to east it holds
+``u_bank0``, ``u_bank1``, the top's middle region, ``u_bank2`` and ``u_bank3``,
+with channels of 10 um (at most 12) between neighbours. Each partition is
+about 91 x 75 um. ``u_bank2`` and ``u_bank3`` are placed R0 and ``u_bank0`` and
+``u_bank1`` mirrored (MY), so each partition's port edge (its west edge in R0)
+faces the middle region. Inside a partition the two macros stand against the
+far edge, pins facing the logic, and the entry array sits between them and
+the port edge.
+
+The top routes on M1 to M7 and crosses the partitions only on M6 and M7. The
+dispatch, issue, completion and return buses of the outer partitions run over
+the inner ones and drop to the outer partitions' pins in the channels, where
+the top places any repeaters. In the middle region the link logic (completion
+input, egress, queue macros) sits in the south half and the mesh logic
+(ingress, decoder, dispatch, return merge) in the north half. The home map is
+42 um tall, more than half of the core height, so it stands upright against
+the south edge at the east side of the middle region and reaches into the
+north half. Mesh pins are on M7 in the middle third of the north edge, link
+pins on M7 in the middle third of the south edge, the register port on M6 on
+the west edge and the test ports on M6 on the east edge.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 straps, which are their supply pins.
+The top has an M8 and M9 mesh over the whole strip, with via stacks down to
+the partitions' M5 straps, a full M1 to M7 grid in the middle region, and
+rails with an M5 strap pair tied up to M8 in every channel and margin. The
+3% static drop is shared as 2% for the top and 1% inside a partition. IR
+analysis uses 1.5 mW for each 64x64 macro and 2 mW for the 256x32.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget outside the block
+   * - mesh ports
+     - 470 ps, input and output
+   * - link ports
+     - 590 ps
+   * - register port
+     - 4 ns of the 10 ns ``cfg_clk``
+   * - partition ports
+     - 700 ps, set in the partition's own constraints
+   * - every port in ``shift``
+     - 4 ns
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, with 5% OCV, at SS
+0.63 V 100 C for setup and at SS and FF for hold. At both levels the budgets
+count from the mean clock arrival at the registers, so a partition's own
+insertion delay is not charged to its ports.
+
+The partition figure follows from its registered ports. A signal between the
+top and a partition leaves a register on one side and enters a register on
+the other, so of the 1,176 ps cycle the partition gets 476 ps for its own
+input buffer and wire, and the top's side gets the other 700 ps for the wire
+across up to two partitions and its repeaters. Flat timing across the
+hierarchy confirms the split.
+
+Sizing
+------
+
+The plan estimates 22,000 instances per partition and 14,000 in the top,
+102,000 in all. The partition is dominated by the entry flops (5,504) and the
+compare (128 x 32 bits). ``TRACKER_ENTRIES`` may be set between 96 and 128 to
+bring the partition nearest 22,000 instances once the first synthesis is
+counted.

@@ -1,0 +1,27 @@
+# Knifefish-HRT tracker partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 44000                      # twice the 22,000 estimate
+
+[limits]
+ir_drop_pct = 1.0                  # partition's share of the 3% per rail; the top holds the other 2%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeregfile_64x64 = 1.5 }
+
+# core clock: 850 MHz in functional mode, 100 MHz in scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
