@@ -1,0 +1,68 @@
+# Knifefish-HRT: synthesis, layout and checks of the partition and the top.
+# Results go below build/ and nowhere else.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+FLOW_LIBRARY := flow/lib/tech.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl
+OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+
+.PHONY: all FORCE
+all: place-hrt_tracker eqcheck-hrt_tracker test-withdrawn-macro
+
+include tools/tools.mk
+include flow/platform.mk
+
+# content stamps
+# A stage runs again when the content of its inputs changes, not their dates.
+# Its stamp is rewritten only when the md5 sums of its inputs differ.
+define content_stamp
+@mkdir -p $(@D)
+@md5sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_stage,NAME,LOG,COMMAND) runs one tool step, keeps its log, and
+# writes its wall time beside the log.
+define run_stage
+@mkdir -p $(dir $(2))
+@echo "$(1): running"
+@start=$$EPOCHREALTIME; \
+if ! $(3) > $(2) 2>&1; then tail -20 $(2); echo "$(1) failed, log in $(2)"; exit 1; fi; \
+awk -v start=$$start -v end=$$EPOCHREALTIME \
+  'BEGIN { printf "%-12s %7.1f s\n", "$(1)", end - start }' | tee $(basename $(2)).time
+endef
+
+# $(call draw_layout,DEF,PNG) draws a layout offscreen. Qt wants a private
+# runtime folder, which we keep below build/.
+define draw_layout
+@mkdir -p -m 700 $(BUILD)/qt_runtime
+$(call run_stage,picture,$(basename $(2)).picture.log,QT_QPA_PLATFORM=offscreen \
+  XDG_RUNTIME_DIR=$(abspath $(BUILD))/qt_runtime PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
+  $(OPENROAD) flow/lib/picture.tcl)
+endef
+
+include flow/hrt_tracker/block.mk
+
+# withdrawn macro
+# Synthesis and linking of one fakeregfile_128x64 must both fail, and their
+# logs must name the macro, or the test fails.
+WITHDRAWN_TEST := tests/flow/withdrawn_macro
+WITHDRAWN_DIR := $(BUILD)/synth/withdrawn_macro
+
+.PHONY: test-withdrawn-macro
+test-withdrawn-macro:
+	@rm -rf $(WITHDRAWN_DIR) && mkdir -p $(WITHDRAWN_DIR)
+	@if $(call synthesize,withdrawn_macro,$(WITHDRAWN_DIR),,$(WITHDRAWN_TEST)/withdrawn.v,) \
+	    > $(WITHDRAWN_DIR)/synth.log 2>&1; then \
+	  echo "FAILED: synthesis took fakeregfile_128x64"; exit 1; fi
+	@grep -q fakeregfile_128x64 $(WITHDRAWN_DIR)/synth.log || \
+	  { tail -5 $(WITHDRAWN_DIR)/synth.log; echo "FAILED: synthesis stopped for another reason"; exit 1; }
+	@if $(call place_and_route,$(WITHDRAWN_TEST)/link.tcl) > $(WITHDRAWN_DIR)/link.log 2>&1; then \
+	  echo "FAILED: linking took fakeregfile_128x64"; exit 1; fi
+	@grep -q fakeregfile_128x64 $(WITHDRAWN_DIR)/link.log || \
+	  { tail -5 $(WITHDRAWN_DIR)/link.log; echo "FAILED: linking stopped for another reason"; exit 1; }
+	@echo "test-withdrawn-macro: synthesis and linking refuse fakeregfile_128x64"
