@@ -8,15 +8,17 @@ link_design $block_name
 block_constrain
 
 # die
-# The core is 276 rows (74.52 um) tall, so that with 0.54 um around it the
-# die (75.6 um) fits the top's strip of 79 um. Its width gives 52% of the core
-# less the macros to cells and taps. Synthesis with 128 entries gives 27,931
-# cells, 4,325 um2 once the flops are scan flops, and the taps take 33 um2:
-# (4,325 + 33) / 0.52 + 468 um2 of macros = 8,849 um2, or 118.75 um across
-# (2,199 sites). The tie cells on SI go when the chains are stitched, so they
-# are left out.
-set core_width 118.746
-set core_height 74.52
+# The core is 298 rows (80.46 um) tall. That height keeps the top's strip
+# near 6:1 with partitions of this area: four partitions of about 100 um,
+# four 10 um channels and a 70 um middle region make about 510 um, against a
+# strip height of about 85 um with the top's margins. The width gives 52% of
+# the core less the macros to cells and taps. Synthesis with 128 entries
+# gives 20,998 cells, 3,881 um2 once the flops are scan flops, and the taps
+# take 32 um2: (3,881 + 32) / 0.52 + 468 um2 of macros = 7,993 um2, or
+# 99.36 um across (1,840 sites). The tie cells on SI go when the chains are
+# stitched, so they are left out.
+set core_width 99.36
+set core_height 80.46
 set margin 0.54
 initialize_floorplan -site $platform_site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -67,16 +69,17 @@ tapcell -distance $platform_tap_distance \
   -halo_width_x 2 -halo_width_y 2
 
 # ports
-# Every port is on the west edge on M4, grouped by interface in the order of
-# the data flow from north to south, a bus from bit 0 down. The clock takes
-# the middle of the edge, and two empty slots part the groups.
+# Every port is on the west edge on M4, grouped by interface, a bus from
+# bit 0 down. The mesh-side groups (dispatch and return) face the top's north
+# half and the link-side groups (completion and issue) its south half, each
+# credit beside the bus it belongs to. The clock takes the middle of the edge,
+# and two empty slots part the groups.
 set port_groups {
-  dispatch   {disp_valid disp_header* disp_tag*}
-  completion {cpl_valid cpl_entry* cpl_resp*}
+  dispatch   {disp_valid disp_header* disp_tag* disp_credit}
   return     {rsp_valid rsp_drop rsp_data*}
-  issue      {iss_valid iss_header* iss_entry*}
-  credits    {disp_credit iss_credit}
   test       {rst scan_en scan_in* scan_out*}
+  completion {cpl_valid cpl_entry* cpl_resp*}
+  issue      {iss_valid iss_header* iss_entry* iss_credit}
 }
 set slots {}
 set placed {clk}
