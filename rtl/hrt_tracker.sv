@@ -517,15 +517,15 @@ module hrt_tracker
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_q) !a0_valid || (entry_match & (entry_match - 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !a0_valid || (entry_match & (entry_match - 1'b1)) == '0)
     else $error("more than one tail matches the lookup tag");
-  assert property (@(posedge clk) disable iff (rst_q) !a2_valid || alloc_ok)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !a2_valid || alloc_ok)
     else $error("allocation without a free entry");
-  assert property (@(posedge clk) disable iff (rst_q) credit_count <= CREDIT_COUNT_BITS'(ISSUE_BUFFER_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) credit_count <= CREDIT_COUNT_BITS'(ISSUE_BUFFER_DEPTH))
     else $error("issue credit count above the buffer depth");
-  assert property (@(posedge clk) disable iff (rst_q) !(iss_credit_q && credit_count == CREDIT_COUNT_BITS'(ISSUE_BUFFER_DEPTH) && !read_pick && !direct_issue))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(iss_credit_q && credit_count == CREDIT_COUNT_BITS'(ISSUE_BUFFER_DEPTH) && !read_pick && !direct_issue))
     else $error("issue credit returned with every credit held");
-  assert property (@(posedge clk) disable iff (rst_q) !(direct_issue && iss_read_valid))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(direct_issue && iss_read_valid))
     else $error("direct issue and issue read load the output register together");
 
 endmodule

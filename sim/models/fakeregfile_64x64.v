@@ -30,7 +30,7 @@ module fakeregfile_64x64 (
   // A read and a write of one address at one edge return the old data, which
   // the design must never rely on. The check assumes rclk and wclk are tied.
   always @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
       else $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
   end
 
