@@ -46,6 +46,12 @@ $(call run_stage,picture,$(basename $(2)).picture.log,QT_QPA_PLATFORM=offscreen 
 endef
 
 include flow/hrt_tracker/block.mk
+include flow/knifefish_hrt/block.mk
+include tools/sim.mk
+-include tools/scan.mk
+include model/model.mk
+include tests/unit/hrt_tracker.mk
+include tests/unit/top_smoke.mk
 
 # withdrawn macro
 # Synthesis and linking of one fakeregfile_128x64 must both fail, and their
@@ -66,3 +72,46 @@ test-withdrawn-macro:
 	@grep -q fakeregfile_128x64 $(WITHDRAWN_DIR)/link.log || \
 	  { tail -5 $(WITHDRAWN_DIR)/link.log; echo "FAILED: linking stopped for another reason"; exit 1; }
 	@echo "test-withdrawn-macro: synthesis and linking refuse fakeregfile_128x64"
+
+# sign-off
+# The sign-off command judges; it is installed on the machine, not part of
+# the project. Each run empties its own folder below build/signoff.
+SIGNOFF := signoff
+SIGNOFF_LEVELS := hrt_tracker knifefish_hrt
+SIGNOFF_CI_CHECKS := lock,design,bench
+
+.PHONY: signoff-ci early-hrt_tracker early-knifefish_hrt check-floorplan-hrt_tracker unit ci
+
+signoff-ci:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) > $(BUILD)/signoff-ci-$$level.log 2>&1; rc=$$?; \
+	  tail -n 4 $(BUILD)/signoff-ci-$$level.log; \
+	  [ $$rc -eq 0 ] || { grep -E "FAIL|ERROR" $(BUILD)/signoff-ci-$$level.log | head -20; exit 1; }; \
+	done
+
+# constraints and taps before routing: the partition's placed layout, the
+# top's synthesized netlist
+early-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.def
+	$(SIGNOFF) run signoff/hrt_tracker.toml --early $< > $(BUILD)/early-hrt_tracker.log 2>&1 || \
+	  { grep -E "FAIL|ERROR" $(BUILD)/early-hrt_tracker.log | head -20; exit 1; }
+	@tail -n 1 $(BUILD)/early-hrt_tracker.log
+
+early-knifefish_hrt: $(KNIFEFISH_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/knifefish_hrt.toml --early $< > $(BUILD)/early-knifefish_hrt.log 2>&1 || \
+	  { grep -E "FAIL|ERROR" $(BUILD)/early-knifefish_hrt.log | head -20; exit 1; }
+	@tail -n 1 $(BUILD)/early-knifefish_hrt.log
+
+# floorplan and scan targets of the partition
+HRT_TRACKER_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(PLATFORM_MACRO_LEFS)
+HRT_TRACKER_TARGETS := --max-utilization 70 --keepout 2.0,2.0 \
+  --orient fakeregfile_64x64:R0 --against fakeregfile_64x64:east \
+  --pins '*:west:M4' --signal-top M5 --supply-top M5 --scan-enable scan_en
+
+check-floorplan-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $< $(addprefix --lef ,$(HRT_TRACKER_LEFS)) $(HRT_TRACKER_TARGETS)
+
+unit: unit-hrt_tracker unit-top
+
+# continuous integration: the README's test command
+ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker eqcheck-hrt_tracker \
+    early-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt signoff-ci

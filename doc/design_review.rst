@@ -24,7 +24,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - The counters of mesh-granted credits and their input registers are
        reset by the synchronizer output, two edges ahead of the core. The
        interface states edge E2 as the first counted grant.
-     - ``test=reset_core``: the mesh model grants from exactly E2 after every
+     - ``test=core_reset``: the mesh model grants from exactly E2 after every
        reset, and once at E1 to show that grant is lost
    * - DR-2
      - A second completion for entry 5 (a replay, or one for a request sent
@@ -35,7 +35,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - T1 acts only on an entry that exists, is valid and has been issued.
        Any other completion is dropped, counted in ``DROP_COUNT``, and its
        return credit is given back at T5.
-     - ``test=bad_cpl``: completions to free, unsent and already completed
+     - ``test=bad_completions``: completions to free, unsent and already completed
        entries; the count is read and credits are conserved
    * - DR-3
      - After ``rst_n`` alone the range registers are cleared but the home map
@@ -45,7 +45,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - ``CONTROL.INGRESS_ENABLE``, cleared by the core reset, holds back every
        ``mesh_req`` credit until software sets it. ``STATUS.CORE_RESET`` is a
        sticky record of the reset.
-     - ``test=reset_core``: core reset in mid-traffic; no credit and no flit
+     - ``test=core_reset``: core reset in mid-traffic; no credit and no flit
        until the enable is set again
    * - DR-4
      - ``rst_n`` alone clears the ``clk`` half of the register-port handshake
@@ -56,7 +56,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - ``cfg_req`` is registered on ``cfg_clk`` and held low in reset. Both
        halves are reset by ``cfg_rst_n`` alone. The core reset only holds off
        the start of an access.
-     - ``test=reset_cfg``: each reset alone in each ``cfg_clk`` cycle of a
+     - ``test=cfg_reset``: each reset alone in each ``cfg_clk`` cycle of a
        register transfer, and an access in the first cycle after each reset
    * - DR-5
      - A tracker entry behind a clock gate keeps a random valid, tail and tag
@@ -64,8 +64,9 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
        bank then has fewer free entries than credits.
      - serious
      - Every clock gate enable includes the synchronized reset.
-     - ``test=reset_random`` from a random start state, then a fill of every
-       entry; the four-state run with no unknown control output
+     - ``test=fill`` in the four-state simulator from a random start state
+       of the design (a fill of every entry); the four-state runs, with no
+       unknown control output after reset
    * - DR-6
      - The return credit loop is about ten cycles, so a mesh that grants
        eight return credits sustains only 0.8 completions a cycle.
@@ -82,7 +83,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - minor
      - The issue buffer holds 8 and the bank has 8 credits against a 5-cycle
        loop.
-     - ``test=credits``: new lines to one bank at one a cycle
+     - ``test=backpressure``: new lines to one bank at one a cycle
    * - DR-8
      - An issue read in one half and a completion read in the other in one
        cycle both land on the single T3 read register. A new head issuing
@@ -91,7 +92,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - Issue reads have their own mux into the issue output register. A read
        reserves that register for its cycle, and a new head issues from A2
        only if the register is free and not reserved.
-     - pipeline model; ``test=workload`` and ``test=starve`` with completions
+     - pipeline model; ``test=workload`` and ``test=starvation`` with completions
        and released requests every cycle
    * - DR-9
      - The free-entry chooser, working from valid bits, picks the entry that
@@ -141,7 +142,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
        reports every request sent before the reset completed or cancelled.
        Until then every entry is free and late completions are dropped and
        counted.
-     - ``test=reset_core``: a completion delayed across the reset is dropped
+     - ``test=core_reset``: a completion delayed across the reset is dropped
        and counted; message model (the variant without the rule fails)
    * - R2-2
      - The top's IR analysis had no load for the four partitions. Their
@@ -161,7 +162,7 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
        read, the bank stops direct issue from A2 until an issue read is
        picked. Pending entries are picked round-robin within each half.
        Completions keep their priority and latency.
-     - ``test=starve``: the successor is sent within 200 cycles; pipeline
+     - ``test=starvation``: the successor is sent within 200 cycles; pipeline
        model
 
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the

@@ -447,8 +447,8 @@ The home map is not reset and reads as unknown until written. The range
 registers, ``RANGE_ENABLE``, ``CONTROL`` and ``DROP_COUNT`` are cleared by the
 core reset. ``STATUS.CORE_RESET`` is set in every cycle in which the core reset
 is active, and this takes priority over a clear. It is cleared by writing 1 to
-it, or by the register-port reset when the core reset is not active. After a
-power-up with both resets it reads 1.
+it, or by a register-port reset that no core reset overlaps. After a power-up
+with both resets it reads 1, whichever reset ends first.
 
 Resets
 ------
@@ -504,8 +504,11 @@ Register-port reset (``cfg_rst_n``)
 It resets both halves of the register-port handshake and nothing else: no
 register, no traffic and no credit is affected. While it is low, and for three
 ``cfg_clk`` edges after it rises, ``cfg_ack`` is low and no access is made. An
-access in progress when it falls is abandoned: if its write has already been
-made, it stays made, otherwise it is not made. The requester must drop
+access in progress when it falls is abandoned. Its write may still be made up
+to three ``clk`` edges after ``cfg_rst_n`` falls, because the ``clk`` half sees
+the reset through its own synchronizer, and a write made before that stays
+made. A request first presented while ``cfg_rst_n`` is low is never made
+during the reset. The requester must drop
 ``cfg_req`` while ``cfg_rst_n`` is low. A request that is still high after the
 reset ends counts as a new request and is made once.
 

@@ -60,11 +60,12 @@ the issue path and the header store.
      - reset synchronizers and the reset pipelines
    * - ``hrt_ingress``
      - top
-     - mesh input register, 8-flit ingress buffer, ingress credit grants
+     - mesh input register, range compare and bank hash, 8-flit ingress
+       buffer, ingress credit grants
    * - ``hrt_decode``
      - top
-     - range compare, hashes, dispatch and bounce registers, dispatch and
-       bounce credits
+     - partial tag, dispatch and bounce registers, dispatch and bounce
+       credits
    * - ``hrt_regport``
      - top
      - four-phase register port, range and control registers
@@ -101,11 +102,13 @@ One request is accepted every cycle.
      - mesh input register
    * - I1
      - top
-     - ingress buffer (8 flits) and credit return
+     - range compare (16 base/limit pairs on the line address) and bank hash
+       (2 bits) as the flit is written, ingress buffer (8 flits) and credit
+       return
    * - I2
      - top
-     - range compare (16 base/limit pairs on the line address), bank hash
-       (2 bits), partial tag (32-bit fold of the line address)
+     - partial tag (32-bit fold of the line address); the stored local flag
+       and bank pick the credit the request needs
    * - I3
      - top
      - dispatch register to the bank (64-bit header, 32-bit tag and a valid
@@ -123,11 +126,15 @@ One request is accepted every cycle.
        tail is cleared and its next pointer written; the header is written
        into its SRAM half; a head issues
 
-The I2 register holds the flit popped from the ingress buffer. In the cycle
-after it is loaded the range compare, the bank hash and the tag are worked
-out, and the request moves to I3 if it has the credit it needs: a bounce
-credit for a local request, a dispatch credit of its bank for a remote one.
-Otherwise I2 holds and the buffer does not pop. The ingress is in order, so a
+The range compare and the bank hash are worked out as each flit is written
+into the ingress buffer, and stored with it. This keeps the 16 pairs of
+46-bit magnitude compares off the I2 hold decision, which then only picks a
+credit counter. The I2 register holds the flit popped from the buffer. In the
+cycle after it is loaded the tag is folded, and the request moves to I3 if it
+has the credit it needs: a bounce credit for a local request, a dispatch
+credit of its bank for a remote one. Otherwise I2 holds and the buffer does
+not pop. A range register written while a flit waits in the buffer is
+therefore seen only by flits written into the buffer after the write. The ingress is in order, so a
 request that waits holds every request behind it.
 
 The dispatch bus is one 96-bit bus to all four partitions, with one valid bit
@@ -351,7 +358,7 @@ Both halves of the handshake are reset by ``cfg_rst_n`` alone, the ``clk``
 half through its own synchronized copy. The core reset only holds off the
 start of an access and never clears a raised done, so the four-phase sequence
 survives a reset of either domain. The range registers sit behind one clock
-gate per range.
+gate per 32-bit or 14-bit word, so that they need no hold multiplexers.
 
 Resets
 ------

@@ -10,9 +10,36 @@ proc flow_fail {message} {
 # renamed port or cell can't drop a constraint without a word.
 set flow_sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
+# A query with several patterns only warns when one of them misses, so each
+# pattern is tried alone as well.
 proc flow_query_found {command code result operation} {
-  if {$code == 0 && ![llength $result] && "-quiet" ni $command} {
+  if {$code != 0 || "-quiet" in $command} {
+    return
+  }
+  if {![llength $result]} {
     error "[join $command] matches nothing"
+  }
+  set query [lindex $command 0]
+  set options {}
+  set patterns {}
+  set words [lrange $command 1 end]
+  for {set position 0} {$position < [llength $words]} {incr position} {
+    set word [lindex $words $position]
+    if {$word in {-filter -of_objects -hsc}} {
+      lappend options $word [lindex $words [incr position]]
+    } elseif {[string index $word 0] eq "-"} {
+      lappend options $word
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  if {[llength $patterns] < 2} {
+    return
+  }
+  foreach pattern $patterns {
+    if {![llength [$query -quiet {*}$options $pattern]]} {
+      error "$query $pattern matches nothing"
+    }
   }
 }
 

@@ -6,6 +6,13 @@ read_lef $platform_tech_lef
 foreach lef [concat $platform_cell_lefs $platform_macro_lefs] {
   read_lef $lef
 }
+
+# hardened partitions
+if {[info exists ::env(PICTURE_LEFS)]} {
+  foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(PICTURE_DEF)
 
 # a tenth of a micron a pixel, about 1,200 pixels across a partition

@@ -1,0 +1,33 @@
+# Top level placement
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+top_open 2_pdn
+
+# port buffers
+# The sign-off wants a buffer at every port that switches.
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -density $place_density
+
+# electrical repair
+# Repair leaves a net held by case analysis as it is, so the scan enable,
+# with some 6,000 loads, is let go for this step to get its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+global_connect
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_check_constraints
+flow_check_macros
+flow_check_supplies {VDD VSS}
+flow_report_timing $report_dir 3_place
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > [file join $report_dir 3_place.endpoints.rpt]
+flow_report_cells [file join $report_dir 3_place.cells.rpt]
+flow_write_stage $build_dir 3_place 1

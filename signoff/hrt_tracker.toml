@@ -1,0 +1,38 @@
+# Tracker partition: sign-off set-up of the implementation
+include = "signoff/hrt_tracker.limits.toml"
+design = "designs/hrt_tracker.json"
+
+[files]
+synth = "build/synth/hrt_tracker/synth.v"
+def = "build/hrt_tracker/6_final.def"
+gds = "build/hrt_tracker/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hrt_tracker.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hrt_tracker.sdc"]
+
+# memories
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by placement"
+
+# Scan outputs are tied low in the RTL until the chains are stitched.
+[[allow]]
+what = "constant_output"
+names = ["scan_out*"]
+reason = "scan outputs are tied low in the RTL and driven by the chains once they are stitched"
