@@ -7,6 +7,25 @@ synth = "build/synth/hrt_tracker/synth.v"
 def = "build/hrt_tracker/6_final.def"
 gds = "build/hrt_tracker/6_final.gds"
 
+# port budgets, the partition's own: 700 ps of the 1,176 ps cycle outside,
+# since every port is registered on both sides (Knifefish-HRT specification,
+# Timing budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hrt_tracker.sdc"]
