@@ -360,9 +360,14 @@ Ordering where requests meet
      - dropped and counted. The request stays tracked and is sent later.
    * - completions and released requests competing in one bank
      - completions are never delayed. A released request waits for a cycle in
-       which its bank's read port is free. Once a waiting request has waited
-       16 cycles, the bank stops sending new heads directly until it has been
-       read, so every released request is eventually sent.
+       which its half's read port carries no completion. Once some request has
+       waited 16 cycles with no such read, the bank stops sending new heads
+       directly until an issue read is made, and waiting requests are read in
+       round-robin order, so every released request is eventually sent. This
+       holds for a link layer that completes only requests it holds: every
+       completion reads its half, a dropped one too, so a stream of
+       completions for free entries delays the waiting requests for as long
+       as it lasts.
    * - local and remote requests
      - bounces leave in arrival order among bounces. The order of bounces
        against link requests and responses is free.
@@ -486,9 +491,10 @@ forgotten by the block. Their completions may still arrive. While
 ``INGRESS_ENABLE`` is 0 after the reset, every entry is free, so each such
 completion is dropped and counted. Software must set ``INGRESS_ENABLE`` only
 after the link layer has reported that every request sent before the reset
-has completed or been cancelled. A late completion that arrives after new
-requests have been sent could otherwise complete a new request in the same
-entry.
+has completed or been cancelled. Otherwise a late completion that arrives
+after new requests have been sent could complete a new request in the same
+entry, and a new request to a line could go on the link while a request to
+that line from before the reset is still outstanding.
 
 The core reset does not reset the register port's handshake. It only holds
 off the start of an access: a request seen while the core is in reset is made
