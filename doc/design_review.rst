@@ -161,7 +161,9 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - Starvation guard: after 16 cycles with a pending entry and no issue
        read, the bank stops direct issue from A2 until an issue read is
        picked. Pending entries are picked round-robin within each half.
-       Completions keep their priority and latency.
+       Completions keep their priority and latency. The bound holds for a
+       link layer that completes only requests it holds, since a dropped
+       completion reads its half too; the pipeline model shows the limit.
      - ``test=starvation``: the successor is sent within 200 cycles; pipeline
        model
 
