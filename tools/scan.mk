@@ -1,0 +1,67 @@
+# Scan shift runs of the placed netlists in the four-state simulator (poppy)
+
+SHELL := /bin/bash
+BUILD ?= build
+SCAN_BUILD ?= $(BUILD)/scan
+SCAN_SIMULATOR ?= poppy
+SCAN_THREADS ?= 4
+SCAN_SEED ?= 1
+SCAN_BENCH_WRITER := scripts/scan_shift/write_bench.py
+SCAN_MACRO_MODELS := sim/models/fakeregfile_64x64.v sim/models/fakeram7_256x32.v
+
+# cell models
+# The kit models its RVT cells only. The LVT and SLVT cells share their
+# function, so each threshold gets a run-time copy under its own suffix. The
+# primitives in the copies are guarded by defines, so they are read once.
+# The scan flops' QN gets 10 ps in the copies: without any delay, a flop
+# behind clock buffers or gates can take its neighbour's new value in the
+# same time step.
+SCAN_KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SCAN_CELL_MODELS := $(foreach vt,R L SL,$(SCAN_BUILD)/cells/asap7_$(vt).v)
+
+$(SCAN_BUILD)/cells/asap7_%.v: $(SCAN_KIT_MODELS)
+	@test -n "$^" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e '/^module SDFH/,/^endmodule/ s/buf (QN, int_fwire_IQN);/buf #(0.01) (QN, int_fwire_IQN);/' $^ > $@
+	@test $$(grep -c 'buf #(0.01) (QN' $@) -eq 4 || { echo "$@: the scan flops' models have changed"; exit 1; }
+
+# $(call scan_shift,LEVEL,NETLISTS,BENCH_OPTIONS)
+# A run passes when the simulator exits 0 and its last line reports every
+# chain of the bench passed.
+define scan_shift
+@mkdir -p $(SCAN_BUILD)/$(1)
+python3 $(SCAN_BENCH_WRITER) --top $(1) --netlist $(BUILD)/$(1)/3_place.v \
+  --chains $(BUILD)/$(1)/reports/3_place.scan_chains.rpt --seed $(SCAN_SEED) $(3) \
+  --out $(SCAN_BUILD)/$(1)/scan_shift_tb.sv
+@echo "scan shift of $(1): running"
+@log=$(SCAN_BUILD)/$(1)/sim.log; \
+start=$$EPOCHREALTIME; \
+$(SCAN_SIMULATOR) sim -nospecify --threads $(SCAN_THREADS) --seed $(SCAN_SEED) --timescale 1ns/1ps \
+  --top scan_shift_tb $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(2) $(SCAN_BUILD)/$(1)/scan_shift_tb.sv \
+  > $$log 2>&1 && status=0 || status=$$?; \
+chains=$$(grep -o 'CHAINS = [0-9]*' $(SCAN_BUILD)/$(1)/scan_shift_tb.sv | grep -o '[0-9]*$$'); \
+{ grep '^FAIL' $$log || true; } | head -n 20; \
+closing=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "scan shift of $(1): %.1f s\n", end - start }'; \
+if [ $$status -ne 0 ] || [ "$$closing" != "scan shift: $$chains passed, 0 failed" ]; then \
+  tail -n 2 $$log; echo "scan shift of $(1) failed, log in $$log"; exit 1; fi; \
+echo "$$closing"
+endef
+
+.PHONY: scan-sim-hrt_tracker scan-sim-knifefish_hrt
+
+# Each chain is shifted for twice its length, so a whole chain of pattern
+# bits comes out at scan_out.
+SCAN_EXTRA := 1024
+SCAN_TRACKER_OPTIONS := --clock clk --hold scan_en=1 --extra $(SCAN_EXTRA)
+SCAN_TOP_OPTIONS := --partition hrt_tracker=$(BUILD)/hrt_tracker/reports/3_place.scan_chains.rpt \
+  --clock clk --clock cfg_clk --hold scan_en=1 --hold test_mode=1 --extra $(SCAN_EXTRA)
+
+scan-sim-hrt_tracker: $(SCAN_CELL_MODELS) $(BUILD)/hrt_tracker/3_place.v $(SCAN_BENCH_WRITER)
+	$(call scan_shift,hrt_tracker,$(BUILD)/hrt_tracker/3_place.v,$(SCAN_TRACKER_OPTIONS))
+
+# The partitions run from their own placed netlist.
+scan-sim-knifefish_hrt: $(SCAN_CELL_MODELS) $(BUILD)/knifefish_hrt/3_place.v $(BUILD)/hrt_tracker/3_place.v \
+    $(SCAN_BENCH_WRITER)
+	$(call scan_shift,knifefish_hrt,$(BUILD)/hrt_tracker/3_place.v $(BUILD)/knifefish_hrt/3_place.v,$(SCAN_TOP_OPTIONS))
