@@ -48,7 +48,7 @@ endef
 include flow/hrt_tracker/block.mk
 include flow/knifefish_hrt/block.mk
 include tools/sim.mk
--include tools/scan.mk
+include tools/scan.mk
 include model/model.mk
 include tests/unit/hrt_tracker.mk
 include tests/unit/top_smoke.mk
@@ -114,4 +114,5 @@ unit: unit-hrt_tracker unit-top
 
 # continuous integration: the README's test command
 ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker eqcheck-hrt_tracker \
-    early-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt signoff-ci
+    early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
+    scan-sim-knifefish_hrt signoff-ci

@@ -13,6 +13,9 @@ buffer_ports -inputs -outputs
 # A target density a little above the utilization spreads the cells evenly.
 global_placement -timing_driven -density 0.6
 
+# scan chains
+flow_stitch_scan_chains {clk {0 1 2 3 4 5 6 7}} BUFx2_ASAP7_75t_R $block_report_dir/3_place.scan_chains.rpt
+
 estimate_parasitics -placement
 repair_design
 global_connect

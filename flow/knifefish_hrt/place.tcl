@@ -10,6 +10,12 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density
 
+# scan chains
+# The cfg_clk flops take chain 7 alone, and the synchronizers' first stages
+# are kept off the chains' ends.
+flow_stitch_scan_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}} BUFx2_ASAP7_75t_R \
+  [file join $report_dir 3_place.scan_chains.rpt] {*_sync.meta*}
+
 # electrical repair
 # Repair leaves a net held by case analysis as it is, so the scan enable,
 # with some 6,000 loads, is let go for this step to get its buffer tree.
