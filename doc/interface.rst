@@ -528,9 +528,15 @@ Test ports
 ----------
 
 In scan shift mode ``test_mode`` is 1, ``scan_en`` is 1 and both clocks run at
-10 ns. The block then holds its resets at their pins' values without the
-synchronizers, and every register is on one of the 40 scan chains. The chains
-and their lengths are given in the specification.
+10 ns. Every register is then on one of the 40 scan chains. The chains and
+their lengths are given in the specification.
+
+While ``test_mode`` is 1 each reset comes straight from its pin, past the
+synchronizers, so that a tester controls it. With ``scan_en`` at 0 the block
+then works as in functional mode, except for the reset edges: the core is in
+reset from edge F+2 and leaves it at edge E2, mesh credits are counted from
+edge E0, and the register port's halves follow ``cfg_rst_n`` at the first
+edge of their own clock that samples it.
 
 Figures of the sustained workload
 ---------------------------------

@@ -32,7 +32,7 @@ lib = { slow = "build/knifefish_hrt/views/hrt_tracker_SS.lib", typical = "build/
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by placement"
