@@ -11,7 +11,7 @@ FLOW_LIBRARY := flow/lib/tech.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/
 OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 
 .PHONY: all FORCE
-all: place-hrt_tracker eqcheck-hrt_tracker test-withdrawn-macro
+all: place-hrt_tracker equivalence-hrt_tracker test-withdrawn-macro
 
 include tools/tools.mk
 include flow/platform.mk
@@ -113,6 +113,6 @@ check-floorplan-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.def
 unit: unit-hrt_tracker unit-top
 
 # continuous integration: the README's test command
-ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker eqcheck-hrt_tracker \
+ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt signoff-ci

@@ -16,7 +16,7 @@ HRT_TRACKER_COMMON := $(HRT_TRACKER_FLOW)/setup.tcl $(FLOW_LIBRARY) $(PLATFORM_T
 hrt_tracker_stage = $(call run_stage,$(2),$(HRT_TRACKER_DIR)/logs/$(2).log,BLOCK_DIR=$(HRT_TRACKER_DIR) \
   SYNTH_NETLIST=$(HRT_TRACKER_SYNTH)/synth.v $(call place_and_route,$(HRT_TRACKER_FLOW)/$(1).tcl))
 
-.PHONY: synth-hrt_tracker place-hrt_tracker ci-place-hrt_tracker eqcheck-hrt_tracker
+.PHONY: synth-hrt_tracker place-hrt_tracker ci-place-hrt_tracker equivalence-hrt_tracker
 
 # synthesis
 $(HRT_TRACKER_SYNTH)/inputs.sum: $(HRT_TRACKER_SOURCES) $(HRT_TRACKER_SDC) $(SYNTH_SCRIPT) \
@@ -59,10 +59,10 @@ $(HRT_TRACKER_DIR)/3_place.png: $(HRT_TRACKER_DIR)/3_place.def flow/lib/picture.
 place-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.odb $(HRT_TRACKER_DIR)/3_place.png
 
 # equivalence of the placed netlist with the RTL
-eqcheck-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.v $(HRT_TRACKER_SYNTH)/synth.v
-	$(call equivalence,hrt_tracker,$<,$(HRT_TRACKER_SOURCES),$(HRT_TRACKER_SYNTH)/stages,$(HRT_TRACKER_DIR)/eqcheck,scan_out)
+equivalence-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.v $(HRT_TRACKER_SYNTH)/synth.v
+	$(call equivalence,hrt_tracker,$<,$(HRT_TRACKER_SOURCES),$(HRT_TRACKER_SYNTH)/stages,$(HRT_TRACKER_DIR)/equivalence,scan_out)
 
 # CI: the whole partition to placement, its equivalence and the stage times
-ci-place-hrt_tracker: place-hrt_tracker eqcheck-hrt_tracker
+ci-place-hrt_tracker: place-hrt_tracker equivalence-hrt_tracker
 	@cat $(HRT_TRACKER_SYNTH)/synth.time $(HRT_TRACKER_DIR)/logs/*.time
 	@cat $(HRT_TRACKER_DIR)/reports/3_place.summary.rpt
