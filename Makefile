@@ -78,16 +78,25 @@ test-withdrawn-macro:
 # the project. Each run empties its own folder below build/signoff.
 SIGNOFF := signoff
 SIGNOFF_LEVELS := hrt_tracker knifefish_hrt
-SIGNOFF_CI_CHECKS := lock,design,bench
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_CI_CORES := 7
 
 .PHONY: signoff-ci early-hrt_tracker early-knifefish_hrt check-floorplan-hrt_tracker unit ci
 
+# Both levels run side by side, each in its own folder. A failure that
+# stands in signoff/pending leaves the verdict open, which passes here.
 signoff-ci:
+	@mkdir -p $(BUILD)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) > $(BUILD)/signoff-ci-$$level.log 2>&1; rc=$$?; \
-	  tail -n 4 $(BUILD)/signoff-ci-$$level.log; \
-	  [ $$rc -eq 0 ] || { grep -E "FAIL|ERROR" $(BUILD)/signoff-ci-$$level.log | head -20; exit 1; }; \
-	done
+	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	    > $(BUILD)/signoff-ci-$$level.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" $(BUILD)/signoff-ci-$$level.log; \
+	done; \
+	[ $$status -eq 0 ] || { grep -hE "^ +fail" $(BUILD)/signoff-ci-*.log | head -20; exit 1; }
 
 # constraints and taps before routing: the partition's placed layout, the
 # top's synthesized netlist
@@ -112,7 +121,18 @@ check-floorplan-hrt_tracker: $(HRT_TRACKER_DIR)/3_place.def
 
 unit: unit-hrt_tracker unit-top
 
+# SLVT share and the withdrawn macro, on every netlist built so far; the bad
+# case must fail, or the check itself is broken
+NETLIST_TARGETS := $(HRT_TRACKER_SYNTH)/synth.v $(HRT_TRACKER_DIR)/3_place.v \
+  $(KNIFEFISH_SYNTH)/synth.v $(KNIFEFISH_DIR)/3_place.v
+
+.PHONY: check-netlists
+check-netlists: $(NETLIST_TARGETS)
+	python3 scripts/check_netlist_targets.py $(NETLIST_TARGETS) $(wildcard $(BUILD)/*/6_final.v)
+	@if python3 scripts/check_netlist_targets.py tests/cases/netlist_bad_targets.v > /dev/null; then \
+	  echo "check-netlists: the bad netlist passed"; exit 1; fi
+
 # continuous integration: the README's test command
 ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
-    scan-sim-knifefish_hrt signoff-ci
+    scan-sim-knifefish_hrt check-netlists signoff-ci
