@@ -5,10 +5,11 @@ The tracker's ordering and replay rules are checked on two small Murphi
 models of one tracker bank. The message model follows requests, link
 requests, completions and responses as whole messages, with the bank's entry
 state behind them. The pipeline model steps one bank clock by clock, with its
-entry table and every stage that reads or writes it. Both are explored
-exhaustively by rumur at the smallest sizes at which requests collide. The
-models were written ahead of the RTL, and what they found is given below as
-rules that the specification adopts.
+entry table and every stage that reads or writes it. It follows the RTL as
+built, with the same issue read picker and wait counter and only the stalls
+and bypasses that the RTL has. Both are explored exhaustively by rumur at the
+smallest sizes at which requests collide. What they found is given below,
+together with the rules that the specification should carry.
 
 Running the models
 ------------------
@@ -17,9 +18,10 @@ Running the models
 ``cc -O2 -mcx16`` and runs it with four threads, in ``build/model``. It fails
 if rumur is missing, if a model reports an error, a deadlock or a liveness
 violation, or if a run takes longer than five minutes. ``make model-faults``
-runs the variants in which one design rule is switched off. It passes only if
-every variant fails with the error it is meant to show. Neither target is
-part of CI. Rumur comes from the Debian package ``rumur``.
+runs the variants in which one design rule or one assumption on the link
+layer is switched off. It passes only if every variant fails with the error
+it is meant to show. Neither target is part of CI. Rumur comes from the
+Debian package ``rumur``.
 
 ``make model`` gave these figures.
 
@@ -38,16 +40,16 @@ part of CI. Rumur comes from the Debian package ``rumur``.
      - 723
      - under 1 s
    * - pipeline (``hrt_pipeline.m``)
-     - 4 entries in 2 SRAM halves, 2 tags, 1 issue credit, wait limit 2
-     - 113,320
-     - 2,948,960
-     - 59 s
+     - 4 entries in 2 SRAM halves, 2 tags, 2 issue credits, wait limit 2
+     - 232,708
+     - 4,177,000
+     - 85 s
 
 The message model declares requesters, transactions, lines and entries as
 scalarsets, so rumur keeps one state for each class of states that differ
-only by renaming. Without that reduction it has 4,803 states. Most of the
-pipeline model's run time goes into the liveness check. Every faulty variant
-fails within 5 s.
+only by renaming. Without that reduction it has 4,803 states. About a
+quarter of the pipeline model's run time is the search and the rest is the
+liveness check. Every faulty variant fails within 10 s.
 
 Message model
 -------------
@@ -75,7 +77,8 @@ condition allows.
    * - link completion (entry)
      - the link layer holds a request for the entry
      - an issued entry answers its requester, hands the head to its
-       successor and is freed; for any other entry the completion is dropped
+       successor and is freed. For any other entry the completion is
+       dropped.
    * - core reset
      - at most once in a run
      - every entry is freed, ingress is disabled, the mesh stop forgets its
@@ -137,11 +140,9 @@ Pipeline model
 
 The model takes one step per clock cycle. In each cycle the environment
 chooses whether a request arrives and with which tag (only while the bank has
-a credit), which completion reaches T1 (an issued entry, a waiting or free
-entry, an index that does not exist, or none), and whether an issue credit
-comes back. It also chooses which free entry the chooser registers and which
-readable pending entry the issue arbiter picks, so that the checks hold for
-every chooser and arbiter policy. The bank's state is as follows.
+a credit), which completion reaches T1 (any entry, or none), and whether an
+issue credit comes back. Everything else is the bank's own logic. The bank's
+state is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -160,26 +161,38 @@ every chooser and arbiter policy. The bank's state is as follows.
        register at the end of this cycle
    * - credits
      - the bank credits held by the top, and the issue credits
-   * - starvation guard
-     - the timed entry, its wait counter and the guard pointer
+   * - pickers
+     - for each half, the mask of positions above the last pick and the
+       pick of the previous cycle, which loads the mask
+   * - half turn
+     - which half goes first when both want a read
+   * - wait counter
+     - the bank-wide count of cycles with an entry pending and no issue read
 
 Within a cycle the stages act on the state at the start of the cycle.
 
-#. T1 checks the completion (the entry exists, is valid and is issued). A
-   good completion releases its entry. The entry is cleared, its successor is
-   marked pending and the bank credit goes back to the top.
+#. T1 checks the completion (the entry is valid and issued). A good
+   completion releases its entry. The entry is cleared, its successor is
+   marked pending and the bank credit goes back to the top. Every
+   completion, good or dropped, takes its half's read port.
 #. A1 compares the new request's tag with the live tails, leaving out the
    entry released in this cycle. A request in A2 with the same tag is taken
    as the predecessor instead, because it is newer.
+#. A half wants an issue read if it has a pending entry, its read port
+   carries no completion and an issue credit is free. If both want, the half
+   turn decides, and the half that did not take the last read goes first.
+   Within the half the picker takes the lowest pending entry above its last
+   pick, else the lowest pending entry. The mask behind "above the last
+   pick" is loaded in the cycle after the pick, as in the RTL.
 #. A2 writes the chosen entry. With a predecessor that is not released in
    this cycle it links behind it. Otherwise it is a head, and it issues at
-   once if the output register is not reserved, an issue credit is free and
-   the guard allows it. A head that cannot issue is marked pending.
-#. The arbiter picks a pending entry whose half carries no completion read
-   in this cycle, if an issue credit is left after A2's direct issue and the
-   guard allows it.
-#. The chooser registers a free entry, leaving out the one A2 writes in this
-   cycle.
+   once if no read was picked in the previous cycle, the wait counter is
+   below its limit and an issue credit is left after this cycle's read. A
+   head that cannot issue is marked pending.
+#. The wait counter clears when a read is picked or no entry is pending,
+   and otherwise counts up to its limit.
+#. The chooser registers the lowest free entry, leaving out the one A2
+   writes in this cycle.
 
 The checks are these.
 
@@ -203,52 +216,79 @@ The checks are these.
    * - credits
      - bank credits, valid entries and the requests in A1 and A2 add up to 4
    * - bounded wait
-     - a pending entry is read within 3 cycles that the bank could have used
-       for it
+     - a pending entry is passed over in at most 5 cycles that begin with a
+       free issue credit, and is read in the sixth at the latest
    * - progress
      - from every state the bank can drain to all entries free with A1 and
        A2 empty, and rumur's deadlock check
 
-The bounded wait counts only cycles that begin with a free issue credit and
-carry no dropped completion, because in the others the link layer holds the
-bank up. It follows the pending entry of tag 0, and since the model treats
-both tags alike this covers tag 1 as well.
+The bounded wait counts only cycles that begin with a free issue credit.
+Without one no entry can be read, and it is the link layer that decides when
+credits come back. A dropped completion starts the count again. A link layer
+that completes only requests it holds sends none, so for it the count covers
+the whole wait, while every other check still sees dropped completions in
+any cycle. As long as issue credits keep coming back, such cycles keep
+coming, so every pending entry is read. The check follows the pending entry
+of tag 0, and since the model treats both tags alike this covers tag 1 as
+well. The bound is tight, because with a limit of 4 the check fails.
+
+The longest wait has five such cycles. A completion takes the entry's read
+port, the other half has the turn, the round robin takes another entry of
+the same half first, a second completion takes the port, and the other half
+has the turn again.
 
 Sizes are cut down from the RTL. The model has 4 entries in place of 128,
-halves of 2 in place of 64, 2 tags and 1 issue credit, the smallest number at
-which a direct issue and an issue read compete. The guard's wait limit is 2
-in place of the specification's 16. The model leaves out the header and
+halves of 2 in place of 64, 2 tags, and 2 issue credits in place of 8, the
+smallest number with which a direct issue can go beside an issue read. The
+wait limit is 2 in place of 16. Every index names an entry, as in the RTL,
+whose 7-bit index covers all 128. The model leaves out the header and
 response data (the read-port check stands in for the data paths), the
-response pipeline after T1, the egress queue and the link handshake (an
-issue credit can come back in any cycle), the completion input register, the
-core reset and the register port. It lets a completion for an issued entry
-arrive from the next cycle on and lets the top reuse a bank credit in the
-cycle after the release, both earlier than the RTL can, so it checks more
-orders than occur.
+response pipeline after T1, the egress queue and the link handshake (an issue
+credit can come back in any cycle), the completion input register, the read
+suppression of a completion that meets the write of its entry (its port is
+still taken), the core reset and the register port. It lets a completion for
+an issued entry arrive from the next cycle on and lets the top reuse a bank
+credit in the cycle after the release, both earlier than the RTL can, so it
+checks more orders than occur. The chooser is the RTL's, so other chooser
+policies are not checked.
 
 What the models found
 ---------------------
 
-Starvation with a bank-wide guard
-  The guard as first written counted cycles with a pending entry and no
-  issue read, and blocked direct issue until any issue read was picked. The
-  pipeline model found a pending entry that is never read. Heads of another
-  tag keep issuing directly and take the issue credit, and their completions
-  fall on the waiting entry's half in the cycles in which the credit is free.
-  When the guard finally blocks direct issue, the arbiter reads another
-  pending entry, and that read resets the guard. We also tried a round-robin
-  arbiter, a per-entry timer that blocks only direct issue, and giving issue
-  reads priority over direct issue for the credit. The model still found a
-  starving entry with each of them. The rule adopted below holds in the model
-  with a longest wait of 3 counted cycles.
+Free choice among pending entries
+  With the wait counter as built and an arbiter free to pick any readable
+  entry, the model finds a pending entry P that is never read. Requests of
+  another tag chain through the other entry of P's half and both entries of
+  the other half. Each becomes pending in turn, the arbiter reads it ahead of
+  P, and every such read clears the wait counter, so the counter never
+  blocks. In the cycles between, the completion of the entry in P's half
+  takes P's read port. With the bound raised to 12 the trace returns to an
+  earlier state with P still pending, so the wait has no end. The round
+  robin within the half and the half turn read P within the bound above.
+
+The wait counter at this size
+  With the counter's block switched off, the model reaches 231,196 states
+  in place of 232,708 and gives the same bound. At this size the round robin and
+  the half turn bound the wait on their own. What the counter adds at full
+  size, where reads in the other half clear it while completions keep one
+  half busy, is not settled by the model.
+
+Dropped completions hold back issue reads
+  A dropped completion still takes its half's read port. A link layer that
+  sends a completion for an entry it does not hold to one half in every
+  cycle keeps a pending entry of that half from being read, and the model's
+  trace repeats one state for as long as it does so. No arbiter or counter
+  can help, because completions always win the read port. The bound
+  therefore holds only for a link layer that completes only requests it
+  holds.
 
 Chooser and A2
-  With the chooser allowed to pick the entry that A2 writes in the same
-  cycle, two requests in consecutive cycles are written to one entry. The
-  model finds this with two requests.
+  With the chooser taking the lowest free entry from the valid bits alone,
+  two requests in consecutive cycles are written to one entry. The model
+  finds this with two requests.
 
 Issue read and completion read
-  If the arbiter ignores the completion read, a pending entry in the same
+  If the picker ignores the completion read, a pending entry in the same
   half as a completion is read in the same cycle, and the two reads meet in
   one read register.
 
@@ -264,8 +304,8 @@ predecessor released in the same cycle gave no counterexample, and the
 message model found no fault in the chaining protocol. Each counterexample is
 a directed case in "Knifefish-HRT directed cases from the protocol models".
 
-Rules adopted by the specification
-----------------------------------
+Rules for the specification
+---------------------------
 
 #. A request whose tag matches a live tail in its bank chains behind the
    newest one. The request in A2 counts as a live tail and as the newest. An
@@ -273,34 +313,37 @@ Rules adopted by the specification
 #. A request in A2 whose predecessor is released in the same cycle becomes a
    head and is issued or marked pending like any other head. The release
    finds no successor to mark, so the request is issued exactly once.
-#. The chooser may use any policy, provided it never registers the entry
-   that A2 writes in the same cycle. An entry freed in cycle c is registered
-   at the earliest in cycle c+1.
-#. Every completion whose index exists reads its SRAM half in T1, whether it
-   is then taken or dropped. No issue read is made in that half in that
-   cycle.
+#. The chooser takes the lowest free entry and never registers the entry
+   that A2 writes in the same cycle. An entry freed in cycle c is chosen at
+   the earliest in cycle c+1 and written by A2 at the earliest in cycle c+2.
+#. Every completion takes its SRAM half's read port in T1 on its valid bit
+   alone, whether it is then taken or dropped. No issue read is made in that
+   half in that cycle.
+#. At most one issue read is picked per cycle. A half may be picked if it
+   has a pending entry, its read port carries no completion and an issue
+   credit is free. If both halves may be picked, the half that did not take
+   the last issue read goes first.
+#. Within a half the issue read takes the lowest pending entry above the
+   last entry picked in that half, else the lowest pending entry. The mask
+   of entries above the last pick may follow the pick one cycle late.
 #. A head issues from A2 only if no issue read was picked in the previous
-   cycle and an issue credit is free. For the last free issue credit a direct
-   issue from A2 comes before an issue read.
-#. The issue arbiter may use any policy among the pending entries it may
-   read.
-#. The starvation guard times one pending entry at a time. When it times
-   none, it takes the first pending entry at or after its pointer, in index
-   order. Its counter counts every cycle in which the timed entry is not
-   read. Once the counter reaches ``ISSUE_WAIT_LIMIT``, no head issues from
-   A2 and only the timed entry may be read. When the timed entry is read,
-   the counter clears and the pointer moves to the next index.
+   cycle, the wait counter is below ``ISSUE_WAIT_LIMIT`` and an issue credit
+   is free. An issue read picked in the same cycle takes a credit first, so
+   a direct issue beside it needs two.
+#. The wait counter counts consecutive cycles in which some entry is pending
+   and no issue read is picked. Any issue read clears it, and so does a cycle
+   with no entry pending. Once it reaches ``ISSUE_WAIT_LIMIT`` it holds, and
+   direct issue stays blocked until an issue read is picked.
+#. The bound on the wait of a pending entry holds only for a link layer that
+   completes only requests it holds. A link layer that keeps sending
+   completions to one half for entries it does not hold keeps a pending
+   entry of that half from being read for as long as it does so.
 #. After a core reset, software sets ``INGRESS_ENABLE`` only once the link
    layer has reported that every request sent before the reset has
    completed. This covers both the late completion and ownership of the line
    on the link.
 #. The top spends a bank credit returned by a release no earlier than the
    cycle after the release.
-
-Rule 7 replaces the bank-wide guard, and its pointer and timed index are new
-state in each bank. The model takes a new timed entry in the cycle in which
-the previous one is read. An RTL that does this a cycle later must be checked
-again in the model.
 
 Faulty variants
 ---------------
@@ -328,8 +371,14 @@ constants to false.
      - ``ISSUE_READ_AVOIDS_COMPLETION``
      - issue read and completion read on one read register
    * - pipeline
-     - ``GUARD_HOLDS_TIMED_ENTRY``
+     - ``PICKER_ROUND_ROBIN``
+     - pending entry starved
+   * - pipeline
+     - ``LINK_COMPLETES_HELD_ONLY``
      - pending entry starved
 
 The first message variant also switches off the ownership check across a
 reset, because that check would otherwise fail first on a shorter trace.
+Without ``PICKER_ROUND_ROBIN`` the picker may take any readable entry, but
+takes one whenever a half wants a read. Without ``LINK_COMPLETES_HELD_ONLY``
+a dropped completion no longer restarts the count of the bounded wait.

@@ -193,10 +193,10 @@ package hrt_model_pkg;
       bnc_sent = 0;
     endfunction
 
-    function void core_reset(longint f_edge, longint e0_edge);
-      control.add('0, f_edge, e0_edge + 4, 0);
-      status.add(32'd1, f_edge, e0_edge + 4, 0);
-      clear_core(e0_edge + 2);
+    function void core_reset(longint f_edge, longint e0_edge, int reset_edges);
+      control.add('0, f_edge, e0_edge + reset_edges, 0);
+      status.add(32'd1, f_edge, e0_edge + reset_edges, 0);
+      clear_core(e0_edge + reset_edges - 2);
     endfunction
 
     // A register-port reset that no core reset overlaps clears STATUS.CORE_RESET.

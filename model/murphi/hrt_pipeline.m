@@ -91,7 +91,7 @@ var
   order: array [Tag] of ArrivalOrder;
   age: 0..AGE_LIMIT;
 
--- helpers
+-- functions
 
 function HalfOf(e: Entry): Half;
 begin
