@@ -158,9 +158,10 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
        A released successor in that half waits as long as the traffic lasts,
        and so do all requests chained behind it.
      - serious
-     - Starvation guard: after 16 cycles with a pending entry and no issue
-       read, the bank stops direct issue from A2 until an issue read is
-       picked. Pending entries are picked round-robin within each half.
+     - Starvation guard: after 16 cycles with a pending entry in a half and
+       no issue read in that half, the bank stops direct issue from A2 until
+       an issue read is picked there (the pipeline model showed that one
+       counter for the whole bank is cleared by reads in the other half). Pending entries are picked round-robin within each half.
        Completions keep their priority and latency. The bound holds for a
        link layer that completes only requests it holds, since a dropped
        completion reads its half too; the pipeline model shows the limit.

@@ -360,10 +360,10 @@ Ordering where requests meet
      - dropped and counted. The request stays tracked and is sent later.
    * - completions and released requests competing in one bank
      - completions are never delayed. A released request waits for a cycle in
-       which its half's read port carries no completion. Once some request has
-       waited 16 cycles with no such read, the bank stops sending new heads
-       directly until an issue read is made, and waiting requests are read in
-       round-robin order, so every released request is eventually sent. This
+       which its half's read port carries no completion. Once a request in one
+       half has waited 16 cycles with no issue read in that half, the bank
+       stops sending new heads directly until an issue read is made there,
+       and waiting requests are read in round-robin order, so every released request is eventually sent. This
        holds for a link layer that completes only requests it holds: every
        completion reads its half, a dropped one too, so a stream of
        completions for free entries delays the waiting requests for as long

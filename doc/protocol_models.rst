@@ -166,8 +166,9 @@ state is as follows.
        pick of the previous cycle, which loads the mask
    * - half turn
      - which half goes first when both want a read
-   * - wait counter
-     - the bank-wide count of cycles with an entry pending and no issue read
+   * - wait counters
+     - for each half, the count of cycles with an entry of that half pending
+       and no issue read in that half
 
 Within a cycle the stages act on the state at the start of the cycle.
 
@@ -186,11 +187,11 @@ Within a cycle the stages act on the state at the start of the cycle.
    pick" is loaded in the cycle after the pick, as in the RTL.
 #. A2 writes the chosen entry. With a predecessor that is not released in
    this cycle it links behind it. Otherwise it is a head, and it issues at
-   once if no read was picked in the previous cycle, the wait counter is
-   below its limit and an issue credit is left after this cycle's read. A
+   once if no read was picked in the previous cycle, both wait counters are
+   below their limit and an issue credit is left after this cycle's read. A
    head that cannot issue is marked pending.
-#. The wait counter clears when a read is picked or no entry is pending,
-   and otherwise counts up to its limit.
+#. Each half's wait counter clears when a read is picked in that half or no
+   entry of that half is pending, and otherwise counts up to its limit.
 #. The chooser registers the lowest free entry, leaving out the one A2
    writes in this cycle.
 
@@ -267,11 +268,14 @@ Free choice among pending entries
   robin within the half and the half turn read P within the bound above.
 
 The wait counter at this size
-  With the counter's block switched off, the model reaches 231,196 states
-  in place of 232,708 and gives the same bound. At this size the round robin and
-  the half turn bound the wait on their own. What the counter adds at full
-  size, where reads in the other half clear it while completions keep one
-  half busy, is not settled by the model.
+  The first RTL kept one wait counter for the whole bank. At the model's
+  size, with the counter's block switched off, the model gave the same
+  bound (231,196 states in place of 232,708), so the round robin and the half
+  turn bounded the wait on their own. At full size, reads in the other half
+  would clear a bank-wide counter while completions keep one half busy, so
+  the counter could never block. The RTL now keeps one counter per half,
+  cleared only by a read in its own half, and the model follows it
+  (263,416 states, 103 s).
 
 Dropped completions hold back issue reads
   A dropped completion still takes its half's read port. A link layer that
@@ -327,13 +331,14 @@ Rules for the specification
    last entry picked in that half, else the lowest pending entry. The mask
    of entries above the last pick may follow the pick one cycle late.
 #. A head issues from A2 only if no issue read was picked in the previous
-   cycle, the wait counter is below ``ISSUE_WAIT_LIMIT`` and an issue credit
+   cycle, both wait counters are below ``ISSUE_WAIT_LIMIT`` and an issue credit
    is free. An issue read picked in the same cycle takes a credit first, so
    a direct issue beside it needs two.
-#. The wait counter counts consecutive cycles in which some entry is pending
-   and no issue read is picked. Any issue read clears it, and so does a cycle
-   with no entry pending. Once it reaches ``ISSUE_WAIT_LIMIT`` it holds, and
-   direct issue stays blocked until an issue read is picked.
+#. Each half's wait counter counts consecutive cycles in which some entry of
+   that half is pending and no issue read is picked in that half. An issue
+   read in that half clears it, and so does a cycle with no entry of that
+   half pending. Once it reaches ``ISSUE_WAIT_LIMIT`` it holds, and direct
+   issue stays blocked until an issue read is picked in that half.
 #. The bound on the wait of a pending entry holds only for a link layer that
    completes only requests it holds. A link layer that keeps sending
    completions to one half for entries it does not hold keeps a pending

@@ -274,12 +274,36 @@ c+1 is not allowed.
 
 Completions have priority, so a pending entry could wait for as long as its
 half receives a completion every cycle. The starvation guard bounds that
-wait. A counter counts the cycles in which some entry is pending and no issue
-read is picked. Once it reaches 16, the bank stops direct issue from A2 (new
-heads become pending too) until an issue read is picked. Fewer new requests
-go out, so after at most one round trip of the link the completions thin out
-and the read port comes free. Round-robin within the half then makes sure the
-oldest waiter is not overtaken again.
+wait. Each half has a counter of the cycles in which one of its entries is
+pending and no issue read is picked in that half. Once either reaches 16, the
+bank stops direct issue from A2 (new heads become pending too) until an issue
+read is picked in that half. Fewer new requests go out, so after at most one
+round trip of the link the completions thin out and the read port comes free.
+Round-robin within the half then makes sure the oldest waiter is not
+overtaken again. The counters are kept per half because reads in the other
+half would otherwise clear a shared counter while completions keep the
+waiter's half busy.
+
+The bound holds for a link layer that completes only requests it holds.
+Every completion takes its half's read port in T1 on its valid bit alone,
+dropped ones too, which keeps the 128-way check off the read-address path.
+So a stream of completions for free entries holds back the issue reads of
+that half for as long as it lasts.
+
+The issue arbitration follows these rules, which the pipeline model checks
+cycle by cycle:
+
+#. At most one issue read is picked per cycle. A half may be picked if it
+   has a pending entry, its read port carries no completion and an issue
+   credit is free. If both halves may be picked, the half that did not take
+   the last issue read goes first.
+#. Within a half the read takes the lowest pending entry above the last one
+   picked in that half, else the lowest pending entry. The mask of entries
+   above the last pick follows the pick one cycle late.
+#. An issue read picked in a cycle takes its credit first, so a direct issue
+   from A2 in the same cycle needs a second free credit.
+#. The top spends a dispatch credit returned by a release no earlier than
+   the cycle after the release.
 
 The bank's issue output (64-bit header and 7-bit entry) goes to an 8-deep
 buffer for that bank in the top. The bank holds 8 issue credits and gets one

@@ -257,12 +257,12 @@ module hrt_tracker
   logic [CREDIT_COUNT_BITS-1:0] credit_count;
   logic                         credit_any;
   logic                         credit_two;
-  logic [WAIT_COUNT_BITS-1:0]   wait_count;
+  logic [WAIT_COUNT_BITS-1:0]   wait_count [2];
+  logic [1:0]                   starve_half;
   logic                         starve_block;
 
   assign credit_any = credit_count != '0;
   assign credit_two = credit_count > CREDIT_COUNT_BITS'(1);
-  assign starve_block = wait_count == WAIT_COUNT_BITS'(ISSUE_WAIT_LIMIT);
 
   // Issue read pick, one per cycle, on a half whose port has no completion
   logic [1:0]              port_busy;
@@ -347,15 +347,23 @@ module hrt_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      wait_count <= '0;
-    end else if (read_pick | ~(|pick_any)) begin
-      wait_count <= '0;
-    end else if (!starve_block) begin
-      wait_count <= wait_count + 1'b1;
+  // Each half keeps its own wait, so that reads in one half cannot hide a
+  // waiter in the other that completions keep from its read port.
+  for (genvar half = 0; half < 2; half++) begin : gen_wait
+    assign starve_half[half] = wait_count[half] == WAIT_COUNT_BITS'(ISSUE_WAIT_LIMIT);
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        wait_count[half] <= '0;
+      end else if (pick_take[half] | ~pick_any[half]) begin
+        wait_count[half] <= '0;
+      end else if (!starve_half[half]) begin
+        wait_count[half] <= wait_count[half] + 1'b1;
+      end
     end
   end
+
+  assign starve_block = |starve_half;
 
   // Header store, one register file per half
   logic                   write_collision;

@@ -85,7 +85,7 @@ var
   bank_credits: Count;
   pickers: array [Half] of Picker;
   half_turn: boolean;
-  wait_count: 0..WAIT_LIMIT;
+  wait_count: array [Half] of 0..WAIT_LIMIT;
 
   -- reference state, not in the bank
   order: array [Tag] of ArrivalOrder;
@@ -119,7 +119,12 @@ end;
 
 function StarveBlock(): boolean;
 begin
-  return wait_count = WAIT_LIMIT;
+  return exists h: Half do wait_count[h] = WAIT_LIMIT end;
+end;
+
+function HalfPending(h: Half): boolean;
+begin
+  return exists p: Position do entries[EntryAt(h, p)].pending end;
 end;
 
 function AnyPending(): boolean;
@@ -272,7 +277,9 @@ begin
     pickers[h].last_pick := HALF_ENTRIES;
   end;
   half_turn := false;
-  wait_count := 0;
+  for h: Half do
+    wait_count[h] := 0;
+  end;
   age := 0;
   for t: Tag do
     order[t].count := 0;
@@ -296,7 +303,7 @@ ruleset arrival: ArrivalInput;
     dropped: boolean;
     direct: boolean;
     head: boolean;
-    pending_before: boolean;
+    pending_before: array [Half] of boolean;
     credits_before: 0..ISSUE_CREDITS;
     watched_pending: boolean;
     watched_picked: boolean;
@@ -310,7 +317,9 @@ ruleset arrival: ArrivalInput;
     dropped := completion != ENTRIES & !released;
     direct := DirectIssue(completion, pick);
     head := A2IsHead(completion);
-    pending_before := AnyPending();
+    for h: Half do
+      pending_before[h] := HalfPending(h);
+    end;
     credits_before := issue_credits;
     choice := NextChoice();
     watched_pending := exists e: Entry do
@@ -413,11 +422,13 @@ ruleset arrival: ArrivalInput;
       end;
     end;
 
-    -- bank-wide wait counter
-    if pick != ENTRIES | !pending_before then
-      wait_count := 0;
-    elsif wait_count < WAIT_LIMIT then
-      wait_count := wait_count + 1;
+    -- wait counter of each half
+    for h: Half do
+      if (pick != ENTRIES & HalfOf(pick) = h) | !pending_before[h] then
+        wait_count[h] := 0;
+      elsif wait_count[h] < WAIT_LIMIT then
+        wait_count[h] := wait_count[h] + 1;
+      end;
     end;
 
     -- Wait of the tag 0 head. Tags are symmetric, so this covers tag 1.
