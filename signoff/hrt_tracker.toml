@@ -49,9 +49,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by placement"
-
-# Scan outputs are tied low in the RTL until the chains are stitched.
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "scan outputs are tied low in the RTL and driven by the chains once they are stitched"
