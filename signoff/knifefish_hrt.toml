@@ -37,13 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by placement"
 
-# The link flit's type field and its upper bits are constants of the format,
-# and the top's own scan outputs are tied low until the chains are stitched.
+# The link flit's type field and its upper bits are constants of the format.
 [[allow]]
 what = "constant_output"
 names = ["link_req_flit[127]", "link_req_flit[126]", "link_req_flit[125]", "link_req_flit[124]",
          "link_req_flit[123]", "link_req_flit[122]", "link_req_flit[121]", "link_req_flit[120]",
          "link_req_flit[119]", "link_req_flit[118]", "link_req_flit[117]", "link_req_flit[116]",
          "link_req_flit[115]", "link_req_flit[114]", "link_req_flit[113]", "link_req_flit[112]",
-         "link_req_flit[107]", "link_req_flit[106]", "link_req_flit[105]", "scan_out*"]
-reason = "bits 127:112 of the link flit are zero and bits 107:105 carry the fixed request type; scan outputs are driven once the chains are stitched"
+         "link_req_flit[107]", "link_req_flit[106]", "link_req_flit[105]"]
+reason = "bits 127:112 of the link flit are zero and bits 107:105 carry the fixed request type"
