@@ -17,6 +17,9 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SOURCES='$
 PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
 place_and_route = $(PNR) $(1)
 
+# The clock tree builder spends skew on timing unless it is bounded.
+PNR_CLOCK_TREE_OPTIONS := -max_skew 25
+
 # equivalence
 # The reference is the RTL as gatesyn reads it, without the outputs that the
 # layout rewires (the scan chains), which come off the netlist's copy too.
