@@ -50,7 +50,9 @@ set memory_master [[ord::get_db] findMaster fakeregfile_64x64]
 set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
 set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
 set m4_pitch 0.048
-set memory_step [expr {ceil($memory_height / $m4_pitch) * $m4_pitch}]
+# One M4 pitch more than the height keeps the two macros' M4 obstructions
+# 80 nm apart, over the 72 nm that wide M4 needs.
+set memory_step [expr {(ceil($memory_height / $m4_pitch) + 1) * $m4_pitch}]
 set stack_height [expr {[llength $memories] * $memory_step}]
 set memory_x [expr {$core_right - $memory_width}]
 set memory_y [expr {round(($core_top + $core_bottom - $stack_height) / 2 / $m4_pitch) * $m4_pitch}]
