@@ -444,11 +444,15 @@ ports, and the top has 8 chains of its own, so the top has 40 scan inputs and
 Floorplan
 ---------
 
-The die is a strip of about 475 x 79 um (6.0:1) between the mesh stop on the
+The core is a strip of 516.1 x 85.9 um (6.0:1) between the mesh stop on the
 north long edge and the link layer on the south. From west to east it holds
-``u_bank0``, ``u_bank1``, the top's middle region, ``u_bank2`` and ``u_bank3``,
-with channels of 10 um (at most 12) between neighbours. Each partition is
-about 91 x 75 um. ``u_bank2`` and ``u_bank3`` are placed R0 and ``u_bank0`` and
+``u_bank0``, ``u_bank1``, the top's middle region (70 um), ``u_bank2`` and
+``u_bank3``, with channels of 10 um (at most 12) between neighbours and 2.16 um
+margins. Each partition is 100.44 x 81.54 um. The plan's first estimate was
+475 x 79 um with partitions of 91 x 75 um. The first synthesis gave partitions
+of 3,881 um2 of cells once the flops are scan flops, so at 52% utilization a
+partition needs 7,993 um2 of core with its macros, and a core 80.46 um tall
+keeps the strip at 6:1. ``u_bank2`` and ``u_bank3`` are placed R0 and ``u_bank0`` and
 ``u_bank1`` mirrored (MY), so each partition's port edge (its west edge in R0)
 faces the middle region. Inside a partition the two macros stand against the
 far edge, pins facing the logic, and the entry array sits between them and
@@ -513,5 +517,12 @@ Sizing
 The plan estimates 22,000 instances per partition and 14,000 in the top,
 102,000 in all. The partition is dominated by the entry flops (5,504) and the
 compare (128 x 32 bits). ``TRACKER_ENTRIES`` may be set between 96 and 128 to
-bring the partition nearest 22,000 instances once the first synthesis is
-counted.
+bring the partition nearest 22,000 instances.
+
+Synthesis gives 20,998 cells for the partition at 128 entries, 18,541 at 112
+and 16,075 at 96, so ``TRACKER_ENTRIES`` stays 128. Every ASAP7 flop has only
+an inverted output, so about 6,200 of the partition's cells are the inverters
+that keep the registers at the RTL's polarity. The top's own logic gives
+13,261 cells. After placement, with buffers, hold repair and scan, the block
+holds about 110,000 instances (4 x 22,813 in the partitions and 19,020 in the
+top).

@@ -1,0 +1,135 @@
+Runs
+====
+
+One row per run that decided something, failed ones too. The record of each
+is in the folder of its level. Timing is at SS with 5% OCV and 35 ps setup
+uncertainty for setup, and at FF for hold once the clock tree is built
+(before that, ideal clocks at SS). "Markers" are the router checker's, and
+"overflow" counts global-route gcell edges over the cut capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 26 10 9 6 9 8 7 17
+
+   * - run
+     - level
+     - change
+     - stage reached
+     - setup WNS (ps)
+     - TNS
+     - hold WNS (ps)
+     - overflow
+     - markers
+     - area
+   * - P1
+     - partition
+     - first synthesis, 27,931 cells
+     - placement
+     - +96.6
+     - 0
+     - +19.0
+     -
+     -
+     - core 118.75 x 74.52 um, 57.3%
+   * - P2
+     - partition
+     - tag clock gate per entry, 20,998 cells; sizes 96, 112, 128
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,881 um2 of cells
+   * - P3
+     - partition
+     - floorplan from P2, ports by the top's halves
+     - placement
+     - +148.2
+     - 0
+     - +17.5
+     -
+     -
+     - core 99.36 x 80.46 um, 57.7%
+   * - P4
+     - partition
+     - scan chains stitched (8 of 778 to 779)
+     - placement
+     - +136.0
+     - 0
+     - +17.5
+     -
+     -
+     - 55.2%
+   * - T1
+     - top
+     - first placement with the partition's placed view
+     - floorplan (failed)
+     -
+     -
+     -
+     -
+     -
+     - 516.1 x 85.9 um core
+   * - T2
+     - top
+     - partitions stitched, scan_out timed; own chains stitched
+     - placement
+     - +70.2
+     - 0
+     - +20.1
+     -
+     -
+     - 39.8%
+   * - R1
+     - partition
+     - first clock tree and route; memories left on the tree
+     - GDS
+     - +63.0
+     - 0
+     - +9.9
+     - 4 to 13
+     - 1
+     - 58.6% with memories
+   * - R2
+     - partition
+     - tree slew aim 55 ps; first whole sign-off
+     - sign-off
+     - +81.2 (sign-off)
+     - 0
+     - +11.0
+     - 9
+     - 1
+     - 56.0% before filler
+   * - R3
+     - partition
+     - per-half starvation guard in the RTL
+     - sign-off
+     - +54.7 (sign-off)
+     - 0
+     - +10.9
+     - 1
+     - 1
+     -
+   * - R4
+     - partition
+     - memories one M4 pitch further apart
+     - GDS
+     - +123.1
+     - 0
+     - +11.5
+     -
+     - 0
+     -
+
+Records
+-------
+
+* ``hrt_tracker/p1_first_synthesis.rst``: P1 and P2, the cell count and the
+  choice of 128 entries.
+* ``hrt_tracker/p3_placement.rst``: P3, the partition's size.
+* ``hrt_tracker/r1_first_route.rst``, ``r2_routed_signoff.rst``,
+  ``r3_starvation_guard.rst``: the routed partition and its sign-off.
+* ``knifefish_hrt/t1_first_placement.rst``: T1 and T2.
+
+Pictures are in ``pictures/``.
