@@ -8,6 +8,9 @@ SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
 SCAN_BENCH_WRITER := scripts/scan_shift/write_bench.py
 SCAN_MACRO_MODELS := sim/models/fakeregfile_64x64.v sim/models/fakeram7_256x32.v
+# Placement in CI; the sign-off runs it on the final netlists, whose chains
+# carry the hold buffers of the clock tree and routing stages.
+SCAN_STAGE ?= 3_place
 
 # cell models
 # The kit models its RVT cells only. The LVT and SLVT cells share their
@@ -31,7 +34,7 @@ $(SCAN_BUILD)/cells/asap7_%.v: $(SCAN_KIT_MODELS)
 # chain of the bench passed.
 define scan_shift
 @mkdir -p $(SCAN_BUILD)/$(1)
-python3 $(SCAN_BENCH_WRITER) --top $(1) --netlist $(BUILD)/$(1)/3_place.v \
+python3 $(SCAN_BENCH_WRITER) --top $(1) --netlist $(BUILD)/$(1)/$(SCAN_STAGE).v \
   --chains $(BUILD)/$(1)/reports/3_place.scan_chains.rpt --seed $(SCAN_SEED) $(3) \
   --out $(SCAN_BUILD)/$(1)/scan_shift_tb.sv
 @echo "scan shift of $(1): running"
@@ -58,10 +61,10 @@ SCAN_TRACKER_OPTIONS := --clock clk --hold scan_en=1 --extra $(SCAN_EXTRA)
 SCAN_TOP_OPTIONS := --partition hrt_tracker=$(BUILD)/hrt_tracker/reports/3_place.scan_chains.rpt \
   --clock clk --clock cfg_clk --hold scan_en=1 --hold test_mode=1 --extra $(SCAN_EXTRA)
 
-scan-sim-hrt_tracker: $(SCAN_CELL_MODELS) $(BUILD)/hrt_tracker/3_place.v $(SCAN_BENCH_WRITER)
-	$(call scan_shift,hrt_tracker,$(BUILD)/hrt_tracker/3_place.v,$(SCAN_TRACKER_OPTIONS))
+scan-sim-hrt_tracker: $(SCAN_CELL_MODELS) $(BUILD)/hrt_tracker/$(SCAN_STAGE).v $(SCAN_BENCH_WRITER)
+	$(call scan_shift,hrt_tracker,$(BUILD)/hrt_tracker/$(SCAN_STAGE).v,$(SCAN_TRACKER_OPTIONS))
 
 # The partitions run from their own placed netlist.
-scan-sim-knifefish_hrt: $(SCAN_CELL_MODELS) $(BUILD)/knifefish_hrt/3_place.v $(BUILD)/hrt_tracker/3_place.v \
-    $(SCAN_BENCH_WRITER)
-	$(call scan_shift,knifefish_hrt,$(BUILD)/hrt_tracker/3_place.v $(BUILD)/knifefish_hrt/3_place.v,$(SCAN_TOP_OPTIONS))
+scan-sim-knifefish_hrt: $(SCAN_CELL_MODELS) $(BUILD)/knifefish_hrt/$(SCAN_STAGE).v \
+    $(BUILD)/hrt_tracker/$(SCAN_STAGE).v $(SCAN_BENCH_WRITER)
+	$(call scan_shift,knifefish_hrt,$(BUILD)/hrt_tracker/$(SCAN_STAGE).v $(BUILD)/knifefish_hrt/$(SCAN_STAGE).v,$(SCAN_TOP_OPTIONS))
