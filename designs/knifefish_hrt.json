@@ -37,7 +37,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=fill", "+test=chains", "+test=chains +seed=2",
                  "+test=backpressure", "+test=registers", "+test=bad_completions",
-                 "+test=core_reset", "+test=cfg_reset", "+test=both_resets", "+test=starvation"]
+                 "+test=core_reset", "+test=cfg_reset", "+test=both_resets", "+test=starvation",
+                 "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hrt_model.sv",

@@ -126,10 +126,11 @@ package hrt_tb_pkg;
       gap_loaded = 0;
     endfunction
 
-    function void reset_rise(longint e0_edge);
-      for (int i = 0; i < rsp_credits; i++) rsp_due.push_back(e0_edge + 2);
-      for (int i = 0; i < bnc_credits; i++) bnc_due.push_back(e0_edge + 2);
-      stray_edge = stray_grant ? e0_edge + 1 : -1;
+    // Grants start at the first edge that counts them, after a lost pulse
+    function void reset_rise(longint count_edge);
+      for (int i = 0; i < rsp_credits; i++) rsp_due.push_back(count_edge);
+      for (int i = 0; i < bnc_credits; i++) bnc_due.push_back(count_edge);
+      stray_edge = stray_grant ? count_edge - 1 : -1;
     endfunction
 
     function void drive(longint edge_number, bit active, ref core_inputs_t pins);
@@ -251,6 +252,17 @@ package hrt_tb_pkg;
     function void reset_fall();
       if (offering && !offer_bad) add(offer_index, 0, 0);
       offering = 0;
+    endfunction
+
+    // The completion of a request already taken, due at the given edge
+    function void complete_at(index_t index, longint due);
+      foreach (pending_index[i]) if (pending_index[i] == index && !pending_bad[i]) begin
+        pending_index.delete(i);
+        pending_due.delete(i);
+        pending_bad.delete(i);
+        break;
+      end
+      add(index, due, 0);
     endfunction
 
     // Offer the completion of this index before every other
@@ -397,10 +409,14 @@ package hrt_tb_pkg;
     longint watchdog_edges;
     int error_count;
 
-    // Core reset timeline
+    // Core reset timeline. The core is in reset from edge F + reset_edges
+    // and leaves it at edge E0 + reset_edges. reset_edges is 4 in functional
+    // mode and 2 with test_mode at 1, where the pins drive the resets.
     int reset_hold;
     longint f_edge, e0_edge;
     bit reset_low;
+    bit test_mode;
+    int reset_edges;
 
     // Link request stability
     bit link_waiting;
@@ -428,6 +444,8 @@ package hrt_tb_pkg;
       f_edge = FAR;
       e0_edge = FAR;
       reset_low = 0;
+      test_mode = 0;
+      reset_edges = 4;
       link_waiting = 0;
       window_from = FAR;
       window_to = FAR;
@@ -450,11 +468,11 @@ package hrt_tb_pkg;
 
     // The coming edge is out of core reset and no reset starts at it
     function bit next_edge_active();
-      return !reset_low && reset_hold == 0 && edge_number >= e0_edge + 4;
+      return !reset_low && reset_hold == 0 && edge_number >= e0_edge + reset_edges;
     endfunction
 
     function bit in_core_reset();
-      return reset_low || edge_number < e0_edge + 4;
+      return reset_low || edge_number < e0_edge + reset_edges;
     endfunction
 
     // Core clock cycle
@@ -479,11 +497,11 @@ package hrt_tb_pkg;
         reset_low = 0;
         reset_hold = 0;
         e0_edge = x;
-        model.core_reset(f_edge, e0_edge);
-        mesh.reset_rise(e0_edge);
+        model.core_reset(f_edge, e0_edge, reset_edges);
+        mesh.reset_rise(e0_edge + reset_edges - 2);
       end
       pins.rst_n = !reset_low;
-      active = x >= e0_edge + 4 && !reset_low;
+      active = x >= e0_edge + reset_edges && !reset_low;
 
       // Mesh stop and link layer
       mesh.drive(x, active, pins);
@@ -499,16 +517,16 @@ package hrt_tb_pkg;
     function void check_edge(longint x, bit active, core_inputs_t pins, core_outputs_t outputs);
       bit ready;
 
-      // Outputs held low in core reset, from F+5 to E3
-      if (x >= f_edge + 5 && x <= e0_edge + 3) begin
+      // Outputs held low in core reset, from F+5 to E3 in functional mode
+      if (x >= f_edge + reset_edges + 1 && x <= e0_edge + reset_edges - 1) begin
         if (outputs.mesh_req_credit !== 1'b0 || outputs.mesh_bnc_valid !== 1'b0 ||
             outputs.mesh_rsp_valid !== 1'b0 || outputs.link_req_valid !== 1'b0 ||
             outputs.link_cpl_ready !== 1'b0)
           fail($sformatf("output not low in core reset (F at edge %0d)", f_edge));
       end
 
-      // Credits counted from E2, before the core leaves reset
-      if (x >= e0_edge + 2 && !reset_low) begin
+      // Credits counted from E2 in functional mode, before the core leaves reset
+      if (x >= e0_edge + reset_edges - 2 && !reset_low) begin
         if (active) begin
           // Ingress
           if (pins.mesh_req_valid) model.request(pins.mesh_req_flit, x);
@@ -529,7 +547,7 @@ package hrt_tb_pkg;
 
           // Completions
           ready = outputs.link_cpl_ready === 1'b1;
-          model.cpl_ready(ready, x, x > e0_edge + 4);
+          model.cpl_ready(ready, x, x > e0_edge + reset_edges);
           if (pins.link_cpl_valid && ready) begin
             void'(model.completion(pins.link_cpl_tag, pins.link_cpl_resp, x));
             if (x >= window_from && x < window_to) window_completions++;
@@ -586,9 +604,10 @@ package hrt_tb_pkg;
       end
       pins.cfg_rst_n = !cfg.in_reset;
 
-      // cfg_ack low from the fourth edge in reset to the third edge after it
-      if (y >= cfg.reset_first + 4 && y <= cfg.reset_end + 2 && cfg.reset_first >= 0 &&
-          ack !== 1'b0)
+      // cfg_ack low from the fourth edge in reset to the third edge after it.
+      // With test_mode at 1 the pin resets the cfg_clk half at its first edge.
+      if (cfg.reset_first >= 0 && y >= cfg.reset_first + (test_mode ? 1 : 4) &&
+          (cfg.in_reset || y <= cfg.reset_end + 2) && ack !== 1'b0)
         fail("cfg_ack not low in or just after the register-port reset");
 
       pins.cfg_req = 0;

@@ -160,7 +160,7 @@ module knifefish_hrt_tb;
   endtask
 
   task automatic cfg_read(int addr, output logic [31:0] data);
-    cfg_access(0, addr, '0);
+    cfg_access(0, addr, env.rng.next());
     data = env.cfg.last_read;
   endtask
 
@@ -183,13 +183,6 @@ module knifefish_hrt_tb;
     env.reset_hold = hold;
     while (!env.reset_low) @(posedge clk);
     while (env.reset_low) @(posedge clk);
-  endtask
-
-  task automatic write_range(int range, logic [45:0] base, logic [45:0] limit);
-    cfg_write(ADDR_RANGE + 4 * range, base[31:0]);
-    cfg_write(ADDR_RANGE + 4 * range + 1, {18'd0, base[45:32]});
-    cfg_write(ADDR_RANGE + 4 * range + 2, limit[31:0]);
-    cfg_write(ADDR_RANGE + 4 * range + 3, {18'd0, limit[45:32]});
   endtask
 
   // Home-map entries of the traffic, range 0 over the upper half of the line
@@ -339,22 +332,57 @@ module knifefish_hrt_tb;
     check_quiet(1);
   endtask
 
+  // The link takes nothing while the banks fill. The first bank's requests
+  // fill the link queue, so the heads of the other banks wait from entry 8 up,
+  // in both halves, and are read out once the link takes requests again.
+  task automatic fill_stalled(int first_bank, int first_count, int count, ref line_t lines[BANKS][$]);
+    int total;
+    env.link.delay_min = 1000000;
+    env.link.delay_max = 1000000;
+    env.link.ready_percent = 0;
+    total = env.link.outstanding() + first_count + (BANKS - 1) * count;
+    for (int b = 0; b < BANKS; b++)
+      env.distinct_lines(b, b == first_bank ? first_count : count, lines[b]);
+    for (int i = 0; i < first_count; i++) env.send(lines[first_bank][i]);
+    for (int i = 0; i < count; i++)
+      for (int b = 0; b < BANKS; b++) if (b != first_bank) env.send(lines[b][i]);
+    wait_ingress_drained(2000);
+    cycles(40);
+    env.link.ready_percent = 100;
+    wait_link_outstanding(total, 4000);
+    if (env.link.outstanding() != total)
+      env.fail("tracker indices on the link are not all distinct");
+  endtask
+
+  // Entries 0 to 7 of each bank complete, and followers of the lines in
+  // entries 120 to 127 take them, so the top entries link to low ones
+  task automatic follow_top_entries();
+    longint start;
+    line_t follow[$];
+    start = env.edge_number + 4;
+    for (int e = 0; e < 8; e++)
+      for (int b = 0; b < BANKS; b++) begin
+        env.link.complete_at(index_t'(b * (1 << ENTRY_BITS) + e), start + b + 4 * e);
+        follow.push_back(env.model.outstanding[b * (1 << ENTRY_BITS) + TRACKER_ENTRIES - 8 + e].line);
+      end
+    foreach (follow[i]) env.send(follow[i]);
+    wait_ingress_drained(400);
+  endtask
+
   // Every entry of every bank outstanding at once, then a full bank holding the ingress
   task automatic test_fill();
     line_t lines[BANKS][$];
+    line_t storm[BANKS][$];
     line_t extra;
     int unsigned bounces;
-    env.link.hold = 1;
-    env.link.ready_percent = 80;
+    int unsigned taken;
     power_up();
     setup();
-    for (int b = 0; b < BANKS; b++) env.distinct_lines(b, TRACKER_ENTRIES, lines[b]);
-    for (int i = 0; i < TRACKER_ENTRIES; i++)
-      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
-    wait_link_outstanding(BANKS * TRACKER_ENTRIES, 4000);
-    if (env.link.outstanding() != BANKS * TRACKER_ENTRIES)
-      env.fail("tracker indices on the link are not all distinct");
-    wait_ingress_drained(200);
+    chain_sweep();
+    mirror_sweep();
+    fill_stalled(3, TRACKER_ENTRIES, TRACKER_ENTRIES, lines);
+    follow_top_entries();
+    env.link.ready_percent = 80;
 
     // A 129th request to bank 2 stops the ingress, and the bounce behind it waits
     extra = env.remote_line(2);
@@ -362,8 +390,9 @@ module knifefish_hrt_tb;
     env.send(env.local_line());
     env.send(env.remote_line(1));
     bounces = env.model.bounces_total;
+    taken = env.link.taken_total;
     cycles(120);
-    if (env.model.bounces_total != bounces || env.link.taken_total != BANKS * TRACKER_ENTRIES)
+    if (env.model.bounces_total != bounces || env.link.taken_total != taken)
       env.fail("traffic passed a request that found its bank full");
 
     // Completions come back at random while new requests and followers of
@@ -378,6 +407,66 @@ module knifefish_hrt_tb;
     end
     env.link.release_all(env.edge_number);
     check_quiet(1);
+
+    // Bank 0 fills the link queue this time
+    fill_stalled(0, 80, 100, storm);
+    env.link.delay_min = 1;
+    env.link.delay_max = 30;
+    env.link.release_all(env.edge_number);
+    check_quiet(1);
+  endtask
+
+  // Four chains per bank through every entry, entry n linked to entry n + 4.
+  // Every eighth request is a false match of its chain's line.
+  task automatic chain_sweep();
+    line_t lines[BANKS][$];
+    env.link.delay_min = 1000000;
+    env.link.delay_max = 1000000;
+    for (int b = 0; b < BANKS; b++) env.distinct_lines(b, 4, lines[b]);
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      for (int b = 0; b < BANKS; b++)
+        env.send(i % 8 == 7 ? env.false_match(lines[b][i % 4]) : lines[b][i % 4]);
+    wait_ingress_drained(2000);
+    wait_link_outstanding(BANKS * 4, 200);
+    env.link.delay_min = 1;
+    env.link.delay_max = 12;
+    env.link.release_all(env.edge_number);
+    drain(8000);
+  endtask
+
+  // Links that are the complement of those of chain_sweep, entry n linked to
+  // entry 123 - n. Entries 0 to 61 take distinct lines and 62 to 123 their
+  // followers in reverse order. Once entries 0 to 61 complete, second
+  // followers take them again, each linked from the first follower of its
+  // line at entry 123 - n.
+  task automatic mirror_sweep();
+    line_t lines[BANKS][$];
+    longint due;
+    int count;
+    count = (TRACKER_ENTRIES - 4) / 2;
+    env.link.delay_min = 1000000;
+    env.link.delay_max = 1000000;
+    for (int b = 0; b < BANKS; b++) env.distinct_lines(b, count + 4, lines[b]);
+    for (int i = 0; i < count; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    for (int i = count - 1; i >= 0; i--)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    for (int i = count; i < count + 4; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    wait_ingress_drained(2000);
+    wait_link_outstanding(BANKS * (count + 4), 400);
+    due = env.edge_number + 4;
+    for (int e = 0; e < count; e++)
+      for (int b = 0; b < BANKS; b++) env.link.complete_at(index_t'(b * (1 << ENTRY_BITS) + e), due++);
+    wait_edge(due + 20);
+    wait_link_outstanding(BANKS * (count + 4), 400);
+    for (int i = 0; i < count; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    wait_ingress_drained(2000);
+    env.link.delay_min = 1;
+    env.link.delay_max = 12;
+    env.link.release_all(env.edge_number);
+    drain(4000);
   endtask
 
   // Same-line chains, false matches and requests that meet completions
@@ -419,7 +508,61 @@ module knifefish_hrt_tb;
     end
     drain();
     meet_sweep();
+    release_sweep();
     check_quiet(1);
+  endtask
+
+  // Completions of the given entries of every bank, one per edge from the
+  // given edge on, each met by a follower of its line sent three edges
+  // earlier. By the stage tables of the Knifefish-HRT specification (Request
+  // path, Completion path) that follower is in its bank's compare (A1) in the
+  // cycle of the release (T1), and rule 2 of its release rules says it must
+  // not match. Returns the edge after the last completion.
+  function automatic longint meet_entries(int first, int last, longint start);
+    longint due;
+    due = start;
+    for (int e = first; e <= last; e++)
+      for (int b = 0; b < BANKS; b++) begin
+        int index;
+        index = b * (1 << ENTRY_BITS) + e;
+        env.link.complete_at(index_t'(index), due);
+        env.mesh.push(env.make_flit(env.model.outstanding[index].line), 0, 0, due - 3);
+        due++;
+      end
+    return due;
+  endfunction
+
+  task automatic wait_edge(longint edge_number);
+    while (env.edge_number < edge_number) @(posedge clk);
+  endtask
+
+  // The release rule at every entry: all entries fill with distinct lines,
+  // entries 0 to 15 are freed to give the followers room, then every entry's
+  // completion meets a follower, entries 0 to 15 last (they then hold
+  // followers of the first round).
+  task automatic release_sweep();
+    line_t lines[BANKS][$];
+    longint due;
+    env.link.ready_percent = 100;
+    env.mesh.offer_percent = 100;
+    env.link.delay_min = 1000000;
+    env.link.delay_max = 1000000;
+    for (int b = 0; b < BANKS; b++) env.distinct_lines(b, TRACKER_ENTRIES, lines[b]);
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    wait_link_outstanding(BANKS * TRACKER_ENTRIES, 4000);
+    due = env.edge_number + 4;
+    for (int e = 0; e < 16; e++)
+      for (int b = 0; b < BANKS; b++) env.link.complete_at(index_t'(b * (1 << ENTRY_BITS) + e), due++);
+    wait_edge(due + 20);
+    due = meet_entries(16, TRACKER_ENTRIES - 1, env.edge_number + 8);
+    wait_edge(due + 40);
+    due = meet_entries(0, 15, env.edge_number + 8);
+    wait_edge(due + 40);
+    env.link.delay_min = 1;
+    env.link.delay_max = 40;
+    env.link.release_all(env.edge_number);
+    drain(6000);
   endtask
 
   // A follower reaches the ingress from six cycles before to eight cycles
@@ -474,10 +617,38 @@ module knifefish_hrt_tb;
     check_quiet(1);
   endtask
 
+  function automatic bit listed(logic [7:0] entry, ref logic [7:0] homes[$]);
+    foreach (homes[i]) if (homes[i] == entry) return 1;
+    return 0;
+  endfunction
+
+  // A range of up to 600 lines in the upper half of the line space, clear of
+  // the ranges before it, whose neighbour lines use written home-map entries
+  function automatic void pick_range(int r, ref line_t base[RANGES], ref line_t limit[RANGES],
+                                     ref logic [7:0] homes[$]);
+    bit clear;
+    do begin
+      base[r] = {1'b1, 45'(env.rng.next())};
+      clear = base[r] > 46'h2000_0000_0000 && base[r] < 46'h3FFF_FFFF_F000 &&
+              listed(home_hash(base[r] - 1), homes);
+      if (clear) begin
+        clear = 0;
+        for (int tries = 0; tries < 200 && !clear; tries++) begin
+          limit[r] = base[r] + 46'(env.rng.below(600));
+          clear = listed(home_hash(limit[r] + 1), homes);
+        end
+      end
+      for (int q = 0; q < r; q++)
+        if (base[r] <= limit[q] + 1 && base[q] <= limit[r] + 1) clear = 0;
+    end while (!clear);
+  endfunction
+
   // Register map, home map, CONTROL and the ingress switch
   task automatic test_registers();
     int unmapped[$];
     line_t lines[$];
+    line_t base[RANGES], limit[RANGES];
+    logic [7:0] homes[$];
     power_up();
 
     // STATUS after power-up, then write 1 to clear
@@ -486,52 +657,56 @@ module knifefish_hrt_tb;
     cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     cfg_check(ADDR_STATUS);
 
-    // Range words, RANGE_ENABLE, CONTROL and DROP_COUNT with unlisted bits set,
-    // unmapped addresses and home-map entries. Everything is read back after
-    // the last write, so a write that lands on a second register shows.
-    for (int a = ADDR_RANGE; a < ADDR_RANGE + RANGES * 4; a++) cfg_write(a, env.rng.next());
-    cfg_write(ADDR_RANGE_ENABLE, 32'hFFFF_5AC3);
+    // Sixteen ranges in the upper half of the line space and the other
+    // registers, with unlisted bits set, then unmapped addresses and home-map
+    // entries. Reads carry write data too. Everything is read back after the
+    // last write, so a write that lands on a second register shows.
+    homes.delete();
+    while (homes.size() < 4) begin
+      logic [7:0] entry;
+      entry = env.rng.below(HOME_MAP_ENTRIES);
+      if (!listed(entry, homes)) homes.push_back(entry);
+    end
+    for (int r = 0; r < RANGES; r++) pick_range(r, base, limit, homes);
+    for (int r = 0; r < RANGES; r++) begin
+      cfg_write(ADDR_RANGE + 4 * r, base[r][31:0]);
+      cfg_write(ADDR_RANGE + 4 * r + 1, {18'(env.rng.next()), base[r][45:32]});
+      cfg_write(ADDR_RANGE + 4 * r + 2, limit[r][31:0]);
+      cfg_write(ADDR_RANGE + 4 * r + 3, {18'(env.rng.next()), limit[r][45:32]});
+    end
+    cfg_write(ADDR_RANGE_ENABLE, {16'(env.rng.next()), 16'hFFFF});
     cfg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
     cfg_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
     unmapped = '{'h144, 'h1FF, 'h200, 'h3FF};
     foreach (unmapped[i]) cfg_write(unmapped[i], 32'hFFFF_FFFF);
-    for (int i = 0; i < 3; i++) begin
-      int entry;
-      entry = env.rng.below(HOME_MAP_ENTRIES);
-      cfg_write(entry, env.rng.next());
-      cfg_write(entry, env.rng.next());
-      unmapped.push_back(entry);
+    foreach (homes[i]) begin
+      cfg_write(homes[i], env.rng.next());
+      cfg_write(homes[i], env.rng.next());
+      unmapped.push_back(homes[i]);
     end
     for (int a = ADDR_RANGE; a < ADDR_RANGE + RANGES * 4; a++) cfg_check(a);
     cfg_check(ADDR_RANGE_ENABLE);
     cfg_check(ADDR_CONTROL);
     cfg_check(ADDR_DROP_COUNT);
     foreach (unmapped[i]) cfg_check(unmapped[i]);
-    cfg_write(ADDR_RANGE_ENABLE, 32'h0);
 
-    // Range edges: a line at BASE or LIMIT is local, one just outside is not
-    for (int r = 0; r < 4; r++) begin
-      logic [45:0] base, limit;
-      base = {1'b1, 45'(env.rng.next())};
-      limit = base + 46'(env.rng.between(1, 1000));
-      if (limit < base) limit = base;
-      write_range(r * 5, base, limit);
-      lines.push_back(base - 1);
-      lines.push_back(base);
-      lines.push_back(limit);
-      lines.push_back(limit + 1);
-    end
-    write_range(3, 46'h3000_0000_0000, 46'h3FFF_FFFF_FFFF);
-    cfg_write(ADDR_RANGE_ENABLE, 32'h0000_8421);
-    lines.push_back(46'h3000_0000_0000);
-    lines.push_back(46'h3123_4567_89AB);
-    foreach (lines[i]) begin
-      cfg_write(home_hash(lines[i]), env.rng.next());
+    // Range edges with every range enabled, then with some: a line at BASE or
+    // LIMIT is local, one just outside is not
+    for (int r = 0; r < RANGES; r++) begin
+      lines.push_back(base[r] - 1);
+      lines.push_back(base[r]);
+      lines.push_back(limit[r]);
+      lines.push_back(limit[r] + 1);
+      lines.push_back(base[r] + 46'(env.rng.below(int'(limit[r] - base[r]) + 1)));
     end
     env.port_id = env.rng.below(16);
     enable_ingress(1);
-    foreach (lines[i]) env.send(lines[i], env.rng.below(3));
-    drain();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) cfg_write(ADDR_RANGE_ENABLE, env.rng.next());
+      lines.shuffle();
+      foreach (lines[i]) env.send(lines[i], env.rng.below(3));
+      drain();
+    end
 
     // PORT_ID and home-map entries change under traffic
     cfg_write(ADDR_RANGE_ENABLE, 32'h0);
@@ -674,10 +849,23 @@ module knifefish_hrt_tb;
     check_quiet(1);
   endtask
 
+  // A register-port reset at the given cfg_clk edge of a write, then a
+  // write and two reads queued during the reset
+  task automatic cfg_reset_in_write(int position, bit check_status);
+    while (env.cfg.busy()) @(posedge clk);
+    env.cfg.reset_after_start = position;
+    env.cfg.push(1, 8'hF8, env.rng.next());
+    while (env.cfg.reset_after_start >= 0 || env.cfg.busy() && !env.cfg.in_reset) @(posedge clk);
+    env.cfg.push(1, 8'hF9, env.rng.next());
+    env.cfg.push(0, 8'hF9, env.rng.next());
+    env.cfg.push(0, 8'hF8, env.rng.next());
+    while (env.cfg.busy()) @(posedge clk);
+    if (check_status) cfg_check(ADDR_STATUS);
+  endtask
+
   // Register-port reset in every cfg_clk cycle of a transfer, under traffic
   task automatic test_cfg_reset();
     int length;
-    logic [31:0] value;
     env.link.ready_percent = 80;
     env.link.delay_min = 2;
     env.link.delay_max = 30;
@@ -688,19 +876,7 @@ module knifefish_hrt_tb;
     cfg_write(8'hF8, env.rng.next());
     cfg_check(8'hF8);
     length = env.cfg.last_total;
-    for (int k = 0; k <= length; k++) begin
-      while (env.cfg.busy()) @(posedge clk);
-      env.cfg.reset_after_start = k;
-      env.cfg.push(1, 8'hF8, env.rng.next());
-      while (env.cfg.reset_after_start >= 0 || env.cfg.busy() && !env.cfg.in_reset) @(posedge clk);
-      // Queued during the reset, so it starts in the first cycle after
-      value = env.rng.next();
-      env.cfg.push(1, 8'hF9, value);
-      env.cfg.push(0, 8'hF9, '0);
-      env.cfg.push(0, 8'hF8, '0);
-      while (env.cfg.busy()) @(posedge clk);
-      if (k == 0) cfg_check(ADDR_STATUS);
-    end
+    for (int k = 0; k <= length; k++) cfg_reset_in_write(k, k == 0);
 
     // A request presented during a long register-port reset changes PORT_ID
     // under traffic, and must not land before the reset ends
@@ -714,6 +890,41 @@ module knifefish_hrt_tb;
     while (env.cfg.busy()) @(posedge clk);
     env.cfg.present_in_reset = 0;
     cfg_check(ADDR_CONTROL);
+    check_quiet(1);
+  endtask
+
+  // test_mode at 1 and scan_en at 0. The resets come straight from their
+  // pins, so the core is in reset from edge F+2 to E2, mesh credits count
+  // from E0, and each register-port half is reset at its first edge.
+  task automatic test_test_mode();
+    int length;
+    env.link.delay_min = 20;
+    env.link.delay_max = 80;
+    env.link.ready_percent = 80;
+    power_up();
+    setup();
+    queue_mixed(300, 20, 2, 15);
+    cycles(100);
+    cfg_write(8'hF8, env.rng.next());
+    length = env.cfg.last_length;
+    cfg_reset_in_write(0, 1);
+    cfg_reset_in_write(length / 2, 1);
+    cfg_reset_in_write(length, 1);
+    cfg_reset_in_write(length + 2, 1);
+    for (int round = 0; round < 3; round++) begin
+      queue_mixed(200, 20, 2, 15);
+      cycles(env.rng.between(100, 200));
+      pick_reset_credits();
+      if (round == 2) begin
+        env.cfg.push(1, 8'hF6, env.rng.next());
+        cycles(env.rng.between(1, 10));
+        env.cfg.reset_hold = 4;
+      end
+      core_reset(4 + round);
+      after_core_reset();
+      queue_mixed(60, 50, 0, 0);
+      drain();
+    end
     check_quiet(1);
   endtask
 
@@ -753,31 +964,40 @@ module knifefish_hrt_tb;
     check_quiet(1);
   endtask
 
-  // Completions every cycle in one bank while a released request waits
+  // Completions every cycle in the waiter's half of bank 0 while new heads
+  // keep coming. Half 0 is full of requests that stay outstanding, so every
+  // new request of bank 0 takes an entry in half 1, beside the waiter, and
+  // its completion reads that half.
   task automatic test_starvation();
     line_t lines[$];
     line_t waiting;
-    env.link.delay_min = 1;
-    env.link.delay_max = 1;
+    longint due;
+    env.link.delay_min = 1000000;
+    env.link.delay_max = 1000000;
     power_up();
     setup();
-    env.link.hold = 1;
-    env.distinct_lines(0, 100 + 500, lines);
+    env.distinct_lines(0, HALF_ENTRIES + 24 + 800 + 1, lines);
     waiting = lines.pop_front();
-    for (int i = 0; i < 100; i++) env.send(lines.pop_front());
+    for (int i = 0; i < HALF_ENTRIES + 24; i++) env.send(lines.pop_front());
     env.send(waiting);
     env.send(waiting);
-    wait_link_outstanding(101, 2000);
+    wait_link_outstanding(HALF_ENTRIES + 25, 2000);
     wait_ingress_drained(200);
     cycles(20);
 
-    // The first of the pair completes first, then the stream starts
-    foreach (env.link.pending_due[i]) env.link.pending_due[i] = 0;
+    // The first of the pair completes first, then the other requests of
+    // half 1 and the stream
+    env.link.delay_min = 1;
+    env.link.delay_max = 1;
+    due = env.edge_number;
     foreach (env.model.outstanding[index])
-      if (env.model.outstanding[index].line == waiting) env.link.prioritize(index);
-    env.model.starvation_bound = 200;
+      if (env.model.outstanding[index].line == waiting) env.link.complete_at(index_t'(index), due++);
+    for (int e = HALF_ENTRIES; e < HALF_ENTRIES + 24; e++) env.link.complete_at(index_t'(e), due++);
+    env.model.starvation_bound = 400;
     foreach (lines[i]) env.send(lines[i]);
-    env.link.hold = 0;
+    while (!env.mesh.idle()) @(posedge clk);
+    cycles(100);
+    env.link.release_all(env.edge_number);
     check_quiet(1);
   endtask
 
@@ -799,6 +1019,12 @@ module knifefish_hrt_tb;
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
       "starvation": test_starvation();
+      "test_mode": begin
+        env.test_mode = 1;
+        env.reset_edges = 2;
+        test_mode = 1;
+        test_test_mode();
+      end
       default: env.fail($sformatf("no test named %s", test));
     endcase
     finish_run();
