@@ -14,7 +14,8 @@ SIM_BUDGET_S ?= 40
 # +period_ns is added last to each.
 SIM_RUNS ?= test=workload test=fill test=chains test=chains,seed=2 \
             test=backpressure test=registers test=bad_completions \
-            test=core_reset test=cfg_reset test=both_resets test=starvation
+            test=core_reset test=cfg_reset test=both_resets test=starvation \
+            test=test_mode
 SIM_RANDOM_START_RUN ?= test=fill
 
 # Design files first, the package ahead of the rest, then the bench
