@@ -266,7 +266,7 @@ block takes at most one completion per cycle and never stalls a completion
 after taking it.
 
 A completion taken at edge t whose tag names a tracked request that has been
-sent on the link is answered by ``mesh_rsp_valid`` and ``mesh_rsp_data`` in
+issued is answered by ``mesh_rsp_valid`` and ``mesh_rsp_data`` in
 the cycle after edge t+6. A monitor that samples both at rising edges sees the
 response at edge t+7. Responses therefore leave in the order in which their
 completions were taken. The block's completion latency, from its completion
@@ -279,9 +279,18 @@ that request becomes the head of its chain and is sent on the link.
 
 A completion is dropped when its tag names an entry that does not exist (entry
 ``>= TRACKER_ENTRIES``), is free, or holds a request that has not yet been
-sent on the link. A dropped completion gives no response, frees nothing,
-releases nothing, returns its reserved return credit and adds one to
-``DROP_COUNT``.
+issued. A dropped completion gives no response, frees nothing, releases
+nothing, returns its reserved return credit and adds one to ``DROP_COUNT``.
+
+A request is issued when it leaves its bank for the egress queue, which is
+some cycles before ``link_req_valid`` shows it and before the link layer takes
+it. So a completion for a request that is still waiting in its bank, chained or
+pending, is dropped, and one for a request that is in the egress queue is
+answered as its completion. The testbench can tell the two apart only where
+the request has been taken by the link (issued, answered) or has not yet been
+allocated (the entry is free, dropped). Between those points the outcome of a
+stray completion is not specified. A link layer that follows the protocol
+never sends one, since it completes only requests it has taken.
 
 Credit channels towards the mesh
 --------------------------------
@@ -351,12 +360,12 @@ Ordering where requests meet
      - entry n can be reused by a request at the earliest one cycle after the
        completion's release. The link flit of the new request carries index n
        again. A second completion for the old request is then taken as the new
-       request's completion if the new request has been sent, which is why the
-       link layer must send exactly one completion per request.
+       request's completion if the new request has been issued, which is why
+       the link layer must send exactly one completion per request.
    * - two completions for one request
      - the first is answered. The second is dropped and counted if the entry
-       is then free or not yet sent again (see above).
-   * - a completion for a request that is tracked but not yet sent
+       is then free or holds a request that has not been issued (see above).
+   * - a completion for a request that is tracked but not yet issued
      - dropped and counted. The request stays tracked and is sent later.
    * - completions and released requests competing in one bank
      - completions are never delayed. A released request waits for a cycle in
