@@ -50,6 +50,35 @@ package hrt_model_pkg;
     endfunction
   endclass
 
+  // A completion taken at one edge and the response it may give. An open
+  // completion names an entry that may hold an issued request the link has
+  // not taken yet: it is answered for one of its candidates or dropped.
+  class hrt_answer;
+    index_t index;
+    logic [RESP_BITS-1:0] resp;
+    longint cpl_edge;
+    longint due;
+    header_t data;
+    bit open;
+    hrt_request candidates[$];
+    int unsigned clears_at;
+
+    function new(index_t index, logic [RESP_BITS-1:0] resp, longint cpl_edge);
+      this.index = index;
+      this.resp = resp;
+      this.cpl_edge = cpl_edge;
+      due = cpl_edge + RESPONSE_EDGES;
+      open = 0;
+    endfunction
+
+    function header_t response_for(hrt_request item);
+      header_t value;
+      value = item.header();
+      value[OPCODE_LSB +: 4] = resp;
+      return value;
+    endfunction
+  endclass
+
   // Values of one register and the edges between which each may land.
   // A write is sure to have landed once its acknowledge is seen. A maybe
   // record is a write that may never land (abandoned, or cut by a reset), so
@@ -123,15 +152,15 @@ package hrt_model_pkg;
     int range_writes_open;
     int unsigned drop_low, drop_high;
     int unsigned drop_low_at_begin = 0;
+    int unsigned drop_clears = 0;
 
     // Traffic
     hrt_request tracked[$];
     hrt_request outstanding[int];
+    hrt_request answered_unsent[$];
     mesh_flit_t bounce_flit[$];
     longint bounce_arrival[$];
-    header_t response_data[$];
-    longint response_due[$];
-    longint response_cpl_edge[$];
+    hrt_answer answers[$];
 
     // Credit accounting since the last core reset
     longint first_counted_edge;
@@ -144,6 +173,7 @@ package hrt_model_pkg;
     int starvation_bound;
     int max_latency;
     int unsigned responses_total, drops_total, bounces_total, link_total, chained_total;
+    int unsigned checked_drops, open_total, open_answered;
     int longest_wait;
     string errors[$];
 
@@ -155,6 +185,9 @@ package hrt_model_pkg;
       max_latency = -1;
       responses_total = 0;
       drops_total = 0;
+      checked_drops = 0;
+      open_total = 0;
+      open_answered = 0;
       bounces_total = 0;
       link_total = 0;
       chained_total = 0;
@@ -175,11 +208,10 @@ package hrt_model_pkg;
       drop_high = 0;
       tracked.delete();
       outstanding.delete();
+      answered_unsent.delete();
       bounce_flit.delete();
       bounce_arrival.delete();
-      response_data.delete();
-      response_due.delete();
-      response_cpl_edge.delete();
+      answers.delete();
       first_counted_edge = e2;
       ingress_granted = 0;
       ingress_flits = 0;
@@ -221,7 +253,12 @@ package hrt_model_pkg;
       if (write && addr == ADDR_CONTROL) control.begin_write(data & CONTROL_MASK, edge_number);
       if (write && addr == ADDR_STATUS && data[0]) status.begin_write('0, edge_number);
       if (write && (in_range_block(addr) || addr == ADDR_RANGE_ENABLE)) range_writes_open++;
-      if (write && addr == ADDR_DROP_COUNT) drop_high = 0;
+      // An open completion may still be counted after the clear lands
+      if (write && addr == ADDR_DROP_COUNT) begin
+        drop_clears++;
+        drop_high = 0;
+        foreach (answers[i]) if (answers[i].open) drop_high++;
+      end
     endfunction
 
     // A write seen acknowledged. Uncertain writes were cut by a reset.
@@ -356,33 +393,14 @@ package hrt_model_pkg;
       if (edge_number >= first_counted_edge) bnc_seen++;
     endfunction
 
-    // A link request taken at this edge
-    function void link_request(link_flit_t flit, longint edge_number);
-      hrt_request item;
-      int position;
+    // Fields of a link flit other than the header
+    function void check_link_flit(hrt_request item, link_flit_t flit, longint edge_number);
       logic [31:0] seen[$];
       bit ok;
       index_t index;
-      link_total++;
-      position = -1;
-      foreach (tracked[i]) if (!tracked[i].sent && tracked[i].header() === flit[63:0]) begin
-        position = i;
-        break;
-      end
-      if (position < 0) begin
-        fail($sformatf("link request %032h matches no waiting request", flit));
-        return;
-      end
-      item = tracked[position];
       index = flit[72:64];
       if (index[ENTRY_BITS +: BANK_BITS] !== item.bank)
         fail($sformatf("link index %03h for a request of bank %0d", index, item.bank));
-      if ($isunknown(index)) begin
-        fail("link index unknown");
-        return;
-      end
-      if (outstanding.exists(int'(index)))
-        fail($sformatf("link index %03h is already outstanding", index));
       home[home_hash(item.line)].allowed(item.arrival, edge_number, seen);
       if (seen.size() > 0) begin
         ok = 0;
@@ -397,6 +415,47 @@ package hrt_model_pkg;
       foreach (seen[i]) if (flit[111:108] === seen[i][7:4]) ok = 1;
       if (!ok) fail($sformatf("link port field %h, expected %h", flit[111:108], seen[0][7:4]));
       if (flit[127:112] !== '0) fail($sformatf("link flit bits 127:112 are %04h", flit[127:112]));
+    endfunction
+
+    // A link request taken at this edge
+    function void link_request(link_flit_t flit, longint edge_number);
+      hrt_request item;
+      int position;
+      index_t index;
+      link_total++;
+      index = flit[72:64];
+      if ($isunknown(index)) begin
+        fail("link index unknown");
+        return;
+      end
+      position = -1;
+      foreach (tracked[i]) if (!tracked[i].sent && tracked[i].header() === flit[63:0]) begin
+        position = i;
+        break;
+      end
+
+      // A request answered before the link took it is no longer tracked by
+      // the block, so its index may be in use again
+      if (position < 0) begin
+        foreach (answered_unsent[i]) if (answered_unsent[i].header() === flit[63:0]) begin
+          item = answered_unsent[i];
+          answered_unsent.delete(i);
+          check_link_flit(item, flit, edge_number);
+          if (index !== item.index)
+            fail($sformatf("link index %03h for a request answered as entry %03h", index,
+                           item.index));
+          check_not_held(item.arrival, "link request");
+          item.sent = 1;
+          item.sent_at = edge_number;
+          return;
+        end
+        fail($sformatf("link request %032h matches no waiting request", flit));
+        return;
+      end
+      item = tracked[position];
+      check_link_flit(item, flit, edge_number);
+      if (outstanding.exists(int'(index)))
+        fail($sformatf("link index %03h is already outstanding", index));
       for (int i = 0; i < position; i++) if (tracked[i].same_class(item)) begin
         fail($sformatf("link request for line %012h sent before the completion of line %012h (arrival edges %0d and %0d)",
                        item.line, tracked[i].line, item.arrival, tracked[i].arrival));
@@ -411,21 +470,33 @@ package hrt_model_pkg;
       outstanding[int'(index)] = item;
     endfunction
 
-    // A completion taken at this edge: answered, or dropped and counted
-    function bit completion(index_t index, logic [RESP_BITS-1:0] resp, longint edge_number);
-      hrt_request item;
-      header_t data;
-      cpl_taken++;
-      if ($isunknown({index, resp})) fail("bench drove an unknown completion");
-      if (!outstanding.exists(int'(index))) begin
-        cpl_dropped++;
-        drops_total++;
-        if (drop_low < 16'hFFFF) drop_low++;
-        if (drop_high < 16'hFFFF) drop_high++;
-        return 0;
+    // A request that an open completion may have answered
+    function bit may_be_answered(hrt_request item);
+      foreach (answers[i]) if (answers[i].open)
+        foreach (answers[i].candidates[k]) if (answers[i].candidates[k] == item) return 1;
+      return 0;
+    endfunction
+
+    // Requests that the entry of a completion at this edge may hold, issued
+    // but not yet taken by the link. A request waits in its bank, and is
+    // surely not issued, while an earlier request of its match class has not
+    // had its completion taken. One that arrives at this edge has no entry yet.
+    function void open_candidates(index_t index, longint edge_number, ref hrt_request found[$]);
+      bit waits;
+      found.delete();
+      if (index[ENTRY_BITS-1:0] >= TRACKER_ENTRIES) return;
+      foreach (tracked[i]) begin
+        if (tracked[i].sent || tracked[i].bank != index[ENTRY_BITS +: BANK_BITS] ||
+            tracked[i].arrival >= edge_number) continue;
+        waits = 0;
+        for (int j = 0; j < i && !waits; j++)
+          if (tracked[j].same_class(tracked[i]) && !may_be_answered(tracked[j])) waits = 1;
+        if (!waits) found.push_back(tracked[i]);
       end
-      item = outstanding[int'(index)];
-      outstanding.delete(int'(index));
+    endfunction
+
+    // The completion of a tracked request: free it and release its follower
+    function void finish(hrt_request item, longint edge_number);
       foreach (tracked[i]) if (tracked[i] == item) begin
         tracked.delete(i);
         break;
@@ -434,15 +505,66 @@ package hrt_model_pkg;
         tracked[i].eligible = edge_number;
         break;
       end
-      data = item.header();
-      data[OPCODE_LSB +: 4] = resp;
-      response_data.push_back(data);
-      response_due.push_back(edge_number + RESPONSE_EDGES);
-      response_cpl_edge.push_back(edge_number);
-      return 1;
     endfunction
 
-    // link_cpl_ready at this edge, against the return credits held and reserved
+    // A completion taken at this edge: answered, dropped and counted, or open
+    // until its response is due
+    function bit completion(index_t index, logic [RESP_BITS-1:0] resp, longint edge_number);
+      hrt_request item;
+      hrt_answer answer;
+      cpl_taken++;
+      if ($isunknown({index, resp})) fail("bench drove an unknown completion");
+      answer = new(index, resp, edge_number);
+      if (outstanding.exists(int'(index))) begin
+        item = outstanding[int'(index)];
+        outstanding.delete(int'(index));
+        finish(item, edge_number);
+        answer.data = answer.response_for(item);
+        answers.push_back(answer);
+        return 1;
+      end
+      open_candidates(index, edge_number, answer.candidates);
+      cpl_dropped++;
+      if (drop_high < 16'hFFFF) drop_high++;
+      if (answer.candidates.size() == 0) begin
+        drops_total++;
+        checked_drops++;
+        if (drop_low < 16'hFFFF) drop_low++;
+        return 0;
+      end
+      answer.open = 1;
+      answer.clears_at = drop_clears;
+      open_total++;
+      answers.push_back(answer);
+      return 0;
+    endfunction
+
+    // An open completion that the block answered for a request the link has not taken
+    function void answered_open(hrt_answer answer, hrt_request item);
+      foreach (tracked[i]) begin
+        if (tracked[i] == item) break;
+        if (tracked[i].same_class(item)) begin
+          fail($sformatf("completion taken at edge %0d answered for line %012h, which waits behind line %012h",
+                         answer.cpl_edge, item.line, tracked[i].line));
+          break;
+        end
+      end
+      finish(item, answer.cpl_edge);
+      item.index = answer.index;
+      answered_unsent.push_back(item);
+      open_answered++;
+      cpl_dropped--;
+      if (drop_high > drop_low) drop_high--;
+    endfunction
+
+    // An open completion with no response by its due edge was dropped
+    function void dropped_open(hrt_answer answer);
+      drops_total++;
+      if (answer.clears_at == drop_clears && drop_low < 16'hFFFF) drop_low++;
+    endfunction
+
+    // link_cpl_ready at this edge, against the return credits held and reserved.
+    // An open completion may have given its credit back.
     function void cpl_ready(bit ready, longint edge_number, bit lower_bound);
       int held_low, held_high;
       held_low = int'(rsp_counted) - int'(cpl_taken);
@@ -455,24 +577,39 @@ package hrt_model_pkg;
     endfunction
 
     function void response(header_t data, longint edge_number);
+      hrt_answer answer;
       int latency;
+      bit found;
       rsp_sent++;
       responses_total++;
       if (rsp_sent > rsp_seen) fail("response sent without a return credit");
-      if (response_data.size() == 0) begin
+      if (answers.size() == 0) begin
         fail($sformatf("unexpected response %016h", data));
         return;
       end
-      latency = int'(edge_number - response_cpl_edge[0]) - 1;
+      answer = answers.pop_front();
+      latency = int'(edge_number - answer.cpl_edge) - 1;
       if (latency > max_latency) max_latency = latency;
-      if (edge_number != response_due[0])
+      if (edge_number != answer.due)
         fail($sformatf("response at edge %0d for the completion taken at edge %0d (latency %0d)",
-                       edge_number, response_cpl_edge[0], latency));
-      if (data !== response_data[0])
-        fail($sformatf("response %016h, expected %016h", data, response_data[0]));
-      void'(response_data.pop_front());
-      void'(response_due.pop_front());
-      void'(response_cpl_edge.pop_front());
+                       edge_number, answer.cpl_edge, latency));
+      if (!answer.open) begin
+        if (data !== answer.data)
+          fail($sformatf("response %016h, expected %016h", data, answer.data));
+        return;
+      end
+      found = 0;
+      foreach (answer.candidates[k]) begin
+        hrt_request item;
+        item = answer.candidates[k];
+        if (!found && !item.sent && data === answer.response_for(item)) begin
+          foreach (tracked[i]) if (tracked[i] == item) found = 1;
+          if (found) answered_open(answer, item);
+        end
+      end
+      if (!found)
+        fail($sformatf("response %016h for the completion of entry %03h taken at edge %0d, which may only answer a request not yet taken by the link",
+                       data, answer.index, answer.cpl_edge));
     endfunction
 
     // Credits sampled at this edge become usable at later edges
@@ -482,12 +619,13 @@ package hrt_model_pkg;
 
     // Close an edge: missing responses, starvation, credit pipeline
     function void end_edge(longint edge_number);
-      if (response_due.size() > 0 && response_due[0] <= edge_number) begin
-        fail($sformatf("no response at edge %0d for the completion taken at edge %0d",
-                       response_due[0], response_cpl_edge[0]));
-        void'(response_data.pop_front());
-        void'(response_due.pop_front());
-        void'(response_cpl_edge.pop_front());
+      if (answers.size() > 0 && answers[0].due <= edge_number) begin
+        if (answers[0].open)
+          dropped_open(answers[0]);
+        else
+          fail($sformatf("no response at edge %0d for the completion taken at edge %0d",
+                         answers[0].due, answers[0].cpl_edge));
+        void'(answers.pop_front());
       end
       if (starvation_bound > 0) begin
         foreach (tracked[i]) begin
@@ -504,7 +642,14 @@ package hrt_model_pkg;
     endfunction
 
     function bit idle();
-      return tracked.size() == 0 && bounce_flit.size() == 0 && response_data.size() == 0;
+      return tracked.size() == 0 && answered_unsent.size() == 0 && bounce_flit.size() == 0 &&
+             answers.size() == 0;
+    endfunction
+
+    function int open_completions();
+      int count = 0;
+      foreach (answers[i]) if (answers[i].open) count++;
+      return count;
     endfunction
 
     function int unsigned unreserved_credits();
@@ -512,9 +657,9 @@ package hrt_model_pkg;
     endfunction
 
     function string pending_text();
-      return $sformatf("%0d tracked (%0d sent), %0d bounces and %0d responses expected",
-                       tracked.size(), outstanding.size(), bounce_flit.size(),
-                       response_data.size());
+      return $sformatf("%0d tracked (%0d sent), %0d answered and not yet sent, %0d bounces and %0d responses expected",
+                       tracked.size(), outstanding.size(), answered_unsent.size(),
+                       bounce_flit.size(), answers.size());
     endfunction
   endclass
 

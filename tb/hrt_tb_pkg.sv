@@ -192,6 +192,8 @@ package hrt_tb_pkg;
 
   // Link layer: takes link requests and completes each once after a random
   // delay. Bad completions are only those the bench injects on purpose.
+  // An index can be taken twice when the block answered a bad completion
+  // for a request before the link took it, so taken counts per index.
 
   class hrt_link_layer;
     hrt_random rng;
@@ -278,8 +280,7 @@ package hrt_tb_pkg;
       end
     endfunction
 
-    function void drive(longint edge_number, bit active, core_outputs_t outputs,
-                        ref core_inputs_t pins);
+    function void drive(longint edge_number, bit active, ref core_inputs_t pins);
       pins.link_req_ready = 0;
       pins.link_cpl_valid = 0;
       pins.link_cpl_tag = '0;
@@ -299,11 +300,6 @@ package hrt_tb_pkg;
         pins.link_cpl_resp = offer_resp;
       end
       pins.link_req_ready = rng.chance(ready_percent);
-      // Hold back a request whose index the bad completion on offer names,
-      // so the two never meet at one edge
-      if (offering && offer_bad && outputs.link_req_valid === 1'b1 &&
-          outputs.link_req_flit[72:64] === offer_index)
-        pins.link_req_ready = 0;
     endfunction
 
     function void observe(longint edge_number, bit active, core_inputs_t pins,
@@ -313,7 +309,8 @@ package hrt_tb_pkg;
       if (outputs.link_req_valid === 1'b1 && pins.link_req_ready) begin
         index = outputs.link_req_flit[72:64];
         if (!$isunknown(index)) begin
-          taken[int'(index)] = 1;
+          if (taken.exists(int'(index))) taken[int'(index)]++;
+          else taken[int'(index)] = 1;
           taken_total++;
           add(index, edge_number + rng.between(delay_min, delay_max), 0);
         end
@@ -323,7 +320,10 @@ package hrt_tb_pkg;
         if (offer_bad) begin
           bad_total++;
         end else begin
-          taken.delete(int'(offer_index));
+          if (taken.exists(int'(offer_index))) begin
+            taken[int'(offer_index)]--;
+            if (taken[int'(offer_index)] == 0) taken.delete(int'(offer_index));
+          end
           completed_total++;
           if (rng.chance(duplicate_percent)) add(offer_index, edge_number + rng.between(1, 6), 1);
         end
@@ -505,13 +505,25 @@ package hrt_tb_pkg;
 
       // Mesh stop and link layer
       mesh.drive(x, active, pins);
-      link.drive(x, active, outputs, pins);
+      link.drive(x, active, pins);
+      hold_link(outputs, pins);
 
       check_edge(x, active, pins, outputs);
       mesh.observe(x, active, outputs);
       link.observe(x, active, pins, outputs);
       edge_number++;
       return pins;
+    endfunction
+
+    // The link takes no request while the outcome of a completion is open,
+    // so the request it may have answered cannot be taken and completed
+    // before the model knows. A completion that names no outstanding request
+    // and a request with its index never meet at one edge.
+    function void hold_link(core_outputs_t outputs, ref core_inputs_t pins);
+      if (model.open_completions() > 0) pins.link_req_ready = 0;
+      if (pins.link_cpl_valid && !model.outstanding.exists(int'(pins.link_cpl_tag)) &&
+          outputs.link_req_valid === 1'b1 && outputs.link_req_flit[72:64] === pins.link_cpl_tag)
+        pins.link_req_ready = 0;
     endfunction
 
     function void check_edge(longint x, bit active, core_inputs_t pins, core_outputs_t outputs);

@@ -244,10 +244,11 @@ module knifefish_hrt_tb;
   task automatic finish_run();
     if (env.model.max_latency >= 0)
       $display("FIGURE completion_latency_cycles %0d", env.model.max_latency);
-    $display("run %s seed %0d: %0d edges, %0d link requests (%0d chained, longest wait %0d), %0d responses, %0d bounces, %0d drops, %0d register accesses, %0d register-port resets",
+    $display("run %s seed %0d: %0d edges, %0d link requests (%0d chained, longest wait %0d), %0d responses, %0d bounces, %0d drops (%0d expected), %0d open completions (%0d answered), %0d register accesses, %0d register-port resets",
              test, seed, env.edge_number, env.model.link_total, env.model.chained_total,
              env.model.longest_wait, env.model.responses_total, env.model.bounces_total,
-             env.model.drops_total, env.cfg.done_total, env.cfg.resets_total);
+             env.model.drops_total, env.model.checked_drops, env.model.open_total,
+             env.model.open_answered, env.cfg.done_total, env.cfg.resets_total);
     if (env.error_count == 0) $display("BENCH PASS");
     $finish;
   endtask
@@ -739,7 +740,9 @@ module knifefish_hrt_tb;
     cfg_check(ADDR_DROP_COUNT);
   endtask
 
-  // Completions to free entries, to tracked but unsent requests, and duplicates
+  // Completions to free entries, to requests chained behind one on the link,
+  // and duplicates. Where the bench cannot know that the request named is not
+  // yet issued, the model accepts an answer or a drop (the completion is open).
   task automatic test_bad_completions();
     line_t head[$];
     int unsigned drops;
@@ -753,10 +756,11 @@ module knifefish_hrt_tb;
     // Every entry free
     for (int i = 0; i < 6; i++) env.link.inject(env.rng.below(BANKS * TRACKER_ENTRIES));
     cycles(60);
-    if (env.model.drops_total != 6) env.fail("completions to free entries were not all taken");
+    if (env.model.checked_drops != 6) env.fail("completions to free entries were not all taken");
     cfg_check(ADDR_DROP_COUNT);
 
-    // Bank 1 full: eight chains of sixteen, one head of each sent
+    // Bank 1 full: eight chains of sixteen, one head of each sent. Every other
+    // request waits behind its head, so it is surely not issued.
     env.link.hold = 1;
     env.distinct_lines(1, 8, head);
     for (int i = 0; i < TRACKER_ENTRIES / 8; i++)
@@ -765,7 +769,7 @@ module knifefish_hrt_tb;
     wait_ingress_drained(400);
     cycles(40);
     foreach (env.link.taken[index]) sent_index.push_back(index);
-    drops = env.model.drops_total;
+    drops = env.model.checked_drops;
     for (int i = 0; i < 16; i++) begin
       int index;
       bit fresh;
@@ -778,18 +782,21 @@ module knifefish_hrt_tb;
     end
     for (int i = 0; i < 4; i++) env.link.inject((3 << ENTRY_BITS) + env.rng.below(TRACKER_ENTRIES));
     cycles(80);
-    if (env.model.drops_total != drops + 20) env.fail("bad completions were not all taken");
+    if (env.model.checked_drops != drops + 20)
+      env.fail("completions to unsent requests were not all taken as drops");
     if (env.link.outstanding() != 8) env.fail("a bad completion released a request");
     cfg_check(ADDR_DROP_COUNT);
     env.link.hold = 0;
     drain();
 
     // Duplicates of completions already answered
+    drops = env.model.checked_drops;
     env.link.duplicate_percent = 30;
     env.link.ready_percent = 80;
     queue_mixed(500, 10, 3, 20);
     drain();
     env.link.duplicate_percent = 0;
+    if (env.model.checked_drops == drops) env.fail("no duplicate was an expected drop");
     check_quiet(1);
     cfg_write(ADDR_DROP_COUNT, 32'h0);
     cfg_check(ADDR_DROP_COUNT);
