@@ -83,7 +83,6 @@ module hrt_tracker
   logic [ENTRY_BITS-1:0]      a2_pred_index;
   logic [ENTRY_BITS-1:0]      alloc_index;
   logic [TRACKER_ENTRIES-1:0] alloc_onehot;
-  logic                       alloc_ok;
 
   // Entry array
   logic [TRACKER_ENTRIES-1:0] entry_match;
@@ -237,9 +236,6 @@ module hrt_tracker
       alloc_onehot <= lowest_free;
     end
   end
-
-  // An empty choice means no free entry
-  assign alloc_ok = |alloc_onehot;
 
   // A2 link behind the predecessor, or start as a head. A predecessor released
   // in this cycle still takes the link, which its release then overrides.
@@ -523,17 +519,5 @@ module hrt_tracker
       iss_entry <= alloc_index;
     end
   end
-
-  // Invariants
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !a0_valid || (entry_match & (entry_match - 1'b1)) == '0)
-    else $error("more than one tail matches the lookup tag");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !a2_valid || alloc_ok)
-    else $error("allocation without a free entry");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) credit_count <= CREDIT_COUNT_BITS'(ISSUE_BUFFER_DEPTH))
-    else $error("issue credit count above the buffer depth");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(iss_credit_q && credit_count == CREDIT_COUNT_BITS'(ISSUE_BUFFER_DEPTH) && !read_pick && !direct_issue))
-    else $error("issue credit returned with every credit held");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(direct_issue && iss_read_valid))
-    else $error("direct issue and issue read load the output register together");
 
 endmodule

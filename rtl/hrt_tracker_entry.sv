@@ -94,14 +94,4 @@ module hrt_tracker_entry
 
   assign match = valid & tail & ~release_entry & (tag == lookup_tag);
 
-  // Entry invariants
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(pending && issued))
-    else $error("entry both pending and issued");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) valid || !(tail || pending || issued))
-    else $error("free entry with state bits set");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(allocate && valid))
-    else $error("allocation of a valid entry");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(issue && !pending))
-    else $error("issue read of an entry that is not pending");
-
 endmodule

@@ -59,6 +59,41 @@ module hrt_tracker_tb;
     .iss_credit (iss_credit)
   );
 
+  // Internal invariants of the bank
+  // They hold from the first reset on. They live here and not in the RTL,
+  // because the sign-off's gate-level runs start the design from random
+  // states, in which they fail before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.rst_q === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && dut.rst_q === 1'b0) begin
+      assert (!dut.a0_valid || (dut.entry_match & (dut.entry_match - 1'b1)) == '0)
+        else $error("more than one tail matches the lookup tag");
+      assert (!dut.a2_valid || dut.alloc_onehot != '0)
+        else $error("allocation without a free entry");
+      assert (dut.credit_count <= ISSUE_BUFFER_DEPTH)
+        else $error("issue credit count above the buffer depth");
+      assert (!(dut.iss_credit_q && dut.credit_count == ISSUE_BUFFER_DEPTH && !dut.read_pick && !dut.direct_issue))
+        else $error("issue credit returned with every credit held");
+      assert (!(dut.direct_issue && dut.iss_read_valid))
+        else $error("direct issue and issue read load the output register together");
+      assert ((dut.entry_pending & dut.entry_issued) == '0)
+        else $error("entry both pending and issued");
+      assert ((~dut.entry_valid & (dut.entry_tail | dut.entry_pending | dut.entry_issued)) == '0)
+        else $error("free entry with state bits set");
+      assert ((dut.alloc_hit & dut.entry_valid) == '0)
+        else $error("allocation of a valid entry");
+      assert ((dut.entry_issue & ~dut.entry_pending) == '0)
+        else $error("issue read of an entry that is not pending");
+    end
+  end
+
   // Test bookkeeping
   int    cycle;
   int    errors;
