@@ -46,3 +46,50 @@ names = ["link_req_flit[127]", "link_req_flit[126]", "link_req_flit[125]", "link
          "link_req_flit[115]", "link_req_flit[114]", "link_req_flit[113]", "link_req_flit[112]",
          "link_req_flit[107]", "link_req_flit[106]", "link_req_flit[105]"]
 reason = "bits 127:112 of the link flit are zero and bits 107:105 carry the fixed request type"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, asynchronous, into its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset.u_cfg_clk_sync.meta", "u_reset.u_cfg_sync.meta"]
+reason = "register-port reset pin, asynchronous, into its synchronizers on clk and cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.done", "u_regport.request_held"]
+reason = "four-phase request and done levels of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_we", "u_regport.held_addr"]
+to = ["u_regport.command_we", "u_regport.command_addr"]
+reason = "held by the handshake from before the request rises until the done level is seen, and taken on clk once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_wdata"]
+to = ["u_regport.command_wdata"]
+reason = "held by the handshake from before the request rises until the done level is seen, and taken on clk once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.read_hold"]
+to = ["u_regport.cfg_rdata"]
+reason = "read data held on clk while done is high, and taken on cfg_clk once the synchronized done level rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regport.held_wdata"]
+to = ["scan_out"]
+reason = "the register port's scan chain ends at scan_out[7]; its data moves only in shift mode, where both clocks run at 10 ns from one tester"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "scan data to the partitions' chains, read only in shift mode; functional mode never reads it"
