@@ -51,12 +51,14 @@ reason = "bits 127:112 of the link flit are zero and bits 107:105 carry the fixe
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func"]
 reason = "core reset pin, asynchronous, into its two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_reset.u_cfg_clk_sync.meta", "u_reset.u_cfg_sync.meta"]
+modes = ["func"]
 reason = "register-port reset pin, asynchronous, into its synchronizers on clk and cfg_clk"
 
 [[crossing]]
