@@ -136,3 +136,23 @@ check-netlists: $(NETLIST_TARGETS)
 ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt check-netlists signoff-ci
+
+# whole sign-off
+# Every level from a clean checkout to GDS, the sign-off of each (one at a
+# time, partition first, since the top reads its result), then the
+# project's own checks on the final netlists. Runs outside CI.
+SIGNOFF_CORES := 8
+
+.PHONY: signoff signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks
+
+signoff-hrt_tracker: route-hrt_tracker
+	$(SIGNOFF) run signoff/hrt_tracker.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-hrt_tracker.log
+
+signoff-knifefish_hrt: route-knifefish_hrt signoff-hrt_tracker
+	$(SIGNOFF) run signoff/knifefish_hrt.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-knifefish_hrt.log
+
+signoff-own-checks: route-hrt_tracker route-knifefish_hrt
+	$(MAKE) flat-timing check-netlists test-withdrawn-macro sim-fourstate sim-random-start
+	$(MAKE) SCAN_STAGE=6_final scan-sim-hrt_tracker scan-sim-knifefish_hrt
+
+signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks

@@ -7,6 +7,27 @@ synth = "build/knifefish_hrt/synth/synth.v"
 def = "build/knifefish_hrt/6_final.def"
 gds = "build/knifefish_hrt/6_final.gds"
 
+# supply feed points
+# The package's bump array lies over the strip at 43.2 um in x and 43 um in
+# y (two rows, at y = 21.5 and 64.4 um), VDD and VSS in a checkerboard, each
+# bump a 16 um pad on one M9 strap of its rail. Each pad feeds its strap at
+# three points 6 um apart.
+[power]
+sources.VDD = [
+  ["M9", 7.2, 15.5], ["M9", 7.2, 21.5], ["M9", 7.2, 27.5], ["M9", 93.6, 15.5], ["M9", 93.6, 21.5], ["M9", 93.6, 27.5],
+  ["M9", 180.0, 15.5], ["M9", 180.0, 21.5], ["M9", 180.0, 27.5], ["M9", 266.4, 15.5], ["M9", 266.4, 21.5], ["M9", 266.4, 27.5],
+  ["M9", 352.8, 15.5], ["M9", 352.8, 21.5], ["M9", 352.8, 27.5], ["M9", 439.2, 15.5], ["M9", 439.2, 21.5], ["M9", 439.2, 27.5],
+  ["M9", 50.4, 58.4], ["M9", 50.4, 64.4], ["M9", 50.4, 70.4], ["M9", 136.8, 58.4], ["M9", 136.8, 64.4], ["M9", 136.8, 70.4],
+  ["M9", 223.2, 58.4], ["M9", 223.2, 64.4], ["M9", 223.2, 70.4], ["M9", 309.6, 58.4], ["M9", 309.6, 64.4], ["M9", 309.6, 70.4],
+  ["M9", 396.0, 58.4], ["M9", 396.0, 64.4], ["M9", 396.0, 70.4], ["M9", 482.4, 58.4], ["M9", 482.4, 64.4], ["M9", 482.4, 70.4]]
+sources.VSS = [
+  ["M9", 47.2, 15.5], ["M9", 47.2, 21.5], ["M9", 47.2, 27.5], ["M9", 133.6, 15.5], ["M9", 133.6, 21.5], ["M9", 133.6, 27.5],
+  ["M9", 220.0, 15.5], ["M9", 220.0, 21.5], ["M9", 220.0, 27.5], ["M9", 306.4, 15.5], ["M9", 306.4, 21.5], ["M9", 306.4, 27.5],
+  ["M9", 392.8, 15.5], ["M9", 392.8, 21.5], ["M9", 392.8, 27.5], ["M9", 479.2, 15.5], ["M9", 479.2, 21.5], ["M9", 479.2, 27.5],
+  ["M9", 4.0, 58.4], ["M9", 4.0, 64.4], ["M9", 4.0, 70.4], ["M9", 90.4, 58.4], ["M9", 90.4, 64.4], ["M9", 90.4, 70.4],
+  ["M9", 176.8, 58.4], ["M9", 176.8, 64.4], ["M9", 176.8, 70.4], ["M9", 263.2, 58.4], ["M9", 263.2, 64.4], ["M9", 263.2, 70.4],
+  ["M9", 349.6, 58.4], ["M9", 349.6, 64.4], ["M9", 349.6, 70.4], ["M9", 436.0, 58.4], ["M9", 436.0, 64.4], ["M9", 436.0, 70.4]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/knifefish_hrt.sdc"]
@@ -28,6 +49,7 @@ model = ["sim/models/fakeram7_256x32.v"]
 [[macro]]
 name = "hrt_tracker"
 lef = "build/knifefish_hrt/views/hrt_tracker.lef"
+gds = "build/hrt_tracker/6_final.gds"
 lib = { slow = "build/knifefish_hrt/views/hrt_tracker_SS.lib", typical = "build/knifefish_hrt/views/hrt_tracker_TT.lib", fast = "build/knifefish_hrt/views/hrt_tracker_FF.lib" }
 
 # scan
