@@ -1,0 +1,16 @@
+name,figure,value
+hrt_tracker,bench_completion_latency_cycles,6
+hrt_tracker,bench_completions_per_cycle,0.9996
+hrt_tracker,bench_requests_per_cycle,1
+hrt_tracker,cell_area_um2,4194.24
+hrt_tracker,core_area_um2,7994.51
+hrt_tracker,die_area_um2,8189.88
+hrt_tracker,excepted_endpoints,0
+hrt_tracker,exceptions,1
+hrt_tracker,hold_slack_ns,0.010917
+hrt_tracker,period_ns,1.176
+hrt_tracker,power_mw,16.3291
+hrt_tracker,setup_slack_ns,0.127075
+hrt_tracker,synth_cells,21062
+hrt_tracker,timed_endpoints,32546
+hrt_tracker,wire_length_um,172101
