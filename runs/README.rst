@@ -113,14 +113,24 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
    * - R4
      - partition
-     - memories one M4 pitch further apart
-     - GDS
-     - +123.1
+     - memories one M4 pitch further apart; invariants out of the RTL
+     - SIGNOFF PASS
+     - +127.1 (sign-off)
      - 0
-     - +11.5
+     - +10.9
      -
      - 0
-     -
+     - 58.7%
+   * - T3
+     - top
+     - routed partition views, clock tree, route, ECO in shift then func
+     - sign-off (FAIL)
+     - +80.5 (sign-off)
+     - 0
+     - +11.9
+     - 10
+     - 0
+     - 85.5% with macros
 
 Records
 -------
@@ -130,6 +140,9 @@ Records
 * ``hrt_tracker/p3_placement.rst``: P3, the partition's size.
 * ``hrt_tracker/r1_first_route.rst``, ``r2_routed_signoff.rst``,
   ``r3_starvation_guard.rst``: the routed partition and its sign-off.
+* ``hrt_tracker/r4_signoff_pass.rst``: R4, the partition's SIGNOFF PASS.
 * ``knifefish_hrt/t1_first_placement.rst``: T1 and T2.
+* ``knifefish_hrt/t3_routed_top.rst``: T3, the routed top, its sign-off and
+  the flat timing.
 
 Pictures are in ``pictures/``.
