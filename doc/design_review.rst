@@ -151,8 +151,9 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - serious
      - Each partition's power from the sustained workload, cells and SRAMs,
        is the load on its supply pins in the top's IR analysis.
-     - sign-off ``ir`` at the top (each hardened block counts with its own
-       run's power); not run yet
+     - sign-off ``ir`` at the top, where each hardened block counts with its
+       own run's power (16.3 mW a partition); run T3 fails on the top's own
+       grid and stands in the open items
    * - R2-3
      - Completions to half 0 of one bank every cycle keep its read port busy.
        A released successor in that half waits as long as the traffic lasts,
