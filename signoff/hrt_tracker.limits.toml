@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 100.44 x 81.54 um, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 8200

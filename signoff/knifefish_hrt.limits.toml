@@ -86,3 +86,9 @@ min = 0.99
 [[goal]]
 figure = "bench_max_completion_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 516.1 x 85.9 um strip, four partitions at 52%,
+# 10 um channels and a 70 um middle region
+[[goal]]
+figure = "die_area_um2"
+max = 44400
