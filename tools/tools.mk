@@ -15,7 +15,8 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SOURCES='$
 # layout
 # $(call place_and_route,SCRIPT)
 PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
-place_and_route = $(PNR) $(1)
+PNR_HOOKS := tools/hooks/layout.tcl
+place_and_route = LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR) $(1)
 
 # The clock tree builder spends skew on timing unless it is bounded.
 PNR_CLOCK_TREE_OPTIONS := -max_skew 25
