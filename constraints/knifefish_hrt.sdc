@@ -62,8 +62,21 @@ set link_inputs [get_ports {link_req_ready link_cpl_valid link_cpl_tag[*] link_c
 set link_outputs [get_ports {link_req_valid link_req_flit[*] link_cpl_ready}]
 set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
-set other_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
-set other_outputs [get_ports {scan_out[*]}]
+# Chain 7 holds the register port's cfg_clk flops, so its scan ports belong
+# to cfg_clk, and every other chain to clk.
+set cfg_chain 7
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  if {$chain != $cfg_chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set cfg_scan_in [get_ports "scan_in\[$cfg_chain\]"]
+set cfg_scan_out [get_ports "scan_out\[$cfg_chain\]"]
+set other_inputs [get_ports [concat {rst_n test_mode scan_en} $core_scan_in]]
+set other_outputs [get_ports $core_scan_out]
 
 # port budgets
 # The outside world's share of each cycle, counted from the mean clock
@@ -95,6 +108,10 @@ set_input_delay {*}$cfg_reference -max $cfg_budget $cfg_inputs
 set_input_delay {*}$cfg_reference -min 0 $cfg_inputs
 set_output_delay {*}$cfg_reference -max $cfg_budget $cfg_outputs
 set_output_delay {*}$cfg_reference -min 0 $cfg_outputs
+set_input_delay {*}$cfg_reference -max $other_budget $cfg_scan_in
+set_input_delay {*}$cfg_reference -min 0 $cfg_scan_in
+set_output_delay {*}$cfg_reference -max $other_budget $cfg_scan_out
+set_output_delay {*}$cfg_reference -min 0 $cfg_scan_out
 
 # In shift mode cfg_rst_n also resets the clk half of the register port
 # straight from its pin, so it is timed against clk as well.

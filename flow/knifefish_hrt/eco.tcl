@@ -17,6 +17,7 @@ set eco_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 read_db [file join $build_dir $eco_from.odb]
+top_tool_settings
 set ::clock_tree_built 1
 flow_read_sdc $top_sdc
 flow_set_wire_rc
@@ -39,6 +40,12 @@ proc eco_timing {report markers} {
   extract_parasitics -ext_model_file $::platform_rcx_rules
   write_spef $spef
   read_spef $spef
+  # The port budgets count from the mean clock arrival, which the SDC reads
+  # when it is sourced, so it is read again on the extracted clock tree. On
+  # the arrivals of the session's start the mean stood 33 ps late, and a
+  # false 93 ps setup miss on the ports led to an ECO whose routing left
+  # shorts.
+  flow_read_sdc $::top_sdc
   set late 0
   set out [open $report w]
   foreach corner $::corners {
@@ -81,6 +88,11 @@ if {$late} {
 if {$markers > 0} {
   detailed_route -output_drc [file join $report_dir $eco_to.route_drc.rpt]
   set markers [eco_count_markers [file join $report_dir $eco_to.drc_after.rpt]]
+}
+
+# A layout with router markers left cannot be extracted.
+if {$markers > 0} {
+  flow_fail "$markers router markers are left after the ECO's routing"
 }
 
 check_placement -verbose

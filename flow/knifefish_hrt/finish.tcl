@@ -12,6 +12,7 @@ foreach corner $corners {
   }
 }
 read_db [file join $build_dir 6_eco.odb]
+top_tool_settings
 set ::clock_tree_built 1
 flow_read_sdc $top_sdc
 flow_set_wire_rc
@@ -35,6 +36,8 @@ set spef [file join $build_dir 6_final.spef]
 extract_parasitics -ext_model_file $platform_rcx_rules
 write_spef $spef
 read_spef $spef
+# The port budgets count from the mean arrival on the extracted tree.
+flow_read_sdc $top_sdc
 
 # reports
 drt::check_drc -output_file [file join $report_dir 6_final.drc.rpt]
@@ -73,3 +76,4 @@ foreach corner $corners {
 }
 close $out
 flow_print_file $clock_report
+clock_balance_report [file join $report_dir 6_final.balance.rpt]
