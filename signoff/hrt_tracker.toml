@@ -26,6 +26,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# supply
+# The partition is fed at its M5 supply pins, as the top's grid feeds it. The
+# header memories count with the power that the specification gives them,
+# since their views state none.
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hrt_tracker.sdc"]

@@ -16,7 +16,7 @@ KNIFEFISH_PARTITION_GDS := $(HRT_TRACKER_DIR)/6_final.gds
 KNIFEFISH_CORNERS := SS TT FF
 
 KNIFEFISH_COMMON := $(KNIFEFISH_FLOW)/setup.tcl $(FLOW_LIBRARY) $(PLATFORM_TCL) \
-  $(KNIFEFISH_SDC) tools/tools.mk
+  $(KNIFEFISH_SDC) tools/tools.mk $(PNR_HOOKS)
 
 # $(call knifefish_stage,SCRIPT,STAGE)
 knifefish_stage = $(call run_stage,$(2),$(KNIFEFISH_DIR)/logs/$(2).log,TOP_BUILD=$(KNIFEFISH_DIR) \

@@ -12,6 +12,7 @@ foreach corner $corners {
   }
 }
 read_db [file join $build_dir 3_place.odb]
+top_tool_settings
 flow_read_sdc $top_sdc
 flow_set_wire_rc
 flow_set_dont_use
@@ -55,15 +56,6 @@ proc clock_driver {net} {
   return NULL
 }
 
-# Rising-edge arrival at a pin, midway between early and late, in ps.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    flow_fail "no rising clk arrival at $pin"
-  }
-  expr {($early + $late) / 2.0}
-}
-
 # Nets of the clk tree that reach registers through buffers alone, leaving
 # out those on the way to a partition.
 proc clock_register_nets {} {
@@ -92,88 +84,6 @@ proc clock_register_nets {} {
     }
   }
   return $found
-}
-
-# Mean of a view's shortest and longest clock tree path at a slew on its
-# clock pin, from the Liberty tables of rising edges, in ps.
-proc clock_view_latency {file slew} {
-  set in [open $file]
-  set text [read $in]
-  close $in
-  set sum 0.0
-  foreach kind {min max} {
-    set table [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $kind]
-    if {![regexp $table $text -> template values] ||
-        ![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> index]} {
-      flow_fail "$file has no ${kind}_clock_tree_path table"
-    }
-    set slews [split $index ,]
-    set delays [split $values ,]
-    set at 1
-    while {$at < [llength $slews] - 1 && [lindex $slews $at] < $slew} { incr at }
-    set x0 [lindex $slews $at-1]
-    set x1 [lindex $slews $at]
-    set y0 [lindex $delays $at-1]
-    set y1 [lindex $delays $at]
-    set sum [expr {$sum + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-  }
-  expr {$sum / 2.0}
-}
-
-# Clock pins of the registers on either side of a partition's ports.
-proc clock_boundary_registers {partition} {
-  set ends [concat \
-    [find_timing_paths -from [get_pins $partition/clk] -path_delay max \
-      -group_path_count 10000 -endpoint_path_count 1] \
-    [find_timing_paths -to [get_pins -of_objects [get_cells $partition] -filter "direction == input"] \
-      -path_delay max -group_path_count 10000 -endpoint_path_count 100]]
-  set found {}
-  foreach end $ends {
-    foreach side {startpoint endpoint} {
-      set pin [get_property $end $side]
-      set name [get_full_name $pin]
-      if {[string first / $name] < 0 || [string match $partition/* $name]} continue
-      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-        dict set found [get_full_name $clock_pin] 1
-      }
-    }
-  }
-  dict keys $found
-}
-
-# Each partition's mean register arrival, its clock pin's arrival and the
-# mean of its view's clock tree paths, against the top's registers that
-# face it, and the memories against the top's mean.
-proc clock_balance_report {file} {
-  set out [open $file w]
-  puts $out "partitions (ps): clock pin, view's mean latency, partition mean, mean of the facing registers"
-  foreach corner $::corners {
-    set view [file join $::env(TOP_VIEWS) ${::partition_master}_$corner.lib]
-    foreach inst [top_find_instances $::partition_master] {
-      set name [$inst getName]
-      set pin_arrival [clock_arrival $name/clk $corner]
-      set slew [get_property -object_type pin $name/clk slew_max_rise]
-      set partition [expr {$pin_arrival + [clock_view_latency $view $slew]}]
-      set registers [clock_boundary_registers $name]
-      set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { clock_arrival $pin $corner }]] / [llength $registers]}]
-      puts $out [format "  %-3s %-8s %7.1f %7.1f %7.1f %7.1f  gap %+6.1f  (%d registers)" $corner $name $pin_arrival \
-        [expr {$partition - $pin_arrival}] $partition $mean [expr {$partition - $mean}] [llength $registers]]
-    }
-  }
-  puts $out "memories (ps): clock pin against the mean of the top's registers"
-  foreach corner $::corners {
-    set mean [mean_clock_arrival clk $corner]
-    foreach inst [concat [top_find_instances fakeram7_256x32] [top_find_instances fakeregfile_64x64]] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-        set pin [$inst getName]/[[$iterm getMTerm] getName]
-        set arrival [clock_arrival $pin $corner]
-        puts $out [format "  %-3s %-38s %7.1f %7.1f  gap %+6.1f" $corner $pin $arrival $mean [expr {$arrival - $mean}]]
-      }
-    }
-  }
-  close $out
-  flow_print_file $file
 }
 
 # memory clock pins back on the register tree
@@ -230,10 +140,12 @@ foreach memory $memory_clock_pins {
 }
 
 # partition clock pins
-# The tree builder left the partitions' means, as their views give them, up
-# to 25 ps before the registers that face them. Where a partition comes
-# early, a short chain of buffers goes in front of its clock pin: of the
-# chains below, the one that leaves the smaller gap at the worse corner.
+# The tree builder leaves the partitions' means, as their views give them, a
+# few ps off the registers that face them, and the partitions' own trees
+# scale from SS to FF a little differently from the top's. A short chain of
+# buffers may go in front of each clock pin: of the chains below, the one
+# that leaves the smaller gap at the worse corner. Balancing FF alone moved
+# hold buffers from one side of the boundary to the other (run T4).
 set delay_chains {{} {BUFx2_ASAP7_75t_L} {BUFx2_ASAP7_75t_R} {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}}
 
@@ -331,12 +243,14 @@ stage_corners [file join $report_dir 4_cts.tree.corners.rpt]
 clock_balance_report [file join $report_dir 4_cts.tree.balance.rpt]
 
 # repair at SS and FF
-# The hold margin leaves room for the wires still to come. The scan inputs
-# keep their hold checks with scan_en held at 0, so the chains are mended
-# here too.
+# The scan inputs keep their hold checks with scan_en held at 0, so the
+# chains are mended here too. The hold margin is small: the constraints
+# already hold 8 ps of uncertainty, and with 12 ps here every hold slack
+# at the end stood just over 12 ps, so the margin alone set the count of
+# about 2,250 hold buffers (run T4).
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 4
 
 detailed_placement
 optimize_mirroring

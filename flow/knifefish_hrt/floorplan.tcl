@@ -98,19 +98,24 @@ set_io_pin_constraint -region bottom:[format %.3f-%.3f $third [expr {2 * $third}
 set_io_pin_constraint -region left:* -pin_names [get_ports {cfg_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*]}]
 
-foreach group {
-  {mesh_req_valid mesh_req_flit[*] mesh_req_credit}
-  {mesh_bnc_valid mesh_bnc_flit[*] mesh_bnc_credit}
-  {mesh_rsp_valid mesh_rsp_data[*] mesh_rsp_credit}
-  {link_req_valid link_req_flit[*] link_req_ready}
-  {link_cpl_valid link_cpl_tag[*] link_cpl_resp[*] link_cpl_ready}
-  {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*]}
-  {test_mode scan_en scan_in[*]}
-  {scan_out[*]}
-} {
-  set_io_pin_constraint -group -order -pin_names [get_ports $group]
+
+# pins clear of the grid
+# The power grid comes in the next stage, but its straps are known now: the
+# M6 straps reach the west and east edges, and the M7 straps of the middle
+# region and the channels the north and south edges. Pins on those layers
+# keep off them. A bus can then no longer stand in one ordered group, since
+# no gap between straps holds one, so the placer orders pins by their loads.
+set excludes {}
+foreach {layer edges} {M6 {left right} M7 {top bottom}} {
+  set pin_width [top_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set reach [expr {[dict get [set grid_[string tolower $layer]] width] / 2.0 + $pin_strap_clearance + $pin_width}]
+  foreach centre [top_strap_centres $layer] {
+    foreach edge $edges {
+      lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {$centre - $reach}] [expr {$centre + $reach}]]
+    }
+  }
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer {*}$excludes
 
 # scan swap
 flow_swap_scan_flops $scan_enable_port $platform_tie_low

@@ -14,54 +14,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_width [top_microns [$core dx]]
-set core_height [top_microns [$core dy]]
-
-# Middle region and channels from the partitions' places: each gap between
-# neighbouring partitions, and between the outer ones and the die edges.
-set partitions [lsort -real -index 0 [lmap inst [top_find_instances $partition_master] {
-  list [top_microns [[$inst getBBox] xMin]] [top_microns [[$inst getBBox] xMax]]
-}]]
-set gaps {}
-set x 0.0
-foreach span $partitions {
-  lappend gaps [list $x [lindex $span 0]]
-  set x [lindex $span 1]
+proc grid_stripe {grid layer args} {
+  set values [set ::grid_[string tolower $layer]]
+  add_pdn_stripe -grid $grid -layer $layer -width [dict get $values width] \
+    -spacing [dict get $values spacing] {*}$args
 }
-lappend gaps [list $x $core_width]
-set middle [lindex $gaps 2]
-set channels [lreplace $gaps 2 2]
 
 # standard cell grid
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
+# Rails in every row outside the macros, and from them up through straps of
+# every layer: M5 and M7 run north to south in the middle region and in the
+# middle of each channel and end, M6 and M8 east to west over the whole
+# strip, and M9 north to south over the whole strip. Each connection joins
+# two neighbouring layers where their straps cross, so every via is a plain
+# array between two straps.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-
-# M5 and M7 straps over the middle region and the channels beside it, and
-# one M5 pair in each outer channel and at each end. Straps are placed by
-# count from an offset, so that none runs over a partition.
-set middle_pitch 5.4
-set middle_x0 [lindex $middle 0]
-set middle_straps [expr {int(([lindex $middle 1] - $middle_x0 - 1.0) / $middle_pitch)}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $middle_pitch \
-  -offset [expr {$middle_x0 + 0.6}] -number_of_straps $middle_straps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch [expr {2 * $middle_pitch}] \
-  -offset [expr {$middle_x0 + 2.0}] -number_of_straps [expr {$middle_straps / 2}]
-foreach channel $channels {
-  set centre [expr {([lindex $channel 0] + [lindex $channel 1]) / 2.0}]
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $middle_pitch \
-    -offset [expr {$centre - 0.16}] -number_of_straps 1
+foreach layer {M5 M7} {
+  foreach run [top_vertical_runs $layer] {
+    lassign $run offset pitch count
+    grid_stripe core $layer -pitch $pitch -offset $offset -number_of_straps $count
+  }
 }
-
-# M6 straps cross the whole strip, and over the partitions they also join
-# the partitions' M5 straps.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-
-# M8 and M9 mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+foreach layer {M6 M8 M9} {
+  grid_stripe core $layer -pitch [dict get [set grid_[string tolower $layer]] pitch] \
+    -offset [dict get [set grid_[string tolower $layer]] offset]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -69,24 +47,71 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand 34 nm apart, under the 45 nm rule (V6.S.1-2-3).
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M5 M8}
 # The default V8 array breaks the spacing rule in the GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
-# Their supply pins are M5 straps; M6 and M8 cross them.
+# Their supply pins are M5 straps every 5.4 um. M6 straps cross them at the
+# core grid's places, and M7 straps over the partition take them up to M8.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
+set partition_y [top_microns [[[lindex [top_find_instances $partition_master] 0] getBBox] yMin]]
+grid_stripe partitions M6 -pitch [dict get $grid_m6 pitch] \
+  -offset [expr {[dict get $grid_m6 offset] + ceil($partition_y / [dict get $grid_m6 pitch]) * [dict get $grid_m6 pitch] - $partition_y}]
+grid_stripe partitions M7 -pitch [dict get $grid_m7 pitch] -offset 5.0
 add_pdn_connect -grid partitions -layers {M5 M6}
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # home map and queue macros
-# Their supply pins are M4 bars across the macro, which the middle region's
-# M5 straps cross.
+# Their supply pins are M4 bars across the macro. M5 straps over each macro
+# cross the bars and the M6 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_64x64} \
   -halo {0.5 0.5 0.5 0.5}
+grid_stripe memories M5 -pitch [dict get $grid_m5 pitch] -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# pins against the grid
+# The floorplan placed the pins clear of the straps it expected. A pin that
+# still lies within the clearance of supply metal on its layer stops here.
+set block [ord::get_db_block]
+set clearance [expr {round($pin_strap_clearance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set supply_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict lappend supply_boxes [[$wire getTechLayer] getName] [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set crowded 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $supply_boxes $layer]} continue
+      foreach supply [dict get $supply_boxes $layer] {
+        lassign $supply x0 y0 x1 y1
+        if {[$box xMin] < $x1 + $clearance && $x0 < [$box xMax] + $clearance &&
+            [$box yMin] < $y1 + $clearance && $y0 < [$box yMax] + $clearance} {
+          puts "  [$bterm getName] on $layer lies within [top_microns $clearance] um of a supply strap"
+          incr crowded
+          break
+        }
+      }
+    }
+  }
+}
+if {$crowded} {
+  flow_fail "$crowded pins crowd the supply straps"
+}
+puts "pins against the grid: none within [top_microns $clearance] um of a strap"
 
 flow_check_supplies {VDD VSS}
 flow_write_stage $build_dir 2_pdn

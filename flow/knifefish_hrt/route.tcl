@@ -12,6 +12,7 @@ foreach corner $corners {
   }
 }
 read_db [file join $build_dir 4_cts.odb]
+top_tool_settings
 set ::clock_tree_built 1
 flow_read_sdc $top_sdc
 flow_set_wire_rc
@@ -30,91 +31,6 @@ proc stage_corners {file} {
   close $out
   flow_print_file $file
 }
-
-# port pins clear of the supply straps
-# The floorplan places the pins before the grid exists, and the M6 straps
-# run out to the west and east edges. There 12 of the register port's and
-# test pins lay under one strap pair and two more stood too close: shorts
-# and spacing faults that no routing clears. Each such pin moves along its
-# edge to the nearest track that keeps a track and a spacing from supply
-# metal (wide straps ask 0.072 um, and line ends 0.05 um more), and a
-# spacing from the other pins.
-proc route_boxes_overlap {a b gap} {
-  expr {[lindex $a 0] < [lindex $b 2] + $gap && [lindex $b 0] < [lindex $a 2] + $gap &&
-        [lindex $a 1] < [lindex $b 3] + $gap && [lindex $b 1] < [lindex $a 3] + $gap}
-}
-
-set block [ord::get_db_block]
-set supply_boxes {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} continue
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} continue
-      dict lappend supply_boxes [[$wire getTechLayer] getName] \
-        [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-    }
-  }
-}
-set pin_boxes {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend pin_boxes [list [$bterm getName] [[$box getTechLayer] getName] \
-        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
-  }
-}
-set moved 0
-foreach pin $pin_boxes {
-  lassign $pin name layer_name box
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set gap [expr {[$layer getPitch] + [$layer getSpacing]}]
-  if {![dict exists $supply_boxes $layer_name]} continue
-  set clash 0
-  foreach supply [dict get $supply_boxes $layer_name] {
-    if {[route_boxes_overlap $box $supply $gap]} { set clash 1; break }
-  }
-  if {!$clash} continue
-  set across [expr {[$layer getDirection] eq "HORIZONTAL" ? 1 : 0}]
-  set grid [$block findTrackGrid $layer]
-  set tracks [expr {$across ? [$grid getGridY] : [$grid getGridX]}]
-  set centre [expr {([lindex $box $across] + [lindex $box $across+2]) / 2}]
-  set others [lmap other $pin_boxes {
-    expr {[lindex $other 0] ne $name && [lindex $other 1] eq $layer_name ? [lindex $other 2] : [continue]}
-  }]
-  set free 0
-  foreach track [lsort -command [list apply {{centre a b} {
-      expr {abs($a - $centre) - abs($b - $centre)}}} $centre] $tracks] {
-    set shift [expr {$track - $centre}]
-    set trial $box
-    lset trial $across [expr {[lindex $box $across] + $shift}]
-    lset trial $across+2 [expr {[lindex $box $across+2] + $shift}]
-    set free 1
-    foreach other [dict get $supply_boxes $layer_name] {
-      if {[route_boxes_overlap $trial $other $gap]} { set free 0; break }
-    }
-    foreach other $others {
-      if {[route_boxes_overlap $trial $other [$layer getSpacing]]} { set free 0; break }
-    }
-    if {$free} break
-  }
-  if {!$free} {
-    flow_fail "no free track for port $name beside the supply straps"
-  }
-  set width [top_microns [expr {[lindex $box 2] - [lindex $box 0]}]]
-  set height [top_microns [expr {[lindex $box 3] - [lindex $box 1]}]]
-  set x [top_microns [expr {([lindex $trial 0] + [lindex $trial 2]) / 2.0}]]
-  set y [top_microns [expr {([lindex $trial 1] + [lindex $trial 3]) / 2.0}]]
-  place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size [list $width $height]
-  set pin_boxes [lmap other $pin_boxes {
-    expr {[lindex $other 0] eq $name ? [list $name $layer_name $trial] : $other}
-  }]
-  puts [format "port %s moved %+.3f um along its edge, clear of the supply straps" $name [top_microns $shift]]
-  incr moved
-}
-puts "ports moved off supply straps: $moved"
 
 # global route
 # M2 and M3 keep the kit's 25% cut for pin access, and M4 and M5 take 15% as
@@ -136,7 +52,7 @@ stage_corners [file join $report_dir 5_route.groute.corners.rpt]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 4
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_route.congestion_repair.rpt]
 

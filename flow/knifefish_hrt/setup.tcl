@@ -27,6 +27,20 @@ set end_margin 2.16
 set partition_halo {1.0 0.54}
 set macro_gap 6.0
 
+# power grid
+# Widths, spacings and pitches in um, derived in the specification (Power
+# grid). Each strap pair starts with VSS, and an offset names the centre of
+# its first strap. M6 and M8 run east to west, M5, M7 and M9 north to south.
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4}
+set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
+set grid_m7 {width 0.544 spacing 0.32 pitch 10.8}
+set grid_m8 {width 1.6 spacing 2.0 pitch 7.2 offset 1.8}
+set grid_m9 {width 1.6 spacing 2.0 pitch 7.2 offset 3.6}
+
+# Pins keep this far from a strap's edge, for the wide-metal spacing and a
+# free track beside it.
+set pin_strap_clearance 0.25
+
 # routing
 # The partitions hold M1 to M5, so the top crosses them on M6 and M7 only.
 set signal_layers M2-M7
@@ -52,10 +66,20 @@ proc top_open {stage} {
     read_liberty $lib
   }
   read_db [file join $build_dir $stage.odb]
+  top_tool_settings
   flow_read_sdc $top_sdc
   flow_set_wire_rc
   flow_set_dont_use
   top_layers
+}
+
+# Settings of the layout tool itself, kept with the tool's other files. A
+# tool without them runs the stages as written.
+proc top_tool_settings {} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+    layout_hook_settings $::design
+  }
 }
 
 proc top_layers {} {
@@ -72,8 +96,163 @@ proc top_find_instances {master_name} {
   return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
+# The strip's gaps between the partitions, west to east: the west end, a
+# channel, the middle region, a channel, the east end. Each is {x0 x1}.
+proc top_strip_gaps {} {
+  set block [ord::get_db_block]
+  set core_width [top_microns [[$block getCoreArea] dx]]
+  set spans [lsort -real -index 0 [lmap inst [top_find_instances $::partition_master] {
+    list [top_microns [[$inst getBBox] xMin]] [top_microns [[$inst getBBox] xMax]]
+  }]]
+  set gaps {}
+  set x 0.0
+  foreach span $spans {
+    lappend gaps [list $x [lindex $span 0]]
+    set x [lindex $span 1]
+  }
+  lappend gaps [list $x $core_width]
+  return $gaps
+}
+
+# Core grid straps on M5 and M7 outside the partitions: a run at the strap
+# pitch across the middle region and one pair in the middle of every other
+# gap. Each run is {offset pitch count}, offsets as the grid takes them.
+proc top_vertical_runs {layer} {
+  set grid [set ::grid_[string tolower $layer]]
+  set pitch [dict get $grid pitch]
+  set pair [expr {[dict get $grid width] + [dict get $grid spacing]}]
+  set gaps [top_strip_gaps]
+  set runs {}
+  foreach gap $gaps index {0 1 2 3 4} {
+    lassign $gap x0 x1
+    if {$index == 2} {
+      set count [expr {int(($x1 - $x0 - $pair) / $pitch)}]
+      set first [expr {$x0 + ($x1 - $x0 - ($count - 1) * $pitch - $pair) / 2.0}]
+      lappend runs [list $first $pitch $count]
+    } else {
+      lappend runs [list [expr {($x0 + $x1 - $pair) / 2.0}] $pitch 1]
+    }
+  }
+  return $runs
+}
+
+# Centres of the core grid's straps of one layer, for the pin placement.
+proc top_strap_centres {layer} {
+  set grid [set ::grid_[string tolower $layer]]
+  set pair [expr {[dict get $grid width] + [dict get $grid spacing]}]
+  set centres {}
+  if {$layer in {M5 M7}} {
+    foreach run [top_vertical_runs $layer] {
+      lassign $run first pitch count
+      for {set strap 0} {$strap < $count} {incr strap} {
+        set centre [expr {$first + $strap * $pitch}]
+        lappend centres $centre [expr {$centre + $pair}]
+      }
+    }
+  } else {
+    set block [ord::get_db_block]
+    set extent [top_microns [expr {$layer in {M6 M8} ? [[$block getCoreArea] dy] : [[$block getCoreArea] dx]}]]
+    for {set centre [dict get $grid offset]} {$centre < $extent} {set centre [expr {$centre + [dict get $grid pitch]}]} {
+      lappend centres $centre [expr {$centre + $pair}]
+    }
+  }
+  return $centres
+}
+
 proc top_microns {value} {
   expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}
+}
+
+# clock balance
+# Rising-edge arrival at a pin, midway between early and late, in ps.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    flow_fail "no rising clk arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Mean of a view's shortest and longest clock tree path at a slew on its
+# clock pin, from the Liberty tables of rising edges, in ps.
+proc clock_view_latency {file slew} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set sum 0.0
+  foreach kind {min max} {
+    set table [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $kind]
+    if {![regexp $table $text -> template values] ||
+        ![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> index]} {
+      flow_fail "$file has no ${kind}_clock_tree_path table"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set at 1
+    while {$at < [llength $slews] - 1 && [lindex $slews $at] < $slew} { incr at }
+    set x0 [lindex $slews $at-1]
+    set x1 [lindex $slews $at]
+    set y0 [lindex $delays $at-1]
+    set y1 [lindex $delays $at]
+    set sum [expr {$sum + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  expr {$sum / 2.0}
+}
+
+# Clock pins of the registers on either side of a partition's ports.
+proc clock_boundary_registers {partition} {
+  set ends [concat \
+    [find_timing_paths -from [get_pins $partition/clk] -path_delay max \
+      -group_path_count 10000 -endpoint_path_count 1] \
+    [find_timing_paths -to [get_pins -of_objects [get_cells $partition] -filter "direction == input"] \
+      -path_delay max -group_path_count 10000 -endpoint_path_count 100]]
+  set found {}
+  foreach end $ends {
+    foreach side {startpoint endpoint} {
+      set pin [get_property $end $side]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [string match $partition/* $name]} continue
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+        dict set found [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  dict keys $found
+}
+
+# Each partition's mean register arrival, its clock pin's arrival and the
+# mean of its view's clock tree paths, against the top's registers that
+# face it, and the memories against the top's mean.
+proc clock_balance_report {file} {
+  set out [open $file w]
+  puts $out "partitions (ps): clock pin, view's mean latency, partition mean, mean of the facing registers"
+  foreach corner $::corners {
+    set view [file join $::env(TOP_VIEWS) ${::partition_master}_$corner.lib]
+    foreach inst [top_find_instances $::partition_master] {
+      set name [$inst getName]
+      set pin_arrival [clock_arrival $name/clk $corner]
+      set slew [get_property -object_type pin $name/clk slew_max_rise]
+      set partition [expr {$pin_arrival + [clock_view_latency $view $slew]}]
+      set registers [clock_boundary_registers $name]
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { clock_arrival $pin $corner }]] / [llength $registers]}]
+      puts $out [format "  %-3s %-8s %7.1f %7.1f %7.1f %7.1f  gap %+6.1f  (%d registers)" $corner $name $pin_arrival \
+        [expr {$partition - $pin_arrival}] $partition $mean [expr {$partition - $mean}] [llength $registers]]
+    }
+  }
+  puts $out "memories (ps): clock pin against the mean of the top's registers"
+  foreach corner $::corners {
+    set mean [mean_clock_arrival clk $corner]
+    foreach inst [concat [top_find_instances fakeram7_256x32] [top_find_instances fakeregfile_64x64]] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set arrival [clock_arrival $pin $corner]
+        puts $out [format "  %-3s %-38s %7.1f %7.1f  gap %+6.1f" $corner $pin $arrival $mean [expr {$arrival - $mean}]]
+      }
+    }
+  }
+  close $out
+  flow_print_file $file
 }
 
 # The flow's own settings, for the floorplan check.
