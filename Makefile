@@ -10,7 +10,7 @@ BUILD := build
 FLOW_LIBRARY := flow/lib/tech.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl
 OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 
-.PHONY: all FORCE
+.PHONY: all FORCE handoff
 all: place-hrt_tracker equivalence-hrt_tracker test-withdrawn-macro
 
 include tools/tools.mk
@@ -52,6 +52,7 @@ include tools/scan.mk
 include model/model.mk
 include tests/unit/hrt_tracker.mk
 include tests/unit/top_smoke.mk
+include flow/handoff.mk
 
 # withdrawn macro
 # Synthesis and linking of one fakeregfile_128x64 must both fail, and their
@@ -133,7 +134,7 @@ check-netlists: $(NETLIST_TARGETS)
 	  echo "check-netlists: the bad netlist passed"; exit 1; fi
 
 # continuous integration: the README's test command
-ci: test-withdrawn-macro ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
+ci: test-withdrawn-macro test-handoff-readback ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt check-netlists signoff-ci
 

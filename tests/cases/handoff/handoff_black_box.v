@@ -1,0 +1,9 @@
+// Broken netlist for the hand-off read-back test: its gate is in no Liberty file
+module handoff_case (clk, d, q);
+  input clk;
+  input [1:0] d;
+  output q;
+  wire both;
+  handoff_no_such_cell u_and (.A(d[0]), .B(d[1]), .Y(both));
+  DFFHQNx1_ASAP7_75t_R u_flop (.CLK(clk), .D(both), .QN(q));
+endmodule
