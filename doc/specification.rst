@@ -474,11 +474,87 @@ Power
 -----
 
 Partitions have M1 and M2 rails and M5 straps, which are their supply pins.
-The top has an M8 and M9 mesh over the whole strip, with via stacks down to
-the partitions' M5 straps, a full M1 to M7 grid in the middle region, and
-rails with an M5 strap pair tied up to M8 in every channel and margin. The
-3% static drop is shared as 2% for the top and 1% inside a partition. IR
-analysis uses 1.5 mW for each 64x64 macro and 2 mW for the 256x32.
+The top feeds them, its own cells and its memories from the package's bumps
+through a mesh on M8 and M9 and straps on M5 to M7. The specification's 3%
+static drop per rail is shared as 2% (14 mV at 0.7 V) for the top and 1%
+inside a partition, since the two drops add. The bumps, as the chip places
+them over the strip, are the feed that the top is judged with (Knifefish-HRT
+integration notes, Supply feed).
+
+Current
+~~~~~~~
+
+The sustained workload draws 87.3 mW (run T4), 125 mA on each rail. Each
+partition takes 16.3 mW of it (its own run), 23 mA a rail at its M5 pins,
+and the memories 1.5 mW for each 64x64 macro and 2 mW for the 256x32, as the
+specification gives them, 2.1 mA and 2.9 mA. Each rail has 12 bumps, so a
+bump feeds about 10.4 mA over about 3,700 um2 of the strip.
+
+Grid
+~~~~
+
+We split the 14 mV into about 7 mV for spreading from the bumps through M9
+and M8, 4 mV from M8 down to a partition's pins or a memory's bars, and the
+rest as margin. The sign-off reads M8 and M9 at 0.40 ohm a square. For a
+pad of about 6 um radius feeding a cell of 34 um radius, a sheet of R ohm a
+square drops 10.4 mA x R / (2 pi) x (ln(34 / 6) - 1/2), about 2 mV x R. With
+each rail covering a share f of M8 and of M9, R = 0.40 / f, so f must be at
+least 12%. We take 22%, which leaves about 4 mV for spreading. The first grid
+(run T3) had M9 straps 1.6 um wide every 21.6 um, one under each pad, and
+read 23 mV.
+
+Below M8 the current of a partition enters through its M5 pins, and the
+sign-off draws each pin's share (1.2 mA) at the middle of the pin, so one M6
+pair crosses the pins there. A memory's current is drawn at the middle of its
+M4 bars, which drop 5 ohm/um, so wide M5 straps cross the bars at the middle
+and every 2.16 um beside it, with an M6 pair over the middle.
+
+.. list-table:: top grid (widths and pitches in um, pitch per VSS and VDD pair)
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width
+     - pitch
+     - vias to the layer below, per crossing
+   * - M9
+     - whole strip, north to south
+     - 1.6
+     - 7.2
+     - 196 (V8, 14 x 14 at 0.114 um)
+   * - M8
+     - whole strip, east to west
+     - 1.6
+     - 7.2
+     - 147 (V7, from a 0.544 um M7 strap)
+   * - M7
+     - partitions, middle region, one pair in each channel and end
+     - 0.544
+     - 10.8
+     - 6 (V6 at 0.34 x 0.08 um); 14 from a 0.544 um M6 strap
+   * - M6
+     - whole strip; over the partitions and memories 0.544 um wide, one pair
+       at their middle
+     - 0.288, 0.544
+     - 10.8
+     - 2 to a core M5 strap, 16 to a partition pin
+   * - M5
+     - middle region, one pair in each channel and end; over the memories
+       0.312 um wide
+     - 0.12, 0.312
+     - 5.4, 2.16
+     - 2 from the M2 rails, 5 to a memory bar
+   * - M1, M2
+     - rows outside the partitions and memories
+     - 0.018
+     - 0.54
+     -
+
+Every connection joins two neighbouring layers where their straps cross, so
+no via stacks from M5 to M8 remain. Pins on M6 and M7 are placed between the
+straps that reach the die's edges. The top's supply pins are its M8 and M9
+straps. No row runs along a partition in the north and south margins, whose
+rails would reach an M5 strap only in the channels.
 
 Timing budgets
 --------------

@@ -10,44 +10,41 @@ The output is the [power] sources of the top's sign-off set-up.
 import argparse
 
 # bump array (um)
-# Each row repeats every two bump pitches. The first bump of each net stands
-# on a strap of its net, about one bump pitch from the other net's.
+# Each row repeats every two bump pitches, VDD and VSS in a checkerboard.
+# These are the bumps' nominal places; each bump lands on the nearest M9
+# strap of its net.
 BUMP_PITCH_X = 43.2
 BUMP_ROWS = (
-    (21.5, {"VDD": 7.2, "VSS": 46.8}),
-    (64.4, {"VSS": 3.6, "VDD": 50.4}),
+    (21.5, {"VDD": 7.2, "VSS": 47.2}),
+    (64.4, {"VSS": 4.0, "VDD": 50.4}),
 )
 PAD_SIZE = 16.0
 POINT_STEP_Y = 6.0
 
-# M9 straps of the top grid (um): VSS first in each pair, offsets are centres
-STRAP_WIDTH = 1.6
-STRAP_PITCH = 7.2
-STRAP_OFFSET = {"VSS": 3.6, "VDD": 3.6 + 1.6 + 2.0}
 
-
-def strap_centres(net, die_width):
-    centre = STRAP_OFFSET[net]
-    while centre + STRAP_WIDTH / 2 <= die_width:
+def strap_centres(net, die_width, grid):
+    centre = grid["offset"] + (0.0 if net == "VSS" else grid["width"] + grid["spacing"])
+    while centre + grid["width"] / 2 <= die_width:
         yield centre
-        centre += STRAP_PITCH
+        centre += grid["pitch"]
 
 
-def bumps(die_width):
+def bumps(die_width, grid):
     found = {"VDD": [], "VSS": []}
     for y, firsts in BUMP_ROWS:
         for net, x in firsts.items():
+            centres = list(strap_centres(net, die_width, grid))
             while x <= die_width:
-                found[net].append((x, y))
+                found[net].append((min(centres, key=lambda c: abs(c - x)), y))
                 x += 2 * BUMP_PITCH_X
     return found
 
 
-def feed_points(net, bump, die_width):
+def feed_points(net, bump, die_width, grid):
     x, y = bump
     half = PAD_SIZE / 2
-    for centre in strap_centres(net, die_width):
-        if abs(centre - x) + STRAP_WIDTH / 2 <= half + 1e-6:
+    for centre in strap_centres(net, die_width, grid):
+        if abs(centre - x) + grid["width"] / 2 <= half + 1e-6:
             for offset in (-POINT_STEP_Y, 0.0, POINT_STEP_Y):
                 yield (centre, y + offset)
 
@@ -55,11 +52,14 @@ def feed_points(net, bump, die_width):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--die-width", type=float, required=True, help="die width in um")
+    parser.add_argument("--m9", required=True, metavar="WIDTH,SPACING,PITCH,OFFSET",
+                        help="the top grid's M9 straps in um: VSS first, offset to its centre")
     args = parser.parse_args()
+    grid = dict(zip(("width", "spacing", "pitch", "offset"), map(float, args.m9.split(","))))
 
-    print("# written by scripts/bump_sources.py --die-width %g" % args.die_width)
-    for net, centres in sorted(bumps(args.die_width).items()):
-        points = [p for bump in centres for p in feed_points(net, bump, args.die_width)]
+    print("# written by scripts/bump_sources.py --die-width %g --m9 %s" % (args.die_width, args.m9))
+    for net, centres in sorted(bumps(args.die_width, grid).items()):
+        points = [p for bump in centres for p in feed_points(net, bump, args.die_width, grid)]
         if not points:
             raise SystemExit("no feed point for %s" % net)
         rows = []

@@ -17,46 +17,46 @@ gds = "build/knifefish_hrt/6_final.gds"
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeram7_256x32 = 2.0
-# written by scripts/bump_sources.py --die-width 516.132
+# written by scripts/bump_sources.py --die-width 516.132 --m9 2.0,1.0,6.0,3.6
 sources.VDD = [
-  ["M9", 7.2, 15.5], ["M9", 7.2, 21.5], ["M9", 7.2, 27.5], ["M9", 14.4, 15.5], ["M9", 14.4, 21.5], ["M9", 14.4, 27.5],
-  ["M9", 86.4, 15.5], ["M9", 86.4, 21.5], ["M9", 86.4, 27.5], ["M9", 93.6, 15.5], ["M9", 93.6, 21.5], ["M9", 93.6, 27.5],
-  ["M9", 100.8, 15.5], ["M9", 100.8, 21.5], ["M9", 100.8, 27.5], ["M9", 172.8, 15.5], ["M9", 172.8, 21.5], ["M9", 172.8, 27.5],
-  ["M9", 180.0, 15.5], ["M9", 180.0, 21.5], ["M9", 180.0, 27.5], ["M9", 187.2, 15.5], ["M9", 187.2, 21.5], ["M9", 187.2, 27.5],
-  ["M9", 259.2, 15.5], ["M9", 259.2, 21.5], ["M9", 259.2, 27.5], ["M9", 266.4, 15.5], ["M9", 266.4, 21.5], ["M9", 266.4, 27.5],
-  ["M9", 273.6, 15.5], ["M9", 273.6, 21.5], ["M9", 273.6, 27.5], ["M9", 345.6, 15.5], ["M9", 345.6, 21.5], ["M9", 345.6, 27.5],
-  ["M9", 352.8, 15.5], ["M9", 352.8, 21.5], ["M9", 352.8, 27.5], ["M9", 360.0, 15.5], ["M9", 360.0, 21.5], ["M9", 360.0, 27.5],
-  ["M9", 432.0, 15.5], ["M9", 432.0, 21.5], ["M9", 432.0, 27.5], ["M9", 439.2, 15.5], ["M9", 439.2, 21.5], ["M9", 439.2, 27.5],
-  ["M9", 446.4, 15.5], ["M9", 446.4, 21.5], ["M9", 446.4, 27.5], ["M9", 43.2, 58.4], ["M9", 43.2, 64.4], ["M9", 43.2, 70.4],
-  ["M9", 50.4, 58.4], ["M9", 50.4, 64.4], ["M9", 50.4, 70.4], ["M9", 57.6, 58.4], ["M9", 57.6, 64.4], ["M9", 57.6, 70.4],
-  ["M9", 129.6, 58.4], ["M9", 129.6, 64.4], ["M9", 129.6, 70.4], ["M9", 136.8, 58.4], ["M9", 136.8, 64.4], ["M9", 136.8, 70.4],
-  ["M9", 144.0, 58.4], ["M9", 144.0, 64.4], ["M9", 144.0, 70.4], ["M9", 216.0, 58.4], ["M9", 216.0, 64.4], ["M9", 216.0, 70.4],
-  ["M9", 223.2, 58.4], ["M9", 223.2, 64.4], ["M9", 223.2, 70.4], ["M9", 230.4, 58.4], ["M9", 230.4, 64.4], ["M9", 230.4, 70.4],
-  ["M9", 302.4, 58.4], ["M9", 302.4, 64.4], ["M9", 302.4, 70.4], ["M9", 309.6, 58.4], ["M9", 309.6, 64.4], ["M9", 309.6, 70.4],
-  ["M9", 316.8, 58.4], ["M9", 316.8, 64.4], ["M9", 316.8, 70.4], ["M9", 388.8, 58.4], ["M9", 388.8, 64.4], ["M9", 388.8, 70.4],
-  ["M9", 396.0, 58.4], ["M9", 396.0, 64.4], ["M9", 396.0, 70.4], ["M9", 403.2, 58.4], ["M9", 403.2, 64.4], ["M9", 403.2, 70.4],
-  ["M9", 475.2, 58.4], ["M9", 475.2, 64.4], ["M9", 475.2, 70.4], ["M9", 482.4, 58.4], ["M9", 482.4, 64.4], ["M9", 482.4, 70.4],
-  ["M9", 489.6, 58.4], ["M9", 489.6, 64.4], ["M9", 489.6, 70.4]]
+  ["M9", 6.6, 15.5], ["M9", 6.6, 21.5], ["M9", 6.6, 27.5], ["M9", 12.6, 15.5], ["M9", 12.6, 21.5], ["M9", 12.6, 27.5],
+  ["M9", 90.6, 15.5], ["M9", 90.6, 21.5], ["M9", 90.6, 27.5], ["M9", 96.6, 15.5], ["M9", 96.6, 21.5], ["M9", 96.6, 27.5],
+  ["M9", 102.6, 15.5], ["M9", 102.6, 21.5], ["M9", 102.6, 27.5], ["M9", 174.6, 15.5], ["M9", 174.6, 21.5], ["M9", 174.6, 27.5],
+  ["M9", 180.6, 15.5], ["M9", 180.6, 21.5], ["M9", 180.6, 27.5], ["M9", 186.6, 15.5], ["M9", 186.6, 21.5], ["M9", 186.6, 27.5],
+  ["M9", 258.6, 15.5], ["M9", 258.6, 21.5], ["M9", 258.6, 27.5], ["M9", 264.6, 15.5], ["M9", 264.6, 21.5], ["M9", 264.6, 27.5],
+  ["M9", 270.6, 15.5], ["M9", 270.6, 21.5], ["M9", 270.6, 27.5], ["M9", 348.6, 15.5], ["M9", 348.6, 21.5], ["M9", 348.6, 27.5],
+  ["M9", 354.6, 15.5], ["M9", 354.6, 21.5], ["M9", 354.6, 27.5], ["M9", 360.6, 15.5], ["M9", 360.6, 21.5], ["M9", 360.6, 27.5],
+  ["M9", 432.6, 15.5], ["M9", 432.6, 21.5], ["M9", 432.6, 27.5], ["M9", 438.6, 15.5], ["M9", 438.6, 21.5], ["M9", 438.6, 27.5],
+  ["M9", 444.6, 15.5], ["M9", 444.6, 21.5], ["M9", 444.6, 27.5], ["M9", 42.6, 58.4], ["M9", 42.6, 64.4], ["M9", 42.6, 70.4],
+  ["M9", 48.6, 58.4], ["M9", 48.6, 64.4], ["M9", 48.6, 70.4], ["M9", 54.6, 58.4], ["M9", 54.6, 64.4], ["M9", 54.6, 70.4],
+  ["M9", 132.6, 58.4], ["M9", 132.6, 64.4], ["M9", 132.6, 70.4], ["M9", 138.6, 58.4], ["M9", 138.6, 64.4], ["M9", 138.6, 70.4],
+  ["M9", 144.6, 58.4], ["M9", 144.6, 64.4], ["M9", 144.6, 70.4], ["M9", 216.6, 58.4], ["M9", 216.6, 64.4], ["M9", 216.6, 70.4],
+  ["M9", 222.6, 58.4], ["M9", 222.6, 64.4], ["M9", 222.6, 70.4], ["M9", 228.6, 58.4], ["M9", 228.6, 64.4], ["M9", 228.6, 70.4],
+  ["M9", 300.6, 58.4], ["M9", 300.6, 64.4], ["M9", 300.6, 70.4], ["M9", 306.6, 58.4], ["M9", 306.6, 64.4], ["M9", 306.6, 70.4],
+  ["M9", 312.6, 58.4], ["M9", 312.6, 64.4], ["M9", 312.6, 70.4], ["M9", 390.6, 58.4], ["M9", 390.6, 64.4], ["M9", 390.6, 70.4],
+  ["M9", 396.6, 58.4], ["M9", 396.6, 64.4], ["M9", 396.6, 70.4], ["M9", 402.6, 58.4], ["M9", 402.6, 64.4], ["M9", 402.6, 70.4],
+  ["M9", 474.6, 58.4], ["M9", 474.6, 64.4], ["M9", 474.6, 70.4], ["M9", 480.6, 58.4], ["M9", 480.6, 64.4], ["M9", 480.6, 70.4],
+  ["M9", 486.6, 58.4], ["M9", 486.6, 64.4], ["M9", 486.6, 70.4]]
 # VDD: 12 bumps, 105 feed points
 sources.VSS = [
-  ["M9", 39.6, 15.5], ["M9", 39.6, 21.5], ["M9", 39.6, 27.5], ["M9", 46.8, 15.5], ["M9", 46.8, 21.5], ["M9", 46.8, 27.5],
-  ["M9", 54.0, 15.5], ["M9", 54.0, 21.5], ["M9", 54.0, 27.5], ["M9", 126.0, 15.5], ["M9", 126.0, 21.5], ["M9", 126.0, 27.5],
-  ["M9", 133.2, 15.5], ["M9", 133.2, 21.5], ["M9", 133.2, 27.5], ["M9", 140.4, 15.5], ["M9", 140.4, 21.5], ["M9", 140.4, 27.5],
-  ["M9", 212.4, 15.5], ["M9", 212.4, 21.5], ["M9", 212.4, 27.5], ["M9", 219.6, 15.5], ["M9", 219.6, 21.5], ["M9", 219.6, 27.5],
-  ["M9", 226.8, 15.5], ["M9", 226.8, 21.5], ["M9", 226.8, 27.5], ["M9", 298.8, 15.5], ["M9", 298.8, 21.5], ["M9", 298.8, 27.5],
-  ["M9", 306.0, 15.5], ["M9", 306.0, 21.5], ["M9", 306.0, 27.5], ["M9", 313.2, 15.5], ["M9", 313.2, 21.5], ["M9", 313.2, 27.5],
-  ["M9", 385.2, 15.5], ["M9", 385.2, 21.5], ["M9", 385.2, 27.5], ["M9", 392.4, 15.5], ["M9", 392.4, 21.5], ["M9", 392.4, 27.5],
+  ["M9", 39.6, 15.5], ["M9", 39.6, 21.5], ["M9", 39.6, 27.5], ["M9", 45.6, 15.5], ["M9", 45.6, 21.5], ["M9", 45.6, 27.5],
+  ["M9", 51.6, 15.5], ["M9", 51.6, 21.5], ["M9", 51.6, 27.5], ["M9", 129.6, 15.5], ["M9", 129.6, 21.5], ["M9", 129.6, 27.5],
+  ["M9", 135.6, 15.5], ["M9", 135.6, 21.5], ["M9", 135.6, 27.5], ["M9", 141.6, 15.5], ["M9", 141.6, 21.5], ["M9", 141.6, 27.5],
+  ["M9", 213.6, 15.5], ["M9", 213.6, 21.5], ["M9", 213.6, 27.5], ["M9", 219.6, 15.5], ["M9", 219.6, 21.5], ["M9", 219.6, 27.5],
+  ["M9", 225.6, 15.5], ["M9", 225.6, 21.5], ["M9", 225.6, 27.5], ["M9", 297.6, 15.5], ["M9", 297.6, 21.5], ["M9", 297.6, 27.5],
+  ["M9", 303.6, 15.5], ["M9", 303.6, 21.5], ["M9", 303.6, 27.5], ["M9", 309.6, 15.5], ["M9", 309.6, 21.5], ["M9", 309.6, 27.5],
+  ["M9", 387.6, 15.5], ["M9", 387.6, 21.5], ["M9", 387.6, 27.5], ["M9", 393.6, 15.5], ["M9", 393.6, 21.5], ["M9", 393.6, 27.5],
   ["M9", 399.6, 15.5], ["M9", 399.6, 21.5], ["M9", 399.6, 27.5], ["M9", 471.6, 15.5], ["M9", 471.6, 21.5], ["M9", 471.6, 27.5],
-  ["M9", 478.8, 15.5], ["M9", 478.8, 21.5], ["M9", 478.8, 27.5], ["M9", 486.0, 15.5], ["M9", 486.0, 21.5], ["M9", 486.0, 27.5],
-  ["M9", 3.6, 58.4], ["M9", 3.6, 64.4], ["M9", 3.6, 70.4], ["M9", 10.8, 58.4], ["M9", 10.8, 64.4], ["M9", 10.8, 70.4],
-  ["M9", 82.8, 58.4], ["M9", 82.8, 64.4], ["M9", 82.8, 70.4], ["M9", 90.0, 58.4], ["M9", 90.0, 64.4], ["M9", 90.0, 70.4],
-  ["M9", 97.2, 58.4], ["M9", 97.2, 64.4], ["M9", 97.2, 70.4], ["M9", 169.2, 58.4], ["M9", 169.2, 64.4], ["M9", 169.2, 70.4],
-  ["M9", 176.4, 58.4], ["M9", 176.4, 64.4], ["M9", 176.4, 70.4], ["M9", 183.6, 58.4], ["M9", 183.6, 64.4], ["M9", 183.6, 70.4],
-  ["M9", 255.6, 58.4], ["M9", 255.6, 64.4], ["M9", 255.6, 70.4], ["M9", 262.8, 58.4], ["M9", 262.8, 64.4], ["M9", 262.8, 70.4],
-  ["M9", 270.0, 58.4], ["M9", 270.0, 64.4], ["M9", 270.0, 70.4], ["M9", 342.0, 58.4], ["M9", 342.0, 64.4], ["M9", 342.0, 70.4],
-  ["M9", 349.2, 58.4], ["M9", 349.2, 64.4], ["M9", 349.2, 70.4], ["M9", 356.4, 58.4], ["M9", 356.4, 64.4], ["M9", 356.4, 70.4],
-  ["M9", 428.4, 58.4], ["M9", 428.4, 64.4], ["M9", 428.4, 70.4], ["M9", 435.6, 58.4], ["M9", 435.6, 64.4], ["M9", 435.6, 70.4],
-  ["M9", 442.8, 58.4], ["M9", 442.8, 64.4], ["M9", 442.8, 70.4]]
+  ["M9", 477.6, 15.5], ["M9", 477.6, 21.5], ["M9", 477.6, 27.5], ["M9", 483.6, 15.5], ["M9", 483.6, 21.5], ["M9", 483.6, 27.5],
+  ["M9", 3.6, 58.4], ["M9", 3.6, 64.4], ["M9", 3.6, 70.4], ["M9", 9.6, 58.4], ["M9", 9.6, 64.4], ["M9", 9.6, 70.4],
+  ["M9", 81.6, 58.4], ["M9", 81.6, 64.4], ["M9", 81.6, 70.4], ["M9", 87.6, 58.4], ["M9", 87.6, 64.4], ["M9", 87.6, 70.4],
+  ["M9", 93.6, 58.4], ["M9", 93.6, 64.4], ["M9", 93.6, 70.4], ["M9", 171.6, 58.4], ["M9", 171.6, 64.4], ["M9", 171.6, 70.4],
+  ["M9", 177.6, 58.4], ["M9", 177.6, 64.4], ["M9", 177.6, 70.4], ["M9", 183.6, 58.4], ["M9", 183.6, 64.4], ["M9", 183.6, 70.4],
+  ["M9", 255.6, 58.4], ["M9", 255.6, 64.4], ["M9", 255.6, 70.4], ["M9", 261.6, 58.4], ["M9", 261.6, 64.4], ["M9", 261.6, 70.4],
+  ["M9", 267.6, 58.4], ["M9", 267.6, 64.4], ["M9", 267.6, 70.4], ["M9", 345.6, 58.4], ["M9", 345.6, 64.4], ["M9", 345.6, 70.4],
+  ["M9", 351.6, 58.4], ["M9", 351.6, 64.4], ["M9", 351.6, 70.4], ["M9", 357.6, 58.4], ["M9", 357.6, 64.4], ["M9", 357.6, 70.4],
+  ["M9", 429.6, 58.4], ["M9", 429.6, 64.4], ["M9", 429.6, 70.4], ["M9", 435.6, 58.4], ["M9", 435.6, 64.4], ["M9", 435.6, 70.4],
+  ["M9", 441.6, 58.4], ["M9", 441.6, 64.4], ["M9", 441.6, 70.4]]
 # VSS: 12 bumps, 105 feed points
 
 [[mode]]
@@ -156,13 +156,6 @@ from = ["u_regport.read_hold"]
 to = ["u_regport.cfg_rdata"]
 modes = ["func"]
 reason = "read data held on clk while done is high, and taken on cfg_clk once the synchronized done level rises"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regport.held_wdata"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the register port's scan chain ends at scan_out[7]; its data moves only in shift mode, where both clocks run at 10 ns from one tester"
 
 [[crossing]]
 scheme = "other"

@@ -248,7 +248,7 @@ clock_balance_report [file join $report_dir 4_cts.tree.balance.rpt]
 # already hold 8 ps of uncertainty, and with 12 ps here every hold slack
 # at the end stood just over 12 ps, so the margin alone set the count of
 # about 2,250 hold buffers (run T4).
-repair_design
+top_repair_design
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 4
 

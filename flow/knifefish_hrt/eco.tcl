@@ -74,7 +74,7 @@ set late [eco_timing [file join $report_dir $eco_to.before.rpt] $markers]
 if {$late} {
   remove_fillers
   global_route -start_incremental
-  repair_design
+  top_repair_design
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 5
   detailed_placement

@@ -75,8 +75,10 @@ foreach inst [lreverse $queues] {
 flow_check_macros
 
 # rows and taps
-# One halo for every macro: it keeps the rows clear of the partitions' edges
-# and leaves six rows in each margin.
+# One halo for every macro. It keeps the rows clear of the partitions' sides,
+# and it is as tall as the margins, so no row runs along a partition: the
+# margin rails there would meet an M5 strap only in the channels, up to 50 um
+# away, and a clock buffer on them stood 28 mV down on VDD in run T4.
 tapcell -distance $platform_tap_distance -tapcell_master $platform_tap_cell \
   -endcap_master $platform_tap_cell \
   -halo_width_x [lindex $partition_halo 0] -halo_width_y [lindex $partition_halo 1]

@@ -14,10 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Straps of one layer, at the layer's width and spacing unless given.
 proc grid_stripe {grid layer args} {
   set values [set ::grid_[string tolower $layer]]
-  add_pdn_stripe -grid $grid -layer $layer -width [dict get $values width] \
-    -spacing [dict get $values spacing] {*}$args
+  set options [dict create -width [dict get $values width] -spacing [dict get $values spacing]]
+  foreach {key value} $args {
+    dict set options $key $value
+  }
+  add_pdn_stripe -grid $grid -layer $layer {*}$options
+}
+
+# Offset of a strap run whose VSS and VDD pair straddles the middle of a
+# span, for a grid whose offsets count from the span's start.
+proc centred_offset {span width spacing pitch} {
+  set first [expr {$span / 2.0 - ($width + $spacing) / 2.0}]
+  expr {$first - floor($first / $pitch) * $pitch}
 }
 
 # standard cell grid
@@ -51,25 +62,41 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
-# Their supply pins are M5 straps every 5.4 um. M6 straps cross them at the
-# core grid's places, and M7 straps over the partition take them up to M8.
+# Their supply pins are M5 straps every 5.4 um. M6 straps cross them and M7
+# straps over the partition take them up to M8. Each partition's current is
+# drawn at the middle of its pins, so one wide M6 pair stands there and
+# carries all of it along the partition, to M7 straps twice as dense as
+# elsewhere.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
-set partition_y [top_microns [[[lindex [top_find_instances $partition_master] 0] getBBox] yMin]]
-grid_stripe partitions M6 -pitch [dict get $grid_m6 pitch] \
-  -offset [expr {[dict get $grid_m6 offset] + ceil($partition_y / [dict get $grid_m6 pitch]) * [dict get $grid_m6 pitch] - $partition_y}]
-grid_stripe partitions M7 -pitch [dict get $grid_m7 pitch] -offset 5.0
+set partition_height [top_microns [[[lindex [top_find_instances $partition_master] 0] getMaster] getHeight]]
+grid_stripe partitions M6 -width $partition_m6_width -spacing $partition_m6_spacing -pitch [dict get $grid_m6 pitch] \
+  -offset [centred_offset $partition_height $partition_m6_width $partition_m6_spacing [dict get $grid_m6 pitch]]
+grid_stripe partitions M7 -pitch $partition_m7_pitch -offset 5.0
 add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # home map and queue macros
-# Their supply pins are M4 bars across the macro. M5 straps over each macro
-# cross the bars and the M6 straps above.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_64x64} \
-  -halo {0.5 0.5 0.5 0.5}
-grid_stripe memories M5 -pitch [dict get $grid_m5 pitch] -offset 1.0
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# Their supply pins are M4 bars 0.096 um tall across the macro, every
+# 0.768 or 1.536 um, which drop 5 ohm/um. Wide M5 straps cross the bars at
+# the middle of the macro and every 1.08 um beside it, M6 pairs cross them
+# at the middle and every 5.4 um, and an M7 pair over the middle takes the
+# current to M8.
+foreach master {fakeram7_256x32 fakeregfile_64x64} {
+  set cell [[ord::get_db] findMaster $master]
+  set grid memories_$master
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $master -halo {0.5 0.5 0.5 0.5}
+  grid_stripe $grid M5 -width $memory_m5_width -pitch $memory_m5_pitch \
+    -offset [centred_offset [top_microns [$cell getWidth]] $memory_m5_width [dict get $grid_m5 spacing] $memory_m5_pitch]
+  grid_stripe $grid M6 -width $partition_m6_width -spacing $partition_m6_spacing -pitch $memory_m6_pitch \
+    -offset [centred_offset [top_microns [$cell getHeight]] $partition_m6_width $partition_m6_spacing $memory_m6_pitch]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  grid_stripe $grid M7 -pitch [dict get $grid_m7 pitch] \
+    -offset [centred_offset [top_microns [$cell getWidth]] [dict get $grid_m7 width] [dict get $grid_m7 spacing] [dict get $grid_m7 pitch]]
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 

@@ -17,12 +17,9 @@ flow_stitch_scan_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}} BUFx2_ASAP7_75t_R \
   [file join $report_dir 3_place.scan_chains.rpt] {*_sync.meta*}
 
 # electrical repair
-# Repair leaves a net held by case analysis as it is, so the scan enable,
-# with some 6,000 loads, is let go for this step to get its buffer tree.
+# The scan enable, with some 6,000 loads, gets its buffer tree here.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+top_repair_design
 global_connect
 
 detailed_placement

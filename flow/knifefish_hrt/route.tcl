@@ -50,7 +50,7 @@ stage_corners [file join $report_dir 5_route.groute.corners.rpt]
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+top_repair_design
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 4
 detailed_placement

@@ -24,7 +24,7 @@ set channel_width 10.0
 set middle_width 70.0
 set edge_margin 2.16
 set end_margin 2.16
-set partition_halo {1.0 0.54}
+set partition_halo {1.0 2.16}
 set macro_gap 6.0
 
 # power grid
@@ -34,8 +34,14 @@ set macro_gap 6.0
 set grid_m5 {width 0.12 spacing 0.072 pitch 5.4}
 set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
 set grid_m7 {width 0.544 spacing 0.32 pitch 10.8}
-set grid_m8 {width 1.6 spacing 2.0 pitch 7.2 offset 1.8}
-set grid_m9 {width 1.6 spacing 2.0 pitch 7.2 offset 3.6}
+set grid_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 5.43}
+set grid_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 3.6}
+set partition_m6_width 0.544
+set partition_m6_spacing 0.256
+set partition_m7_pitch 5.4
+set memory_m5_width 0.312
+set memory_m5_pitch 1.08
+set memory_m6_pitch 5.4
 
 # Pins keep this far from a strap's edge, for the wide-metal spacing and a
 # free track beside it.
@@ -80,6 +86,17 @@ proc top_tool_settings {} {
     source $::env(LAYOUT_HOOKS)
     layout_hook_settings $::design
   }
+}
+
+# Electrical repair with the test controls let go. Case analysis holds
+# scan_en and test_mode still in both modes, so the timer sees no slew on
+# their trees and the repair leaves them as they are, while the sign-off
+# judges their slew: an INVx1 on the scan_en tree drove eight loads over
+# 70 um at 436 ps (run T4). The constraints are read again afterwards.
+proc top_repair_design {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  flow_read_sdc $::top_sdc
 }
 
 proc top_layers {} {
@@ -147,6 +164,14 @@ proc top_strap_centres {layer} {
       for {set strap 0} {$strap < $count} {incr strap} {
         set centre [expr {$first + $strap * $pitch}]
         lappend centres $centre [expr {$centre + $pair}]
+      }
+    }
+    # the pair over the middle of each memory, which stands at the south edge
+    foreach master {fakeram7_256x32 fakeregfile_64x64} {
+      foreach inst [top_find_instances $master] {
+        set box [$inst getBBox]
+        set middle [top_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend centres [expr {$middle - $pair / 2.0}] [expr {$middle + $pair / 2.0}]
       }
     }
   } else {

@@ -15,5 +15,20 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# a tenth of a micron a pixel, about 1,200 pixels across a partition
-save_image -resolution 0.1 -display_option {Nets/Power false} $::env(PICTURE_FILE)
+# A whole layout at a tenth of a micron a pixel, about 1,200 pixels across
+# a partition, without its supply nets. A window of it (PICTURE_AREA, x0 y0
+# x1 y1 in um) shows the supply nets alone, for a look at the grid.
+# PICTURE_HIDDEN names layers left out of the window, such as the wide
+# straps above the ones of interest.
+if {[info exists ::env(PICTURE_AREA)]} {
+  set options {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
+  if {[info exists ::env(PICTURE_HIDDEN)]} {
+    foreach layer $::env(PICTURE_HIDDEN) {
+      lappend options -display_option [list Layers/$layer false]
+    }
+  }
+  save_image -area $::env(PICTURE_AREA) -resolution $::env(PICTURE_RESOLUTION) {*}$options \
+    $::env(PICTURE_FILE)
+} else {
+  save_image -resolution 0.1 -display_option {Nets/Power false} $::env(PICTURE_FILE)
+}
