@@ -249,11 +249,23 @@ Link request
 The block sends tracked requests on ``link_req_valid`` and ``link_req_flit``.
 Once ``link_req_valid`` is high it stays high, with the flit unchanged, until
 the edge at which ``link_req_ready`` is also high. The flit's index field is
-the tracker index that the completion must return. The order of link requests
-for different lines is free. For matching requests the order is the arrival
-order, and a request is sent only after the completion of the request ahead
-of it has been taken. So at most one request of each match class (bank and
-tag) is outstanding on the link at any time.
+the tracker index that the completion must return. For matching requests the
+order is the arrival order, and a request is sent only after the completion of
+the request ahead of it has been taken. So at most one request of each match
+class (bank and tag) is outstanding on the link at any time.
+
+The order of link requests for different lines is free, but for one rule
+within each bank. A bank's requests reach the link in the order in which the
+bank issues them. Its entries form two halves, entries 0 to 63 and 64 to 127
+(link flit bit 70), and a request that waits in a half is issued in round-robin
+order of the entries of that half. A released request always waits. Every
+completion holds the read port of its half for one cycle, a fixed number of
+cycles after it is taken, and no waiting request of that half is issued in
+that cycle. While no request joins the waiting requests of a half, the bank
+issues them in ascending entry order from the first one above the last
+request that it issued from waiting in that half, and wraps round once to the
+lowest. An example: with entries 67, 80 and 70 waiting and entry 75 the last
+issued from waiting, the order is 80, 67, 70.
 
 Completion and response
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +393,8 @@ Ordering where requests meet
      - bounces leave in arrival order among bounces. The order of bounces
        against link requests and responses is free.
    * - requests in different banks, or to non-matching lines in one bank
-     - the order on the link is free.
+     - the order on the link is free, except that the requests waiting in one
+       half of a bank leave in round-robin order (Link request).
    * - a register write and traffic
      - each request uses, for each register, either its value before or after
        the write. A home-map entry is read as a whole 32-bit word. The home map

@@ -299,7 +299,12 @@ cycle by cycle:
    the last issue read goes first.
 #. Within a half the read takes the lowest pending entry above the last one
    picked in that half, else the lowest pending entry. The mask of entries
-   above the last pick follows the pick one cycle late.
+   above the last pick follows the pick one cycle late: a read picked in
+   cycle c uses the last read of its half picked in cycle c-2 or earlier,
+   and after a reset the mask is empty. So only an entry that became pending
+   in between can move ahead. While no entry of a half becomes pending, its
+   reads take the pending entries in ascending order from the one above the
+   last read, and wrap round once to the lowest.
 #. An issue read picked in a cycle takes its credit first, so a direct issue
    from A2 in the same cycle needs a second free credit.
 #. The top spends a dispatch credit returned by a release no earlier than

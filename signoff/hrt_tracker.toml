@@ -56,3 +56,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by placement"
+
+# The partition's own unit testbench, through the ports alone. It judges the
+# timing of direct issue and the round-robin order of every issue read, which
+# the top-level bench sees only in the order of link requests.
+[[extra_bench]]
+top = "hrt_tracker_tb"
+files = ["tests/unit/hrt_tracker_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]

@@ -213,6 +213,7 @@ package hrt_tb_pkg;
     logic [RESP_BITS-1:0] offer_resp;
     bit offer_bad;
     int unsigned taken_total, completed_total, bad_total;
+    longint completed_at[int];
 
     function new(hrt_random rng);
       this.rng = rng;
@@ -325,6 +326,7 @@ package hrt_tb_pkg;
             if (taken[int'(offer_index)] == 0) taken.delete(int'(offer_index));
           end
           completed_total++;
+          completed_at[int'(offer_index)] = edge_number;
           if (rng.chance(duplicate_percent)) add(offer_index, edge_number + rng.between(1, 6), 1);
         end
       end

@@ -510,7 +510,210 @@ module knifefish_hrt_tb;
     drain();
     meet_sweep();
     release_sweep();
+    release_order();
     check_quiet(1);
+  endtask
+
+  // Index of the request on the link for a line, or -1
+  function automatic int index_of(line_t line);
+    foreach (env.model.outstanding[index])
+      if (env.model.outstanding[index].line == line) return index;
+    return -1;
+  endfunction
+
+  // The request for a line that the link has taken and not completed
+  function automatic hrt_request sent_request(line_t line);
+    foreach (env.model.tracked[i])
+      if (env.model.tracked[i].line == line && env.model.tracked[i].sent) return env.model.tracked[i];
+    return null;
+  endfunction
+
+  // Completions of the given heads that lie in one half of their bank, one
+  // per edge from the given edge on, bank after bank. The heads taken into
+  // the run are left in run_lines, their indices in run_index.
+  function automatic longint complete_run(ref line_t heads[BANKS][$], input int half, input longint start,
+                                          ref line_t run_lines[BANKS][$], ref int run_index[BANKS][$]);
+    longint due;
+    due = start;
+    for (int b = 0; b < BANKS; b++) begin
+      run_lines[b].delete();
+      run_index[b].delete();
+      for (int i = 0; i < heads[b].size(); i++) begin
+        int index;
+        index = index_of(heads[b][i]);
+        if (index >= 0 && index[ENTRY_BITS-1] == half[0]) begin
+          env.link.completed_at.delete(index);
+          env.link.complete_at(index_t'(index), due++);
+          run_lines[b].push_back(heads[b][i]);
+          run_index[b].push_back(index);
+        end
+      end
+    end
+    return due;
+  endfunction
+
+  // Cyclic position of an entry after the last read of its half
+  function automatic int after_last(int entry, int last);
+    return (entry - last - 1 + HALF_ENTRIES) % HALF_ENTRIES;
+  endfunction
+
+  // The followers released by a run must leave in round-robin order of
+  // their entries within the half (Knifefish-HRT interface, Link request).
+  // The run kept the half's read port busy from the first release to the
+  // last, so no follower was read before all of them waited. From a known
+  // last read they then leave in exactly one order, the entries above it
+  // ascending, then those below it. The last one sent becomes the known
+  // last read of the half.
+  task automatic check_run_order(input int half, ref line_t run_lines[BANKS][$], ref int run_index[BANKS][$],
+                                 ref int last_read[BANKS]);
+    int waited;
+    hrt_request followers[$];
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < run_index[b].size(); k++)
+        if (!env.link.completed_at.exists(run_index[b][k]) ||
+            env.link.completed_at[run_index[b][k]] != env.link.completed_at[run_index[b][0]] + k)
+          env.fail($sformatf("the completions of the run to bank %0d half %0d were not taken on consecutive edges",
+                             b, half));
+    end
+    waited = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < run_lines[b].size(); i++) begin
+        while (sent_request(run_lines[b][i]) == null) begin
+          @(posedge clk);
+          if (++waited > 4000) env.fail("released followers were not sent on the link");
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      int expected[$];
+      string order;
+      bit ok;
+      followers.delete();
+      for (int i = 0; i < run_lines[b].size(); i++) begin
+        hrt_request item;
+        item = sent_request(run_lines[b][i]);
+        if (item.index[ENTRY_BITS-1] != half[0])
+          env.fail($sformatf("a follower released by the run to bank %0d half %0d took an entry in the other half, so the order cannot be judged",
+                             b, half));
+        followers.push_back(item);
+        expected.push_back(int'(item.index[ENTRY_BITS-2:0]));
+      end
+      followers.sort(item) with (item.sent_at);
+      expected.sort(entry) with (after_last(entry, last_read[b]));
+      order = "";
+      ok = 1;
+      foreach (followers[k]) begin
+        order = {order, $sformatf(" %0d", followers[k].index[ENTRY_BITS-1:0])};
+        if (int'(followers[k].index[ENTRY_BITS-2:0]) != expected[k]) ok = 0;
+      end
+      if (!ok)
+        env.fail($sformatf("bank %0d sent the requests released in half %0d out of round-robin order after a read of entry %0d, entries%s",
+                           b, half, half * HALF_ENTRIES + last_read[b], order));
+      $display("bank %0d half %0d: %0d released requests sent in round-robin order after entry %0d",
+               b, half, followers.size(), half * HALF_ENTRIES + last_read[b]);
+      if (followers.size() > 0) last_read[b] = int'(followers[followers.size()-1].index[ENTRY_BITS-2:0]);
+    end
+  endtask
+
+  // Chains laid out by the lowest-free choice of entries: heads in entries
+  // 0 to 31 with followers in 32 to 63, and heads in 96 to 127 with followers
+  // in 64 to 95, which placeholders hold until the heads are in. The
+  // followers in entries 40 and 95 are released and sent alone first, so
+  // that the next reads of each half start from a known entry. Then, while
+  // the link takes nothing, a run of completions to the other lower heads of
+  // every bank releases their followers, and a run to every fourth upper
+  // head releases a set with gaps (entries 67, 71 and so on). The link then
+  // takes one request in two, so that each bank gets its issue credits back
+  // slowly and reads its halves in turn. A last run releases the other
+  // upper followers.
+  task automatic release_order();
+    localparam int LOWER_FIRST = 8;
+    localparam int UPPER_FIRST = HALF_ENTRIES / 2 - 1;
+    line_t lines[BANKS][$];
+    line_t heads[BANKS][$];
+    line_t lower_lines[BANKS][$], upper_lines[BANKS][$];
+    int lower_index[BANKS][$], upper_index[BANKS][$];
+    int lower_last[BANKS], upper_last[BANKS];
+    longint due;
+    env.link.ready_percent = 100;
+    env.mesh.offer_percent = 100;
+    env.link.delay_min = 1000000;
+    env.link.delay_max = 1000000;
+    for (int b = 0; b < BANKS; b++) env.distinct_lines(b, 3 * HALF_ENTRIES / 2, lines[b]);
+    for (int i = 0; i < HALF_ENTRIES / 2; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    for (int i = 0; i < HALF_ENTRIES / 2; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    for (int i = HALF_ENTRIES / 2; i < 3 * HALF_ENTRIES / 2; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    wait_ingress_drained(2000);
+    wait_link_outstanding(BANKS * 3 * HALF_ENTRIES / 2, 2000);
+
+    // Placeholders complete, followers of the upper heads take their entries
+    due = env.edge_number + 4;
+    for (int i = HALF_ENTRIES / 2; i < HALF_ENTRIES; i++)
+      for (int b = 0; b < BANKS; b++) env.link.complete_at(index_t'(index_of(lines[b][i])), due++);
+    wait_edge(due + 20);
+    for (int i = HALF_ENTRIES; i < 3 * HALF_ENTRIES / 2; i++)
+      for (int b = 0; b < BANKS; b++) env.send(lines[b][i]);
+    wait_ingress_drained(2000);
+    cycles(20);
+
+    // One follower of each half alone, sent before the runs start
+    due = env.edge_number + 4;
+    for (int b = 0; b < BANKS; b++) begin
+      env.link.complete_at(index_t'(index_of(lines[b][LOWER_FIRST])), due++);
+      env.link.complete_at(index_t'(index_of(lines[b][HALF_ENTRIES + UPPER_FIRST])), due++);
+    end
+    wait_edge(due + 4);
+    for (int b = 0; b < BANKS; b++) begin
+      int waited = 0;
+      while (sent_request(lines[b][LOWER_FIRST]) == null ||
+             sent_request(lines[b][HALF_ENTRIES + UPPER_FIRST]) == null) begin
+        @(posedge clk);
+        if (++waited > 400) env.fail("a follower released alone was not sent on the link");
+      end
+      lower_last[b] = int'(sent_request(lines[b][LOWER_FIRST]).index[ENTRY_BITS-1:0]);
+      upper_last[b] = int'(sent_request(lines[b][HALF_ENTRIES + UPPER_FIRST]).index[ENTRY_BITS-1:0]);
+      if (lower_last[b] >= HALF_ENTRIES || upper_last[b] < HALF_ENTRIES)
+        env.fail($sformatf("the followers released alone in bank %0d are not one in each half", b));
+      lower_last[b] = lower_last[b] % HALF_ENTRIES;
+      upper_last[b] = upper_last[b] % HALF_ENTRIES;
+    end
+
+    // Lower run and the upper run with gaps, the link stopped
+    env.link.ready_percent = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      heads[b].delete();
+      for (int i = 0; i < HALF_ENTRIES / 2; i++) if (i != LOWER_FIRST) heads[b].push_back(lines[b][i]);
+    end
+    due = complete_run(heads, 0, env.edge_number + 4, lower_lines, lower_index);
+    for (int b = 0; b < BANKS; b++) begin
+      heads[b].delete();
+      for (int i = 3; i < UPPER_FIRST; i += 4) heads[b].push_back(lines[b][HALF_ENTRIES + i]);
+    end
+    due = complete_run(heads, 1, due + 4, upper_lines, upper_index);
+    wait_edge(due + 10);
+    env.link.ready_percent = 50;
+    check_run_order(0, lower_lines, lower_index, lower_last);
+    check_run_order(1, upper_lines, upper_index, upper_last);
+
+    // The other upper followers, read on from the last of the set with gaps
+    env.link.ready_percent = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      heads[b].delete();
+      for (int i = 0; i < UPPER_FIRST; i++) if (i % 4 != 3) heads[b].push_back(lines[b][HALF_ENTRIES + i]);
+    end
+    due = complete_run(heads, 1, env.edge_number + 4, upper_lines, upper_index);
+    wait_edge(due + 10);
+    env.link.ready_percent = 50;
+    check_run_order(1, upper_lines, upper_index, upper_last);
+
+    env.link.ready_percent = 100;
+    env.link.delay_min = 1;
+    env.link.delay_max = 40;
+    env.link.release_all(env.edge_number);
+    drain(6000);
   endtask
 
   // Completions of the given entries of every bank, one per edge from the

@@ -30,9 +30,12 @@ $(HRT_TRACKER_BUILD)/lint.vlt:
 lint-hrt_tracker: $(HRT_TRACKER_BUILD)/lint.vlt
 	verilator --lint-only -Wall --top-module hrt_tracker $< $(HRT_TRACKER_RTL) $(HRT_TRACKER_MODELS)
 
+# The internal invariants are compiled in here only (the sign-off runs the
+# same bench, as an extra bench of the partition, through its ports alone).
 unit-hrt_tracker:
 	mkdir -p $(HRT_TRACKER_BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal \
+		-DHRT_TRACKER_INVARIANTS \
 		--top-module hrt_tracker_tb -Mdir $(HRT_TRACKER_BUILD) \
 		$(HRT_TRACKER_RTL) $(HRT_TRACKER_MODELS) $(HRT_TRACKER_TB)
 	$(HRT_TRACKER_BUILD)/Vhrt_tracker_tb

@@ -2,21 +2,26 @@
 module hrt_tracker_tb;
   import hrt_pkg::*;
 
-  localparam real PERIOD_NS = 1.176;
   localparam int MAX_REQUESTS = 16384;
   localparam int RESPONSE_DELAY = 4;
   localparam int CREDIT_DELAY = 2;
   localparam int DIRECT_ISSUE_DELAY = 3;
   localparam int READ_ISSUE_DELAY = 4;
+  // A read picked in cycle c is seen on iss_valid at edge c+3
+  localparam int READ_PICK_DELAY = 3;
   // A woken entry waits for at most the other entries of its half to be read,
   // and the guard forces each of those reads within ISSUE_WAIT_LIMIT cycles
   // once the completions of the requests already issued have run out.
   localparam int STARVATION_BOUND = HALF_ENTRIES * (ISSUE_WAIT_LIMIT + HALF_ENTRIES + 2);
 
   // Clock and ports
+  real  period_ns = 1.176;
   logic clk = 1'b0;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   logic                           rst = 1'b1;
   logic                           scan_en = 1'b0;
@@ -62,7 +67,10 @@ module hrt_tracker_tb;
   // Internal invariants of the bank
   // They hold from the first reset on. They live here and not in the RTL,
   // because the sign-off's gate-level runs start the design from random
-  // states, in which they fail before the reset has acted.
+  // states, in which they fail before the reset has acted. Only the unit
+  // target compiles them in: the sign-off also runs this bench on a mutated
+  // netlist, which has none of these names.
+`ifdef HRT_TRACKER_INVARIANTS
   logic checks_armed = 1'b0;
 
   always @(posedge clk) begin
@@ -93,6 +101,7 @@ module hrt_tracker_tb;
         else $error("issue read of an entry that is not pending");
     end
   end
+`endif
 
   // Test bookkeeping
   int    cycle;
@@ -115,6 +124,7 @@ module hrt_tracker_tb;
   endtask
 
   task automatic end_test();
+    check_read_order();
     if (errors == errors_at_start) begin
       passed++;
       $display("PASS %s", test_name);
@@ -155,7 +165,21 @@ module hrt_tracker_tb;
   bit                     in_reset;
   int                     reset_edge;
 
+  // Issue reads since the last reset, in the order seen
+  typedef struct {
+    int pick_cycle;
+    int entry;
+    int id;
+  } read_pick_t;
+
+  read_pick_t read_picks [$];
+  int         picks_checked;
+  int         reads_judged;
+
   task automatic clear_scoreboard();
+    check_read_order();
+    read_picks.delete();
+    picks_checked = 0;
     epoch_start = request_count;
     tag_last.delete();
     issued_queue.delete();
@@ -183,6 +207,55 @@ module hrt_tracker_tb;
         return;
       end
     end
+  endfunction
+
+  // First cycle in which a request read later was surely pending: two edges
+  // after its dispatch (A2 sets the bit), and the cycle after the release
+  // (T1) of the request ahead of it.
+  function automatic int pending_from(input int id);
+    int first = request_dispatch_edge[id] + 2;
+    int ahead = request_prev[id];
+    if (ahead >= 0 && request_done[ahead] && request_done_edge[ahead] + 1 > first) begin
+      first = request_done_edge[ahead] + 1;
+    end
+    return first;
+  endfunction
+
+  // Position of an entry in the search order after the last read of its half
+  function automatic int search_rank(input int index, input int last);
+    return last < 0 ? index : (index - last - 1 + HALF_ENTRIES) % HALF_ENTRIES;
+  endfunction
+
+  // Round-robin order within each half. A read picked in cycle c takes the
+  // first pending entry above the last read of its half picked in cycle c-2
+  // or earlier, wrapping round to the lowest (Knifefish-HRT specification,
+  // Issue path, rule 2). So every request that was surely pending in cycle c
+  // and read later must come after it in that order. Requests that never
+  // issue, lost to a reset, are not judged.
+  function automatic void check_read_order();
+    for (int pick = picks_checked; pick < read_picks.size(); pick++) begin
+      int half = read_picks[pick].entry / HALF_ENTRIES;
+      int index = read_picks[pick].entry % HALF_ENTRIES;
+      int cycle_picked = read_picks[pick].pick_cycle;
+      int last = -1;
+      for (int earlier = pick - 1; earlier >= 0 && last < 0; earlier--) begin
+        if (read_picks[earlier].entry / HALF_ENTRIES == half && read_picks[earlier].pick_cycle <= cycle_picked - 2) begin
+          last = read_picks[earlier].entry % HALF_ENTRIES;
+        end
+      end
+      for (int later = pick + 1; later < read_picks.size(); later++) begin
+        int other = read_picks[later].entry % HALF_ENTRIES;
+        if (read_picks[later].entry / HALF_ENTRIES == half &&
+            pending_from(read_picks[later].id) <= cycle_picked &&
+            search_rank(other, last) < search_rank(index, last)) begin
+          fail($sformatf("half %0d read entry %0d in cycle %0d after a read of entry %0d, while entry %0d (pending from cycle %0d) comes first",
+                         half, index, cycle_picked, last, other, pending_from(read_picks[later].id)));
+          break;
+        end
+      end
+    end
+    reads_judged += read_picks.size() - picks_checked;
+    picks_checked = read_picks.size();
   endfunction
 
   // Monitor: outputs seen at an edge were loaded at the edge before
@@ -232,6 +305,9 @@ module hrt_tracker_tb;
     request_issued[id] = 1'b1;
     request_entry[id] = int'(iss_entry);
     request_issue_edge[id] = cycle;
+    if (cycle != request_dispatch_edge[id] + DIRECT_ISSUE_DELAY) begin
+      read_picks.push_back('{cycle - READ_PICK_DELAY, int'(iss_entry), id});
+    end
     entry_owner[iss_entry] = id;
     issued_queue.push_back(int'(iss_entry));
     issue_credits_held--;
@@ -773,8 +849,98 @@ module hrt_tracker_tb;
     end_test();
   endtask
 
+  // Reads under load: the tracker full of waiting heads, issue credits back
+  // rarely and at random, so that the pickers often wait with entries
+  // pending, and completions that free entries below and above the last
+  // read in both halves. New requests, a third of them followers, take the
+  // freed entries again. Every read is judged by check_read_order.
+  task automatic test_read_order(input int cycles);
+    logic [TAG_BITS-1:0] first_tag = 32'hA000_0000;
+    int                  id;
+    begin_test("round-robin order of issue reads under load");
+    return_enable = 1'b0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      dispatch_tag(first_tag + index);
+    end
+    repeat (cycles) begin
+      if (credit_return_due.size() != 0 && $urandom_range(99) < 30) begin
+        put_issue_credit();
+      end
+      if (issued_queue.size() != 0 && $urandom_range(99) < 45) begin
+        put_completion(issued_queue[$urandom_range(issued_queue.size() - 1)]);
+      end
+      if (dispatch_credits > 0 && $urandom_range(99) < 60) begin
+        put_dispatch(first_tag + $urandom_range(3 * TRACKER_ENTRIES - 1), id);
+      end
+      tick();
+    end
+    drain();
+    end_test();
+  endtask
+
+  // Waiting sets with gaps. With every entry taken and issued, and the
+  // bank out of issue credits, the entries of one residue class of a stride
+  // from 2 to 8 in one half are freed and taken again by new heads, which
+  // wait. Credits then come back one at a time, each once the read it
+  // allowed is out, so that no head of a set issues directly. The reads must
+  // step over the gaps in round-robin order (check_read_order).
+  task automatic test_gapped_sets();
+    logic [TAG_BITS-1:0] next_tag = 32'hB000_0000;
+    int                  first = request_count;
+    begin_test("round-robin reads over waiting sets with gaps");
+    return_enable = 1'b0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      dispatch_tag(next_tag);
+      next_tag++;
+    end
+    while (issued_total(first) != request_count - first) begin
+      put_issue_credit();
+      wait_cycles(READ_ISSUE_DELAY + 1);
+    end
+    for (int stride = 2; stride <= 8; stride++) begin
+      for (int residue = 0; residue < stride; residue++) begin
+        for (int half = 0; half < 2; half++) begin
+          int waiting;
+          // A read of the half's top entry first, so that the set is read
+          // from its lowest entry up
+          complete(half * HALF_ENTRIES + HALF_ENTRIES - 1);
+          waiting = request_count;
+          dispatch_tag(next_tag);
+          next_tag++;
+          wait_cycles(2);
+          put_issue_credit();
+          wait_cycles(READ_ISSUE_DELAY + 1);
+          if (issued_total(waiting) != 1) begin
+            fail("read of the top entry of the half not made");
+          end
+          waiting = request_count;
+          for (int index = residue; index < HALF_ENTRIES; index += stride) begin
+            complete(half * HALF_ENTRIES + index);
+          end
+          for (int index = residue; index < HALF_ENTRIES; index += stride) begin
+            dispatch_tag(next_tag);
+            next_tag++;
+          end
+          wait_cycles(2);
+          while (issued_total(waiting) != request_count - waiting) begin
+            put_issue_credit();
+            wait_cycles(READ_ISSUE_DELAY + 1);
+          end
+        end
+      end
+    end
+    wait_cycles(4);
+    drain();
+    end_test();
+  endtask
+
   // Sequence
   initial begin
+    int seed;
+    // Reseeds the generator, so that a run with +seed=N draws other traffic
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     clear_scoreboard();
     return_enable = 1'b1;
     return_delay_max = 1;
@@ -797,18 +963,25 @@ module hrt_tracker_tb;
     test_starvation();
     test_reset();
     test_random(4000);
+    test_read_order(2500);
+    test_gapped_sets();
 
+    check_read_order();
+    $display("%0d issue reads judged for their round-robin order", reads_judged);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
+      $display("BENCH FAIL %0d of %0d tests", failed, passed + failed);
       $fatal(1, "unit test of hrt_tracker failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
   // Watchdog
   initial begin
-    #(PERIOD_NS * 100000);
+    #(period_ns * 120000);
     $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("BENCH FAIL watchdog expired in %s", test_name);
     $fatal(1, "watchdog expired in %s", test_name);
   end
 
