@@ -147,10 +147,10 @@ SIGNOFF_CORES := 8
 .PHONY: signoff signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks
 
 signoff-hrt_tracker: route-hrt_tracker
-	$(SIGNOFF) run signoff/hrt_tracker.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-hrt_tracker.log
+	$(SIGNOFF) run signoff/hrt_tracker.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-hrt_tracker.log
 
 signoff-knifefish_hrt: route-knifefish_hrt signoff-hrt_tracker
-	$(SIGNOFF) run signoff/knifefish_hrt.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-knifefish_hrt.log
+	$(SIGNOFF) run signoff/knifefish_hrt.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt.log
 
 signoff-own-checks: route-hrt_tracker route-knifefish_hrt
 	$(MAKE) flat-timing check-netlists test-withdrawn-macro sim-fourstate sim-random-start

@@ -20,6 +20,7 @@ flow_stitch_scan_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}} BUFx2_ASAP7_75t_R \
 # The scan enable, with some 6,000 loads, gets its buffer tree here.
 estimate_parasitics -placement
 top_repair_design
+top_keep_port_buffers
 global_connect
 
 detailed_placement

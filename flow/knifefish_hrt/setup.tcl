@@ -99,6 +99,25 @@ proc top_repair_design {} {
   flow_read_sdc $::top_sdc
 }
 
+# Port buffers kept through the repairs. Setup repair takes out buffers that
+# do not pay, port buffers among them, and the sign-off wants a buffer at
+# every port: three register-port inputs lost theirs in run T4.
+proc top_keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers kept: $kept"
+}
+
 proc top_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
