@@ -152,8 +152,8 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - Each partition's power from the sustained workload, cells and SRAMs,
        is the load on its supply pins in the top's IR analysis.
      - sign-off ``ir`` at the top, where each hardened block counts with its
-       own run's power (16.3 mW a partition); run T3 fails on the top's own
-       grid and stands in the open items
+       own run's power (16.3 mW a partition); run T3 failed on the top's own
+       grid, and the redesigned grid passes at 0.86% and 1.62% (run T6)
    * - R2-3
      - Completions to half 0 of one bank every cycle keep its read port busy.
        A released successor in that half waits as long as the traffic lasts,

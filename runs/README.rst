@@ -131,6 +131,70 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 10
      - 0
      - 85.5% with macros
+   * - T4a
+     - top
+     - grid joined strap to strap, crosstalk cure off, chain 7 on cfg_clk,
+       reset bypass listed
+     - sign-off (FAIL: slew, IR)
+     - +61.1 (sign-off)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,528 um2 of cells
+   * - T4b
+     - top
+     - wide M6 pairs at the partitions' and memories' middle, no rows along
+       the partitions
+     - sign-off, layout checks (FAIL: IR, slew)
+     -
+     - 0
+     -
+     - 0
+     - 0
+     -
+   * - T4c
+     - top
+     - M7 every 5.4 um over the partitions, M7 pair over each memory, test
+       controls let go for repair
+     - sign-off, layout checks (FAIL: IR on VSS)
+     -
+     - 0
+     -
+     - 0
+     - 0
+     -
+   * - T5
+     - top
+     - M8 and M9 2.0 um every 6 um, dense M5 and M6 over the memories
+     - sign-off (FAIL: three port buffers)
+     - +78.6 (sign-off)
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 3,517 um2 of cells
+   * - R5
+     - partition
+     - issue-order checks in both testbenches
+     - mutants 30 of 30, 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R6, T6
+     - both
+     - ``make signoff`` from a clean checkout of commit ed501ff, port buffers
+       kept
+     - SIGNOFF PASS at both levels, recorded
+     - +127.1 (partition), +54.0 (top), flat +40.1
+     - 0
+     - +10.9 (partition), +12.7 (top), flat +11.5
+     - 0
+     - 0
+     - top 3,602 um2 of cells
 
 Records
 -------
@@ -144,5 +208,16 @@ Records
 * ``knifefish_hrt/t1_first_placement.rst``: T1 and T2.
 * ``knifefish_hrt/t3_routed_top.rst``: T3, the routed top, its sign-off and
   the flat timing.
+* ``knifefish_hrt/t4_power_grid.rst``: T4a to T5, the grid's DRC and IR drop,
+  and the pins placed clear of the straps.
+* ``knifefish_hrt/t4_constraints.rst``: the scan ports of chain 7 and the
+  ECO's extraction faults.
+* ``knifefish_hrt/t4_crossings.rst``: the crossing entries by mode and the
+  reset bypass.
+* ``knifefish_hrt/t4_buffers_and_hold.rst``: repair and hold buffers by kind
+  and path, and the slew miss on the scan enable's tree.
+* ``hrt_tracker/r5_mutants.rst``: R5, the issue pickers' survivors.
+* ``knifefish_hrt/t6_signoff_pass.rst``: R6 and T6, SIGNOFF PASS at both
+  levels from a clean checkout, and the release runs.
 
 Pictures are in ``pictures/``.

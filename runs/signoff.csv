@@ -14,3 +14,19 @@ hrt_tracker,setup_slack_ns,0.127075
 hrt_tracker,synth_cells,21062
 hrt_tracker,timed_endpoints,32546
 hrt_tracker,wire_length_um,172101
+knifefish_hrt,bench_completion_latency_cycles,6
+knifefish_hrt,bench_completions_per_cycle,0.9996
+knifefish_hrt,bench_requests_per_cycle,1
+knifefish_hrt,cell_area_um2,3601.57
+knifefish_hrt,core_area_um2,44315.1
+knifefish_hrt,die_area_um2,44315.1
+knifefish_hrt,excepted_endpoints,540
+knifefish_hrt,exceptions,12
+knifefish_hrt,hold_slack_ns,0.012664
+knifefish_hrt,max_delays_ns,17.998
+knifefish_hrt,period_ns,1.176
+knifefish_hrt,power_mw,87.2696
+knifefish_hrt,setup_slack_ns,0.054048
+knifefish_hrt,synth_cells,13247
+knifefish_hrt,timed_endpoints,25432
+knifefish_hrt,wire_length_um,269972

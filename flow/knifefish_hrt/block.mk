@@ -204,10 +204,10 @@ cts-knifefish_hrt: $(KNIFEFISH_DIR)/4_cts.odb
 # grid pictures: the channel between u_bank0 and u_bank1, and the middle region
 KNIFEFISH_GRID_PICTURES := $(KNIFEFISH_DIR)/grid_channel.png $(KNIFEFISH_DIR)/grid_middle.png
 $(KNIFEFISH_DIR)/grid_channel.png: export PICTURE_AREA := 96 30 118 60
-$(KNIFEFISH_DIR)/grid_channel.png: export PICTURE_RESOLUTION := 0.025
+$(KNIFEFISH_DIR)/grid_channel.png: export PICTURE_RESOLUTION := 0.04
 $(KNIFEFISH_DIR)/grid_channel.png: export PICTURE_HIDDEN := M8 V8 M9
 $(KNIFEFISH_DIR)/grid_middle.png: export PICTURE_AREA := 208 0 308 85.86
-$(KNIFEFISH_DIR)/grid_middle.png: export PICTURE_RESOLUTION := 0.08
+$(KNIFEFISH_DIR)/grid_middle.png: export PICTURE_RESOLUTION := 0.12
 $(KNIFEFISH_DIR)/grid_middle.png: export PICTURE_HIDDEN := M9
 $(KNIFEFISH_GRID_PICTURES): export PICTURE_LEFS := $(KNIFEFISH_VIEWS)/hrt_tracker.lef
 $(KNIFEFISH_GRID_PICTURES): $(KNIFEFISH_DIR)/6_final.def $(KNIFEFISH_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl

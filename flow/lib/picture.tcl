@@ -30,5 +30,12 @@ if {[info exists ::env(PICTURE_AREA)]} {
   save_image -area $::env(PICTURE_AREA) -resolution $::env(PICTURE_RESOLUTION) {*}$options \
     $::env(PICTURE_FILE)
 } else {
-  save_image -resolution 0.1 -display_option {Nets/Power false} $::env(PICTURE_FILE)
+  set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+  set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+  if {[info exists ::env(PICTURE_HIDDEN)]} {
+    foreach layer $::env(PICTURE_HIDDEN) {
+      lappend options -display_option [list Layers/$layer false]
+    }
+  }
+  save_image -resolution $resolution {*}$options $::env(PICTURE_FILE)
 }
