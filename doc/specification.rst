@@ -489,7 +489,7 @@ integration notes, Supply feed).
 Current
 ~~~~~~~
 
-The sustained workload draws 87.3 mW (run T4), 125 mA on each rail. Each
+The sustained workload draws 87.3 mW (run T6), 125 mA on each rail. Each
 partition takes 16.3 mW of it (its own run), 23 mA a rail at its M5 pins,
 and the memories 1.5 mW for each 64x64 macro and 2 mW for the 256x32, as the
 specification gives them, 2.1 mA and 2.9 mA. Each rail has 12 bumps, so a
@@ -504,51 +504,60 @@ rest as margin. The sign-off reads M8 and M9 at 0.40 ohm a square. For a
 pad of about 6 um radius feeding a cell of 34 um radius, a sheet of R ohm a
 square drops 10.4 mA x R / (2 pi) x (ln(34 / 6) - 1/2), about 2 mV x R. With
 each rail covering a share f of M8 and of M9, R = 0.40 / f, so f must be at
-least 12%. We take 22%, which leaves about 4 mV for spreading. The first grid
-(run T3) had M9 straps 1.6 um wide every 21.6 um, one under each pad, and
-read 23 mV.
+least 12% on average. The load is not even, though. The middle region draws
+about 30 mA a rail in 90 um of the strip, and its link-queue macros lie under
+a ``VDD`` bump and 35 to 50 um from the nearest ``VSS`` bumps, so ``VSS``
+spreads over twice the distance there. At 22% (straps of 1.6 um every
+7.2 um) the cells round those macros stood 10.8 mV down on ``VSS`` and 2.9 mV
+on ``VDD`` (run T4c). M8 and M9 now take 2.0 um straps every 6 um, the widest
+that the layers allow at their 1.0 um spacing, which is 33% a rail. The
+first grid (run T3) had M9 straps 1.6 um wide every 21.6 um, one under each
+pad, and read 23 mV.
 
 Below M8 the current of a partition enters through its M5 pins, and the
-sign-off draws each pin's share (1.2 mA) at the middle of the pin, so one M6
-pair crosses the pins there. A memory's current is drawn at the middle of its
-M4 bars, which drop 5 ohm/um, so wide M5 straps cross the bars at the middle
-and every 2.16 um beside it, with an M6 pair over the middle.
+sign-off draws each pin's share (1.2 mA) at the middle of the pin, so one
+wide M6 pair crosses the pins there and carries the partition's 23 mA along
+it to M7 straps every 5.4 um. A memory's current is drawn at the middle of
+its M4 bars, which drop 5 ohm/um, so wide M5 straps cross the bars every
+1.08 um, M6 pairs cross those every 5.4 um from the middle, and an M7 pair
+over the middle takes the current to M8.
 
-.. list-table:: top grid (widths and pitches in um, pitch per VSS and VDD pair)
+.. list-table:: top grid (widths and pitches in um, pitch per VSS and VDD pair; cuts per crossing from the final layout)
    :header-rows: 1
 
    * - layer
      - where
      - width
      - pitch
-     - vias to the layer below, per crossing
+     - cuts to the layer below
    * - M9
      - whole strip, north to south
-     - 1.6
-     - 7.2
-     - 196 (V8, 14 x 14 at 0.114 um)
+     - 2.0
+     - 6.0
+     - 306 (V8 at 0.114 um)
    * - M8
      - whole strip, east to west
-     - 1.6
-     - 7.2
-     - 147 (V7, from a 0.544 um M7 strap)
+     - 2.0
+     - 6.0
+     - 182 (V7, from a 0.544 um M7 strap)
    * - M7
-     - partitions, middle region, one pair in each channel and end
+     - middle region, one pair in each channel and end; over the
+       partitions; one pair over each memory
      - 0.544
-     - 10.8
-     - 6 (V6 at 0.34 x 0.08 um); 14 from a 0.544 um M6 strap
+     - 10.8; 5.4 over the partitions
+     - 6 from a 0.288 um M6 strap, 14 from a 0.544 um one (V6 at
+       0.34 x 0.08 um)
    * - M6
-     - whole strip; over the partitions and memories 0.544 um wide, one pair
-       at their middle
-     - 0.288, 0.544
-     - 10.8
-     - 2 to a core M5 strap, 16 to a partition pin
+     - whole strip; a wide pair at the middle of each partition, and over
+       the memories
+     - 0.288; 0.544
+     - 10.8; 5.4 over the memories
+     - 2 to a core M5 strap, 16 to a partition pin, 40 to a memory strap
    * - M5
      - middle region, one pair in each channel and end; over the memories
-       0.312 um wide
-     - 0.12, 0.312
-     - 5.4, 2.16
-     - 2 from the M2 rails, 5 to a memory bar
+     - 0.12; 0.312
+     - 5.4; 1.08 over the memories
+     - 2 or 3 a via from the M2 rails, 5 to a memory bar
    * - M1, M2
      - rows outside the partitions and memories
      - 0.018
@@ -559,7 +568,9 @@ Every connection joins two neighbouring layers where their straps cross, so
 no via stacks from M5 to M8 remain. Pins on M6 and M7 are placed between the
 straps that reach the die's edges. The top's supply pins are its M8 and M9
 straps. No row runs along a partition in the north and south margins, whose
-rails would reach an M5 strap only in the channels.
+rails would reach an M5 strap only in the channels. With this grid the top
+drops 0.86% on ``VDD`` and 1.62% on ``VSS``, and a partition 0.69% (runs T6
+and R6).
 
 Timing budgets
 --------------
