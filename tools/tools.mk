@@ -46,3 +46,20 @@ sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(lec_lib_list)|" -e "s|@THREADS@|$(TOOL_TH
 cd $$work && { $(LEC) --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }; } && \
 grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' run.log
 endef
+
+# equivalence of the top level, whose partitions stay black boxes read from
+# their Liberty view, with both clocks
+# $(call equivalence_top,NETLIST,SOURCES,STAGES_DIR,WORK_DIR,REMOVED_PORTS,BOX_LIB)
+LEC_TOP_JOB := tools/eqcheck/top.yaml.in
+lec_top_lib_list = $(subst $(lec_space),$(lec_comma)$(lec_space),$(foreach lib,$(lec_libs) $(1),'$(lib)'))
+define equivalence_top
+@echo "equivalence of knifefish_hrt: running" && work=$$(realpath -m $(4)) && rm -rf $$work && mkdir -p $$work/in && \
+$(SYNTH) ref --top knifefish_hrt $(addprefix --lib ,$(lec_libs) $(6)) --blackbox hrt_tracker \
+  $(addprefix --remove-port ,$(5)) --threads $(TOOL_THREADS) -o $$work/in/reference.v $(2) > $$work/reference.log 2>&1 && \
+python3 tools/eqcheck/drop_outputs.py $(1) $$work/in/netlist.v $(5) && \
+cp -r $(3) $$work/in/stages && \
+sed -e "s|@LIBS@|$(call lec_top_lib_list,$(abspath $(6)))|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+  -e "s|@WALL@|$(LEC_WALL_SECONDS)|" $(LEC_TOP_JOB) > $$work/job.yaml && \
+cd $$work && { $(LEC) --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }; } && \
+grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' run.log
+endef
