@@ -47,6 +47,7 @@ endef
 
 include flow/hrt_tracker/block.mk
 include flow/knifefish_hrt/block.mk
+include flow/knifefish_hrt_eco1/block.mk
 include tools/sim.mk
 include tools/scan.mk
 include model/model.mk
