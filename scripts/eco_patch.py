@@ -334,6 +334,8 @@ def main():
             failures.append(f"no changed register matches {text}")
 
     # twins in the released netlist whose driver stands in the routed database
+    placed = Signatures(routed)
+    rebuilt = 0
     twins = {}
     for net, driver in released.drivers.items():
         if driver[0] == "port":
@@ -345,7 +347,14 @@ def main():
             continue
         if family(routed.instances[name][0]) != family(released.instances[name][0]):
             continue
-        if routed.instances[name][1].get(pin) is None:
+        routed_net = routed.instances[name][1].get(pin)
+        if routed_net is None:
+            continue
+        # The layout's repairs rebuild some cones and keep a gate's name, so
+        # a twin is taken only where the routed netlist still computes the
+        # same structure there.
+        if placed.of(routed_net) != old.of(net):
+            rebuilt += 1
             continue
         twins.setdefault(old.of(net), (name, pin))
 
@@ -405,6 +414,7 @@ def main():
     for master in sorted(counts):
         report.append(f"  {counts[master]:5d} {master}")
     report.append(f"nets reused from the released netlist: {len(reused)}")
+    report.append(f"released nets left out as twins, since the layout rebuilt their cone: {rebuilt}")
     cone_cells = set()
     stack = [new_ends[key] for key in changed]
     while stack:
