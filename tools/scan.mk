@@ -68,3 +68,22 @@ scan-sim-hrt_tracker: $(SCAN_CELL_MODELS) $(BUILD)/hrt_tracker/$(SCAN_STAGE).v $
 scan-sim-knifefish_hrt: $(SCAN_CELL_MODELS) $(BUILD)/knifefish_hrt/$(SCAN_STAGE).v \
     $(BUILD)/hrt_tracker/$(SCAN_STAGE).v $(SCAN_BENCH_WRITER)
 	$(call scan_shift,knifefish_hrt,$(BUILD)/hrt_tracker/$(SCAN_STAGE).v $(BUILD)/knifefish_hrt/$(SCAN_STAGE).v,$(SCAN_TOP_OPTIONS))
+
+# The ECO's final top keeps the released top's chains, so its bench is
+# written from the released chain report.
+.PHONY: scan-sim-knifefish_hrt_eco1
+SCAN_ECO1_NETLIST := $(BUILD)/knifefish_hrt_eco1/6_final.v
+scan-sim-knifefish_hrt_eco1: $(SCAN_CELL_MODELS) $(SCAN_ECO1_NETLIST) $(BUILD)/hrt_tracker/6_final.v $(SCAN_BENCH_WRITER)
+	@mkdir -p $(SCAN_BUILD)/knifefish_hrt_eco1
+	python3 $(SCAN_BENCH_WRITER) --top knifefish_hrt --netlist $(SCAN_ECO1_NETLIST) \
+	  --chains $(BUILD)/knifefish_hrt/reports/3_place.scan_chains.rpt --seed $(SCAN_SEED) $(SCAN_TOP_OPTIONS) \
+	  --out $(SCAN_BUILD)/knifefish_hrt_eco1/scan_shift_tb.sv
+	@log=$(SCAN_BUILD)/knifefish_hrt_eco1/sim.log; \
+	$(SCAN_SIMULATOR) sim -nospecify --threads $(SCAN_THREADS) --seed $(SCAN_SEED) --timescale 1ns/1ps \
+	  --top scan_shift_tb $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(BUILD)/hrt_tracker/6_final.v $(SCAN_ECO1_NETLIST) \
+	  $(SCAN_BUILD)/knifefish_hrt_eco1/scan_shift_tb.sv > $$log 2>&1 && status=0 || status=$$?; \
+	chains=$$(grep -o 'CHAINS = [0-9]*' $(SCAN_BUILD)/knifefish_hrt_eco1/scan_shift_tb.sv | grep -o '[0-9]*$$'); \
+	closing=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$closing" != "scan shift: $$chains passed, 0 failed" ]; then \
+	  tail -n 2 $$log; echo "scan shift of the ECO's top failed, log in $$log"; exit 1; fi; \
+	echo "scan shift of the ECO's top: $$closing"
