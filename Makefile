@@ -81,21 +81,26 @@ test-withdrawn-macro:
 SIGNOFF := signoff
 SIGNOFF_LEVELS := hrt_tracker knifefish_hrt
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-SIGNOFF_CI_CORES := 7
+SIGNOFF_CI_CORES := 5
+# The ECO's configuration is judged on the patched copy.
+SIGNOFF_ECO_CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: signoff-ci early-hrt_tracker early-knifefish_hrt check-floorplan-hrt_tracker unit ci
 
-# Both levels run side by side, each in its own folder. A failure that
-# stands in signoff/pending leaves the verdict open, which passes here.
-signoff-ci:
+# Both levels and the ECO run side by side, each in its own folder. A
+# failure that stands in signoff/pending leaves the verdict open, which
+# passes here.
+signoff-ci: eco1-source
 	@mkdir -p $(BUILD)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
 	    > $(BUILD)/signoff-ci-$$level.log 2>&1 & \
 	done; \
+	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml --only $(SIGNOFF_ECO_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  > $(BUILD)/signoff-ci-knifefish_hrt_eco1.log 2>&1 & \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) knifefish_hrt_eco1; do \
 	  grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" $(BUILD)/signoff-ci-$$level.log; \
 	done; \
 	[ $$status -eq 0 ] || { grep -hE "^ +fail" $(BUILD)/signoff-ci-*.log | head -20; exit 1; }
@@ -135,7 +140,7 @@ check-netlists: $(NETLIST_TARGETS)
 	  echo "check-netlists: the bad netlist passed"; exit 1; fi
 
 # continuous integration: the README's test command
-ci: test-withdrawn-macro test-handoff-readback ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
+ci: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt check-netlists signoff-ci
 
@@ -157,4 +162,10 @@ signoff-own-checks: route-hrt_tracker route-knifefish_hrt
 	$(MAKE) flat-timing check-netlists test-withdrawn-macro sim-fourstate sim-random-start
 	$(MAKE) SCAN_STAGE=6_final scan-sim-hrt_tracker scan-sim-knifefish_hrt
 
-signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks
+# ECO 1, after the released levels, since it starts from the released top
+# and its sign-off reads the partition's result
+.PHONY: signoff-knifefish_hrt_eco1
+signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table signoff-hrt_tracker signoff-knifefish_hrt
+	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_eco1.log
+
+signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1

@@ -12,7 +12,17 @@ ECO1_PATCHES := eco/rtl.patch eco/tests.patch
 ECO1_COPIED := rtl tb model sim
 ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(KNIFEFISH_SOURCES))
 
-.PHONY: eco1-source synth-knifefish_hrt_eco1 route-knifefish_hrt_eco1
+.PHONY: eco1-source synth-knifefish_hrt_eco1 route-knifefish_hrt_eco1 handoff-1.0
+
+# hand-off
+# Release 1.1 hands off the ECO's top and the partitions as released; make
+# handoff-1.0 still builds release 1.0's views into a folder of their own.
+HANDOFF_TOP_DB ?= $(ECO1_DIR)/6_final.odb
+HANDOFF_TOP_GDS ?= $(ECO1_DIR)/6_final.gds
+
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_TOP_DB=$(KNIFEFISH_DIR)/6_final.odb HANDOFF_TOP_GDS=$(KNIFEFISH_DIR)/6_final.gds \
+	  HANDOFF_DIR=$(BUILD)/handoff_1.0
 
 # patched copy
 # A patch that no longer applies exactly, offsets and fuzz included, fails
@@ -101,3 +111,44 @@ route-knifefish_hrt_eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.gds $(ECO1
 .PHONY: equivalence-knifefish_hrt_eco1
 equivalence-knifefish_hrt_eco1: $(ECO1_DIR)/6_final.v $(ECO1_SYNTH)/synth.v
 	$(call equivalence_top,$<,$(ECO1_SOURCES),$(ECO1_SYNTH)/stages,$(ECO1_DIR)/equivalence,scan_out,$(KNIFEFISH_VIEWS)/hrt_tracker_SS.lib)
+
+# [frozen] table
+# The sign-off's table lists the swept gates by name. It is written from the
+# ECO's change record, and must equal the committed one.
+ECO1_FROZEN_TABLE := signoff/knifefish_hrt_eco1.frozen.toml
+
+.PHONY: eco1-frozen-table check-eco1-frozen-table
+eco1-frozen-table: $(ECO1_DIR)/6_final.odb
+	python3 scripts/eco_frozen_table.py $(ECO1_DIR)/reports/eco.changes.rpt \
+	  --start $(KNIFEFISH_DIR)/6_final.def --out $(ECO1_FROZEN_TABLE)
+
+check-eco1-frozen-table: $(ECO1_DIR)/6_final.odb
+	@python3 scripts/eco_frozen_table.py $(ECO1_DIR)/reports/eco.changes.rpt \
+	  --start $(KNIFEFISH_DIR)/6_final.def --out $(ECO1_DIR)/frozen.toml > /dev/null
+	@cmp -s $(ECO1_DIR)/frozen.toml $(ECO1_FROZEN_TABLE) || \
+	  { diff $(ECO1_FROZEN_TABLE) $(ECO1_DIR)/frozen.toml | head; \
+	    echo "$(ECO1_FROZEN_TABLE) is not the ECO's; make eco1-frozen-table"; exit 1; }
+	@echo "check-eco1-frozen-table: the committed table is the ECO's"
+
+# A patch that no longer applies must stop the build: a copy of the RTL
+# patch whose context is one line off is refused.
+.PHONY: test-eco-patch
+test-eco-patch:
+	@rm -rf $(BUILD)/eco_patch_test
+	@if $(MAKE) --no-print-directory ECO1_DIR=$(BUILD)/eco_patch_test \
+	    ECO1_PATCHES=tests/cases/eco_stale.patch eco1-source > $(BUILD)/eco_patch_test.log 2>&1; then \
+	  echo "FAILED: a stale patch was applied"; exit 1; fi
+	@grep -q "does not apply\|only with an offset" $(BUILD)/eco_patch_test.log || \
+	  { tail -5 $(BUILD)/eco_patch_test.log; echo "FAILED: the stale patch failed for another reason"; exit 1; }
+	@echo "test-eco-patch: a stale patch stops the build"
+
+# the project's own checks on the ECO's final netlist
+.PHONY: signoff-own-checks-eco1 sim-eco1
+sim-eco1: $(ECO1_SRC)/applied
+	$(MAKE) -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(ECO1_DIR)/tb sim-fourstate sim-random-start
+
+signoff-own-checks-eco1: route-knifefish_hrt_eco1 route-hrt_tracker
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(ECO1_DIR)/6_final.v FLAT_TOP_SPEF=$(ECO1_DIR)/6_final.spef \
+	  FLAT_DIR=$(ECO1_DIR)/flat
+	python3 scripts/check_netlist_targets.py $(ECO1_SYNTH)/synth.v $(ECO1_DIR)/6_final.v
+	$(MAKE) scan-sim-knifefish_hrt_eco1 equivalence-knifefish_hrt_eco1 sim-eco1
