@@ -169,6 +169,123 @@ holds. Test runs are those of the top-level testbench (``test=NAME``).
      - ``test=starvation``: the successor is sent within 200 cycles; pipeline
        model
 
+Release 1.1 (the occupancy register as a functional ECO) had its own review
+before the patch was written. A reviewer who had no part in the change got
+only the interface change and the ECO plan, and hunted for faults at the
+resets, at a credit return, at a read that meets a dispatch, in shift mode
+and against the sign-off's rules for a frozen layout. The rows E1-1 to E1-11
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - The drain procedure reads every field 0 while a remote request still
+       waits in the ingress buffer behind a local one, because the mesh stop
+       returns its bounce credits 200 cycles late. Software resets the core
+       and the request is lost.
+     - serious
+     - No new hardware: the register stays as asked. The interface states
+       what the wait before the read rests on (at least 4 bounce credits,
+       each granted again within D cycles, and a wait of 16 + 2D cycles
+       after the last request flit), and that a slower mesh stop can hide a
+       request. The weakness is listed in the release note, with an
+       ingress-busy status bit as the remedy for a later release.
+     - ``test=core_reset``: the drain procedure with the mesh model's bounce
+       credits at the minimum
+   * - E1-2
+     - The rule for a request that waited ("the third edge after it leaves
+       the buffer") contradicts the table (e+3 for a flit taken at e, which
+       leaves the buffer at e+2), and cannot hold for a request waiting in
+       I2 for a credit, which would read 129.
+     - minor
+     - The interface counts a request at the edge at which it moves from I2
+       to the dispatch register, gives the edge for both cases and the
+       buffer-to-bounce latency, and derives the wait from them.
+     - ``test=workload``: mid-traffic reads against the model's count per
+       edge
+   * - E1-3
+     - The Resets section says the core reset clears all credits, which
+       would make every field read 128.
+     - minor
+     - Resets states that the dispatch credits are set to 128 a bank, so
+       every field reads 0.
+     - ``test=core_reset``, ``test=both_resets``: 0 in the first access after
+       each reset
+   * - E1-4
+     - A read around a core reset had two answers (the count before the reset,
+       or 0) and no edge to choose between them.
+     - minor
+     - One rule: the count after edge A-1, with every field set to 0 at edge
+       F+4. The read data is not touched by the core reset once taken.
+     - ``test=core_reset``
+   * - E1-5
+     - After a scan shift a dispatch credit counter can hold any value, and a
+       field then reads up to 255.
+     - minor
+     - The interface says that the fields are not specified after a shift
+       and that functional use starts with a core reset.
+     - ``test=test_mode``: a core reset before traffic
+   * - E1-6
+     - With a tester clock on ``clk`` slower than ``cfg_clk``, ``cfg_ack`` of a
+       read that sees every field 0 can come before the last response leaves.
+     - minor
+     - The claim is limited to clocks where the ``clk`` period is no longer
+       than the ``cfg_clk`` period.
+     - by reasoning from the register port's synchronizers; no run
+   * - E1-7
+     - A second completion for one entry one edge after the first: if it were
+       answered, two credits would come back for one entry and a field would
+       read 255.
+     - minor
+     - The interface states that the first completion frees the entry for
+       every completion taken from the next edge on, so the second is dropped.
+     - ``test=bad_completions``: duplicates one edge apart, with the field
+       read after them
+   * - E1-8
+     - Fill cells removed under the new cells, or refilled under their old
+       names elsewhere, would count as moved or removed start cells.
+     - serious
+     - The ECO takes the fill out for legalization, puts every released fill
+       cell that no new cell overlaps back under its own name and place, and
+       names the new fill ``eco1_fill_N``. The sign-off counts no fill cell
+       in placement or in ``cells_added``.
+     - sign-off ``frozen`` and ``goals`` of the ECO (cells_moved 0)
+   * - E1-9
+     - Synthesis reuses names such as ``_0451_`` between runs, so a copied
+       net could join a released net of the same name, and nothing would
+       check the ECO's netlist against the patched RTL.
+     - serious
+     - Every copied cell and net is named ``eco1_...``. The equivalence check
+       proves the ECO's final netlist equal to the patched RTL, and the
+       sign-off's ``equiv``, ``rtl`` and ``gatesim`` compare and simulate it.
+       The cut is at the scan flop's functional D pin.
+     - ``make equivalence-knifefish_hrt_eco1``; sign-off ``equiv``, ``rtl``
+       and ``gatesim`` of the ECO
+   * - E1-10
+     - The bound on added cells rested on the 32 cones alone, with 16 cells
+       of margin.
+     - minor
+     - The patch script fails unless the named registers change, and lists
+       every endpoint that differs in structure only. The bound is derived
+       from the copied cells and the trial's repairs (specification,
+       Release 1.1).
+     - sign-off ``goals`` of the ECO
+   * - E1-11
+     - "No other path changes" is false: the dispatch credit flops and the
+       register outputs that fed the old multiplexer get new loads and wires.
+     - minor
+     - The sentence is gone. The nets of the change may be buffered by the
+       ECO's repairs, and every path is timed again by the sign-off and by
+       flat timing.
+     - sign-off ``slack`` of the ECO; flat timing of the ECO
+
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion
 latency with the bank mux inside it, the SRAM read and write cycles with the

@@ -377,6 +377,9 @@ Ordering where requests meet
    * - two completions for one request
      - the first is answered. The second is dropped and counted if the entry
        is then free or holds a request that has not been issued (see above).
+       The first frees the entry for every completion taken from the next
+       edge on, so a second one taken one edge later or after is dropped,
+       unless a new request has taken the entry and been issued meanwhile.
    * - a completion for a request that is tracked but not yet issued
      - dropped and counted. The request stays tracked and is sent later.
    * - completions and released requests competing in one bank
@@ -469,6 +472,11 @@ and ignore writes. Unlisted bits read as 0.
      - ``DROP_COUNT``
      - 0
      - 15:0 completions dropped, saturating at 0xFFFF; any write clears it
+   * - 0x144
+     - ``TRACKER_OCCUPANCY``
+     - 0
+     - 8b+7:8b entries taken in bank b, for b = 0 to 3 (0 to 128); read
+       only, writes are ignored (release 1.1)
 
 The home map is not reset and reads as unknown until written. The range
 registers, ``RANGE_ENABLE``, ``CONTROL`` and ``DROP_COUNT`` are cleared by the
@@ -476,6 +484,119 @@ core reset. ``STATUS.CORE_RESET`` is set in every cycle in which the core reset
 is active, and this takes priority over a clear. It is cleared by writing 1 to
 it, or by a register-port reset that no core reset overlaps. After a power-up
 with both resets it reads 1, whichever reset ends first.
+
+Tracker occupancy
+~~~~~~~~~~~~~~~~~
+
+``TRACKER_OCCUPANCY`` was added in release 1.1. Field b holds the number of
+bank b's entries that the block has handed out and not yet taken back:
+``TRACKER_ENTRIES`` (128) minus the dispatch credits that the decoder holds
+for that bank. All four fields of one read are taken at the same edge. The
+core reset sets every field to 0.
+
+A remote request is counted from the edge at which it leaves the decoder for
+its bank until its bank's credit is back in the decoder after its
+completion. The count therefore includes a request on its way into the bank,
+one chained or waiting to be issued, one in the issue buffers or the link
+queue or on the link, and one whose completion has been taken but whose
+credit has not yet come back. It does not include flits in the ingress
+buffer or requests in the decoder (stages I0 to I2), bounces, which never
+take an entry, or completions that are dropped, which free nothing.
+
+Timing of a read
+^^^^^^^^^^^^^^^^
+
+The ``clk`` half makes each register access at one ``clk`` edge, called A
+here. A read returns the fields as they stood after edge A-1, so a change
+made at edge A or later is not in it. With ``cfg_req`` sampled high at
+``cfg_clk`` edge c, and no ``clk`` edge at the same time as c, edge A is the
+fourth ``clk`` edge after c (it is one edge later when the first
+synchronizer stage settles late, which a simulation never shows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event (edges of ``clk``)
+     - the count changes at
+     - a read made at edge A sees it when
+   * - remote request sampled on ``mesh_req`` at edge e, with the ingress
+       buffer and decoder empty and a free entry in its bank
+     - e+3 (one up)
+     - A >= e+4
+   * - completion of an issued request taken on ``link_cpl`` at edge t
+     - t+4 (one down)
+     - A >= t+5
+
+The response to that completion is sampled by the mesh at edge t+7, so a
+request leaves the count two edges before its response leaves the block.
+A request leaves the ingress buffer into I2 at edge e+2 in the case of the
+table. In general a remote request is counted at the edge at which it moves
+from I2 to the dispatch register: the edge after it leaves the buffer when
+its bank has a free entry, or the edge after its bank's dispatch credit has
+come back when it has to wait in I2. A local request that leaves the buffer
+at edge b is driven on ``mesh_bnc_valid`` after edge b+1 when a bounce
+credit is counted, and otherwise waits in I2 for one.
+
+Where a read meets a change in the same cycle, that is where the count
+changes at edge A itself, the read does not see the change. A read made at
+the edge that counts a new request of bank b returns the count without it,
+and a read made at the edge that takes a returned credit of bank b back
+returns the count with that request still in it. When both fall on edge A
+in one bank, the read returns the count as it stood before both, so the
+field is correct for edge A-1.
+
+The rule of edge A holds across a core reset too. With F and E4 as in
+Resets, the core reset sets every field to 0 at edge F+4 and holds it there
+until E4, and requests taken at edges F+1 to F+3 are never counted. So a read
+made at edge A up to F+4 returns the count after edge A-1, and a read made at
+F+5 or later returns 0 until traffic counts again. The core reset does not
+touch the read data once it is taken, so ``cfg_rdata`` stays steady while
+``cfg_ack`` is high. A write to 0x144 changes no register, and its
+``cfg_rdata`` is 0 like that of every write. The register-port reset does not
+change the count.
+
+After a scan shift the dispatch credits, like the rest of the core state,
+hold whatever the shift left, and a field can then read any value up to 255.
+Functional use after scan starts with a core reset.
+
+Draining the block before a planned core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset forgets every tracked request (see Resets). Before a planned
+core reset, software makes sure that the block holds none:
+
+#. Write ``CONTROL`` with ``INGRESS_ENABLE`` = 0, keeping ``PORT_ID``. The
+   block grants no ingress credit that the mesh stop samples later than one
+   edge after the write is made.
+#. Have the mesh stop give up, or use, every ingress credit that it still
+   holds. The block accepts a flit for each credit already granted, so up to
+   8 more requests can arrive after step 1.
+#. Wait until the ingress buffer and the decoder are empty. The count cannot
+   show them, so this step rests on the mesh stop. With nothing ahead of it,
+   a flit taken at edge e leaves the buffer at e+2, and with 7 flits ahead of
+   it (the most that 8 credits allow) at e+9. A local flit among them waits
+   for a bounce credit. With at least 4 bounce credits, each granted again
+   within D cycles after the mesh stop takes its bounce, the last flit is
+   counted or bounced by edge e+12+2D. So software waits at least 16 + 2D
+   ``clk`` cycles after the mesh stop has sent its last request flit, which
+   is 16 cycles for a mesh stop that grants a credit in the cycle after it
+   takes the bounce (the credit loop of Credit loops and the minimum
+   credits). A mesh stop that grants fewer than 4 bounce credits, or holds
+   them back for longer, can keep a remote request in the ingress path
+   while every field reads 0. A bank that has no free entry also holds up
+   the ingress, but its field then reads 128.
+#. Read ``TRACKER_OCCUPANCY`` until every field is 0. That needs the link
+   layer to complete every request that the block has sent. With the
+   functional clocks (or any pair in which the ``clk`` period is no longer
+   than the ``cfg_clk`` period), every response has left on ``mesh_rsp``
+   by the time software sees the read's ``cfg_ack``, since the response
+   leaves two edges after its request leaves the count and ``cfg_ack``
+   rises at least two ``cfg_clk`` cycles after the access edge.
+
+The core reset can then be applied. Since every request that the block sent
+has been completed, the rule on setting ``INGRESS_ENABLE`` after the reset
+is met too.
 
 Resets
 ------
@@ -499,7 +620,8 @@ lost.
 
 The core reset clears every tracker entry, every buffer, the egress queue, all
 credits, the range registers, ``RANGE_ENABLE``, ``CONTROL`` and
-``DROP_COUNT``. It does not clear the home map. From edge F+4 to edge E4 the
+``DROP_COUNT``. The decoder's dispatch credits are set to 128 for each bank
+(every entry free), so every field of ``TRACKER_OCCUPANCY`` reads 0. It does not clear the home map. From edge F+4 to edge E4 the
 block drives ``mesh_req_credit``, ``mesh_bnc_valid``, ``mesh_rsp_valid``,
 ``link_req_valid`` and ``link_cpl_ready`` low and takes no transfer. Transfers
 between edges F+1 and F+3 may be taken and are then lost with the rest of the

@@ -618,3 +618,53 @@ that keep the registers at the RTL's polarity. The top's own logic gives
 13,261 cells. After placement, with buffers, hold repair and scan, the block
 holds about 110,000 instances (4 x 22,813 in the partitions and 19,020 in the
 top).
+
+Release 1.1: tracker occupancy (ECO 1)
+--------------------------------------
+
+Release 1.1 adds the read-only register ``TRACKER_OCCUPANCY`` (Knifefish-HRT
+interface, Tracker occupancy) as a functional ECO on the released top. The
+partitions, the pins, the outline, the power grid and the clock tree stay as
+released.
+
+Logic
+~~~~~
+
+The decoder already holds a dispatch credit counter for each bank, which the
+core reset sets to ``TRACKER_ENTRIES``. Each field is that constant minus the
+counter, an 8-bit subtractor per bank, and the register port's read
+multiplexer gets one more address (0x144) that selects the four fields. The
+read data register ``read_hold`` takes the multiplexer's output at the access
+edge as before, so the change needs no new register and only the next-state
+logic of the 32 ``read_hold`` flops changes. The count is taken from the
+counters' outputs, so a read sees the count as it stood before the access
+edge. Nothing else reads the new logic, so no other path changes.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The released RTL and scripts stay as they are, so ``make`` still rebuilds
+release 1.0's databases. The change is kept as two patches in ``eco/``, one
+for the RTL and one for the reference model and the top-level testbench.
+``make`` applies them to a copy below ``build/`` and synthesizes the patched
+top there with the released synthesis settings.
+
+The ECO stage works on the released top's routed database. A script compares
+the released and the patched synthesized netlists net by net, with registers,
+ports, memories and partitions matched by name, and copies the fan-in cone of
+each changed register from the patched netlist into the database. A net of
+the cone that has a structural twin in the released netlist, whose driver
+still stands in the routed database, is reused instead of copied. The old
+cone of each changed register is then cut from its data pin, and every gate
+left without a load is swept. The new cells are placed near the pins they
+connect, legalized with every released cell held in place, repaired for
+slew, capacitance and timing with the released cells untouched, routed, and
+filled. The stage writes the database, the DEF, the netlist and the GDS with
+the partitions merged, as the released top's last stage does.
+
+The patched synthesis gives 997 logic cells in the 32 ``read_hold`` cones.
+Synthesis maps the whole read multiplexer afresh, so 947 of them have no
+twin in the released netlist and are copied, and about as many released
+gates are swept. The ECO's sign-off configuration holds the layout to at
+most 1,200 added cells: the 947 copied cells, and about 25% for the buffers
+that the repairs may add on the new nets. No released cell may move.
