@@ -638,7 +638,8 @@ read data register ``read_hold`` takes the multiplexer's output at the access
 edge as before, so the change needs no new register and only the next-state
 logic of the 32 ``read_hold`` flops changes. The count is taken from the
 counters' outputs, so a read sees the count as it stood before the access
-edge. Nothing else reads the new logic, so no other path changes.
+edge. The counters' output nets, and the register outputs that fed the old
+multiplexer, get new loads and new wires, so their paths are timed again.
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~
@@ -647,24 +648,52 @@ The released RTL and scripts stay as they are, so ``make`` still rebuilds
 release 1.0's databases. The change is kept as two patches in ``eco/``, one
 for the RTL and one for the reference model and the top-level testbench.
 ``make`` applies them to a copy below ``build/`` and synthesizes the patched
-top there with the released synthesis settings.
+top there with the released synthesis settings. A patch that does not apply
+exactly stops the build.
 
-The ECO stage works on the released top's routed database. A script compares
-the released and the patched synthesized netlists net by net, with registers,
-ports, memories and partitions matched by name, and copies the fan-in cone of
-each changed register from the patched netlist into the database. A net of
-the cone that has a structural twin in the released netlist, whose driver
-still stands in the routed database, is reused instead of copied. The old
-cone of each changed register is then cut from its data pin, and every gate
-left without a load is swept. The new cells are placed near the pins they
-connect, legalized with every released cell held in place, repaired for
-slew, capacitance and timing with the released cells untouched, routed, and
-filled. The stage writes the database, the DEF, the netlist and the GDS with
-the partitions merged, as the released top's last stage does.
+The ECO stage works on the released top's routed database (its last stage).
+``scripts/eco_patch.py`` gives every net of the released and the patched
+synthesized netlists a structural signature, back to registers, ports,
+memories and partitions, which match by name. Synthesis maps much of the
+unchanged logic afresh, so 866 register inputs differ in structure, and only
+the 32 that the patch changes (``u_regport.read_hold``) get new cones; the
+equivalence check of the final netlist shows that the others may stay. The
+script copies those cones from the patched netlist, each cell and net under
+an ``eco1_`` name. A net of a cone whose structural twin in the released
+netlist is still driven by a gate of that name and structure in the routed
+netlist is reused instead. The layout's repairs had rebuilt 3,362 released
+cones under their old gate names, and the first trial, which reused 15 of
+them, was not equivalent at ``cfg_rdata[11]``, so the routed netlist is
+checked too.
 
-The patched synthesis gives 997 logic cells in the 32 ``read_hold`` cones.
-Synthesis maps the whole read multiplexer afresh, so 947 of them have no
-twin in the released netlist and are copied, and about as many released
-gates are swept. The ECO's sign-off configuration holds the layout to at
-most 1,200 added cells: the 947 copied cells, and about 25% for the buffers
-that the repairs may add on the new nets. No released cell may move.
+The stage in ``flow/knifefish_hrt_eco1/eco.tcl`` then does the following:
+
+#. Cuts the 32 flops' functional D pins from their old nets, connects the
+   new cells, and sweeps every logic cell left without a load.
+#. Places each new cell that reads released nets on the place of the swept
+   cell that read the most of the same nets, and each other one on the
+   nearest free place of a swept cell after its connections have settled. A
+   first trial that put the cells at the mean of their pins packed the
+   multiplexer into a few um, and the router left 15,783 markers there.
+#. Takes the fill out, gives every new cell one free site on each side, and
+   legalizes with every released cell locked.
+#. Repairs slew, capacitance, setup and hold with every released cell, and
+   every released net that touches no new cell, held untouched, and routes
+   the changed nets.
+#. Extracts, and repairs and routes again where the slack is negative. The
+   estimate before routing stood 95 ps better than the extracted wires on a
+   released flop whose net took 18 loads.
+#. Puts every released fill cell that no new cell overlaps back under its
+   own name and place, and fills the rest with ``eco1_fill_N``.
+#. Writes the database, the DEF, the netlist and the parasitics, and the
+   GDS with the partitions merged as the released top does.
+
+Bound on added cells
+~~~~~~~~~~~~~~~~~~~~
+
+The patched synthesis has 997 logic cells in the 32 ``read_hold`` cones. Of
+them 962 are copied and 35 reused. The repairs size the new cells and add
+buffers on the nets of the change, which came to 30 cells in the trials.
+The ECO's sign-off configuration allows 1,200 added cells: the 962 copied
+cells and a quarter of them again for repair buffers. Fill cells are not
+counted by the sign-off. No released cell may move.

@@ -103,7 +103,16 @@ $(ECO1_DIR)/6_final.png: export PICTURE_LEFS := $(KNIFEFISH_VIEWS)/hrt_tracker.l
 $(ECO1_DIR)/6_final.png: $(ECO1_DIR)/6_final.def $(KNIFEFISH_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl
 	$(call draw_layout,$<,$@)
 
-route-knifefish_hrt_eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/6_final.png
+# The changed area, with the new cells highlighted. Highlighting needs
+# OpenROAD's GUI commands, which run offscreen.
+$(ECO1_DIR)/eco_area.png: $(ECO1_DIR)/6_final.def $(KNIFEFISH_VIEWS)/hrt_tracker.lef $(ECO1_FLOW)/picture.tcl
+	@mkdir -p -m 700 $(BUILD)/qt_runtime
+	$(call run_stage,picture,$(ECO1_DIR)/logs/eco_area.picture.log,QT_QPA_PLATFORM=offscreen \
+	  XDG_RUNTIME_DIR=$(abspath $(BUILD))/qt_runtime PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  PICTURE_LEFS=$(KNIFEFISH_VIEWS)/hrt_tracker.lef PICTURE_AREA='212 20 304 85.86' PICTURE_RESOLUTION=0.08 \
+	  openroad -gui -threads 4 -no_init -no_splash -exit $(ECO1_FLOW)/picture.tcl)
+
+route-knifefish_hrt_eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/6_final.png $(ECO1_DIR)/eco_area.png
 	@cat $(ECO1_DIR)/reports/eco.summary.rpt $(ECO1_DIR)/reports/6_final.corners.rpt
 
 # equivalence of the ECO's final netlist with the patched RTL, the
