@@ -197,8 +197,8 @@ are its findings.
        after the last request flit), and that a slower mesh stop can hide a
        request. The weakness is listed in the release note, with an
        ingress-busy status bit as the remedy for a later release.
-     - ``test=core_reset``: the drain procedure with the mesh model's bounce
-       credits at the minimum
+     - ``test=core_reset``: the drain procedure at the end of the run, with
+       the mesh model's bounce credits at the minimum of 4
    * - E1-2
      - The rule for a request that waited ("the third edge after it leaves
        the buffer") contradicts the table (e+3 for a flit taken at e, which
@@ -246,8 +246,8 @@ are its findings.
      - minor
      - The interface states that the first completion frees the entry for
        every completion taken from the next edge on, so the second is dropped.
-     - ``test=bad_completions``: duplicates one edge apart, with the field
-       read after them
+     - ``test=bad_completions``: duplicate completions; every run ends with
+       a read of 0 in every field, which a credit counted twice would break
    * - E1-8
      - Fill cells removed under the new cells, or refilled under their old
        names elsewhere, would count as moved or removed start cells.

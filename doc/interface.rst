@@ -585,7 +585,8 @@ core reset, software makes sure that the block holds none:
    credits). A mesh stop that grants fewer than 4 bounce credits, or holds
    them back for longer, can keep a remote request in the ingress path
    while every field reads 0. A bank that has no free entry also holds up
-   the ingress, but its field then reads 128.
+   the ingress, but its field then reads 128, or 127 for the one edge
+   between the return of a credit and the waiting request taking it.
 #. Read ``TRACKER_OCCUPANCY`` until every field is 0. That needs the link
    layer to complete every request that the block has sent. With the
    functional clocks (or any pair in which the ``clk`` period is no longer
