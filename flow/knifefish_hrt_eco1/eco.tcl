@@ -481,6 +481,9 @@ proc eco_extracted_timing {tag} {
     puts $out [format "%s %s setup WNS %.1f ps, hold WNS %.1f ps" $tag $corner $setup $hold]
     if {$setup < 0 || $hold < 0} { set late 1 }
   }
+  set slews [sta::max_slew_violation_count]
+  puts $out "$tag slew violations $slews"
+  if {$slews > 0} { set late 1 }
   close $out
   flow_print_file [file join $::eco_report_dir eco.$tag.corners.rpt]
   return $late
@@ -511,10 +514,14 @@ global_route -end_incremental -congestion_report_file [file join $eco_report_dir
 eco_detailed_route first
 
 # second round on the extracted wires
+# The first round's estimate also missed slew: in the first whole run five
+# pins, one of them on a released gate whose net took a new load, stood at
+# 347 ps against the 320 ps limit, so the round repairs slew as well.
 if {[eco_extracted_timing routed]} {
   set held [eco_hold_released]
   eco_lock_released LOCKED
   global_route -start_incremental
+  top_repair_design
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 4
   detailed_placement -max_displacement {40 20}
@@ -638,6 +645,8 @@ foreach corner $corners {
 }
 close $out
 flow_print_file [file join $eco_report_dir 6_final.corners.rpt]
-if {$late} {
-  flow_fail "the ECO leaves negative slack"
+set slews [sta::max_slew_violation_count]
+puts "slew violations: $slews"
+if {$late || $slews > 0} {
+  flow_fail "the ECO leaves negative slack or $slews slew violations"
 }
