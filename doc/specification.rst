@@ -692,8 +692,9 @@ Bound on added cells
 ~~~~~~~~~~~~~~~~~~~~
 
 The patched synthesis has 997 logic cells in the 32 ``read_hold`` cones. Of
-them 962 are copied and 35 reused. The repairs size the new cells and add
-buffers on the nets of the change, which came to 30 cells in the trials.
+them 962 are copied and 35 reused. The repairs size the new cells, rebuild a few of their cones and add
+buffers on the nets of the change, which came to 31 to 58 cells in the
+trials and the release run (run E1: 994 cells added, 893 swept).
 The ECO's sign-off configuration allows 1,200 added cells: the 962 copied
 cells and a quarter of them again for repair buffers. Fill cells are not
 counted by the sign-off. No released cell may move.

@@ -195,6 +195,59 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 0
      - 0
      - top 3,602 um2 of cells
+   * - E1a to E1c
+     - top, ECO
+     - ECO stage trials on T6: new cells at the mean of their pins; on the
+       nearest swept place; on the swept place that read the same nets
+     - route (FAIL, FAIL); extraction (FAIL: setup)
+     - E1c -43.0
+     -
+     - E1c +12.7
+     -
+     - 15,783; 5,980; 0
+     - 947 cells copied
+   * - E1d to E1e
+     - top, ECO
+     - second repair round on extracted wires, with a 60 ps first margin;
+       15 ps and one free site beside each new cell
+     - route (FAIL, FAIL)
+     -
+     -
+     -
+     -
+     - 1,892; 1,515
+     -
+   * - E1f
+     - top, ECO
+     - means taken again after the vote
+     - equivalence (FAIL at ``cfg_rdata[11]``)
+     - +10.8 (flow), +31.3 (sign-off)
+     - 0
+     - +12.7
+     -
+     - 0
+     - 978 cells added, 883 removed
+   * - E1g
+     - top, ECO
+     - twins only where the routed netlist keeps their structure
+     - sign-off of the ECO (FAIL: slew, five pins at 347 ps)
+     - +13.1 (flow)
+     - 0
+     - +12.7
+     -
+     - 0
+     - 992 added, 893 removed
+   * - R7, T7, E1
+     - all three
+     - ``make signoff`` from a clean checkout of release 1.1's commit; the
+       ECO's second round repairs slew
+     - SIGNOFF PASS at all three, recorded
+     - top after the ECO +34.8 ps (sign-off), flat +13.3 ps
+     - 0
+     - +12.7 ps, flat +11.5 ps
+     -
+     - 0
+     - 994 added, 893 removed; top 3,613 um2 of cells
 
 Records
 -------
@@ -219,5 +272,7 @@ Records
 * ``hrt_tracker/r5_mutants.rst``: R5, the issue pickers' survivors.
 * ``knifefish_hrt/t6_signoff_pass.rst``: R6 and T6, SIGNOFF PASS at both
   levels from a clean checkout, and the release runs.
+* ``knifefish_hrt/e1_occupancy_eco.rst``: E1a to E1g and E1, the ECO of
+  release 1.1, and R7 and T7, the released levels rebuilt in the same run.
 
 Pictures are in ``pictures/``.

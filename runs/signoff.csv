@@ -30,3 +30,19 @@ knifefish_hrt,setup_slack_ns,0.054048
 knifefish_hrt,synth_cells,13247
 knifefish_hrt,timed_endpoints,25432
 knifefish_hrt,wire_length_um,269972
+knifefish_hrt_eco1,bench_completion_latency_cycles,6
+knifefish_hrt_eco1,bench_completions_per_cycle,0.9996
+knifefish_hrt_eco1,bench_requests_per_cycle,1
+knifefish_hrt_eco1,cell_area_um2,3612.52
+knifefish_hrt_eco1,core_area_um2,44315.1
+knifefish_hrt_eco1,die_area_um2,44315.1
+knifefish_hrt_eco1,excepted_endpoints,540
+knifefish_hrt_eco1,exceptions,12
+knifefish_hrt_eco1,hold_slack_ns,0.012655
+knifefish_hrt_eco1,max_delays_ns,17.998
+knifefish_hrt_eco1,period_ns,1.176
+knifefish_hrt_eco1,power_mw,86.9002
+knifefish_hrt_eco1,setup_slack_ns,0.034787
+knifefish_hrt_eco1,synth_cells,13332
+knifefish_hrt_eco1,timed_endpoints,25432
+knifefish_hrt_eco1,wire_length_um,290453
