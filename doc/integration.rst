@@ -15,7 +15,11 @@ feed the block. The port behaviour is in the Knifefish-HRT interface and the
 design in the Knifefish-HRT specification. Figures name the run that made them
 (see Runs). Release 1.0 (commit ed501ff) is signed off at both levels: one
 build from a clean checkout gave SIGNOFF PASS for the partition and the top
-(runs R6 and T6), and the release runs passed too.
+(runs R6 and T6), and the release runs passed too. Release 1.1 adds the
+read-only register ``TRACKER_OCCUPANCY`` as a functional ECO on the top's
+routed layout (run E1). Its pins, outline, grid, clock tree and partitions
+are those of release 1.0, so the chip's floorplan and feed do not change.
+The release note (Knifefish-HRT release 1.1) gives its state.
 
 Placement in the chip
 ---------------------
@@ -350,6 +354,16 @@ request that took the same tracker entry. The link layer must therefore be
 able to report to software when every request sent before the reset has
 ended.
 
+From release 1.1, software can drain the block before a planned core reset
+instead: clear ``INGRESS_ENABLE``, have the mesh stop use or give up the
+ingress credits it holds, wait, and read ``TRACKER_OCCUPANCY`` until every
+field is 0. The steps and the wait are in the Knifefish-HRT interface,
+section Tracker occupancy. The register does not see the ingress buffer and
+the decoder, so the wait rests on the mesh stop: it must hold at least 4
+bounce credits and grant each one again within a known number of cycles.
+The chip should make that bound part of the mesh stop's own specification.
+A drained block also meets step 1 above.
+
 Mesh credits and the link handshake
 -----------------------------------
 
@@ -645,8 +659,10 @@ and M9 carry power only.
 Hand-off files
 --------------
 
-``make handoff`` builds the hand-off set of both levels from the routed
-databases into ``build/handoff/LEVEL/``, reads every file back, and only
+``make handoff`` builds the hand-off set of release 1.1 from the routed
+databases into ``build/handoff/LEVEL/``: the top's from the ECO's final
+database, the partition's as released. ``make handoff-1.0`` builds release
+1.0's set into ``build/handoff_1.0/``. Either reads every file back, and only
 then writes ``manifest.csv``, which lists each file with its level, kind,
 corner or mode, md5, source database and its md5, script, build date and
 commit. ``make test-handoff-readback`` shows that each read-back refuses a

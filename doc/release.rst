@@ -1,5 +1,79 @@
-Knifefish-HRT release 1.0
+Knifefish-HRT release 1.1
 =========================
+
+Release 1.1 is commit e592b79. It is release 1.0 with one functional
+ECO on the top level: the read-only register ``TRACKER_OCCUPANCY`` at
+register-port address 0x144, whose four fields give each bank's taken
+entries (Knifefish-HRT interface, Tracker occupancy). The partitions, pins,
+pin order, outline, power grid and clock tree are those of release 1.0.
+
+What changed
+------------
+
+* RTL, as a patch (``eco/rtl.patch``): an 8-bit subtractor per bank on the
+  decoder's dispatch credit counters, and address 0x144 in the register
+  port's read multiplexer. No register was added.
+* Reference model and top-level testbench, as a patch (``eco/tests.patch``):
+  the count per bank and edge, and checks of the register in the existing
+  twelve runs (tb/README.rst, Release 1.1).
+* Layout: the ECO stage copied the 32 changed ``read_hold`` cones into the
+  released routed top, swept the old ones and routed the change (run E1).
+  Cells added 994, removed 893, resized 0, moved 0; nets routed
+  again 4,997 (the sign-off's count).
+* Documents: the interface (register map, Tracker occupancy, Resets), the
+  specification (Release 1.1), the review table (E1-1 to E1-11), the
+  integration notes and the run records.
+
+Sign-off
+--------
+
+From a clean checkout of commit e592b79, one ``make signoff`` rebuilt
+both released levels, made the ECO, and ran the sign-off of the three
+configurations and the project's own checks (runs R7, T7 and E1, 60
+minutes on 15 cores). ``signoff run --release`` then ran on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``hrt_tracker``
+     - SIGNOFF PASS (28 checks passed)
+     - not run again (release 1.0's passed, and the partition is unchanged)
+   * - ``knifefish_hrt`` (release 1.0's top)
+     - SIGNOFF PASS (29 checks passed)
+     - not run again (release 1.0's passed)
+   * - ``knifefish_hrt_eco1`` (release 1.1's top)
+     - SIGNOFF PASS (30 checks passed)
+     - SIGNOFF PASS (31 checks passed)
+
+The project's own checks passed on both tops in the same run: flat timing
+across both levels in both modes at SS and FF, the scan shift through all 48
+chains, the netlist targets, the four-state and random-start runs of the
+released and of the patched testbench, and the equivalence of the ECO's
+final netlist with the patched RTL.
+
+The hand-off views of release 1.1 come from ``make handoff`` on that build:
+the top's from the ECO's final database, the partition's as released, each
+read back and listed in the manifest.
+
+Open points and estimates
+-------------------------
+
+* The drain procedure rests on the mesh stop: the register does not see the
+  ingress buffer and the decoder, so the wait before the last read holds
+  only for a mesh stop that holds at least 4 bounce credits and grants each
+  again within a known time (review row E1-1). An ingress-busy status bit
+  would remove that condition and is left for a later release.
+* The testbench does not time a request that had to wait in the ingress
+  path: such a request is only bounded by what the ports show (tb/README.rst,
+  Release 1.1).
+* Figures through the memories, the power and the IR drop are estimates, as
+  in release 1.0. The DRC deck ran on a sample of 94 of 468 windows.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ed501ff. It is the whole block, the top level
 ``knifefish_hrt`` with four hardened copies of the tracker partition
