@@ -20,6 +20,11 @@ What changed
   released routed top, swept the old ones and routed the change (run E1).
   Cells added 994, removed 893, resized 0, moved 0; nets routed
   again 4,997 (the sign-off's count).
+* Sign-off set-up: the released top's configuration now includes its
+  supply feed, modes, memories, partitions, scan and crossings from a shared
+  file that the ECO's configuration includes too. Its checks are unchanged,
+  and run T7 passed them. The ECO's own configuration adds its design list
+  (the patched copy), its ``[frozen]`` table and its goals.
 * Documents: the interface (register map, Tracker occupancy, Resets), the
   specification (Release 1.1), the review table (E1-1 to E1-11), the
   integration notes and the run records.
