@@ -21,6 +21,12 @@ place_and_route = LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR) $(1)
 # The clock tree builder spends skew on timing unless it is bounded.
 PNR_CLOCK_TREE_OPTIONS := -max_skew 25
 
+# Hold repair of the second implementation of the top mends the ends that
+# miss the margin and pads none that meet it: by default laypnr keeps slack
+# in hand at every end, which put 1,029 hold buffers into a routed top whose
+# worst hold slack was already +0.5 ps.
+PNR_HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # equivalence
 # The reference is the RTL as gatesyn reads it, without the outputs that the
 # layout rewires (the scan chains), which come off the netlist's copy too.
