@@ -1,80 +1,21 @@
 # Instance count of a layout by kind, and its hold buffers by the path they
-# sit on. Reads CENSUS_DB; writes CENSUS_REPORT.
+# sit on. Reads CENSUS_DB; writes CENSUS_REPORT. CENSUS_LIMITS, where given,
+# holds upper bounds such as "scan 300 hold 900 instances 18000" and fails
+# the run on any figure above its bound.
 
 read_db $::env(CENSUS_DB)
 set block [ord::get_db_block]
 
-proc is_buffer {inst} {
-  regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]
-}
-
-# The names that the layout steps give to the cells that they add.
-proc kind_of {inst} {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} { return macro }
-  if {[regexp {^FILLER|^DECAP} $master]} { return filler }
-  if {[regexp {^TAPCELL} $master]} { return tap }
-  if {[regexp {^hold} $name]} { return hold }
-  if {[regexp {^clk(buf|inv)} $name]} { return clock }
-  if {[regexp {^(rebuffer|load_slew|wire|split|input|output|scan_in_buffer)} $name]} { return repair }
-  return logic
-}
-
-# First pin beyond a run of buffers, forward to the loads or back to the driver.
-proc beyond_buffers {inst direction} {
-  set found {}
-  set pending [list $inst]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending cell]
-    if {[dict exists $seen [$cell getName]]} continue
-    dict set seen [$cell getName] 1
-    set pin [expr {$direction eq "forward" ? [$cell findITerm Y] : [$cell findITerm A]}]
-    set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {$direction eq "forward" ? [$iterm isOutputSignal] : ![$iterm isOutputSignal]} continue
-      set other [$iterm getInst]
-      if {[is_buffer $other]} {
-        lappend pending $other
-      } else {
-        lappend found [list [$other getName] [[$iterm getMTerm] getName] [[$other getMaster] isBlock]]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lappend found [list PORT [$bterm getName] 0]
-    }
-  }
-  return $found
-}
+source [file join [file dirname [file normalize [info script]]] census_lib.tcl]
 
 set kinds {}
 set classes {}
 foreach inst [$block getInsts] {
-  set kind [kind_of $inst]
+  set kind [census_kind $inst]
   dict incr kinds $kind
   if {$kind ne "hold"} continue
 
-  set loads [beyond_buffers $inst forward]
-  set drivers [beyond_buffers $inst back]
-  set class "inside the top"
-  foreach load $loads {
-    lassign $load name pin block_pin
-    if {$pin eq "SI" || [string match scan_out* $pin]} { set class scan }
-  }
-  if {$class ne "scan"} {
-    foreach driver $drivers {
-      lassign $driver name pin block_pin
-      if {$block_pin} { set class "partition to top" }
-      if {$name eq "PORT"} { set class "port to top" }
-    }
-    foreach load $loads {
-      lassign $load name pin block_pin
-      if {$block_pin && $class eq "inside the top"} { set class "top to partition" }
-      if {$name eq "PORT" && $class eq "inside the top"} { set class "top to port" }
-    }
-  }
+  set class [census_hold_class $inst]
   dict incr classes $class
 }
 
@@ -84,11 +25,41 @@ foreach kind {logic clock hold repair tap filler macro} {
   puts $out [format "  %-8s %7d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
 }
 puts $out [format "  %-8s %7d" total [tcl::mathop::+ {*}[dict values $kinds]]]
+set instances 0
+dict for {kind count} $kinds {
+  if {$kind ni {tap filler}} { incr instances $count }
+}
+puts $out [format "  %-8s %7d  (without fillers and taps)" instances $instances]
 puts $out "hold buffers by the path they sit on"
-foreach class {scan "inside the top" "partition to top" "top to partition" "port to top" "top to port"} {
+foreach class [census_hold_classes] {
   puts $out [format "  %-18s %6d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
 }
 close $out
 set in [open $::env(CENSUS_REPORT)]
 puts [read $in]
 close $in
+
+# limits
+# A bound on a figure that this script does not give is an error, not a pass.
+set figures [dict create instances $instances \
+  hold [expr {[dict exists $kinds hold] ? [dict get $kinds hold] : 0}] \
+  scan [expr {[dict exists $classes scan] ? [dict get $classes scan] : 0}]]
+set failed 0
+if {[info exists ::env(CENSUS_LIMITS)] && $::env(CENSUS_LIMITS) ne ""} {
+  foreach {figure bound} $::env(CENSUS_LIMITS) {
+    if {![dict exists $figures $figure]} {
+      puts "CENSUS FAILED: no figure $figure"
+      set failed 1
+      continue
+    }
+    set value [dict get $figures $figure]
+    set verdict [expr {$value <= $bound ? "met" : "missed"}]
+    puts "census: $figure $value, at most $bound, $verdict"
+    if {$value > $bound} { set failed 1 }
+  }
+  if {$failed} {
+    puts "CENSUS FAILED"
+    exit 1
+  }
+  puts "census: every limit met"
+}
