@@ -87,3 +87,23 @@ scan-sim-knifefish_hrt_eco1: $(SCAN_CELL_MODELS) $(SCAN_ECO1_NETLIST) $(BUILD)/h
 	if [ $$status -ne 0 ] || [ "$$closing" != "scan shift: $$chains passed, 0 failed" ]; then \
 	  tail -n 2 $$log; echo "scan shift of the ECO's top failed, log in $$log"; exit 1; fi; \
 	echo "scan shift of the ECO's top: $$closing"
+
+# The second implementation's chains were stitched again once its clock tree
+# stood, so its bench is written from the clock tree stage's chain report.
+.PHONY: scan-sim-knifefish_hrt_impl2
+SCAN_IMPL2_NETLIST := $(BUILD)/knifefish_hrt_impl2/6_final.v
+SCAN_IMPL2_CHAINS := $(BUILD)/knifefish_hrt_impl2/reports/4_cts.scan_chains.rpt
+scan-sim-knifefish_hrt_impl2: $(SCAN_CELL_MODELS) $(SCAN_IMPL2_NETLIST) $(BUILD)/hrt_tracker/6_final.v $(SCAN_BENCH_WRITER)
+	@mkdir -p $(SCAN_BUILD)/knifefish_hrt_impl2
+	python3 $(SCAN_BENCH_WRITER) --top knifefish_hrt --netlist $(SCAN_IMPL2_NETLIST) \
+	  --chains $(SCAN_IMPL2_CHAINS) --seed $(SCAN_SEED) $(SCAN_TOP_OPTIONS) \
+	  --out $(SCAN_BUILD)/knifefish_hrt_impl2/scan_shift_tb.sv
+	@log=$(SCAN_BUILD)/knifefish_hrt_impl2/sim.log; \
+	$(SCAN_SIMULATOR) sim -nospecify --threads $(SCAN_THREADS) --seed $(SCAN_SEED) --timescale 1ns/1ps \
+	  --top scan_shift_tb $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(BUILD)/hrt_tracker/6_final.v $(SCAN_IMPL2_NETLIST) \
+	  $(SCAN_BUILD)/knifefish_hrt_impl2/scan_shift_tb.sv > $$log 2>&1 && status=0 || status=$$?; \
+	chains=$$(grep -o 'CHAINS = [0-9]*' $(SCAN_BUILD)/knifefish_hrt_impl2/scan_shift_tb.sv | grep -o '[0-9]*$$'); \
+	closing=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$closing" != "scan shift: $$chains passed, 0 failed" ]; then \
+	  tail -n 2 $$log; echo "scan shift of the second implementation failed, log in $$log"; exit 1; fi; \
+	echo "scan shift of the second implementation: $$closing"
