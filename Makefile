@@ -48,6 +48,7 @@ endef
 include flow/hrt_tracker/block.mk
 include flow/knifefish_hrt/block.mk
 include flow/knifefish_hrt_eco1/block.mk
+include flow/knifefish_hrt_impl2/block.mk
 include tools/sim.mk
 include tools/scan.mk
 include model/model.mk
@@ -131,7 +132,8 @@ unit: unit-hrt_tracker unit-top
 # SLVT share and the withdrawn macro, on every netlist built so far; the bad
 # case must fail, or the check itself is broken
 NETLIST_TARGETS := $(HRT_TRACKER_SYNTH)/synth.v $(HRT_TRACKER_DIR)/3_place.v \
-  $(KNIFEFISH_SYNTH)/synth.v $(KNIFEFISH_DIR)/3_place.v
+  $(KNIFEFISH_SYNTH)/synth.v $(KNIFEFISH_DIR)/3_place.v \
+  $(ECO1_SYNTH)/synth.v $(IMPL2_DIR)/3_place.v
 
 .PHONY: check-netlists
 check-netlists: $(NETLIST_TARGETS)
@@ -142,7 +144,7 @@ check-netlists: $(NETLIST_TARGETS)
 # continuous integration: the README's test command
 ci: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
-    scan-sim-knifefish_hrt check-netlists signoff-ci
+    scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 check-netlists signoff-ci
 
 # whole sign-off
 # Every level from a clean checkout to GDS, the sign-off of each (one at a
@@ -168,4 +170,5 @@ signoff-own-checks: route-hrt_tracker route-knifefish_hrt
 signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table signoff-hrt_tracker signoff-knifefish_hrt
 	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_eco1.log
 
-signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1
+signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1 \
+    signoff-knifefish_hrt_impl2 signoff-own-checks-impl2

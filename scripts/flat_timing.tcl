@@ -155,8 +155,10 @@ if {[catch {
   flat_fail $message
 }
 
-set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
-puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps: %s" $mode $corner $setup $hold $verdict]
+# FLAT_MIN_SETUP, where given, raises the setup bound above 0 (ps).
+set setup_bound [expr {[info exists ::env(FLAT_MIN_SETUP)] && $::env(FLAT_MIN_SETUP) ne "" ? $::env(FLAT_MIN_SETUP) : 0}]
+set verdict [expr {$setup < $setup_bound || $hold < 0 ? "FAIL" : "PASS"}]
+puts [format "flat timing %s %s: setup %.1f ps (at least %s), hold %.1f ps: %s" $mode $corner $setup $setup_bound $hold $verdict]
 if {$verdict ne "PASS"} {
   exit 1
 }
