@@ -60,11 +60,34 @@ $(HANDOFF_TOP_OUT)/knifefish_hrt.lef: $(HANDOFF_TOP_DB) flow/handoff/abstract.tc
 	  HANDOFF_SUPPLY_LAYERS='$(HANDOFF_TOP_SUPPLY_LAYERS)' HANDOFF_OUT=$@,abstract)
 
 # the top's timing views, one corner a session
-$(HANDOFF_TOP_OUT)/knifefish_hrt_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(KNIFEFISH_SDC) \
+# A static pattern, so that it never takes a shift view's name.
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_OUT)/knifefish_hrt_$(corner).lib)
+$(HANDOFF_TOP_LIBS): $(HANDOFF_TOP_OUT)/knifefish_hrt_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(KNIFEFISH_SDC) \
     $(HANDOFF_PARTITION_LIBS) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_stage,timing_knifefish_hrt_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$(KNIFEFISH_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/knifefish_hrt.spef HANDOFF_CORNER=$* HANDOFF_MODE=func \
 	  HANDOFF_BLOCK_VIEWS='$(HANDOFF_PARTITION_LIBS)' HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_OUT=$@,timing)
+
+# shift-mode timing views
+# Chip-level scan is timed with these: both clocks at 10 ns, scan_en and
+# test_mode held at 1, and the partitions' own shift views inside the top's.
+# One corner a session, as the functional views. A hand-off of an earlier
+# release leaves them out with HANDOFF_SHIFT_VIEWS empty.
+HANDOFF_SHIFT_VIEWS ?= yes
+HANDOFF_PARTITION_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_OUT)/hrt_tracker_shift_$(corner).lib)
+HANDOFF_TOP_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_OUT)/knifefish_hrt_shift_$(corner).lib)
+
+$(HANDOFF_PARTITION_OUT)/hrt_tracker_shift_%.lib: $(HANDOFF_PARTITION_DB) $(HANDOFF_PARTITION_OUT)/hrt_tracker.spef \
+    $(HRT_TRACKER_SDC) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_stage,timing_hrt_tracker_shift_$*,HANDOFF_DB=$(HANDOFF_PARTITION_DB) HANDOFF_SDC=$(HRT_TRACKER_SDC) \
+	  HANDOFF_SPEF=$(HANDOFF_PARTITION_OUT)/hrt_tracker.spef HANDOFF_CORNER=$* HANDOFF_MODE=shift \
+	  HANDOFF_BLOCK_VIEWS=none HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_OUT=$@,timing)
+
+$(HANDOFF_TOP_OUT)/knifefish_hrt_shift_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(KNIFEFISH_SDC) \
+    $(HANDOFF_PARTITION_SHIFT_LIBS) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_stage,timing_knifefish_hrt_shift_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$(KNIFEFISH_SDC) \
+	  HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/knifefish_hrt.spef HANDOFF_CORNER=$* HANDOFF_MODE=shift \
+	  HANDOFF_BLOCK_VIEWS='$(HANDOFF_PARTITION_SHIFT_LIBS)' HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_OUT=$@,timing)
 
 # constraints, one mode a session
 $(HANDOFF_PARTITION_OUT)/hrt_tracker_%.sdc: $(HANDOFF_PARTITION_DB) $(HANDOFF_PARTITION_OUT)/hrt_tracker.spef $(HRT_TRACKER_SDC) \
@@ -114,6 +137,14 @@ $(HANDOFF_LOGS)/readback_physical_$(1).ok: $(2)/$(1)_physical.v $(2)/$(1).v $(4)
 	@touch $$@
 endef
 
+# $(call handoff_shift_readback,LEVEL,FOLDER,CORNER)
+define handoff_shift_readback
+$(HANDOFF_LOGS)/readback_macro_$(1)_shift_$(3).ok: $(2)/$(1).lef $(2)/$(1)_shift_$(3).lib $(2)/$(1).v \
+    $(HANDOFF_READBACK_SCRIPTS)
+	$$(call handoff_stage,readback_macro_$(1)_shift_$(3),$$(call handoff_macro_settings,$(1),$(2)/$(1).lef,$(2)/$(1)_shift_$(3).lib,$(2)/$(1).v,$(if $(filter knifefish_hrt,$(1)),$(HANDOFF_TOP_SUPPLY_LAYERS),none),$(HANDOFF_LOGS)/readback_macro_$(1)_shift_$(3)),readback_macro)
+	@touch $$@
+endef
+
 $(eval $(call handoff_level_rules,hrt_tracker,$(HANDOFF_PARTITION_OUT),none,,))
 $(eval $(call handoff_level_rules,knifefish_hrt,$(HANDOFF_TOP_OUT),$(HANDOFF_TOP_SUPPLY_LAYERS),$(HANDOFF_PARTITION_LIBS),$(HANDOFF_PARTITION_OUT)/hrt_tracker.lef))
 
@@ -131,10 +162,15 @@ $(HANDOFF_LOGS)/readback_gds_knifefish_hrt.ok: $(HANDOFF_TOP_OUT)/knifefish_hrt.
 	$(call run_stage,readback_gds_knifefish_hrt,$(basename $@).log,$(call handoff_gds_check,$<,knifefish_hrt,$(HANDOFF_TOP_OUT)/knifefish_hrt.lef,hrt_tracker=$(HANDOFF_PARTITION_OUT)/hrt_tracker.lef))
 	@touch $@
 
+# Each shift view in the wrapper, as the functional ones.
+$(foreach level_dir,hrt_tracker:$(HANDOFF_PARTITION_OUT) knifefish_hrt:$(HANDOFF_TOP_OUT), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_shift_readback,$(word 1,$(subst :, ,$(level_dir))),$(word 2,$(subst :, ,$(level_dir))),$(corner)))))
+
 HANDOFF_READBACKS := $(foreach level,hrt_tracker knifefish_hrt, \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/readback_macro_$(level)_$(corner).ok \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/readback_netlist_$(level)_$(corner)_$(mode).ok)) \
-  $(HANDOFF_LOGS)/readback_physical_$(level).ok $(HANDOFF_LOGS)/readback_gds_$(level).ok)
+  $(HANDOFF_LOGS)/readback_physical_$(level).ok $(HANDOFF_LOGS)/readback_gds_$(level).ok \
+  $(if $(HANDOFF_SHIFT_VIEWS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/readback_macro_$(level)_shift_$(corner).ok)))
 
 # manifest
 # One row a file: file|level|kind|corner|mode|source|script|copied from.
@@ -155,7 +191,32 @@ HANDOFF_ROWS := \
   $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.v,knifefish_hrt,netlist,,,$(HANDOFF_TOP_DB),flow/handoff/netlist.tcl,) \
   $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt_physical.v,knifefish_hrt,netlist_physical,,,$(HANDOFF_TOP_DB),flow/handoff/netlist.tcl,) \
   $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.spef,knifefish_hrt,spef,all,,$(HANDOFF_TOP_DB),flow/handoff/netlist.tcl,) \
-  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt_$(mode).sdc,knifefish_hrt,sdc,,$(mode),$(HANDOFF_TOP_DB),flow/handoff/constraints.tcl,))
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt_$(mode).sdc,knifefish_hrt,sdc,,$(mode),$(HANDOFF_TOP_DB),flow/handoff/constraints.tcl,)) \
+  $(if $(HANDOFF_SHIFT_VIEWS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker_shift_$(corner).lib,hrt_tracker,liberty,$(corner),shift,$(HANDOFF_PARTITION_DB),flow/handoff/timing.tcl,) \
+    $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt_shift_$(corner).lib,knifefish_hrt,liberty,$(corner),shift,$(HANDOFF_TOP_DB),flow/handoff/timing.tcl,)))
+# Scan descriptions for chip-level patterns: the chain reports that the
+# scan shift simulation of the final netlists was written from and passed.
+# A hand-off of an earlier release leaves them out with HANDOFF_SCAN_CHAINS
+# empty.
+HANDOFF_SCAN_CHAINS ?=
+HANDOFF_SCAN_SIM ?=
+ifneq ($(HANDOFF_SCAN_CHAINS),)
+$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains: $(HRT_TRACKER_DIR)/reports/3_place.scan_chains.rpt $(HANDOFF_LOGS)/scan_shift.ok
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_TOP_OUT)/knifefish_hrt.scan_chains: $(HANDOFF_SCAN_CHAINS) $(HANDOFF_LOGS)/scan_shift.ok
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_LOGS)/scan_shift.ok: $(HANDOFF_SCAN_CHAINS) $(HANDOFF_TOP_DB)
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(HANDOFF_SCAN_SIM)
+	@touch $@
+
+HANDOFF_ROWS += \
+  $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains,hrt_tracker,scan_chains,,shift,$(HANDOFF_PARTITION_DB),flow/lib/scan.tcl,$(HRT_TRACKER_DIR)/reports/3_place.scan_chains.rpt) \
+  $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.scan_chains,knifefish_hrt,scan_chains,,shift,$(HANDOFF_TOP_DB),flow/knifefish_hrt_impl2/scan_order.tcl,$(HANDOFF_SCAN_CHAINS))
+endif
 HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(firstword $(subst |, ,$(row))))
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) $(HANDOFF_READBACKS) scripts/handoff_manifest.py

@@ -21,6 +21,7 @@ READ_BACK = {
     "netlist_physical": "linked against LEF and the SS views",
     "spef": "read against the logical netlist at SS, TT and FF",
     "sdc": "read against the logical netlist at SS, TT and FF",
+    "scan_chains": "every chain shifted through the final netlists in simulation, written from this report",
 }
 
 NOTES = {
@@ -30,6 +31,7 @@ NOTES = {
     "netlist_physical": "every cell, with the supply connections",
     "spef": "the kit has one set of extraction rules, which serves every corner",
     "sdc": "as the timer holds the constraints after reading them against the routed layout",
+    "scan_chains": "chain, clock, length and flops from scan_in to scan_out; each flop's QN feeds the next SI, so data inverts at every flop",
 }
 
 

@@ -29,7 +29,10 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
   flow_fail "$level_sdc has no set_driving_cell line to drop"
 }
-set model_sdc [file join $work ${design}_${corner}_model.sdc]
+# A shift-mode view carries the mode in its names, so that both kinds can
+# stand side by side.
+set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model_sdc [file join $work ${view_name}_model.sdc]
 set target [open $model_sdc w]
 puts $target [join $kept \n]
 close $target
@@ -43,6 +46,6 @@ set ::SIGNOFF_MODE $mode
 flow_read_sdc $model_sdc
 read_spef $spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+write_timing_model -library_name $view_name -cell_name $design $lib_file
 puts [format "timing view %s (%s): setup WNS %.1f ps, hold WNS %.1f ps inside" $corner $mode \
   [worst_slack -max] [worst_slack -min]]

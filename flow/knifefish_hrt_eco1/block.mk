@@ -12,17 +12,20 @@ ECO1_PATCHES := eco/rtl.patch eco/tests.patch
 ECO1_COPIED := rtl tb model sim
 ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(KNIFEFISH_SOURCES))
 
-.PHONY: eco1-source synth-knifefish_hrt_eco1 route-knifefish_hrt_eco1 handoff-1.0
+.PHONY: eco1-source synth-knifefish_hrt_eco1 route-knifefish_hrt_eco1 handoff-1.0 handoff-1.1
 
 # hand-off
-# Release 1.1 hands off the ECO's top and the partitions as released; make
-# handoff-1.0 still builds release 1.0's views into a folder of their own.
-HANDOFF_TOP_DB ?= $(ECO1_DIR)/6_final.odb
-HANDOFF_TOP_GDS ?= $(ECO1_DIR)/6_final.gds
-
+# make handoff-1.1 builds release 1.1's views (the ECO's top, the partitions
+# as released) and make handoff-1.0 release 1.0's, each into a folder of its
+# own and without the shift-mode views and scan descriptions that release 1.2
+# added.
 handoff-1.0:
 	$(MAKE) handoff HANDOFF_TOP_DB=$(KNIFEFISH_DIR)/6_final.odb HANDOFF_TOP_GDS=$(KNIFEFISH_DIR)/6_final.gds \
-	  HANDOFF_DIR=$(BUILD)/handoff_1.0
+	  HANDOFF_DIR=$(BUILD)/handoff_1.0 HANDOFF_SHIFT_VIEWS= HANDOFF_SCAN_CHAINS=
+
+handoff-1.1:
+	$(MAKE) handoff HANDOFF_TOP_DB=$(ECO1_DIR)/6_final.odb HANDOFF_TOP_GDS=$(ECO1_DIR)/6_final.gds \
+	  HANDOFF_DIR=$(BUILD)/handoff_1.1 HANDOFF_SHIFT_VIEWS= HANDOFF_SCAN_CHAINS=
 
 # patched copy
 # A patch that no longer applies exactly, offsets and fuzz included, fails

@@ -25,6 +25,8 @@ impl2_stage = $(call run_stage,$(2),$(IMPL2_DIR)/logs/$(2).log,TOP_BUILD=$(IMPL2
 # shift-mode views of both levels.
 HANDOFF_TOP_DB ?= $(IMPL2_DIR)/6_final.odb
 HANDOFF_TOP_GDS ?= $(IMPL2_DIR)/6_final.gds
+HANDOFF_SCAN_CHAINS ?= $(IMPL2_DIR)/reports/4_cts.scan_chains.rpt
+HANDOFF_SCAN_SIM ?= scan-sim-knifefish_hrt_impl2
 
 # floorplan, pins as released
 $(IMPL2_DIR)/1_floorplan.sum: $(IMPL2_NETLIST) $(KNIFEFISH_VIEW_FILES) $(IMPL2_PINS) \
