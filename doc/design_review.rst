@@ -286,6 +286,77 @@ are its findings.
        flat timing.
      - sign-off ``slack`` of the ECO; flat timing of the ECO
 
+Release 1.2 (a second implementation of the top) had its own review before
+its flow was run to the end. A reviewer who had no part in it got the
+interface, the specification's clock, reset, test and budget sections and the
+recovery plan (chain order without lock-up latches, clock tree, hold budget,
+modes and resets), and hunted for faults it could show by a worked case. The
+rows R2-1 to R2-6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The plan's targets name hold at FF alone. A top register behind 50 ps
+       of wire against a partition register behind a compact tree meets hold
+       by +4.3 ps at FF and misses by 18.5 ps at SS, since cells slow down
+       twice as much as wires.
+     - serious
+     - The plan misstated the flow, which repairs at SS and FF in one session
+       and picks each partition's clock chain on the worse of both corners.
+       The specification now names hold at SS and FF in both modes.
+     - sign-off ``slack`` (hold at SS and FF, both modes); flat timing at SS
+       and FF in both modes
+   * - R2-2
+     - The last functional ECO can upsize flops on a leaf and make a
+       shift-only path (``scan_in`` to the first SI, the test-mode reset
+       bypass) miss hold, and no later step times shift mode.
+     - serious
+     - The functional ECO repairs only when functional timing fails. Shift
+       mode is timed again on the final database by the sign-off and by
+       flat timing, and a miss there fails the run.
+     - sign-off ``slack`` in shift mode; flat timing ``shift_SS`` and
+       ``shift_FF``
+   * - R2-3
+     - Two synchronizer first stages next to each other at a chain's end:
+       swapping the end with its neighbour leaves a first stage at the end.
+     - minor
+     - The plan's wording was loose. The flow trades the end with the
+       nearest flop that is no first stage, in each chain after the cut, and
+       fails if a chain holds only first stages. The plan now says so.
+     - sign-off ``crossings``; the chain report of the clock tree stage
+   * - R2-4
+     - The plan did not say whether the chains are stitched again before or
+       after the tree stage's hold repair; after it, buffers of the old links
+       would stay on loads they no longer need.
+     - minor
+     - The order is tree, then chains, then repair. Buffers left without a
+       load by the new links are removed (23 in run I2a).
+     - census of scan hold buffers; sign-off ``structure``
+   * - R2-5
+     - The plan's release 1.1 counts do not add up (13,440 logic cells, hold
+       buffers by path summing to 3,235).
+     - minor
+     - Typing and mixing of two counts: the census gives 13,547 logic cells
+       and 3,176 hold buffers by path (2,208, 371, 122, 106 and 369), the
+       per-run table counts buffers on each run's worst path. Run record C1
+       keeps the two apart.
+     - run record C1, ``make causes-knifefish_hrt_eco1``
+   * - R2-6
+     - A missed reconnection while the chains are stitched again leaves two
+       chains joined and passes every timing and count target.
+     - minor
+     - The scan shift simulation of the final netlist runs through all 40
+       chains of the top and its partitions, written from the new chain
+       report; the chain report is handed off with the views.
+     - ``make scan-sim-knifefish_hrt_impl2``
+
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion
 latency with the bank mux inside it, the SRAM read and write cycles with the

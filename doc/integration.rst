@@ -416,9 +416,13 @@ Scan and test mode
 ------------------
 
 Every register is on one of 40 scan chains of SDFH flops, each chain in one
-clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of
-the flops is set by placement, and the placement stage writes it into a chain
-report.
+clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each
+flop's QN feeds the next flop's SI, so the data inverts at every flop. In a
+partition the order of the flops is set by placement. From release 1.2 the
+top's chains are stitched again once its clock tree stands, grouped by the
+clock leaf net that drives the flops, so the order differs from release 1.1's
+while the ports, clocks and lengths stay. The hand-off carries each level's
+chain report (see Hand-off files), which chip-level patterns must follow.
 
 .. list-table::
    :header-rows: 1
@@ -432,12 +436,12 @@ report.
      - the top
      - ``clk``
      - 820 and 821
-     - T2
+     - T2, I2b
    * - 7
      - the top (register port)
      - ``cfg_clk``
      - 81
-     - T2
+     - T2, I2b
    * - 8 to 15
      - ``u_bank0``
      - ``clk``
@@ -659,13 +663,15 @@ and M9 carry power only.
 Hand-off files
 --------------
 
-``make handoff`` builds the hand-off set of release 1.1 from the routed
-databases into ``build/handoff/LEVEL/``: the top's from the ECO's final
-database, the partition's as released. ``make handoff-1.0`` builds release
-1.0's set into ``build/handoff_1.0/``. Either reads every file back, and only
-then writes ``manifest.csv``, which lists each file with its level, kind,
-corner or mode, md5, source database and its md5, script, build date and
-commit. ``make test-handoff-readback`` shows that each read-back refuses a
+``make handoff`` builds the hand-off set of release 1.2 from the routed
+databases into ``build/handoff/LEVEL/``: the top's from the second
+implementation's final database, the partition's as released. ``make
+handoff-1.1`` and ``make handoff-1.0`` build the earlier releases' sets into
+``build/handoff_1.1/`` and ``build/handoff_1.0/``, without the shift-mode
+views and chain reports that release 1.2 added. Each reads every file back,
+and only then writes ``manifest.csv``, which lists each file with its level,
+kind, corner or mode, md5, source database and its md5, script, build date
+and commit. ``make test-handoff-readback`` shows that each read-back refuses a
 broken view.
 
 .. list-table::
@@ -691,6 +697,16 @@ broken view.
        partition's views
      - read alone in the wrapper session; pins and directions match the
        netlist
+   * - ``LEVEL_shift_SS.lib``, ``LEVEL_shift_TT.lib``, ``LEVEL_shift_FF.lib``
+       (release 1.2)
+     - timing model in shift mode (both clocks at 10 ns, ``scan_en`` and
+       ``test_mode`` at 1), for timing chip-level scan; the top's model uses
+       the partition's shift views
+     - as the functional models
+   * - ``LEVEL.scan_chains`` (release 1.2)
+     - each chain's clock, length and flops from ``scan_in`` to ``scan_out``
+     - the scan shift simulation of the final netlists is written from these
+       reports and passes through all 40 chains before the files are copied
    * - ``LEVEL.v``
      - netlist without the cells that have no signal pin (fillers, taps)
      - linked at SS, TT and FF against the kit's cells, the memories and, at
@@ -710,8 +726,9 @@ broken view.
      - read against ``LEVEL.v`` at each corner with no unmatched name and no
        timer warning
 
-The timing models cover functional mode only, and their ports on tie cells
-(19 constant bits of ``link_req_flit``) carry no arcs.
+The timing models' ports on tie cells (19 constant bits of
+``link_req_flit``) carry no arcs. Releases 1.0 and 1.1 hand off functional
+models only.
 
 The memories have no layout in the kit, so they stay empty cells in the GDS,
 and the sign-off's DRC and LVS take them as black boxes.
@@ -755,4 +772,5 @@ Nothing stands open in the sign-off. Not checked:
 * Antennas. The ASAP7 kit has no antenna rules.
 * Test mode with ``scan_en`` at 0, which no constraint mode times.
 * Glitch power.
-* Shift-mode timing views: the hand-off Liberty views are of functional mode.
+* Shift-mode timing views of releases 1.0 and 1.1, which have functional
+  views only.

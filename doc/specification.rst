@@ -698,3 +698,109 @@ trials and the release run (run E1: 994 cells added, 893 swept).
 The ECO's sign-off configuration allows 1,200 added cells: the 962 copied
 cells and a quarter of them again for repair buffers. Fill cells are not
 counted by the sign-off. No released cell may move.
+
+Release 1.2: second implementation of the top
+---------------------------------------------
+
+Release 1.2 lays out the top again with release 1.1's function, to take out
+the hold and repair buffers that the first layout gathered (run C1). The
+netlist is the patched synthesis that the ECO was made from. The partitions
+stay as released, with their own layout and views, and the top keeps
+release 1.1's outline, pins (shape, place and order) and power grid, so chip
+integration takes the same abstract. Releases 1.0 and 1.1 keep their scripts
+and databases. The second implementation's scripts are in
+``flow/knifefish_hrt_impl2/``. Its floorplan and power grid are the released
+scripts, after which every pin is put back from a table written from release
+1.1's routed DEF, since the pin placer follows the netlist and would have
+moved 479 of the 570 pins.
+
+What changes
+~~~~~~~~~~~~
+
+Placement
+  Timing still weights the nets, but the placer keeps none of the buffers of
+  its passes at overflow 0.3 and 0.18, when the cells are still spread out.
+  Those passes made 2,311 of release 1.1's buffers. Electrical repair after
+  placement and setup repair after the tree buffer what the legal placement
+  needs.
+
+Scan chains
+  The eight chains keep their ports, chain 7 holds the ``cfg_clk`` flops
+  alone and chains 0 to 6 the ``clk`` flops. Once the clock tree stands, the
+  chains are taken apart and stitched again. The flops of one clock are
+  grouped by the leaf clock net that drives them, the groups are walked in a
+  serpentine over their centres, and each group's flops in a serpentine of
+  their own, entered at the end nearer the group before. The walk is cut
+  into chains that differ in length by at most one flop within each clock. A
+  synchronizer's first stage at either end of a chain trades places with the
+  nearest flop in that chain that is no first stage. Buffers that the old
+  links leave without a load are removed. A link within a group has no skew,
+  and only the links between groups (481 of 5,822, against 4,665 in release
+  1.1) see the tree's. The chains' wire grows from about 1,800 to about
+  3,400 um each, since a group's walk does not follow its neighbours'.
+
+  No lock-up latches are used. Every chain lies on one clock tree, and the
+  skew between two leaf nets at FF is within 11 ps (release 1.1, run C1),
+  against a 10 ns shift period, so a link between groups that misses hold
+  takes a delay cell.
+
+Hold budget
+  The constraints carry 8 ps of hold uncertainty, and the timer the 5% OCV.
+  On top of that the repair aims at 2 ps at the tree stage (placement
+  estimates) and on global routes, and at 1 ps in the ECO on extracted
+  wires, at SS and FF in one session, and mends only ends that miss the
+  margin. Ends that meet it are left alone: the router's default repair
+  keeps slack in hand at every end, which put 1,029 buffers into release
+  1.1's routed top while its worst hold slack was +0.5 ps. Routing moved the
+  hold slacks by up to 4 ps from the tree stage (run I2b: +1.1 ps at FF after
+  the tree, -2.5 ps on global routes before their repair), which the route
+  stage's own repair and the ECO take up. The shift-mode ECO mends the paths
+  that only shift mode times (``scan_in`` into the first flop, the test-mode
+  reset bypass), and the functional ECO after it repairs only if functional
+  timing fails. Hold at SS and FF in both modes is then judged on the final
+  database by the sign-off and by flat timing.
+
+  The kit's delay cells (HB1xp67 to HB4xp67) are let go for hold repair
+  alone. One gives three to four times the delay of a BUFx2 at FF, and an
+  input port whose register stands near the mean clock arrival needs about
+  25 ps, since the minimum input delay is 0 at that mean.
+
+Setup margins
+  Setup repair aims at 40 ps over the constraints at the tree stage and
+  30 ps on global routes. The first routed trial aimed at 20 and 15 ps, as
+  release 1.1 did, and the range compare into the ingress buffer ended at
+  +34.2 ps in flat timing (run I2a), against the +40 ps that the release
+  keeps.
+
+Targets
+~~~~~~~
+
+All targets of the specification hold against the top's limits. In
+addition the second implementation keeps these, checked by the census
+(``make census-knifefish_hrt_impl2``), by flat timing with its setup bound,
+and by the sign-off's goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1 (run E1)
+   * - hold buffers on scan paths
+     - at most 300
+     - 2,208
+   * - hold buffers of the top
+     - at most 900
+     - 3,176
+   * - instances of the top without fillers and taps
+     - at most 18,000
+     - 20,129
+   * - flat setup at SS in ``func``
+     - at least +40 ps
+     - +13.3 ps
+   * - hold at SS and FF in both modes, flat
+     - at least 0
+     - +11.5 ps
+   * - power of the sustained workload at TT
+     - at most 86.9 mW
+     - 86.9 mW

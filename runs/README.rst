@@ -248,6 +248,50 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - 0
      - 994 added, 893 removed; top 3,613 um2 of cells
+   * - C1
+     - top (release 1.1)
+     - cause analysis of the hold and repair buffers on E1's database
+     - analysis
+     - +13.3 (flow)
+     - 0
+     - +12.7
+     -
+     - 0
+     - 20,129 instances; 3,176 hold and 2,596 repair buffers
+   * - I2p
+     - top, second implementation
+     - placement that keeps none of the placer's early buffers
+     - placement
+     - +1.4 (ideal clocks)
+     - 0
+     - +8.5
+     -
+     -
+     - 15,195 instances; 1,706 repair buffers
+   * - I2a
+     - top, second implementation
+     - chains stitched again by clock branch after the tree; hold repair at
+       2/2/1 ps that pads no end meeting it, delay cells; setup margins
+       20/15 ps
+     - routed (flat setup under +40 ps)
+     - +26.3 (flow), flat +34.2
+     - 0
+     - +5.0, flat +5.0
+     -
+     - 0
+     - 16,559 instances; 279 hold buffers, 18 on scan
+   * - I2b
+     - top, second implementation
+     - setup margins 40/30 ps
+     - routed; sign-off of the configuration alone (FAIL: levels and record,
+       the partition's run and the recorded row missing; 29 other checks
+       passed)
+     - +67.5 (flow), +76.3 (sign-off), flat +68.6
+     - 0
+     - +3.0 (flow), +2.0 (sign-off), flat +3.0
+     - 1 (the global route's final report; released top: 4)
+     - 0
+     - 16,552 instances; 279 hold buffers, 18 on scan; 3,382 um2 of cells
 
 Records
 -------
@@ -274,5 +318,9 @@ Records
   levels from a clean checkout, and the release runs.
 * ``knifefish_hrt/e1_occupancy_eco.rst``: E1a to E1g and E1, the ECO of
   release 1.1, and R7 and T7, the released levels rebuilt in the same run.
+* ``knifefish_hrt/c1_buffer_causes.rst``: C1, why release 1.1's top holds its
+  hold and repair buffers.
+* ``knifefish_hrt/i2_second_implementation.rst``: I2p to I2b and the release
+  run of the second implementation of the top (release 1.2).
 
 Pictures are in ``pictures/``.

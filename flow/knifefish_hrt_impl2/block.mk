@@ -118,6 +118,18 @@ $(IMPL2_DIR)/6_final.png: export PICTURE_LEFS := $(KNIFEFISH_VIEWS)/hrt_tracker.
 $(IMPL2_DIR)/6_final.png: $(IMPL2_DIR)/6_final.def $(KNIFEFISH_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl
 	$(call draw_layout,$<,$@)
 
+# Pictures of the routed top for the README and the run records, about 900
+# and 1,600 pixels across.
+IMPL2_PICTURES := $(IMPL2_DIR)/6_final_small.png $(IMPL2_DIR)/6_final_route.png
+$(IMPL2_DIR)/6_final_small.png: export PICTURE_RESOLUTION := 0.565
+$(IMPL2_DIR)/6_final_route.png: export PICTURE_RESOLUTION := 0.3175
+$(IMPL2_PICTURES): export PICTURE_LEFS := $(KNIFEFISH_VIEWS)/hrt_tracker.lef
+$(IMPL2_PICTURES): $(IMPL2_DIR)/6_final.def $(KNIFEFISH_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl
+	$(call draw_layout,$<,$@)
+
+.PHONY: pictures-knifefish_hrt_impl2
+pictures-knifefish_hrt_impl2: $(IMPL2_PICTURES)
+
 # GDS, as the released top's
 $(IMPL2_DIR)/6_top.gds: $(IMPL2_DIR)/6_final.def $(KNIFEFISH_VIEWS)/hrt_tracker.lef flow/lib/gds.py $(PLATFORM_TCL)
 	$(call run_stage,gds,$(IMPL2_DIR)/logs/6_gds.log,klayout -zz -r flow/lib/gds.py \
