@@ -19,7 +19,10 @@ build from a clean checkout gave SIGNOFF PASS for the partition and the top
 read-only register ``TRACKER_OCCUPANCY`` as a functional ECO on the top's
 routed layout (run E1). Its pins, outline, grid, clock tree and partitions
 are those of release 1.0, so the chip's floorplan and feed do not change.
-The release note (Knifefish-HRT release 1.1) gives its state.
+Release 1.2 lays out the top again with release 1.1's function and the same
+pins, outline and grid, with far fewer buffers (run I2); its scan chains
+keep their ports and lengths but not their order. The release note
+(Knifefish-HRT release 1.2) gives its state.
 
 Placement in the chip
 ---------------------
@@ -195,8 +198,8 @@ Knifefish-HRT interface, section Ports.
 The budgets below are the outside world's share of each cycle, as the block's
 constraints set them. Each counts from the mean arrival of the port's clock at
 the block's own registers, so the block's insertion delay is not charged to
-the chip. The block's port registers stand within 19.1 ps of that mean (run
-T6).
+the chip. The block's port registers stand within 10.0 ps of that mean in
+release 1.2 (run I2; 19.1 ps in release 1.0, run T6).
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +286,9 @@ Clocks
 
 The block was closed with 35 ps of setup and 8 ps of hold uncertainty and 5%
 OCV, setup at SS 0.63 V 100 C and hold at SS and FF. Inside the top, ``clk``
-reaches its registers 330 ps after the pin at SS on the mean, with 33 ps of
-skew (run T6, the sign-off's extracted figures). No insertion delay of
-``cfg_clk`` has been recorded.
+reaches its registers 361 ps after the pin at SS on the mean, with 17.8 ps
+of skew, and ``cfg_clk`` 177 ps (release 1.2, run I2, the sign-off's
+extracted figures; release 1.0 had 330 ps and 33 ps, run T6).
 
 Resets
 ------
@@ -514,11 +517,11 @@ domain.
      - figure
      - run
    * - block, with the four partitions and all memories
-     - 87.1 mW (estimate)
-     - T5
+     - 86.8 mW (estimate; the top's own share 21.5 mW)
+     - I2
    * - one partition
      - 16.3 mW (estimate)
-     - R4
+     - R4, I2
 
 Both figures come from the sign-off's power check on the testbench's
 sustained workload at 850 MHz with extracted parasitics, at the typical
@@ -623,8 +626,8 @@ top's own cells, and 1% inside a partition, from its M5 pins to its cells.
    * - top
      - 2%
      - the bumps above
-     - ``VDD`` 0.87%, ``VSS`` 1.62% (estimate)
-     - T5
+     - ``VDD`` 0.98%, ``VSS`` 1.62% (estimate)
+     - I2
    * - partition
      - 1%
      - its own M5 pins
@@ -656,7 +659,7 @@ Layer use
      - M1 and M2 rails, straps on M5 to M7 and an M8 and M9 mesh, with
        supply pins on M8 and M9
 
-In run T6 the top's signal wire is 270,000 um, of which 117,000 um is on M6 and
+In run I2 the top's signal wire is 273,000 um, of which 117,000 um is on M6 and
 10,000 um on M7, and over the partitions there is wire on M6 and M7 alone. M8
 and M9 carry power only.
 
@@ -747,18 +750,26 @@ drop.
 
    * - figure
      - partition (run R6)
-     - top (run T6)
-     - flat, both levels (run T6)
+     - top, release 1.0 (run T6)
+     - flat, release 1.0 (run T6)
+     - top, release 1.2 (run I2)
+     - flat, release 1.2 (run I2)
    * - setup slack, worst mode and corner (estimate through the memories)
      - +127.1 ps
      - +54.0 ps
      - +40.1 ps
+     - +76.3 ps
+     - +68.6 ps
    * - hold slack, worst mode and corner (estimate through the memories)
      - +10.9 ps
      - +12.7 ps
      - +11.5 ps
+     - +2.0 ps
+     - +3.0 ps
    * - verdict
      - SIGNOFF PASS
+     - SIGNOFF PASS
+     - passes in both modes at SS and FF
      - SIGNOFF PASS
      - passes in both modes at SS and FF
 

@@ -1,5 +1,105 @@
-Knifefish-HRT release 1.1
+Knifefish-HRT release 1.2
 =========================
+
+Release 1.2 is commit a469c50. It is a second implementation of the top
+level with release 1.1's function: the same patched RTL and testbench, the
+partitions as released, and the top's outline, pins, pin order and power grid
+of release 1.1, so chip integration takes the same abstract. The layout was
+made again to take out the hold and repair buffers that the first one
+gathered (runs C1 and I2).
+
+What changed
+------------
+
+* Layout of the top, in ``flow/knifefish_hrt_impl2/``: the released
+  floorplan and grid scripts with release 1.1's pins put back from a table;
+  a placement that keeps none of the placer's early buffers; the scan chains
+  stitched again by clock leaf net once the tree stands (same ports, same
+  lengths, chain 7 on ``cfg_clk``, no lock-up latches); hold repair that
+  mends only ends missing a 2 ps margin (1 ps in the ECO) with the kit's
+  delay cells allowed for it; setup margins of 40 and 30 ps at the tree and
+  route stages. The reasons are in run record C1 and the specification,
+  Release 1.2.
+* Results: 16,552 instances in the top without fillers and taps (20,129 in
+  release 1.1), 279 hold buffers (3,176), 18 of them on scan paths (2,208),
+  2,153 repair buffers (2,596), 632 clock buffers (803), flat setup at SS
+  +68.6 ps (+13.3 ps). Hold ends nearer 0 than before, since ends that met
+  hold got no buffer: +2.0 ps at the top's sign-off and +3.0 ps flat.
+* Sign-off: a fourth configuration, ``knifefish_hrt_impl2``, with the top's
+  limits and shared set-up, the patched design list, a ``[frozen]`` table
+  that holds ports, pins, pin order and outline to release 1.1's routed top,
+  and a goal on power. The project's own checks add the census with its
+  limits, flat timing with a +40 ps setup bound, and the check of the pin
+  table. CI places the second implementation and runs the sign-off's early
+  checks on it.
+* Hand-off: the top from the second implementation; shift-mode Liberty views
+  of both levels at SS, TT and FF, and the chain reports, which the shift
+  simulation of the final netlists was written from (Knifefish-HRT
+  integration notes, Hand-off files).
+* Documents: the specification (Release 1.2), the review table (R2-1 to
+  R2-6), the integration notes and the run records C1 and I2.
+
+Sign-off
+--------
+
+From a clean checkout of commit a469c50, one ``make signoff`` rebuilt the
+partition, release 1.0's top, the ECO and the second implementation, and ran
+the sign-off of the four configurations and the project's own checks
+(73 minutes on 15 cores). ``signoff run --release`` of the second
+implementation then ran on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``hrt_tracker``
+     - SIGNOFF PASS (28 checks passed)
+     - not run again (the partition is unchanged since release 1.0)
+   * - ``knifefish_hrt`` (release 1.0's top)
+     - SIGNOFF PASS (29 checks passed)
+     - not run again (release 1.0's passed)
+   * - ``knifefish_hrt_eco1`` (release 1.1's top)
+     - SIGNOFF PASS (30 checks passed)
+     - not run again (release 1.1's passed)
+   * - ``knifefish_hrt_impl2`` (release 1.2's top)
+     - SIGNOFF PASS (30 checks passed)
+     - SIGNOFF PASS (31 checks passed)
+
+The project's own checks passed on the three tops in the same run: flat
+timing across both levels in both modes at SS and FF (on release 1.2's top
+with its +40 ps setup bound: +68.6 ps at SS, hold +3.0 ps at FF), the scan
+shift through all 40 chains of each top, the netlist targets, the census of
+release 1.2's top against its limits (16,552 instances, 279 hold buffers, 18
+on scan paths), the equivalence of the ECO's and of release 1.2's final
+netlists with the patched RTL, the check of the committed pin table, and the
+four-state and random-start runs of the released and the patched testbench.
+
+The hand-off views of release 1.2 come from ``make handoff`` on that build:
+28 files, each read back and listed in the manifest. Release 1.1's set still
+builds with ``make handoff-1.1`` (20 files, checked on this machine before
+the release run).
+
+Open points and estimates
+-------------------------
+
+* The 185 hold buffers behind input ports follow from the constraints, whose
+  minimum input delay is 0 at the mean clock arrival, and the 68 in front of
+  the link queue from the memories' 50 ps hold time. They stay.
+* The top's own power fell only from 21.6 to 21.5 mW: the hold buffers on the
+  chains toggle little in functional mode, and the new chain order about
+  doubles the scan wire that loads each flop's output.
+* Hold slack at FF is smaller than in release 1.1 (+3.0 ps flat against
+  +11.5 ps), by design: no end that met the margin was padded.
+* Release 1.1's open points stand: the drain procedure rests on the mesh
+  stop's bounce credits, and the testbench does not time a request that
+  waited in the ingress path.
+* Figures through the memories, the power and the IR drop are estimates, as
+  before. The DRC deck ran on a sample of windows.
+
+Release 1.1
+-----------
 
 Release 1.1 is commit e592b79. It is release 1.0 with one functional
 ECO on the top level: the read-only register ``TRACKER_OCCUPANCY`` at
@@ -8,7 +108,7 @@ entries (Knifefish-HRT interface, Tracker occupancy). The partitions, pins,
 pin order, outline, power grid and clock tree are those of release 1.0.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * RTL, as a patch (``eco/rtl.patch``): an 8-bit subtractor per bank on the
   decoder's dispatch credit counters, and address 0x144 in the register
@@ -30,7 +130,7 @@ What changed
   integration notes and the run records.
 
 Sign-off
---------
+~~~~~~~~
 
 From a clean checkout of commit e592b79, one ``make signoff`` rebuilt
 both released levels, made the ECO, and ran the sign-off of the three
@@ -64,7 +164,7 @@ the top's from the ECO's final database, the partition's as released, each
 read back and listed in the manifest.
 
 Open points and estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The drain procedure rests on the mesh stop: the register does not see the
   ingress buffer and the decoder, so the wait before the last read holds

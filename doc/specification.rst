@@ -444,7 +444,9 @@ Full scan uses SDFHx1 to SDFHx4 flops, swapped in for the plain flops after
 the floorplan and stitched by placement, in chains of one clock domain each
 and at most about 1,000 flops. Each partition has 8 chains and its own scan
 ports, and the top has 8 chains of its own, so the top has 40 scan inputs and
-40 scan outputs. Clock gates have their test enable on ``scan_en``.
+40 scan outputs. Clock gates have their test enable on ``scan_en``. From release
+1.2 the top's chains are stitched again by clock branch once its tree stands
+(Release 1.2).
 
 Floorplan
 ---------

@@ -292,6 +292,17 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 1 (the global route's final report; released top: 4)
      - 0
      - 16,552 instances; 279 hold buffers, 18 on scan; 3,382 um2 of cells
+   * - I2
+     - all four
+     - ``make signoff`` from a clean checkout of release 1.2's commit
+       (a469c50)
+     - SIGNOFF PASS at all four, recorded
+     - second implementation +76.3 ps (sign-off), flat +68.6 ps
+     - 0
+     - +2.0 ps (sign-off), flat +3.0 ps
+     - 1 (the global route's final report)
+     - 0
+     - 16,552 instances; top 3,382 um2 of cells; 86.84 mW
 
 Records
 -------
@@ -320,7 +331,7 @@ Records
   release 1.1, and R7 and T7, the released levels rebuilt in the same run.
 * ``knifefish_hrt/c1_buffer_causes.rst``: C1, why release 1.1's top holds its
   hold and repair buffers.
-* ``knifefish_hrt/i2_second_implementation.rst``: I2p to I2b and the release
-  run of the second implementation of the top (release 1.2).
+* ``knifefish_hrt/i2_second_implementation.rst``: I2p to I2b and I2, the
+  second implementation of the top and the release run of release 1.2.
 
 Pictures are in ``pictures/``.

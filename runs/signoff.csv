@@ -46,3 +46,19 @@ knifefish_hrt_eco1,setup_slack_ns,0.034787
 knifefish_hrt_eco1,synth_cells,13332
 knifefish_hrt_eco1,timed_endpoints,25432
 knifefish_hrt_eco1,wire_length_um,290453
+knifefish_hrt_impl2,bench_completion_latency_cycles,6
+knifefish_hrt_impl2,bench_completions_per_cycle,0.9996
+knifefish_hrt_impl2,bench_requests_per_cycle,1
+knifefish_hrt_impl2,cell_area_um2,3382.05
+knifefish_hrt_impl2,core_area_um2,44315.1
+knifefish_hrt_impl2,die_area_um2,44315.1
+knifefish_hrt_impl2,excepted_endpoints,540
+knifefish_hrt_impl2,exceptions,12
+knifefish_hrt_impl2,hold_slack_ns,0.002002
+knifefish_hrt_impl2,max_delays_ns,17.998
+knifefish_hrt_impl2,period_ns,1.176
+knifefish_hrt_impl2,power_mw,86.8399
+knifefish_hrt_impl2,setup_slack_ns,0.0763
+knifefish_hrt_impl2,synth_cells,13332
+knifefish_hrt_impl2,timed_endpoints,25432
+knifefish_hrt_impl2,wire_length_um,272998

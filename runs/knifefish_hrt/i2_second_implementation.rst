@@ -138,43 +138,148 @@ buffers in release 1.1), 68 in front of the link queue's inputs (their 50 ps
 hold time) and 8 inside the top. With all 279 taken out, 6 scan ends and 162
 other ends miss hold at FF on placement estimates.
 
+I2: the release run
+-------------------
+
+One ``make signoff`` of a clean checkout of commit a469c50 (73 minutes on 15
+cores) rebuilt the partition, release 1.0's top, the ECO and the second
+implementation, and gave::
+
+   SIGNOFF PASS hrt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS knifefish_hrt_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS knifefish_hrt_impl2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The second implementation's database came out exactly as in trial I2b. Its
+own checks passed in the same run::
+
+   flat timing func SS: setup 68.6 ps (at least 40), hold 21.9 ps: PASS
+   flat timing func FF: setup 328.7 ps (at least 40), hold 3.0 ps: PASS
+   flat timing shift SS: setup 4847.3 ps (at least 40), hold 11.5 ps: PASS
+   flat timing shift FF: setup 5386.7 ps (at least 40), hold 5.5 ps: PASS
+   census: every limit met
+   scan shift of the second implementation: scan shift: 40 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+
+The sign-off's ``frozen`` check held ports, pin shapes, pin order and the
+outline to release 1.1's routed top, and its ``goals`` held power under
+release 1.1's 86.9 mW. Mutants were caught at 96.7% (29 of 30) and 100% of
+the control set, on the same patched testbench as release 1.1.
+
 Before and after
 ----------------
 
-.. list-table::
+.. list-table:: instances of the top by kind (census)
    :header-rows: 1
 
-   * - figure
+   * - kind
      - release 1.1 (run E1)
-     - release 1.2 (run I2b)
+     - release 1.2 (run I2)
    * - logic cells
      - 13,547
      - 13,481
    * - clock tree buffers
      - 803
      - 632
-   * - hold buffers (scan)
-     - 3,176 (2,208)
-     - 279 (18)
+   * - hold buffers
+     - 3,176
+     - 279
    * - repair buffers
      - 2,596
      - 2,153
+   * - macros
+     - 7
+     - 7
    * - instances without fillers and taps
      - 20,129
      - 16,552
-   * - flow's setup at SS / hold at FF, top
-     - +13.3 / +12.7 ps
-     - +67.5 / +3.0 ps
+
+.. list-table:: hold buffers by the path they sit on (census)
+   :header-rows: 1
+
+   * - path
+     - release 1.1
+     - release 1.2
+   * - scan
+     - 2,208
+     - 18
+   * - inside the top
+     - 371
+     - 8
+   * - partition to top
+     - 122
+     - 0
+   * - top to memory
+     - 106
+     - 68
+   * - input port to top
+     - 369
+     - 185
+
+.. list-table:: timing, power and IR (sign-off figures, flat timing by the project's script)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run E1)
+     - release 1.2 (run I2)
+   * - setup, top, worst mode and corner
+     - +34.8 ps
+     - +76.3 ps
+   * - hold, top, worst mode and corner
+     - +12.7 ps
+     - +2.0 ps (FF, both modes)
    * - flat setup at SS, ``func``
      - +13.3 ps
      - +68.6 ps
-   * - flat hold at FF, ``func`` / ``shift``
+   * - flat hold, worst of both modes at SS and FF
      - +11.5 ps
-     - +3.0 / +5.5 ps
+     - +3.0 ps
+   * - clock skew / latency at SS, top's registers
+     - 36.6 / 333 ps
+     - 17.8 / 361 ps
+   * - port registers from the mean clock arrival
+     - 21.5 ps
+     - 10.0 ps
+   * - power, sustained workload at TT (estimate)
+     - 86.90 mW (top's own share 21.58 mW)
+     - 86.84 mW (top's own share 21.52 mW)
+   * - static IR drop VDD / VSS (estimate)
+     - 0.86% / 1.62%
+     - 0.98% / 1.62%
+   * - signal wire
+     - 290,453 um
+     - 272,998 um
+   * - cell area
+     - 3,613 um2
+     - 3,382 um2
+   * - SLVT share of the top's final netlist
+     - 1.3%
+     - 6.9%
 
-Hold at FF ends closer to 0 than before (+3.0 against +12.7 ps). That is the
-point of the change: every end that met hold by more than the margin got no
-buffer.
+The top's own share of the power is the sign-off's figure with no partition
+run present (21.584 mW for release 1.1 from a power-only run of its
+configuration, 21.524 mW for trial I2b); each partition adds its own run's
+16.329 mW. The share fell by only 0.3%: the hold buffers on the chains
+toggle little in functional mode, and the new chain order about doubles the
+scan wire that loads every flop's output. More SLVT cells came in with the
+larger setup margins, still far under the 35% limit. VDD's drop rose by 0.1
+points with the denser middle region, within the top's 2%.
+
+.. image:: ../pictures/knifefish_hrt_impl2_route.png
+   :alt: routed top of release 1.2
+
+The routed top of release 1.2 (``make pictures-knifefish_hrt_impl2``),
+without its M8 and M9 mesh.
+
+Checks seen to fail
+-------------------
+
+The new checks were each run once on a bad input: the census with release
+1.1's database and release 1.2's limits (``CENSUS FAILED``, scan 2,208 over
+300), flat timing with a setup bound of 100 ps (``FAIL`` at 68.6 ps), the pin
+table check with one pin moved by one unit, and the scan shift with the SI
+pins of two flops on different chains swapped in a copy of the final
+netlist (``38 passed, 2 failed``).
 
 What did not go as planned, or was not checked
 ----------------------------------------------
