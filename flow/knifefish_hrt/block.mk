@@ -230,18 +230,19 @@ FLAT_TOP_NETLIST := $(KNIFEFISH_DIR)/6_final.v
 FLAT_TOP_SPEF := $(KNIFEFISH_DIR)/6_final.spef
 FLAT_PARTITION_NETLIST := $(HRT_TRACKER_DIR)/6_final.v
 FLAT_PARTITION_SPEF := $(HRT_TRACKER_DIR)/6_final.spef
+FLAT_TOP_SDC := $(KNIFEFISH_SDC)
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 # The setup bound of the runs, in ps; release 1.2 keeps +40 (Release 1.2).
 FLAT_MIN_SETUP ?= 0
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
-    $(KNIFEFISH_SDC) scripts/flat_timing.tcl $(PLATFORM_TCL)
+    $(FLAT_TOP_SDC) scripts/flat_timing.tcl $(PLATFORM_TCL)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
 	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_REPORT=$(FLAT_DIR)/$$run.rpt FLAT_MIN_SETUP=$(FLAT_MIN_SETUP) \
-	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=$(KNIFEFISH_SDC) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=$(FLAT_TOP_SDC) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	    sta -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
