@@ -20,13 +20,16 @@ proc order_is_buffer {inst} {
 }
 
 # The pin that takes a chain's last QN: the input of the first buffer
-# behind the scan_out port's buffer run.
+# behind the scan_out port's buffer run. The run ends at a net with other
+# loads: repair can buffer a flop's QN for its functional loads and the
+# port together, and that buffer must keep its input.
 proc order_out_pin {port} {
   set pin NULL
   set net [$port getNet]
   while {1} {
     set driver [order_driver $net]
     if {$driver eq "NULL" || ![order_is_buffer [$driver getInst]]} break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
     set pin [[$driver getInst] findITerm A]
     set net [$pin getNet]
   }
@@ -62,8 +65,30 @@ proc order_centre_of {flops} {
   list $x $y
 }
 
-# chains maps each clock port to its chain numbers, as for the first stitch.
-proc impl2_order_scan_chains {chains report_file first_stages} {
+# Release 1.2's walk of one clock's groups: a serpentine over the group
+# centres, each group in a serpentine of its own entered at the end nearer
+# the group before.
+proc order_walk_serpentine {groups row_height} {
+  set centres [lmap {leaf flops} $groups {
+    concat [list $leaf] [order_centre_of $flops]
+  }]
+  set walk {}
+  set at {}
+  foreach centre [flow_scan_serpentine $centres $row_height] {
+    set inner [flow_scan_serpentine [dict get $groups [lindex $centre 0]] $row_height]
+    if {[llength $at] && [flow_scan_distance $at [lrange [lindex $inner end] 1 2]] <
+        [flow_scan_distance $at [lrange [lindex $inner 0] 1 2]]} {
+      set inner [lreverse $inner]
+    }
+    lappend walk {*}$inner
+    set at [lrange [lindex $walk end] 1 2]
+  }
+  return $walk
+}
+
+# chains maps each clock port to its chain numbers, as for the first stitch;
+# walk_proc orders the flops of one clock.
+proc impl2_order_scan_chains {chains report_file first_stages {walk_proc order_walk_serpentine}} {
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -111,20 +136,7 @@ proc impl2_order_scan_chains {chains report_file first_stages} {
     foreach {leaf flop} [dict get $domains $domain] {
       dict lappend groups $leaf $flop
     }
-    set centres [lmap {leaf flops} $groups {
-      concat [list $leaf] [order_centre_of $flops]
-    }]
-    set walk {}
-    set at {}
-    foreach centre [flow_scan_serpentine $centres $row_height] {
-      set inner [flow_scan_serpentine [dict get $groups [lindex $centre 0]] $row_height]
-      if {[llength $at] && [flow_scan_distance $at [lrange [lindex $inner end] 1 2]] <
-          [flow_scan_distance $at [lrange [lindex $inner 0] 1 2]]} {
-        set inner [lreverse $inner]
-      }
-      lappend walk {*}$inner
-      set at [lrange [lindex $walk end] 1 2]
-    }
+    set walk [$walk_proc $groups $row_height]
 
     set count [llength $numbers]
     set start 0
