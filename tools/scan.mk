@@ -107,3 +107,37 @@ scan-sim-knifefish_hrt_impl2: $(SCAN_CELL_MODELS) $(SCAN_IMPL2_NETLIST) $(BUILD)
 	if [ $$status -ne 0 ] || [ "$$closing" != "scan shift: $$chains passed, 0 failed" ]; then \
 	  tail -n 2 $$log; echo "scan shift of the second implementation failed, log in $$log"; exit 1; fi; \
 	echo "scan shift of the second implementation: $$closing"
+
+# 950 MHz speed grade: the final netlists of both levels, the partition's
+# chains as placed and the top's as stitched again after its clock tree
+# $(call scan_shift_final,NAME,TOP,NETLISTS,TOP_NETLIST,CHAINS,OPTIONS)
+define scan_shift_final
+@mkdir -p $(SCAN_BUILD)/$(1)
+python3 $(SCAN_BENCH_WRITER) --top $(2) --netlist $(4) --chains $(5) --seed $(SCAN_SEED) $(6) \
+  --out $(SCAN_BUILD)/$(1)/scan_shift_tb.sv
+@echo "scan shift of $(1): running"
+@log=$(SCAN_BUILD)/$(1)/sim.log; \
+$(SCAN_SIMULATOR) sim -nospecify --threads $(SCAN_THREADS) --seed $(SCAN_SEED) --timescale 1ns/1ps \
+  --top scan_shift_tb $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(3) $(SCAN_BUILD)/$(1)/scan_shift_tb.sv \
+  > $$log 2>&1 && status=0 || status=$$?; \
+chains=$$(grep -o 'CHAINS = [0-9]*' $(SCAN_BUILD)/$(1)/scan_shift_tb.sv | grep -o '[0-9]*$$'); \
+{ grep '^FAIL' $$log || true; } | head -n 20; \
+closing=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+if [ $$status -ne 0 ] || [ "$$closing" != "scan shift: $$chains passed, 0 failed" ]; then \
+  tail -n 2 $$log; echo "scan shift of $(1) failed, log in $$log"; exit 1; fi; \
+echo "scan shift of $(1): $$closing"
+endef
+
+.PHONY: scan-sim-hrt_tracker_950 scan-sim-knifefish_hrt_950
+SCAN_950_PARTITION := $(BUILD)/hrt_tracker_950/6_final.v
+SCAN_950_PARTITION_CHAINS := $(BUILD)/hrt_tracker_950/reports/3_place.scan_chains.rpt
+SCAN_950_TOP := $(BUILD)/knifefish_hrt_950/6_final.v
+SCAN_950_TOP_CHAINS := $(BUILD)/knifefish_hrt_950/reports/4_cts.scan_chains.rpt
+SCAN_950_TOP_OPTIONS := --partition hrt_tracker=$(SCAN_950_PARTITION_CHAINS) \
+  --clock clk --clock cfg_clk --hold scan_en=1 --hold test_mode=1 --extra $(SCAN_EXTRA)
+
+scan-sim-hrt_tracker_950: $(SCAN_CELL_MODELS) $(SCAN_950_PARTITION) $(SCAN_BENCH_WRITER)
+	$(call scan_shift_final,hrt_tracker_950,hrt_tracker,$(SCAN_950_PARTITION),$(SCAN_950_PARTITION),$(SCAN_950_PARTITION_CHAINS),$(SCAN_TRACKER_OPTIONS))
+
+scan-sim-knifefish_hrt_950: $(SCAN_CELL_MODELS) $(SCAN_950_TOP) $(SCAN_950_PARTITION) $(SCAN_BENCH_WRITER)
+	$(call scan_shift_final,knifefish_hrt_950,knifefish_hrt,$(SCAN_950_PARTITION) $(SCAN_950_TOP),$(SCAN_950_TOP),$(SCAN_950_TOP_CHAINS),$(SCAN_950_TOP_OPTIONS))
