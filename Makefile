@@ -49,6 +49,8 @@ include flow/hrt_tracker/block.mk
 include flow/knifefish_hrt/block.mk
 include flow/knifefish_hrt_eco1/block.mk
 include flow/knifefish_hrt_impl2/block.mk
+include flow/hrt_tracker_950/block.mk
+include flow/knifefish_hrt_950/block.mk
 include tools/sim.mk
 include tools/scan.mk
 include model/model.mk
@@ -133,7 +135,8 @@ unit: unit-hrt_tracker unit-top
 # case must fail, or the check itself is broken
 NETLIST_TARGETS := $(HRT_TRACKER_SYNTH)/synth.v $(HRT_TRACKER_DIR)/3_place.v \
   $(KNIFEFISH_SYNTH)/synth.v $(KNIFEFISH_DIR)/3_place.v \
-  $(ECO1_SYNTH)/synth.v $(IMPL2_DIR)/3_place.v
+  $(ECO1_SYNTH)/synth.v $(IMPL2_DIR)/3_place.v \
+  $(HRT950_SYNTH)/synth.v $(HRT950_DIR)/3_place.v $(TOP950_SYNTH)/synth.v
 
 .PHONY: check-netlists
 check-netlists: $(NETLIST_TARGETS)
@@ -144,7 +147,8 @@ check-netlists: $(NETLIST_TARGETS)
 # continuous integration: the README's test command
 ci: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
-    scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 check-netlists signoff-ci
+    scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 \
+    ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 check-netlists signoff-ci
 
 # whole sign-off
 # Every level from a clean checkout to GDS, the sign-off of each (one at a
@@ -171,4 +175,5 @@ signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table sig
 	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_eco1.log
 
 signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1 \
-    signoff-knifefish_hrt_impl2 signoff-own-checks-impl2
+    signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 signoff-knifefish_hrt_950 \
+    signoff-own-checks-950

@@ -8,6 +8,10 @@ HANDOFF_PARTITION_GDS ?= $(HRT_TRACKER_DIR)/6_final.gds
 HANDOFF_PARTITION_VIEWS ?= $(KNIFEFISH_VIEWS)
 HANDOFF_TOP_DB ?= $(KNIFEFISH_DIR)/6_final.odb
 HANDOFF_TOP_GDS ?= $(KNIFEFISH_DIR)/6_final.gds
+HANDOFF_PARTITION_SDC ?= $(HRT_TRACKER_SDC)
+HANDOFF_TOP_SDC ?= $(KNIFEFISH_SDC)
+HANDOFF_PARTITION_CHAINS ?= $(HRT_TRACKER_DIR)/reports/3_place.scan_chains.rpt
+HANDOFF_TOP_CHAIN_SCRIPT ?= flow/knifefish_hrt_impl2/scan_order.tcl
 HANDOFF_DIR ?= $(BUILD)/handoff
 
 # The chip's grid feeds the top from its two top layers.
@@ -62,9 +66,9 @@ $(HANDOFF_TOP_OUT)/knifefish_hrt.lef: $(HANDOFF_TOP_DB) flow/handoff/abstract.tc
 # the top's timing views, one corner a session
 # A static pattern, so that it never takes a shift view's name.
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_OUT)/knifefish_hrt_$(corner).lib)
-$(HANDOFF_TOP_LIBS): $(HANDOFF_TOP_OUT)/knifefish_hrt_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(KNIFEFISH_SDC) \
+$(HANDOFF_TOP_LIBS): $(HANDOFF_TOP_OUT)/knifefish_hrt_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(HANDOFF_TOP_SDC) \
     $(HANDOFF_PARTITION_LIBS) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_stage,timing_knifefish_hrt_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$(KNIFEFISH_SDC) \
+	$(call handoff_stage,timing_knifefish_hrt_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$(HANDOFF_TOP_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/knifefish_hrt.spef HANDOFF_CORNER=$* HANDOFF_MODE=func \
 	  HANDOFF_BLOCK_VIEWS='$(HANDOFF_PARTITION_LIBS)' HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_OUT=$@,timing)
 
@@ -78,28 +82,28 @@ HANDOFF_PARTITION_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PA
 HANDOFF_TOP_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_OUT)/knifefish_hrt_shift_$(corner).lib)
 
 $(HANDOFF_PARTITION_OUT)/hrt_tracker_shift_%.lib: $(HANDOFF_PARTITION_DB) $(HANDOFF_PARTITION_OUT)/hrt_tracker.spef \
-    $(HRT_TRACKER_SDC) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_stage,timing_hrt_tracker_shift_$*,HANDOFF_DB=$(HANDOFF_PARTITION_DB) HANDOFF_SDC=$(HRT_TRACKER_SDC) \
+    $(HANDOFF_PARTITION_SDC) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_stage,timing_hrt_tracker_shift_$*,HANDOFF_DB=$(HANDOFF_PARTITION_DB) HANDOFF_SDC=$(HANDOFF_PARTITION_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_PARTITION_OUT)/hrt_tracker.spef HANDOFF_CORNER=$* HANDOFF_MODE=shift \
 	  HANDOFF_BLOCK_VIEWS=none HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_OUT=$@,timing)
 
-$(HANDOFF_TOP_OUT)/knifefish_hrt_shift_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(KNIFEFISH_SDC) \
+$(HANDOFF_TOP_OUT)/knifefish_hrt_shift_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(HANDOFF_TOP_SDC) \
     $(HANDOFF_PARTITION_SHIFT_LIBS) flow/handoff/timing.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_stage,timing_knifefish_hrt_shift_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$(KNIFEFISH_SDC) \
+	$(call handoff_stage,timing_knifefish_hrt_shift_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$(HANDOFF_TOP_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/knifefish_hrt.spef HANDOFF_CORNER=$* HANDOFF_MODE=shift \
 	  HANDOFF_BLOCK_VIEWS='$(HANDOFF_PARTITION_SHIFT_LIBS)' HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_OUT=$@,timing)
 
 # constraints, one mode a session
-$(HANDOFF_PARTITION_OUT)/hrt_tracker_%.sdc: $(HANDOFF_PARTITION_DB) $(HANDOFF_PARTITION_OUT)/hrt_tracker.spef $(HRT_TRACKER_SDC) \
+$(HANDOFF_PARTITION_OUT)/hrt_tracker_%.sdc: $(HANDOFF_PARTITION_DB) $(HANDOFF_PARTITION_OUT)/hrt_tracker.spef $(HANDOFF_PARTITION_SDC) \
     flow/handoff/constraints.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_stage,constraints_hrt_tracker_$*,HANDOFF_DB=$(HANDOFF_PARTITION_DB) \
-	  HANDOFF_SDC=$(HRT_TRACKER_SDC) HANDOFF_SPEF=$(HANDOFF_PARTITION_OUT)/hrt_tracker.spef HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$(HANDOFF_PARTITION_SDC) HANDOFF_SPEF=$(HANDOFF_PARTITION_OUT)/hrt_tracker.spef HANDOFF_MODE=$* \
 	  HANDOFF_OUT=$@,constraints)
 
-$(HANDOFF_TOP_OUT)/knifefish_hrt_%.sdc: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(KNIFEFISH_SDC) \
+$(HANDOFF_TOP_OUT)/knifefish_hrt_%.sdc: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_OUT)/knifefish_hrt.spef $(HANDOFF_TOP_SDC) \
     $(HANDOFF_PARTITION_LIBS) flow/handoff/constraints.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_stage,constraints_knifefish_hrt_$*,HANDOFF_DB=$(HANDOFF_TOP_DB) \
-	  HANDOFF_SDC=$(KNIFEFISH_SDC) HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/knifefish_hrt.spef HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$(HANDOFF_TOP_SDC) HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/knifefish_hrt.spef HANDOFF_MODE=$* \
 	  HANDOFF_BLOCK_VIEWS='$(HANDOFF_PARTITION_LIBS)' HANDOFF_OUT=$@,constraints)
 
 # read-back
@@ -202,7 +206,7 @@ HANDOFF_ROWS := \
 HANDOFF_SCAN_CHAINS ?=
 HANDOFF_SCAN_SIM ?=
 ifneq ($(HANDOFF_SCAN_CHAINS),)
-$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains: $(HRT_TRACKER_DIR)/reports/3_place.scan_chains.rpt $(HANDOFF_LOGS)/scan_shift.ok
+$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains: $(HANDOFF_PARTITION_CHAINS) $(HANDOFF_LOGS)/scan_shift.ok
 	@mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_TOP_OUT)/knifefish_hrt.scan_chains: $(HANDOFF_SCAN_CHAINS) $(HANDOFF_LOGS)/scan_shift.ok
@@ -214,8 +218,8 @@ $(HANDOFF_LOGS)/scan_shift.ok: $(HANDOFF_SCAN_CHAINS) $(HANDOFF_TOP_DB)
 	@touch $@
 
 HANDOFF_ROWS += \
-  $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains,hrt_tracker,scan_chains,,shift,$(HANDOFF_PARTITION_DB),flow/lib/scan.tcl,$(HRT_TRACKER_DIR)/reports/3_place.scan_chains.rpt) \
-  $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.scan_chains,knifefish_hrt,scan_chains,,shift,$(HANDOFF_TOP_DB),flow/knifefish_hrt_impl2/scan_order.tcl,$(HANDOFF_SCAN_CHAINS))
+  $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains,hrt_tracker,scan_chains,,shift,$(HANDOFF_PARTITION_DB),flow/lib/scan.tcl,$(HANDOFF_PARTITION_CHAINS)) \
+  $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.scan_chains,knifefish_hrt,scan_chains,,shift,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_CHAIN_SCRIPT),$(HANDOFF_SCAN_CHAINS))
 endif
 HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(firstword $(subst |, ,$(row))))
 

@@ -1,5 +1,5 @@
-# Top level: the set-up that release 1.0 and its ECOs share (supply feed,
-# modes, memories, partitions, scan, crossings)
+# Top level: the set-up that every release and speed grade shares (supply
+# feed, memories, scan, crossings)
 
 # supply feed points
 # The package's bumps stand over the strip in two rows (y = 21.5 and 64.4 um),
@@ -53,14 +53,6 @@ sources.VSS = [
   ["M9", 441.6, 58.4], ["M9", 441.6, 64.4], ["M9", 441.6, 70.4]]
 # VSS: 12 bumps, 105 feed points
 
-[[mode]]
-name = "func"
-sdc = ["constraints/knifefish_hrt.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/knifefish_hrt.sdc"]
-
 # memories
 [[macro]]
 name = "fakeregfile_64x64"
@@ -69,13 +61,6 @@ model = ["sim/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/models/fakeram7_256x32.v"]
-
-# hardened tracker partition, views from its own layout
-[[macro]]
-name = "hrt_tracker"
-lef = "build/knifefish_hrt/views/hrt_tracker.lef"
-gds = "build/hrt_tracker/6_final.gds"
-lib = { slow = "build/knifefish_hrt/views/hrt_tracker_SS.lib", typical = "build/knifefish_hrt/views/hrt_tracker_TT.lib", fast = "build/knifefish_hrt/views/hrt_tracker_FF.lib" }
 
 # scan
 [[inserted]]

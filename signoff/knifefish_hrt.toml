@@ -1,5 +1,5 @@
 # Top level: sign-off set-up of the implementation
-include = ["signoff/knifefish_hrt.limits.toml", "signoff/knifefish_hrt.common.toml"]
+include = ["signoff/knifefish_hrt.limits.toml", "signoff/knifefish_hrt.common.toml", "signoff/knifefish_hrt.850.toml"]
 design = "designs/knifefish_hrt.json"
 
 [files]

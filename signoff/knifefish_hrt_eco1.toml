@@ -1,6 +1,6 @@
 # Top level after ECO 1 (release 1.1): the released top's limits and set-up,
 # the patched RTL and testbench, and the ECO's layout held to the released one
-include = ["signoff/knifefish_hrt.limits.toml", "signoff/knifefish_hrt.common.toml",
+include = ["signoff/knifefish_hrt.limits.toml", "signoff/knifefish_hrt.common.toml", "signoff/knifefish_hrt.850.toml",
            "signoff/knifefish_hrt_eco1.frozen.toml"]
 design = "designs/knifefish_hrt_eco1.json"
 

@@ -1,7 +1,7 @@
 # Top level, second implementation (release 1.2): release 1.1's function laid
 # out again, with the released top's limits and set-up, the patched RTL and
 # testbench, and the abstract held to release 1.1's
-include = ["signoff/knifefish_hrt.limits.toml", "signoff/knifefish_hrt.common.toml"]
+include = ["signoff/knifefish_hrt.limits.toml", "signoff/knifefish_hrt.common.toml", "signoff/knifefish_hrt.850.toml"]
 design = "designs/knifefish_hrt_eco1.json"
 
 [files]
