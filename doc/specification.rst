@@ -806,3 +806,202 @@ and by the sign-off's goals:
    * - power of the sustained workload at TT
      - at most 86.9 mW
      - 86.9 mW
+
+Release 1.3: 950 MHz speed grade
+--------------------------------
+
+Release 1.3 is a faster grade of release 1.2: the same function (release
+1.1's, from the patched sources), the same abstract at both levels, and a
+core clock of 950 MHz, whose period we round down to 1.052 ns. Release 1.2
+stays the 850 MHz part, and releases 1.0 to 1.2 keep their scripts,
+constraints and databases. The speed grade has its own constraints
+(``constraints/hrt_tracker_950.sdc`` and ``constraints/knifefish_hrt_950.sdc``),
+its own scripts in ``flow/hrt_tracker_950/`` and ``flow/knifefish_hrt_950/``,
+and its own sign-off configurations, ``hrt_tracker_950`` and
+``knifefish_hrt_950``.
+
+Both levels are synthesized again at 1.052 ns, since synthesis at 1.176 ns
+chose slower structures where it had time (below). The partition's floorplan
+and power grid are the released scripts, and the top's are release 1.2's
+with the pins put back from the same table, so the outlines, pins, pin order
+and power grid stay as released. Chip integration takes the same LEF at
+either grade, and the sign-off holds each level to the released one with a
+``[frozen]`` table.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz (releases 1.0 to 1.2)
+     - 950 MHz (release 1.3)
+   * - ``clk`` in ``func``
+     - 1,176 ps
+     - 1,052 ps
+   * - ``clk`` in ``shift``, ``cfg_clk``
+     - 10 ns
+     - 10 ns
+   * - mesh ports and the other ``clk`` ports, outside
+     - 470 ps
+     - 421 ps
+   * - link ports, outside
+     - 590 ps
+     - 528 ps
+   * - register port, outside
+     - 4 ns
+     - 4 ns
+   * - partition ports, outside the partition
+     - 700 ps
+     - 627 ps
+   * - uncertainty, setup and hold
+     - 35 and 8 ps
+     - 35 and 8 ps
+
+The mesh and link budgets keep the share of the cycle that they have at
+850 MHz (40% and 50.2%), rounded up to the ps, and so does the top's side of
+a partition port (59.5%, 627 ps). This leaves 425 ps inside the partition,
+51 ps less than at 850 MHz. Run S0 measured what each side uses on release
+1.2's databases at the new period: the partition's worst port path has 74 ps
+left at 627 ps, and flat timing leaves at least 243 ps on every path across
+the boundary, so both sides have room and neither budget needs to move from
+the plain share. The register-port crossing keeps its bound of one ``clk``
+period, now 1,052 ps.
+
+Run S0: release 1.2 at 1.052 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run S0 times release 1.2's routed databases (the released partition and
+the second implementation of the top) with the new constraints at SS, and
+the two levels together in flat timing (run record S0). Hold does not depend
+on the period, so it was not timed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class of path
+     - level
+     - worst slack at 1,052 ps
+   * - range compare into the ingress buffer
+     - top
+     - -56.5 ps (8 failing endpoints, -411 ps in all)
+   * - decoder credits
+     - top
+     - +44.5 ps
+   * - issue pick into the header memory's read address
+     - partition
+     - +6.1 ps
+   * - allocation loop (valid bits into the free-entry chooser)
+     - partition
+     - +33.3 ps
+   * - top's ports at 421 and 528 ps
+     - top
+     - +78.3 ps in, +226.4 ps out
+   * - partition's ports at 627 ps
+     - partition
+     - +74.3 ps in, +93.3 ps out
+   * - across the partition boundary, flat
+     - both
+     - +242.5 ps
+   * - whole block, flat
+     - both
+     - -55.4 ps
+
+What the layout does about each class:
+
+Range compare into the ingress buffer
+  The mesh input register and the sixteen range registers feed the range
+  compare, which is written into the ingress buffer with each flit. The
+  synthesis for 1.176 ns built the compare as a ripple of 19 OA332 and
+  AO222 cells (1,017 ps of data path). Synthesis at 1.052 ns builds a faster
+  structure (892 ps in run S1), so the first action is the new synthesis. Release 1.2's trial I2a gave
+  this path 58 ps between the launch clock (394.6 ps) and the capture clock
+  (336.4 ps), but those are the late and the early arrivals, derated by 5%
+  each way, and pessimism removal returns 29 to 33 ps of it for the shared
+  part of the tree. What the clocks really cost the path is 21 to 30 ps: about
+  9 ps of skew between the branches and the derate on the 120 to 150 ps of
+  branch that launch and capture do not share. Measured on the routed top
+  of run S1, the registers behind each of the top's clock gates arrive
+  within 7 ps of the mean of all the top's registers at SS and FF, so gated
+  and free branches are balanced and the tree builder's bound on skew
+  (25 ps) holds.
+  The tree's part of the fix is therefore useful skew on purpose: each of
+  the 64 clock gates of the range registers is hung from the tree net within
+  30 um whose arrival brings its registers about 20 ps ahead of the
+  registers' mean at SS, and as much in proportion at FF. The gates move one
+  at a time, each against the tree as the moves before left it, and a net
+  takes at most two of them, since a net that took 24 slowed by 70 ps (run
+  S3). The paths into the range registers come from the register port and
+  have over 200 ps to spare, and their short paths are the scan links
+  inside their own groups, which the move does not change. Hold repair
+  covers the scan links between groups. The ingress buffer's side cannot
+  move instead: its entries take the flit bits straight from the mesh input
+  register and have 7 ps of hold at FF.
+
+Issue pick and allocation loop
+  The partition's worst paths run from the entries' pending and valid
+  flops, behind their clock gates, through the 128-way round-robin pick into
+  the header memories' read address, and through the free-entry chooser.
+  Synthesis at 1.052 ns and setup repair with SLVT cells take these up. The
+  partition's SLVT share is 3.3% at 850 MHz against a limit of 35%. The
+  memories stay on the partition's tree: clocking them later would ask for
+  more hold delay on their address inputs, which sits on the same pins.
+
+Ports and buses
+  The port registers stay ungated and at the mean clock arrival, and the
+  dispatch, issue, completion and return buses keep their routes over the
+  inner partitions. S0 leaves every port path and every path across the
+  boundary at least 74 ps, so no class here needs a change.
+
+Hold after the larger setup repair
+  Faster cells on a late path speed up the short paths that share them, and
+  setup repair at the tighter period sizes up more cells. Hold keeps release
+  1.2's margins at the top and the released ones in the partition, and is
+  judged on the final databases by the sign-off at SS and FF in both modes
+  and by flat timing in both modes.
+
+Shift mode
+  Scan shift and ``cfg_clk`` stay at 100 MHz, so shift timing is release
+  1.2's problem again: ``scan_in`` into the first flops and the test-mode
+  reset bypass, repaired in the shift-mode ECO session as in release 1.2.
+
+Scan chains
+  Release 1.2's chains group flops by leaf clock net and walk each group in
+  a serpentine of its own, which ends at a corner of the group whatever lies
+  next, so a chain's wire grew from about 1,800 to about 3,400 um. At 950
+  MHz each group is entered at the flop nearest the end of the group before
+  and left at the flop nearest the next group, and the path between the two
+  is a nearest neighbour walk shortened by 2-opt. Links stay inside a leaf
+  net except between groups, as in release 1.2. This brings a chain to about
+  3,000 um, not to release 1.1's length: the registers behind one clock gate
+  are placed bit by bit among those of the other gates, so a walk that stays
+  on one leaf crosses the same area once for every leaf, and a walk through
+  each leaf's flops alone already adds up to 13,790 um against 8,389 um for
+  the links of release 1.1's chains (runs S4 and S5). Chains in placement
+  order, as in release 1.1, would take 290 hold buffers on scan paths.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - sign-off of ``hrt_tracker_950`` and ``knifefish_hrt_950``
+     - SIGNOFF PASS, each with its ``[frozen]`` table against the released
+       level (ports, pins, pin order, outline)
+   * - flat setup at SS in ``func``, 1,052 ps
+     - at least 0
+   * - flat hold at FF in both modes
+     - at least 0
+   * - hold buffers of the top, on scan paths, instances of the top
+     - at most 900, 300 and 18,000 (release 1.2's census limits)
+   * - SLVT share of each level
+     - at most 35%
+   * - a chain's wire on the top
+     - shorter than release 1.2's (about 3,400 um); release 1.1's (about
+       1,800 um) is out of reach with links inside a leaf
+   * - power of the sustained workload at TT, top's and partition's share
+     - stated against release 1.2's 86.84 mW, no limit
