@@ -56,6 +56,18 @@ if {[catch {
     "into memories and partitions" [list -to $block_inputs] \
     "out of memories and partitions" [list -from $block_outputs] \
     "between registers" [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
+  # Groups of the caller's own, each a label and patterns of launching and
+  # capturing registers; a pattern that matches nothing fails the run.
+  set groups [expr {[info exists ::env(PATHS_GROUPS)] ? $::env(PATHS_GROUPS) : ""}]
+  foreach {label from to} $groups {
+    set launch [get_cells -quiet -hierarchical $from]
+    set capture [get_cells -quiet -hierarchical $to]
+    if {![llength $launch] || ![llength $capture]} {
+      error "group \"$label\": $from or $to matches no cell"
+    }
+    lappend classes $label [list -from $launch -to $capture]
+  }
+
   set summary [open [file join $out_dir summary.txt] a]
   foreach {label selection} $classes {
     set ends [find_timing_paths -path_delay max {*}$selection -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

@@ -10,6 +10,11 @@ TOP950_DIR := $(BUILD)/knifefish_hrt_950
 TOP950_SYNTH := $(TOP950_DIR)/synth
 TOP950_FLOW := flow/knifefish_hrt_950
 TOP950_SDC := constraints/knifefish_hrt_950.sdc
+# The ECO sessions hold every end to 4 ps of hold on their own extraction:
+# the sign-off's read 3.3 ps less at FF into the home map's write data, and
+# missed by 0.6 ps where the flow saw +2.7 ps (run S6).
+TOP950_ECO_HOLD_FLOOR := 4
+
 TOP950_COMMON := $(TOP950_FLOW)/setup.tcl $(IMPL2_FLOW)/setup.tcl $(KNIFEFISH_FLOW)/setup.tcl \
   $(FLOW_LIBRARY) $(PLATFORM_TCL) $(TOP950_SDC) tools/tools.mk $(PNR_HOOKS)
 
@@ -17,7 +22,8 @@ TOP950_COMMON := $(TOP950_FLOW)/setup.tcl $(IMPL2_FLOW)/setup.tcl $(KNIFEFISH_FL
 top950_stage = $(call run_stage,$(2),$(TOP950_DIR)/logs/$(2).log,TOP_BUILD=$(TOP950_DIR) \
   TOP_SDC=$(TOP950_SDC) TOP_VIEWS=$(HRT950_VIEWS) TOP_NETLIST=$(TOP950_SYNTH)/synth.v \
   PINS_FROM=$(IMPL2_PINS) HOLD_REPAIR_OPTIONS='$(PNR_HOLD_REPAIR_OPTIONS)' \
-  CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' $(3) $(call place_and_route,$(1)))
+  CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOP950_ECO_HOLD_FLOOR) $(3) \
+  $(call place_and_route,$(1)))
 
 .PHONY: synth-knifefish_hrt_950 place-knifefish_hrt_950 cts-knifefish_hrt_950 route-knifefish_hrt_950
 
@@ -79,13 +85,13 @@ $(TOP950_DIR)/5_route.sum: $(TOP950_DIR)/4_cts.odb $(IMPL2_FLOW)/route.tcl $(TOP
 $(TOP950_DIR)/5_route.odb $(TOP950_DIR)/5_route.def &: $(TOP950_DIR)/5_route.sum
 	$(call top950_stage,$(IMPL2_FLOW)/route.tcl,5_route)
 
-$(TOP950_DIR)/6_eco_shift.sum: $(TOP950_DIR)/5_route.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_COMMON) FORCE
+$(TOP950_DIR)/6_eco_shift.sum: $(TOP950_DIR)/5_route.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOP950_COMMON) FORCE
 	$(content_stamp)
 
 $(TOP950_DIR)/6_eco_shift.odb $(TOP950_DIR)/6_eco_shift.def &: $(TOP950_DIR)/6_eco_shift.sum
 	$(call top950_stage,$(IMPL2_FLOW)/eco.tcl,6_eco_shift,SIGNOFF_MODE=shift ECO_FROM=5_route ECO_TO=6_eco_shift)
 
-$(TOP950_DIR)/6_eco.sum: $(TOP950_DIR)/6_eco_shift.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_COMMON) FORCE
+$(TOP950_DIR)/6_eco.sum: $(TOP950_DIR)/6_eco_shift.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOP950_COMMON) FORCE
 	$(content_stamp)
 
 $(TOP950_DIR)/6_eco.odb $(TOP950_DIR)/6_eco.def &: $(TOP950_DIR)/6_eco.sum
@@ -158,21 +164,26 @@ census-knifefish_hrt_950: $(TOP950_DIR)/6_final.odb scripts/layout_census.tcl sc
 .PHONY: paths-950
 paths-950: $(TOP950_DIR)/6_final.odb $(HRT950_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call speed_grade_paths,$(HRT950_DIR)/6_final.odb,$(HRT950_DIR)/6_final.spef,$(HRT950_SDC),,$(HRT950_DIR)/paths)
-	$(call speed_grade_paths,$(TOP950_DIR)/6_final.odb,$(TOP950_DIR)/6_final.spef,$(TOP950_SDC),$(HRT950_VIEWS)/hrt_tracker_SS.lib,$(TOP950_DIR)/paths)
+	$(call speed_grade_paths,$(TOP950_DIR)/6_final.odb,$(TOP950_DIR)/6_final.spef,$(TOP950_SDC),$(HRT950_VIEWS)/hrt_tracker_SS.lib,$(TOP950_DIR)/paths,$(TOP950_PATH_GROUPS))
 
 # run S0: release 1.2's routed levels timed at 1,052 ps, alone and flat
 S0_DIR := $(BUILD)/s0
 .PHONY: s0-release-1.2-at-950
 s0-release-1.2-at-950: $(IMPL2_DIR)/6_final.odb $(HRT_TRACKER_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call speed_grade_paths,$(HRT_TRACKER_DIR)/6_final.odb,$(HRT_TRACKER_DIR)/6_final.spef,$(HRT950_SDC),,$(S0_DIR)/hrt_tracker)
-	$(call speed_grade_paths,$(IMPL2_DIR)/6_final.odb,$(IMPL2_DIR)/6_final.spef,$(TOP950_SDC),$(KNIFEFISH_VIEWS)/hrt_tracker_SS.lib,$(S0_DIR)/knifefish_hrt)
+	$(call speed_grade_paths,$(IMPL2_DIR)/6_final.odb,$(IMPL2_DIR)/6_final.spef,$(TOP950_SDC),$(KNIFEFISH_VIEWS)/hrt_tracker_SS.lib,$(S0_DIR)/knifefish_hrt,$(TOP950_PATH_GROUPS))
 	-$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(IMPL2_DIR)/6_final.v FLAT_TOP_SPEF=$(IMPL2_DIR)/6_final.spef \
 	  FLAT_TOP_SDC=$(TOP950_SDC) FLAT_DIR=$(S0_DIR)/flat FLAT_RUNS=func_SS
 
-# $(call speed_grade_paths,DB,SPEF,SDC,VIEWS,OUT_DIR)
+# The range compare into the ingress buffer, from each of its two kinds of
+# launching register (Release 1.3).
+TOP950_PATH_GROUPS := {mesh input register into the ingress buffer} u_ingress.in_flit* u_ingress.u_buffer.g_entry* \
+  {range registers into the ingress buffer} u_regport.g_range* u_ingress.u_buffer.g_entry*
+
+# $(call speed_grade_paths,DB,SPEF,SDC,VIEWS,OUT_DIR,GROUPS)
 define speed_grade_paths
 @mkdir -p $(5)
-PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(3) PATHS_VIEWS='$(4)' PATHS_MODE=func PATHS_CORNER=SS PATHS_OUT=$(5) \
+PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(3) PATHS_VIEWS='$(4)' PATHS_GROUPS='$(6)' PATHS_MODE=func PATHS_CORNER=SS PATHS_OUT=$(5) \
   $(call place_and_route,scripts/worst_paths.tcl) > $(5)/paths.log 2>&1 || { tail -n 3 $(5)/paths.log; exit 1; }
 @cat $(5)/summary.txt
 @python3 scripts/worst_paths.py $(5)/paths.json | tee $(5)/paths.txt

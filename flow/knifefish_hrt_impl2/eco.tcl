@@ -26,6 +26,10 @@ flow_set_dont_use
 top_layers
 puts "ECO from $eco_from to $eco_to in mode $eco_mode"
 
+# Hold slack in ps that the session holds every end to on its own
+# extraction, where the sign-off's reads less; release 1.2 takes 0.
+set eco_hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0}]
+
 proc eco_count_markers {report} {
   drt::check_drc -output_file $report
   set in [open $report]
@@ -53,7 +57,7 @@ proc eco_timing {report markers} {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
     puts $out [format "%s %s setup WNS %.1f ps, hold WNS %.1f ps" $::eco_mode $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} { set late 1 }
+    if {$setup < 0 || $hold < $::eco_hold_floor} { set late 1 }
   }
   puts $out "router markers $markers"
   close $out
@@ -77,7 +81,7 @@ if {$late} {
   global_route -start_incremental
   top_repair_design
   repair_timing -setup -setup_margin 5
-  impl2_repair_hold $hold_margin_eco
+  impl2_repair_hold [expr {max($hold_margin_eco, $eco_hold_floor)}]
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [file join $report_dir $eco_to.route_drc.rpt]
