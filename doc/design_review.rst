@@ -357,6 +357,88 @@ rows R2-1 to R2-6 are its findings.
        report; the chain report is handed off with the views.
      - ``make scan-sim-knifefish_hrt_impl2``
 
+Release 1.3 (the 950 MHz grade) had its own review once its plan was
+written and before the sign-off runs. A reviewer who had no part in it got
+the interface, the specification's clocking and budget sections, the plan
+(Release 1.3) and the new constraints, timed release 1.2's routed databases
+at 1,052 ps with its own scripts, and hunted for faults across the
+partition boundary, on the clock gates' branches, in hold after the larger
+setup repair and in shift mode. The rows R3-1 to R3-5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - On release 1.2's layout the worst failing path (-55.4 ps flat) starts
+       at the mesh input register ``u_ingress.in_flit``, not at a range
+       register, so moving the range registers' clocks ahead lifts only
+       the range-launched paths and leaves all 8 endpoints failing. The
+       plan's 7 ps of hold into the buffer is a scan link between entries;
+       ``in_flit`` into the buffer has 24.4 ps at FF.
+     - serious
+     - The new synthesis is what carries the ``in_flit`` paths: the data
+       path fell from 1,017 to 892 ps (run S1), and those paths now have
+       +75.8 ps against +71.3 ps from the range registers. The
+       specification names the synthesis as the first action, and the
+       hold figure is corrected. Moving the buffer's own gates later was
+       not done, since the top's worst path is now elsewhere (+46.8 ps).
+     - ``make paths-950``, which reports the worst slack into the ingress
+       buffer from each kind of launching register (run S)
+   * - R3-2
+     - On release 1.2's layout the worst path out of a partition
+       (``u_bank3/rsp_valid`` into the return merge, +242.5 ps flat) uses
+       about 615 ps of the top's 627 ps share, and fits only because
+       ``u_bank3``'s registers arrive 20 ps ahead of the top's; with the
+       partition at the mean the top's side would need about 632 ps.
+     - minor
+     - In the 950 MHz layout every partition's mean arrival is within 2 ps
+       of the top's (345.3 ps), and the worst path out of a partition keeps
+       +243.8 ps flat. The split stays at 627 ps. Flat timing is the check
+       of the split, and it reports the worst path into and out of each
+       partition; each side's own use is not reported.
+     - flat timing ``func_SS`` of run S
+   * - R3-3
+     - With ``scan_en`` held at 1 by case analysis, the timer takes the
+       clock gate's conditional arc and passes no rising edge, so in shift
+       mode the flow's timing and the flat timing time only the registers
+       that no gate drives (86 of about 1,246 sampled in a bank).
+     - minor
+     - The sign-off times the gated registers in shift mode (its hold
+       tables name range and entry registers), so their shift hold is
+       judged there. The flow's repair and the project's flat timing still
+       see only the ungated ones in shift mode, which stands as a listed
+       weakness of every release.
+     - sign-off ``slack`` in shift mode at SS and FF, both levels
+   * - R3-4
+     - 1,472 of the top's 5,744 registers are range registers, so moving
+       their clocks 20 ps ahead moves the mean arrival that every port
+       budget counts from by about 5 ps at SS, which the input ports' hold
+       repair (1 to 2 ps of margin) would not see.
+     - minor
+     - The clock stage reads the constraints again after the gates have
+       moved and before any repair, so the budgets count from the new mean.
+       The gates moved about 10 ps on average, and the ECO's hold floor and
+       the census cover the added delay cells (171 hold buffers, limit 900).
+     - sign-off ``slack``; census of run S
+   * - R3-5
+     - Figures of the plan that do not add up: the ripple has 27 cells, 11
+       of them OA332, not 19; the boundary figure is 242.5 ps; the
+       partition's worst input path at 627 ps is ``scan_en`` into a clock
+       gate's test enable, not a functional port; the range registers
+       stood up to 7.6 ps from the mean; the plan dropped release 1.2's
+       +40 ps flat setup bound without a reason.
+     - minor
+     - Figures corrected in the specification and run record S0. The
+       setup bound of the grade is the flat setup of at least 0 that its
+       requirements set; release 1.2 keeps its own +40 ps.
+     - run record S0; specification, Release 1.3
+
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion
 latency with the bank mux inside it, the SRAM read and write cycles with the

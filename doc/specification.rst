@@ -863,10 +863,13 @@ The mesh and link budgets keep the share of the cycle that they have at
 850 MHz (40% and 50.2%), rounded up to the ps, and so does the top's side of
 a partition port (59.5%, 627 ps). This leaves 425 ps inside the partition,
 51 ps less than at 850 MHz. Run S0 measured what each side uses on release
-1.2's databases at the new period: the partition's worst port path has 74 ps
-left at 627 ps, and flat timing leaves at least 243 ps on every path across
-the boundary, so both sides have room and neither budget needs to move from
-the plain share. The register-port crossing keeps its bound of one ``clk``
+1.2's databases at the new period: the partition's worst input path at
+627 ps keeps 74 ps (``scan_en`` into a clock gate's test enable, the
+functional ports keep more), and flat timing leaves at least 242.5 ps on
+every path across the boundary, so both sides have room and neither budget
+needs to move from the plain share. On the 950 MHz layout the partitions'
+mean arrival is within 2 ps of the top's, which the split assumes (review
+R3-2). The register-port crossing keeps its bound of one ``clk``
 period, now 1,052 ps.
 
 Run S0: release 1.2 at 1.052 ns
@@ -913,8 +916,8 @@ What the layout does about each class:
 Range compare into the ingress buffer
   The mesh input register and the sixteen range registers feed the range
   compare, which is written into the ingress buffer with each flit. The
-  synthesis for 1.176 ns built the compare as a ripple of 19 OA332 and
-  AO222 cells (1,017 ps of data path). Synthesis at 1.052 ns builds a faster
+  synthesis for 1.176 ns built the compare as a chain of 27 cells, 11 of
+  them OA332 (1,017 ps of data path). Synthesis at 1.052 ns builds a faster
   structure (892 ps in run S1), so the first action is the new synthesis. Release 1.2's trial I2a gave
   this path 58 ps between the launch clock (394.6 ps) and the capture clock
   (336.4 ps), but those are the late and the early arrivals, derated by 5%
@@ -923,7 +926,7 @@ Range compare into the ingress buffer
   9 ps of skew between the branches and the derate on the 120 to 150 ps of
   branch that launch and capture do not share. Measured on the routed top
   of run S1, the registers behind each of the top's clock gates arrive
-  within 7 ps of the mean of all the top's registers at SS and FF, so gated
+  within 8 ps of the mean of all the top's registers at SS and FF, so gated
   and free branches are balanced and the tree builder's bound on skew
   (25 ps) holds.
   The tree's part of the fix is therefore useful skew on purpose: each of
@@ -932,12 +935,18 @@ Range compare into the ingress buffer
   registers' mean at SS, and as much in proportion at FF. The gates move one
   at a time, each against the tree as the moves before left it, and a net
   takes at most two of them, since a net that took 24 slowed by 70 ps (run
-  S3). The paths into the range registers come from the register port and
+  S3). A gate can only step from one tree net to another, and each move
+  loads the nets that other gates hang from, so the moves fall short of
+  the aim: in run S7 the range registers stand 4.5 ps ahead of the mean on
+  average at SS, each gate's registers between 34 ps ahead and 28 ps
+  behind, and the range compare's worst path gained 15 ps (run S6). The paths into the range registers come from the register port and
   have over 200 ps to spare, and their short paths are the scan links
   inside their own groups, which the move does not change. Hold repair
-  covers the scan links between groups. The ingress buffer's side cannot
-  move instead: its entries take the flit bits straight from the mesh input
-  register and have 7 ps of hold at FF.
+  covers the scan links between groups. Moving the ingress buffer's gates
+  later would help the paths from both kinds of launching register (review
+  R3-1). It was not done, since after the new synthesis the paths from the
+  mesh input register keep +75.8 ps and the top's worst path lies
+  elsewhere (run S).
 
 Issue pick and allocation loop
   The partition's worst paths run from the entries' pending and valid
@@ -951,8 +960,8 @@ Issue pick and allocation loop
 Ports and buses
   The port registers stay ungated and at the mean clock arrival, and the
   dispatch, issue, completion and return buses keep their routes over the
-  inner partitions. S0 leaves every port path and every path across the
-  boundary at least 74 ps, so no class here needs a change.
+  inner partitions. S0 leaves every port path at least 74 ps and every path
+  across the boundary at least 242.5 ps, so no class here needs a change.
 
 Hold after the larger setup repair
   Faster cells on a late path speed up the short paths that share them, and
@@ -993,8 +1002,8 @@ Targets
      - SIGNOFF PASS, each with its ``[frozen]`` table against the released
        level (ports, pins, pin order, outline)
    * - flat setup at SS in ``func``, 1,052 ps
-     - at least 0
-   * - flat hold at FF in both modes
+     - at least 0 (release 1.2 keeps its own +40 ps at 1,176 ps)
+   * - flat hold at SS and FF in both modes
      - at least 0
    * - hold buffers of the top, on scan paths, instances of the top
      - at most 900, 300 and 18,000 (release 1.2's census limits)

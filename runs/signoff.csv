@@ -14,6 +14,21 @@ hrt_tracker,setup_slack_ns,0.127075
 hrt_tracker,synth_cells,21062
 hrt_tracker,timed_endpoints,32546
 hrt_tracker,wire_length_um,172101
+hrt_tracker_950,bench_completion_latency_cycles,6
+hrt_tracker_950,bench_completions_per_cycle,0.9993
+hrt_tracker_950,bench_requests_per_cycle,1
+hrt_tracker_950,cell_area_um2,4166.96
+hrt_tracker_950,core_area_um2,7994.51
+hrt_tracker_950,die_area_um2,8189.88
+hrt_tracker_950,excepted_endpoints,0
+hrt_tracker_950,exceptions,1
+hrt_tracker_950,hold_slack_ns,0.010292
+hrt_tracker_950,period_ns,1.052
+hrt_tracker_950,power_mw,17.2857
+hrt_tracker_950,setup_slack_ns,0.068596
+hrt_tracker_950,synth_cells,21109
+hrt_tracker_950,timed_endpoints,32546
+hrt_tracker_950,wire_length_um,160800
 knifefish_hrt,bench_completion_latency_cycles,6
 knifefish_hrt,bench_completions_per_cycle,0.9996
 knifefish_hrt,bench_requests_per_cycle,1
@@ -30,6 +45,22 @@ knifefish_hrt,setup_slack_ns,0.054048
 knifefish_hrt,synth_cells,13247
 knifefish_hrt,timed_endpoints,25432
 knifefish_hrt,wire_length_um,269972
+knifefish_hrt_950,bench_completion_latency_cycles,6
+knifefish_hrt_950,bench_completions_per_cycle,0.9993
+knifefish_hrt_950,bench_requests_per_cycle,1
+knifefish_hrt_950,cell_area_um2,3401.7
+knifefish_hrt_950,core_area_um2,44315.1
+knifefish_hrt_950,die_area_um2,44315.1
+knifefish_hrt_950,excepted_endpoints,540
+knifefish_hrt_950,exceptions,12
+knifefish_hrt_950,hold_slack_ns,0.001819
+knifefish_hrt_950,max_delays_ns,17.577
+knifefish_hrt_950,period_ns,1.052
+knifefish_hrt_950,power_mw,92.394
+knifefish_hrt_950,setup_slack_ns,0.05768
+knifefish_hrt_950,synth_cells,13473
+knifefish_hrt_950,timed_endpoints,25432
+knifefish_hrt_950,wire_length_um,276095
 knifefish_hrt_eco1,bench_completion_latency_cycles,6
 knifefish_hrt_eco1,bench_completions_per_cycle,0.9996
 knifefish_hrt_eco1,bench_requests_per_cycle,1

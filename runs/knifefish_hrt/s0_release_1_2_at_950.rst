@@ -39,7 +39,7 @@ The worst slack by class, from ``scripts/worst_paths.tcl``:
      - partition
      - top
    * - from input ports
-     - +74.3 (627 ps outside)
+     - +74.3 (627 ps outside; ``scan_en`` into a clock gate's test enable)
      - +78.3 (421 and 528 ps outside)
    * - to output ports
      - +93.3
@@ -102,8 +102,8 @@ Diagnosis
 Every failing path of the top is the range compare written into the
 ingress buffer's local flag (``data[96]``), launched by the mesh input
 register or a range register. Synthesis for 1.176 ns built the sixteen
-compares and their OR as a ripple of 19 OA332 and AO222 cells, 1,017 ps from
-the launch clock pin with clock to output. The clocks take another 16 to
+compares and their OR as a chain of 27 cells, 11 of them OA332, 1,017 ps
+from the launch clock pin with clock to output. The clocks take another 16 to
 30 ps from it. Release 1.2's trial I2a had read this class as 58 ps of skew
 (394.6 ps at the range register against 336.4 ps at the buffer), but those
 are the late and the early arrival, each derated by 5%, and 29 to 33 ps of

@@ -1,4 +1,4 @@
-S1 to S6: trials of the 950 MHz grade
+S1 to S8: trials of the 950 MHz grade
 =====================================
 
 Each trial ran the whole flow of the 950 MHz top from its synthesis to the
@@ -103,8 +103,8 @@ groups gets the chains to release 1.1's length while links stay inside a
 leaf. We keep the links inside a leaf, since S5's scan hold buffers would
 take most of the census limit.
 
-S6: the flow of release 1.3
----------------------------
+S6: the gates moved one at a time
+---------------------------------
 
 S3's flow with the gates moved one at a time. 47 of the 64 gates moved; the
 report of the clock stage gives each gate's gap to the registers' mean
@@ -139,6 +139,41 @@ The range compare gained 15 ps, but the top's worst path is now the issue
 buffer's read pointer into the home map's address at +46.8 ps, which was
 +90.8 ps in S3: moving the gates changed the load of the tree nets near the
 home map's clock buffer. It is met with the same margin as the rest.
+
+The partition of S1 passed its whole sign-off (``hrt_tracker_950``, recorded):
+setup +68.6 ps and hold +10.3 ps. The top's sign-off of S6 failed one check,
+``slack``, by 0.6 ps of hold at FF in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000574 ns (at least 0), u_regport.command_wdata[2]$_DFFE_PP_/QN
+              to u_egress.u_home_map.u_macro/wd_in[2]; 1 of 12402 endpoints miss
+         fail hold/shift/FF: -0.000574 ns (at least 0), the same path
+
+The flow's own extraction had given that end +2.7 ps at FF, and its ECO
+repairs only ends below 0. The sign-off's extraction reads 3.3 ps less on
+this path into the home map, whose hold asks 50 ps and carries the 10%
+derate. Release 1.2's sign-off had read 1 ps less than its flow.
+
+S7: the ECO's hold floor
+------------------------
+
+S6 with the ECO sessions holding every end to 4 ps of hold on their own
+extraction (``ECO_HOLD_FLOOR``, set for the 950 MHz top only; release 1.2's
+flow takes 0 and gives the same database). The ECO's hold at FF went from
++2.7 to +4.1 ps in both modes, and setup stayed at +46.8 ps. This is the
+layout of release 1.3 (run S).
+
+S8: the gates in three rounds
+-----------------------------
+
+S7 with the range registers' gates taken in three rounds, each move made
+only where it gains over 2 ps. The range registers came to 7.9 ps ahead of
+the mean on average (S7: 4.5 ps), but the range compare's worst path came
+out at +53.8 ps (S7: +71.3 ps) on a longer data path after repair, and the
+top's worst at +53.8 ps. The difference lies within what the repairs move
+from one layout to the next, so the simpler single round of S7 stays.
 
 Not tried: moving the gates of the range registers with a buffer of their
 own, and ordering the chains by leaf within a parent net.
