@@ -41,8 +41,8 @@ flow_report_timing $block_report_dir 4_cts.tree
 # The hold margin leaves room for the wires still to come, and covers the
 # memories' inputs, which ask 55 ps of hold with the macro derate.
 repair_design
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin $setup_margin_tree
+repair_timing -hold -hold_margin $hold_margin_tree
 detailed_placement
 optimize_mirroring
 check_placement -verbose

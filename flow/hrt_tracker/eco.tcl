@@ -58,8 +58,8 @@ if {$late} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -setup_margin $setup_margin_eco
+  repair_timing -hold -hold_margin $hold_margin_eco
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $block_report_dir/6_eco.route_drc.rpt

@@ -29,8 +29,8 @@ flow_report_timing $block_report_dir 5_route.groute
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin_route
+repair_timing -hold -hold_margin $hold_margin_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $block_report_dir/5_route.congestion_repair.rpt
 

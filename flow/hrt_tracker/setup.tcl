@@ -12,6 +12,21 @@ set block_sdc $flow_root/constraints/hrt_tracker.sdc
 set block_report_dir $block_dir/reports
 file mkdir $block_report_dir
 
+# repair margins in ps over the constraints, at the tree stage, on global
+# routes and in the ECO
+set setup_margin_tree 20
+set hold_margin_tree 12
+set setup_margin_route 15
+set hold_margin_route 10
+set setup_margin_eco 5
+set hold_margin_eco 5
+
+# A derived flow (the 950 MHz grade) names a script of its own settings,
+# which may change the constraints and the margins above.
+if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne ""} {
+  source $::env(BLOCK_SETTINGS)
+}
+
 # Signals route on M2 to M5 (M1 stays inside the cells), so that the top
 # can cross on M6 and M7.
 set block_signal_layers M2-M5

@@ -1,21 +1,21 @@
 # Tracker partition at 950 MHz (release 1.3): synthesis at the speed grade's
 # period, layout to GDS and the views for the top
 #
-# The function is the released partition's, from the released sources. The
-# floorplan and power grid are the released scripts, so the outline, pins
-# and pin order are the released partition's; the stages from placement on
-# are this folder's own.
+# The function is the released partition's, from the released sources.
+# Every stage is the released script, so the outline, pins and pin order are
+# the released partition's; settings.tcl gives them the speed grade's
+# constraints and repair margins.
 
 HRT950_SDC := constraints/hrt_tracker_950.sdc
 HRT950_SYNTH := $(BUILD)/synth/hrt_tracker_950
 HRT950_DIR := $(BUILD)/hrt_tracker_950
 HRT950_FLOW := flow/hrt_tracker_950
-HRT950_COMMON := $(HRT950_FLOW)/setup.tcl $(HRT_TRACKER_FLOW)/setup.tcl $(FLOW_LIBRARY) $(PLATFORM_TCL) \
+HRT950_COMMON := $(HRT950_FLOW)/settings.tcl $(HRT_TRACKER_FLOW)/setup.tcl $(FLOW_LIBRARY) $(PLATFORM_TCL) \
   $(HRT950_SDC) tools/tools.mk
 
 # $(call hrt950_stage,SCRIPT,STAGE)
 hrt950_stage = $(call run_stage,$(2),$(HRT950_DIR)/logs/$(2).log,BLOCK_DIR=$(HRT950_DIR) \
-  SYNTH_NETLIST=$(HRT950_SYNTH)/synth.v $(call place_and_route,$(1)))
+  SYNTH_NETLIST=$(HRT950_SYNTH)/synth.v BLOCK_SETTINGS=$(HRT950_FLOW)/settings.tcl $(call place_and_route,$(1)))
 
 .PHONY: synth-hrt_tracker_950 place-hrt_tracker_950 cts-hrt_tracker_950 route-hrt_tracker_950 \
   views-hrt_tracker_950 equivalence-hrt_tracker_950 ci-place-hrt_tracker_950 check-floorplan-hrt_tracker_950
@@ -30,7 +30,7 @@ $(HRT950_SYNTH)/synth.v: $(HRT950_SYNTH)/inputs.sum
 
 synth-hrt_tracker_950: $(HRT950_SYNTH)/synth.v
 
-# floorplan and power grid, the released scripts
+# floorplan and power grid
 $(HRT950_DIR)/1_floorplan.sum: $(HRT950_SYNTH)/synth.v $(HRT_TRACKER_FLOW)/floorplan.tcl $(HRT950_COMMON) FORCE
 	$(content_stamp)
 
@@ -44,11 +44,11 @@ $(HRT950_DIR)/2_pdn.odb $(HRT950_DIR)/2_pdn.def &: $(HRT950_DIR)/2_pdn.sum
 	$(call hrt950_stage,$(HRT_TRACKER_FLOW)/pdn.tcl,2_pdn)
 
 # placement
-$(HRT950_DIR)/3_place.sum: $(HRT950_DIR)/2_pdn.odb $(HRT950_FLOW)/place.tcl $(HRT950_COMMON) FORCE
+$(HRT950_DIR)/3_place.sum: $(HRT950_DIR)/2_pdn.odb $(HRT_TRACKER_FLOW)/place.tcl $(HRT950_COMMON) FORCE
 	$(content_stamp)
 
 $(HRT950_DIR)/3_place.odb $(HRT950_DIR)/3_place.def $(HRT950_DIR)/3_place.v &: $(HRT950_DIR)/3_place.sum
-	$(call hrt950_stage,$(HRT950_FLOW)/place.tcl,3_place)
+	$(call hrt950_stage,$(HRT_TRACKER_FLOW)/place.tcl,3_place)
 
 $(HRT950_DIR)/3_place.png: $(HRT950_DIR)/3_place.def flow/lib/picture.tcl
 	$(call draw_layout,$<,$@)
@@ -70,34 +70,34 @@ ci-place-hrt_tracker_950: place-hrt_tracker_950 check-floorplan-hrt_tracker_950 
 	@cat $(HRT950_DIR)/reports/3_place.summary.rpt
 
 # clock tree, with timing and hold repair at SS and FF
-$(HRT950_DIR)/4_cts.sum: $(HRT950_DIR)/3_place.odb $(HRT950_FLOW)/clock.tcl $(HRT950_COMMON) FORCE
+$(HRT950_DIR)/4_cts.sum: $(HRT950_DIR)/3_place.odb $(HRT_TRACKER_FLOW)/clock.tcl $(HRT950_COMMON) FORCE
 	$(content_stamp)
 
 $(HRT950_DIR)/4_cts.odb $(HRT950_DIR)/4_cts.def &: export CLOCK_TREE_OPTIONS = $(PNR_CLOCK_TREE_OPTIONS)
 $(HRT950_DIR)/4_cts.odb $(HRT950_DIR)/4_cts.def &: $(HRT950_DIR)/4_cts.sum
-	$(call hrt950_stage,$(HRT950_FLOW)/clock.tcl,4_cts)
+	$(call hrt950_stage,$(HRT_TRACKER_FLOW)/clock.tcl,4_cts)
 
 cts-hrt_tracker_950: $(HRT950_DIR)/4_cts.odb
 
 # routing, ECO and the final database
-$(HRT950_DIR)/5_route.sum: $(HRT950_DIR)/4_cts.odb $(HRT950_FLOW)/route.tcl $(HRT950_COMMON) FORCE
+$(HRT950_DIR)/5_route.sum: $(HRT950_DIR)/4_cts.odb $(HRT_TRACKER_FLOW)/route.tcl $(HRT950_COMMON) FORCE
 	$(content_stamp)
 
 $(HRT950_DIR)/5_route.odb $(HRT950_DIR)/5_route.def &: $(HRT950_DIR)/5_route.sum
-	$(call hrt950_stage,$(HRT950_FLOW)/route.tcl,5_route)
+	$(call hrt950_stage,$(HRT_TRACKER_FLOW)/route.tcl,5_route)
 
-$(HRT950_DIR)/6_eco.sum: $(HRT950_DIR)/5_route.odb $(HRT950_FLOW)/eco.tcl $(HRT950_COMMON) FORCE
+$(HRT950_DIR)/6_eco.sum: $(HRT950_DIR)/5_route.odb $(HRT_TRACKER_FLOW)/eco.tcl $(HRT950_COMMON) FORCE
 	$(content_stamp)
 
 $(HRT950_DIR)/6_eco.odb $(HRT950_DIR)/6_eco.def &: $(HRT950_DIR)/6_eco.sum
-	$(call hrt950_stage,$(HRT950_FLOW)/eco.tcl,6_eco)
+	$(call hrt950_stage,$(HRT_TRACKER_FLOW)/eco.tcl,6_eco)
 
-$(HRT950_DIR)/6_final.sum: $(HRT950_DIR)/6_eco.odb $(HRT950_FLOW)/finish.tcl $(HRT950_COMMON) FORCE
+$(HRT950_DIR)/6_final.sum: $(HRT950_DIR)/6_eco.odb $(HRT_TRACKER_FLOW)/finish.tcl $(HRT950_COMMON) FORCE
 	$(content_stamp)
 
 $(HRT950_DIR)/6_final.odb $(HRT950_DIR)/6_final.def $(HRT950_DIR)/6_final.v $(HRT950_DIR)/6_final.spef &: \
     $(HRT950_DIR)/6_final.sum
-	$(call hrt950_stage,$(HRT950_FLOW)/finish.tcl,6_final)
+	$(call hrt950_stage,$(HRT_TRACKER_FLOW)/finish.tcl,6_final)
 
 $(HRT950_DIR)/6_final.png: $(HRT950_DIR)/6_final.def flow/lib/picture.tcl
 	$(call draw_layout,$<,$@)

@@ -1,10 +1,11 @@
 # Top level at 950 MHz (release 1.3): release 1.2's function, synthesized at
 # the speed grade's period over the 950 MHz partition's views
 #
-# Floorplan and power grid are release 1.2's scripts, pins put back from the
-# same table, so the abstract is release 1.2's. Placement, routing and the
-# ECO are release 1.2's scripts. The clock stage and the scan chains' walk
-# are this folder's own.
+# Every stage is release 1.2's script: floorplan and grid with the pins put
+# back from the same table, so the abstract is release 1.2's, placement,
+# routing and the ECO. The clock stage runs this folder's own steps on the
+# standing tree (the range registers' gates, the scan chains' walk), and the
+# ECO holds every end to a floor of hold.
 
 TOP950_DIR := $(BUILD)/knifefish_hrt_950
 TOP950_SYNTH := $(TOP950_DIR)/synth
@@ -15,7 +16,7 @@ TOP950_SDC := constraints/knifefish_hrt_950.sdc
 # missed by 0.6 ps where the flow saw +2.7 ps (run S6).
 TOP950_ECO_HOLD_FLOOR := 4
 
-TOP950_COMMON := $(TOP950_FLOW)/setup.tcl $(IMPL2_FLOW)/setup.tcl $(KNIFEFISH_FLOW)/setup.tcl \
+TOP950_COMMON := $(IMPL2_FLOW)/setup.tcl $(KNIFEFISH_FLOW)/setup.tcl \
   $(FLOW_LIBRARY) $(PLATFORM_TCL) $(TOP950_SDC) tools/tools.mk $(PNR_HOOKS)
 
 # $(call top950_stage,SCRIPT,STAGE)
@@ -69,12 +70,12 @@ $(TOP950_DIR)/3_place.png: $(TOP950_DIR)/3_place.def $(HRT950_VIEWS)/hrt_tracker
 place-knifefish_hrt_950: $(TOP950_DIR)/3_place.odb $(TOP950_DIR)/3_place.png
 
 # clock tree, chains by clock branch, repair at SS and FF
-$(TOP950_DIR)/4_cts.sum: $(TOP950_DIR)/3_place.odb $(HRT950_VIEW_FILES) $(TOP950_FLOW)/clock.tcl \
-    $(TOP950_FLOW)/scan_order.tcl $(IMPL2_FLOW)/scan_order.tcl $(TOP950_COMMON) FORCE
+$(TOP950_DIR)/4_cts.sum: $(TOP950_DIR)/3_place.odb $(HRT950_VIEW_FILES) $(IMPL2_FLOW)/clock.tcl \
+    $(TOP950_FLOW)/clock_steps.tcl $(TOP950_FLOW)/scan_order.tcl $(IMPL2_FLOW)/scan_order.tcl $(TOP950_COMMON) FORCE
 	$(content_stamp)
 
 $(TOP950_DIR)/4_cts.odb $(TOP950_DIR)/4_cts.def $(TOP950_DIR)/4_cts.v &: $(TOP950_DIR)/4_cts.sum
-	$(call top950_stage,$(TOP950_FLOW)/clock.tcl,4_cts)
+	$(call top950_stage,$(IMPL2_FLOW)/clock.tcl,4_cts,CLOCK_STEPS=$(TOP950_FLOW)/clock_steps.tcl)
 
 cts-knifefish_hrt_950: $(TOP950_DIR)/4_cts.odb
 

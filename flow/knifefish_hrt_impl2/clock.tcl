@@ -219,6 +219,15 @@ foreach inst [top_find_instances $partition_master] {
   puts [format "partition clock: %s behind {%s}, %s ps from its facing registers (SS FF)" \
     $name [join $chain] [join [lmap gap $gaps { format %+.1f $gap }]]]
 }
+
+# steps of a derived flow
+# CLOCK_STEPS names a script of further steps on the standing tree, run
+# before the cells are legalized; it may also name the walk of the scan
+# chains below.
+set scan_walk order_walk_serpentine
+if {[info exists ::env(CLOCK_STEPS)] && $::env(CLOCK_STEPS) ne ""} {
+  source $::env(CLOCK_STEPS)
+}
 detailed_placement
 
 # Worst and total slack of each corner, for the run records.
@@ -245,7 +254,8 @@ stage_corners [file join $report_dir 4_cts.tree.corners.rpt]
 clock_balance_report [file join $report_dir 4_cts.tree.balance.rpt]
 
 # scan chains by clock branch
-impl2_order_scan_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}} [file join $report_dir 4_cts.scan_chains.rpt] {*_sync.meta*}
+impl2_order_scan_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}} [file join $report_dir 4_cts.scan_chains.rpt] {*_sync.meta*} \
+  $scan_walk
 estimate_parasitics -placement
 
 # repair at SS and FF
