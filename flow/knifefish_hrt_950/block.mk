@@ -198,7 +198,7 @@ early-hrt_tracker_950: $(HRT950_DIR)/3_place.def eco1-source
 	  { grep -E "FAIL|ERROR" $(BUILD)/early-hrt_tracker_950.log | head -20; exit 1; }
 	@tail -n 1 $(BUILD)/early-hrt_tracker_950.log
 
-early-knifefish_hrt_950: $(TOP950_SYNTH)/synth.v eco1-source
+early-knifefish_hrt_950: $(TOP950_SYNTH)/synth.v $(HRT950_VIEW_FILES) eco1-source
 	$(SIGNOFF) run signoff/knifefish_hrt_950.toml --early $< > $(BUILD)/early-knifefish_hrt_950.log 2>&1 || \
 	  { grep -E "FAIL|ERROR" $(BUILD)/early-knifefish_hrt_950.log | head -20; exit 1; }
 	@tail -n 1 $(BUILD)/early-knifefish_hrt_950.log
