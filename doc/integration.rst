@@ -21,8 +21,10 @@ routed layout (run E1). Its pins, outline, grid, clock tree and partitions
 are those of release 1.0, so the chip's floorplan and feed do not change.
 Release 1.2 lays out the top again with release 1.1's function and the same
 pins, outline and grid, with far fewer buffers (run I2); its scan chains
-keep their ports and lengths but not their order. The release note
-(Knifefish-HRT release 1.2) gives its state.
+keep their ports and lengths but not their order. Release 1.3 is a 950 MHz
+speed grade of release 1.2 with the same function and the same abstract at
+both levels (section 950 MHz grade, run S). The release note (Knifefish-HRT
+release 1.3) gives the state of both grades.
 
 Placement in the chip
 ---------------------
@@ -276,7 +278,7 @@ Clocks
      - ``shift``
      - drives
    * - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz); 1.052 ns (950 MHz) in release 1.3
      - 10 ns
      - everything but the register port's own side
    * - ``cfg_clk``
@@ -663,6 +665,53 @@ In run I2 the top's signal wire is 273,000 um, of which 117,000 um is on M6 and
 10,000 um on M7, and over the partitions there is wire on M6 and M7 alone. M8
 and M9 carry power only.
 
+950 MHz grade
+-------------
+
+Release 1.3 runs the core clock at 1.052 ns. The chip takes the same LEF of
+the top, the same pins and the same supply straps as for release 1.2, so the
+floorplan and the feed do not change. What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2, 850 MHz (run I2)
+     - release 1.3, 950 MHz (run S)
+   * - ``clk`` period in ``func``
+     - 1.176 ns
+     - 1.052 ns
+   * - budget outside the block: mesh and other ``clk`` ports, link ports
+     - 470 ps, 590 ps
+     - 421 ps, 528 ps
+   * - ``clk`` at the top's registers at SS, mean from the pin
+     - 361 ps
+     - 345 ps
+   * - skew at SS between the top's registers, and at its port registers
+     - 17.8 ps, 10.0 ps
+     - 61.5 ps, 25.8 ps
+   * - power of the sustained workload at TT (estimate)
+     - 86.8 mW
+     - 92.4 mW
+   * - static IR drop of the top at the package's bumps, VDD and VSS
+       (estimate)
+     - 0.98%, 1.62%
+     - 0.94%, 1.76%
+
+The skew inside the top is larger on purpose: the range registers' clock
+gates hang from tree nets ahead of the mean, since their paths into the
+ingress buffer are the top's longest class (Knifefish-HRT specification,
+Release 1.3). The port registers stay at the mean within the port skew
+above. The register port, scan shift and their timing are as in release
+1.2. The scan chains keep their ports and lengths, but the top's and the
+partitions' order differs from release 1.2's, so chip-level patterns take
+the chain reports of release 1.3.
+
+``make handoff-950`` builds release 1.3's set in the same form as release
+1.2's (below) into ``build/handoff_950/``: 28 files, each read back and
+listed in the manifest. Its Liberty views and constraints are the 950 MHz
+ones, and its LEF equals release 1.2's in pins and outline.
+
 Hand-off files
 --------------
 
@@ -773,6 +822,10 @@ drop.
      - SIGNOFF PASS
      - passes in both modes at SS and FF
 
+At 950 MHz (run S) the partition's sign-off gives setup +68.6 ps and hold
++10.3 ps, the top's +57.7 ps and +1.8 ps, and flat timing +47.1 ps and
++4.2 ps, each SIGNOFF PASS or passing in both modes at SS and FF.
+
 Nothing stands open in the sign-off. Not checked:
 
 * The DRC deck runs on a sample of windows (94 of the top's 468 in run T6),
@@ -785,3 +838,7 @@ Nothing stands open in the sign-off. Not checked:
 * Glitch power.
 * Shift-mode timing views of releases 1.0 and 1.1, which have functional
   views only.
+* Shift-mode hold of the registers behind clock gates in the flow's own
+  timing and in the project's flat timing, which time only the ungated ones
+  in that mode; the sign-off's shift-mode timing judges them (review
+  R3-3).

@@ -1,5 +1,156 @@
-Knifefish-HRT release 1.2
+Knifefish-HRT release 1.3
 =========================
+
+Release 1.3 is commit 6637914. It is a 950 MHz speed grade of release 1.2:
+the same function (the patched RTL and testbench of release 1.1), the same
+abstract at both levels, and a core clock of 1.052 ns. Release 1.2 stays the
+850 MHz part, and releases 1.0 to 1.2 keep their scripts, constraints and
+databases.
+
+What changed
+------------
+
+* Constraints of both levels at 1.052 ns (``constraints/*_950.sdc``): mesh
+  and other core-clock ports 421 ps outside, link ports 528 ps, the
+  partition's ports 627 ps, each the share of the cycle it has at 850 MHz.
+  Scan shift and ``cfg_clk`` stay at 100 MHz.
+* Both levels synthesized again at the new period and laid out with the
+  released stage scripts. The partition's run takes the grade's constraints
+  and setup margins from ``flow/hrt_tracker_950/settings.tcl``. The top runs
+  release 1.2's scripts on its floorplan, pins and grid, and its clock stage
+  takes steps of its own from ``flow/knifefish_hrt_950/clock_steps.tcl``: the
+  range registers' clock gates hang from tree nets ahead of the registers'
+  mean, and the scan chains take a shorter walk inside each leaf group. Its
+  ECO sessions hold every end to 4 ps of hold on their own extraction.
+  The released scripts take these settings through two hooks and give the
+  released databases byte for byte.
+* A fault in the re-stitch of the top's scan chains, shared with release
+  1.2's flow, is fixed: the walk back from ``scan_out`` could pass a repair
+  buffer that also fed functional loads and cut its input. Release 1.2's
+  layout has no such buffer, and its clock stage gives the same database with
+  the fix.
+* Sign-off: two configurations, ``hrt_tracker_950`` and ``knifefish_hrt_950``,
+  with the locked limits of the grade and ``[frozen]`` tables against the
+  released partition and release 1.2's top. The top's modes and partition
+  views at 850 MHz moved to ``signoff/knifefish_hrt.850.toml``, which the
+  released configurations include. CI adds the 950 MHz partition's
+  placement, floorplan check and equivalence, and the early sign-off of both
+  levels.
+* Hand-off: ``make handoff-950`` builds release 1.3's 28 views (GDS, LEF,
+  Liberty of both modes at SS, TT and FF, netlists, SPEF, SDC and chain
+  reports of both levels), each read back and listed in the manifest.
+  ``make handoff`` still builds release 1.2's.
+* Documents: the specification (Release 1.3), the review table (R3-1 to
+  R3-5), the integration notes, and the run records S0, S1 to S8 and S.
+
+Sign-off
+--------
+
+From a clean checkout of commit e609609, the parent of the release commit,
+which differs from it only in a prerequisite of the CI target
+``early-knifefish_hrt_950``, one ``make signoff`` rebuilt every
+level of the six configurations, ECO and both grades included, and ran their
+sign-off and the project's own checks (114 minutes on 15 cores, run S).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+   * - ``hrt_tracker``
+     - SIGNOFF PASS (28 checks passed)
+   * - ``knifefish_hrt`` (release 1.0's top)
+     - SIGNOFF PASS (29 checks passed)
+   * - ``knifefish_hrt_eco1`` (release 1.1's top)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``knifefish_hrt_impl2`` (release 1.2's top)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``hrt_tracker_950``
+     - SIGNOFF PASS (29 checks passed)
+   * - ``knifefish_hrt_950``
+     - SIGNOFF PASS (30 checks passed)
+
+``signoff run --release`` then passed on the same build for
+``hrt_tracker_950`` (SIGNOFF PASS, 30 checks passed) and for
+``knifefish_hrt_950`` (SIGNOFF PASS, 31 checks passed). ``make handoff-950``
+and ``make handoff`` then built and read back release 1.3's and release
+1.2's 28 views each on that build. CI passed on a clean checkout of the
+release commit in 15 minutes 11 seconds.
+
+The project's own checks passed on the 950 MHz levels in the same run: flat
+timing across both levels in both modes at SS and FF (setup +47.1 ps at SS,
+hold +4.2 ps at FF), the census against release 1.2's limits (16,802
+instances, 181 hold buffers, 28 on scan paths), the scan shift through the
+partition's 8 chains and the top's 40, the netlist targets (SLVT 1.3% in the
+partition, 7.6% in the top), the equivalence of both final netlists with
+their RTL, the floorplan checks of both levels, and the four-state and
+random-start runs of the patched testbench at 1.052 ns. The checks of the
+earlier releases passed as before.
+
+.. list-table:: both grades side by side (sign-off figures unless marked)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, 850 MHz (I2)
+     - release 1.3, 950 MHz (S)
+   * - partition setup, hold
+     - +127.1 ps, +10.9 ps
+     - +68.6 ps, +10.3 ps
+   * - top setup, hold
+     - +76.3 ps, +2.0 ps
+     - +57.7 ps, +1.8 ps
+   * - flat setup at SS, hold (worst of SS and FF, both modes)
+     - +68.6 ps, +3.0 ps
+     - +47.1 ps, +4.2 ps
+   * - top instances without fillers and taps (census)
+     - 16,552: 13,481 logic, 632 clock, 279 hold (18 on scan), 2,153 repair,
+       7 macros
+     - 16,802: 13,634 logic, 746 clock, 181 hold (28 on scan), 2,234
+       repair, 7 macros
+   * - partition instances (final netlist)
+     - 24,049
+     - 24,103
+   * - SLVT share, partition and top
+     - 3.5% and 6.9%
+     - 1.3% and 7.6%
+   * - power of the sustained workload at TT
+     - 86.84 mW (top 21.52 mW, partition 16.33 mW)
+     - 92.39 mW (top 23.25 mW, partition 17.29 mW)
+   * - static IR drop, top VDD and VSS; partition
+     - 0.98% and 1.62%; 0.69%
+     - 0.94% and 1.76%; 0.75%
+   * - top clock skew, port skew at SS (sign-off)
+     - 17.8 ps, 10.0 ps
+     - 61.5 ps, 25.8 ps
+   * - chain wire on the top, ``clk`` chains
+     - 2,791 to 3,582 um
+     - 2,611 to 3,402 um
+
+Open points and estimates
+-------------------------
+
+* The chains' wire fell by about a tenth, not to release 1.1's 1,800 um.
+  With links inside a leaf net, the bit-by-bit placement of the gated
+  registers bounds it (run record S1 to S8, S5). Chains in placement order
+  would take 290 hold buffers on scan paths.
+* The range registers' clock gates reach 4.5 ps ahead of the mean on average
+  at SS, not the 20 ps aimed at, with each gate's registers between 34 ps
+  ahead and 28 ps behind, since a gate steps from one tree net to the next.
+  This raises the sign-off's clock skew of the top from 17.8 to 61.5 ps and
+  its port skew from 10.0 to 25.8 ps (limit 52.6 ps). Moving the ingress
+  buffer's gates later, which the review proposed, was not done.
+* The top's hold at FF is +1.8 ps at the sign-off; its extraction reads
+  about 2 to 3 ps less than the flow's on the paths into the home map.
+* In shift mode the flow's timing and the project's flat timing see only the
+  registers that no clock gate drives; the gated ones are judged by the
+  sign-off's shift-mode timing alone (review R3-3).
+* Power rises with the clock: 92.4 mW against 86.8 mW at 850 MHz. The figures
+  through the memories, the power and the IR drop are estimates, as before.
+  The DRC deck ran on a sample of windows.
+* Release 1.2's open points stand.
+
+Release 1.2
+-----------
 
 Release 1.2 is commit a469c50. It is a second implementation of the top
 level with release 1.1's function: the same patched RTL and testbench, the
@@ -9,7 +160,7 @@ made again to take out the hold and repair buffers that the first one
 gathered (runs C1 and I2).
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Layout of the top, in ``flow/knifefish_hrt_impl2/``: the released
   floorplan and grid scripts with release 1.1's pins put back from a table;
@@ -40,7 +191,7 @@ What changed
   R2-6), the integration notes and the run records C1 and I2.
 
 Sign-off
---------
+~~~~~~~~
 
 From a clean checkout of commit a469c50, one ``make signoff`` rebuilt the
 partition, release 1.0's top, the ECO and the second implementation, and ran
@@ -82,7 +233,7 @@ builds with ``make handoff-1.1`` (20 files, checked on this machine before
 the release run).
 
 Open points and estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The 185 hold buffers behind input ports follow from the constraints, whose
   minimum input delay is 0 at the mean clock arrival, and the 68 in front of

@@ -816,8 +816,9 @@ core clock of 950 MHz, whose period we round down to 1.052 ns. Release 1.2
 stays the 850 MHz part, and releases 1.0 to 1.2 keep their scripts,
 constraints and databases. The speed grade has its own constraints
 (``constraints/hrt_tracker_950.sdc`` and ``constraints/knifefish_hrt_950.sdc``),
-its own scripts in ``flow/hrt_tracker_950/`` and ``flow/knifefish_hrt_950/``,
-and its own sign-off configurations, ``hrt_tracker_950`` and
+its own settings and steps in ``flow/hrt_tracker_950/`` and
+``flow/knifefish_hrt_950/``, which the released stage scripts take through
+two hooks, and its own sign-off configurations, ``hrt_tracker_950`` and
 ``knifefish_hrt_950``.
 
 Both levels are synthesized again at 1.052 ns, since synthesis at 1.176 ns
@@ -862,8 +863,8 @@ Clocks and budgets
 The mesh and link budgets keep the share of the cycle that they have at
 850 MHz (40% and 50.2%), rounded up to the ps, and so does the top's side of
 a partition port (59.5%, 627 ps). This leaves 425 ps inside the partition,
-51 ps less than at 850 MHz. Run S0 measured what each side uses on release
-1.2's databases at the new period: the partition's worst input path at
+51 ps less than at 850 MHz. Run S0 timed both sides on release 1.2's
+databases at the new period: the partition's worst input path at
 627 ps keeps 74 ps (``scan_en`` into a clock gate's test enable, the
 functional ports keep more), and flat timing leaves at least 242.5 ps on
 every path across the boundary, so both sides have room and neither budget
@@ -968,7 +969,16 @@ Hold after the larger setup repair
   setup repair at the tighter period sizes up more cells. Hold keeps release
   1.2's margins at the top and the released ones in the partition, and is
   judged on the final databases by the sign-off at SS and FF in both modes
-  and by flat timing in both modes.
+  and by flat timing in both modes. The sign-off's extraction read 3.3 ps
+  less hold at FF than the flow's on a path into the home map's write data,
+  which then missed by 0.6 ps (run S6), so the top's ECO sessions at
+  950 MHz hold every end to 4 ps of hold on their own extraction, mending
+  only ends below it.
+
+Setup margins
+  The partition's repair aims 30, 20 and 5 ps over the constraints at the
+  tree stage, on global routes and in the ECO (released: 20, 15 and 5 ps),
+  and the top keeps release 1.2's 40 and 30 ps.
 
 Shift mode
   Scan shift and ``cfg_clk`` stay at 100 MHz, so shift timing is release

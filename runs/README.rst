@@ -303,6 +303,109 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 1 (the global route's final report)
      - 0
      - 16,552 instances; top 3,382 um2 of cells; 86.84 mW
+   * - S0
+     - both (release 1.2)
+     - release 1.2's routed levels timed at 1,052 ps
+     - analysis
+     - partition +6.1, top -56.5, flat -55.4
+     - -411.4 (top)
+     -
+     -
+     -
+     - 8 failing ends, all the range compare into the ingress buffer
+   * - S1
+     - both, 950 MHz
+     - both levels synthesized at 1,052 ps; release 1.2's top scripts
+     - routed; the partition's sign-off passed but for its record row,
+       the top's failed (equiv, rtl, gatesim: two ``read_hold`` registers)
+     - partition +67.1, top +56.2 (flow), flat +63.9
+     - 0
+     - +10.3, +3.0 (flow), flat +3.1
+     -
+     - 0
+     - top 16,773 instances, 135 hold buffers
+   * - S2
+     - top, 950 MHz
+     - the tree builder's useful skew at 30 ps
+     - routed
+     - as S1
+     - 0
+     - as S1
+     -
+     - 0
+     - as S1
+   * - S3
+     - top, 950 MHz
+     - range registers' gates moved all at once; chains with the new walk;
+       the re-stitch fixed
+     - routed
+     - +53.6 (flow; range compare's clocks -87.1 ps)
+     - 0
+     - +2.2 (flow)
+     -
+     - 0
+     - chains 2,611 to 3,402 um
+   * - S4
+     - top, 950 MHz
+     - leaf clusters of 12 and 8 um
+     - clock tree
+     - +57.9 and +70.2 (tree stage)
+     - 0
+     - +1.3 and +2.3
+     -
+     -
+     - 575 and 1,013 more buffers; chains 2,393 to 3,148 um
+   * - S5
+     - top, 950 MHz
+     - chains in placement order
+     - clock tree
+     - +5.8 (tree stage)
+     - 0
+     - +1.9
+     -
+     -
+     - chains 1,827 to 2,470 um; 290 hold buffers on scan paths
+   * - S6
+     - top, 950 MHz
+     - gates moved one at a time, two at most to a net
+     - routed; sign-off FAIL (hold 0.6 ps at FF into the home map)
+     - +46.8 (flow), flat +47.1
+     - 0
+     - +2.7 (flow), -0.6 (sign-off)
+     -
+     - 0
+     - 16,792 instances, 171 hold buffers
+   * - S7
+     - top, 950 MHz
+     - the ECO holds every end to 4 ps of hold
+     - routed; SIGNOFF PASS of both levels
+     - +46.8 (flow), +57.7 (sign-off), flat +47.1
+     - 0
+     - +4.1 (flow), +1.8 (sign-off), flat +4.2
+     -
+     - 0
+     - 16,802 instances, 181 hold buffers, 28 on scan
+   * - S8
+     - top, 950 MHz
+     - the gates in three rounds
+     - routed
+     - +53.8 (flow; range compare +53.8)
+     - 0
+     - +4.2 (flow)
+     -
+     - 0
+     - not kept
+   * - S
+     - all six
+     - ``make signoff`` from a clean checkout of e609609, release 1.3's
+       code but for a CI prerequisite
+     - SIGNOFF PASS at all six, recorded
+     - 950 MHz: partition +68.6, top +57.7 (sign-off), flat +47.1
+     - 0
+     - 950 MHz: +10.3, +1.8 (sign-off), flat +4.2
+     -
+     - 0
+     - top 16,802 instances, 3,402 um2 of cells; 92.39 mW
 
 Records
 -------
@@ -333,5 +436,11 @@ Records
   hold and repair buffers.
 * ``knifefish_hrt/i2_second_implementation.rst``: I2p to I2b and I2, the
   second implementation of the top and the release run of release 1.2.
+* ``knifefish_hrt/s0_release_1_2_at_950.rst``: S0, release 1.2 timed at
+  1,052 ps, and the classes of path that the 950 MHz grade had to fix.
+* ``knifefish_hrt/s1_speed_grade_trials.rst``: S1 to S8, the trials of the
+  950 MHz grade.
+* ``knifefish_hrt/s_release_1_3.rst``: S, the release run of release 1.3,
+  with both grades side by side.
 
 Pictures are in ``pictures/``.

@@ -53,6 +53,12 @@ The worst slack by class, from ``scripts/worst_paths.tcl``:
    * - between registers
      - +6.1
      - -56.5
+   * - into the ingress buffer from the mesh input register
+     -
+     - -56.5
+   * - into the ingress buffer from the range registers
+     -
+     - -56.0
 
 In flat timing every path across a partition's boundary keeps at least
 242.5 ps (out of ``u_bank3``; into the partitions at least 312.9 ps).
