@@ -16,6 +16,12 @@ global_placement -timing_driven -density 0.6
 # scan chains
 flow_stitch_scan_chains {clk {0 1 2 3 4 5 6 7}} BUFx2_ASAP7_75t_R $block_report_dir/3_place.scan_chains.rpt
 
+# A derived flow (the spare cells of release 1.4) names a script of further
+# steps on the global placement.
+if {[info exists ::env(PLACE_STEPS)] && $::env(PLACE_STEPS) ne ""} {
+  source $::env(PLACE_STEPS)
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect

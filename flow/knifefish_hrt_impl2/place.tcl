@@ -21,6 +21,12 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 flow_stitch_scan_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}} BUFx2_ASAP7_75t_R \
   [file join $report_dir 3_place.scan_chains.rpt] {*_sync.meta*}
 
+# A derived flow (the spare cells of release 1.4) names a script of further
+# steps on the global placement.
+if {[info exists ::env(PLACE_STEPS)] && $::env(PLACE_STEPS) ne ""} {
+  source $::env(PLACE_STEPS)
+}
+
 # electrical repair
 estimate_parasitics -placement
 top_repair_design

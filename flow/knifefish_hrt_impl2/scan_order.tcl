@@ -111,9 +111,10 @@ proc impl2_order_scan_chains {chains report_file first_stages {walk_proc order_w
 
   # flops by clock and leaf net
   set domains {}
+  # Spare flops (spare_*) stay off the chains.
   foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
-    if {$si eq "NULL"} continue
+    if {$si eq "NULL" || [string match spare_* [$inst getName]]} continue
     set source [flow_scan_clock_source [$inst findITerm CLK]]
     if {![llength $source]} {
       flow_fail "scan order: [$inst getName] has no clock port behind it"
