@@ -51,6 +51,8 @@ include flow/knifefish_hrt_eco1/block.mk
 include flow/knifefish_hrt_impl2/block.mk
 include flow/hrt_tracker_950/block.mk
 include flow/knifefish_hrt_950/block.mk
+include flow/hrt_tracker_950_spares/block.mk
+include flow/knifefish_hrt_950_spares/block.mk
 include tools/sim.mk
 include tools/scan.mk
 include model/model.mk
@@ -136,7 +138,7 @@ unit: unit-hrt_tracker unit-top
 NETLIST_TARGETS := $(HRT_TRACKER_SYNTH)/synth.v $(HRT_TRACKER_DIR)/3_place.v \
   $(KNIFEFISH_SYNTH)/synth.v $(KNIFEFISH_DIR)/3_place.v \
   $(ECO1_SYNTH)/synth.v $(IMPL2_DIR)/3_place.v \
-  $(HRT950_SYNTH)/synth.v $(HRT950_DIR)/3_place.v $(TOP950_SYNTH)/synth.v
+  $(HRT950_SYNTH)/synth.v $(HRT950_DIR)/3_place.v $(TOP950_SYNTH)/synth.v $(HRTSP_DIR)/3_place.v
 
 .PHONY: check-netlists
 check-netlists: $(NETLIST_TARGETS)
@@ -148,7 +150,8 @@ check-netlists: $(NETLIST_TARGETS)
 ci: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 \
-    ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 check-netlists signoff-ci
+    ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 \
+    ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_950_spares check-netlists signoff-ci
 
 # whole sign-off
 # Every level from a clean checkout to GDS, the sign-off of each (one at a
@@ -176,4 +179,4 @@ signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table sig
 
 signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1 \
     signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 signoff-knifefish_hrt_950 \
-    signoff-own-checks-950
+    signoff-own-checks-950 signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.4

@@ -221,6 +221,35 @@ HANDOFF_ROWS += \
   $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker.scan_chains,hrt_tracker,scan_chains,,shift,$(HANDOFF_PARTITION_DB),flow/lib/scan.tcl,$(HANDOFF_PARTITION_CHAINS)) \
   $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.scan_chains,knifefish_hrt,scan_chains,,shift,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_CHAIN_SCRIPT),$(HANDOFF_SCAN_CHAINS))
 endif
+# Spare-cell tables for the chip's metal-only fixes (release 1.4 on): each
+# read back against the physical netlist handed off beside it. A hand-off of
+# a release without spares leaves them out with HANDOFF_TOP_SPARES empty.
+HANDOFF_PARTITION_SPARES ?=
+HANDOFF_TOP_SPARES ?=
+ifneq ($(HANDOFF_TOP_SPARES),)
+$(HANDOFF_PARTITION_OUT)/hrt_tracker.spares.csv: $(HANDOFF_PARTITION_SPARES)
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_TOP_OUT)/knifefish_hrt.spares.csv: $(HANDOFF_TOP_SPARES)
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_LOGS)/readback_spares_hrt_tracker.ok: $(HANDOFF_PARTITION_OUT)/hrt_tracker.spares.csv \
+    $(HANDOFF_PARTITION_OUT)/hrt_tracker_physical.v scripts/read_spare_table.py
+	$(call run_stage,readback_spares_hrt_tracker,$(basename $@).log,python3 scripts/read_spare_table.py \
+	  --table $< --netlist $(HANDOFF_PARTITION_OUT)/hrt_tracker_physical.v)
+	@touch $@
+
+$(HANDOFF_LOGS)/readback_spares_knifefish_hrt.ok: $(HANDOFF_TOP_OUT)/knifefish_hrt.spares.csv \
+    $(HANDOFF_TOP_OUT)/knifefish_hrt_physical.v scripts/read_spare_table.py
+	$(call run_stage,readback_spares_knifefish_hrt,$(basename $@).log,python3 scripts/read_spare_table.py \
+	  --table $< --netlist $(HANDOFF_TOP_OUT)/knifefish_hrt_physical.v)
+	@touch $@
+
+HANDOFF_READBACKS += $(HANDOFF_LOGS)/readback_spares_hrt_tracker.ok $(HANDOFF_LOGS)/readback_spares_knifefish_hrt.ok
+HANDOFF_ROWS += \
+  $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker.spares.csv,hrt_tracker,spare_table,,,$(HANDOFF_PARTITION_DB),scripts/check_spares.py,$(HANDOFF_PARTITION_SPARES)) \
+  $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.spares.csv,knifefish_hrt,spare_table,,,$(HANDOFF_TOP_DB),scripts/check_spares.py,$(HANDOFF_TOP_SPARES))
+endif
 HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(firstword $(subst |, ,$(row))))
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) $(HANDOFF_READBACKS) scripts/handoff_manifest.py

@@ -9,6 +9,7 @@ proc census_kind {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} { return macro }
+  if {[regexp {^spare_} $name]} { return spare }
   if {[regexp {^FILLER|^DECAP} $master]} { return filler }
   if {[regexp {^TAPCELL} $master]} { return tap }
   if {[regexp {^hold} $name]} { return hold }

@@ -22,6 +22,7 @@ READ_BACK = {
     "spef": "read against the logical netlist at SS, TT and FF",
     "sdc": "read against the logical netlist at SS, TT and FF",
     "scan_chains": "every chain shifted through the final netlists in simulation, written from this report",
+    "spare_table": "every row found in the physical netlist with its cell and tie net, and every spare of the netlist listed",
 }
 
 NOTES = {
@@ -32,6 +33,7 @@ NOTES = {
     "spef": "the kit has one set of extraction rules, which serves every corner",
     "sdc": "as the timer holds the constraints after reading them against the routed layout",
     "scan_chains": "chain, clock, length and flops from scan_in to scan_out; each flop's QN feeds the next SI, so data inverts at every flop",
+    "spare_table": "instance, cell, centre in um, cluster and tie net of every spare cell, written by the spare check of the final DEF",
 }
 
 

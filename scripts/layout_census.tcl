@@ -21,15 +21,15 @@ foreach inst [$block getInsts] {
 
 set out [open $::env(CENSUS_REPORT) w]
 puts $out "instances of $::env(CENSUS_DB) by kind"
-foreach kind {logic clock hold repair tap filler macro} {
+foreach kind {logic clock hold repair spare tap filler macro} {
   puts $out [format "  %-8s %7d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
 }
 puts $out [format "  %-8s %7d" total [tcl::mathop::+ {*}[dict values $kinds]]]
 set instances 0
 dict for {kind count} $kinds {
-  if {$kind ni {tap filler}} { incr instances $count }
+  if {$kind ni {tap filler spare}} { incr instances $count }
 }
-puts $out [format "  %-8s %7d  (without fillers and taps)" instances $instances]
+puts $out [format "  %-8s %7d  (without fillers, taps and spares)" instances $instances]
 puts $out "hold buffers by the path they sit on"
 foreach class [census_hold_classes] {
   puts $out [format "  %-18s %6d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
@@ -42,6 +42,7 @@ close $in
 # limits
 # A bound on a figure that this script does not give is an error, not a pass.
 set figures [dict create instances $instances \
+  spare [expr {[dict exists $kinds spare] ? [dict get $kinds spare] : 0}] \
   hold [expr {[dict exists $kinds hold] ? [dict get $kinds hold] : 0}] \
   scan [expr {[dict exists $classes scan] ? [dict get $classes scan] : 0}]]
 set failed 0

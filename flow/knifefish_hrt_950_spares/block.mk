@@ -1,0 +1,200 @@
+# Top level of release 1.4: release 1.3's top laid out again with spare
+# cells, over the views of release 1.4's partition
+#
+# Release 1.3's netlist and stage scripts (release 1.2's, with the 950 MHz
+# clock steps and ECO hold floor), with one step more after global placement
+# (spares.tcl, through the placement stage's PLACE_STEPS hook).
+
+TOPSP_DIR := $(BUILD)/knifefish_hrt_950_spares
+TOPSP_FLOW := flow/knifefish_hrt_950_spares
+TOPSP_COMMON := $(TOP950_COMMON) $(TOP950_SYNTH)/synth.v $(HRTSP_VIEW_FILES)
+
+# $(call topsp_stage,SCRIPT,STAGE)
+topsp_stage = $(call run_stage,$(2),$(TOPSP_DIR)/logs/$(2).log,TOP_BUILD=$(TOPSP_DIR) \
+  TOP_SDC=$(TOP950_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOP950_SYNTH)/synth.v \
+  PINS_FROM=$(IMPL2_PINS) HOLD_REPAIR_OPTIONS='$(PNR_HOLD_REPAIR_OPTIONS)' \
+  CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOP950_ECO_HOLD_FLOOR) \
+  PLACE_STEPS=$(TOPSP_FLOW)/spares.tcl $(3) $(call place_and_route,$(1)))
+
+.PHONY: place-knifefish_hrt_950_spares cts-knifefish_hrt_950_spares route-knifefish_hrt_950_spares
+
+# floorplan with release 1.2's pins, and its power grid
+$(TOPSP_DIR)/1_floorplan.sum: $(IMPL2_PINS) $(IMPL2_FLOW)/floorplan.tcl $(KNIFEFISH_FLOW)/floorplan.tcl \
+    $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/1_floorplan.odb $(TOPSP_DIR)/1_floorplan.def &: $(TOPSP_DIR)/1_floorplan.sum
+	$(call topsp_stage,$(IMPL2_FLOW)/floorplan.tcl,1_floorplan)
+
+$(TOPSP_DIR)/2_pdn.sum: $(TOPSP_DIR)/1_floorplan.odb $(KNIFEFISH_FLOW)/pdn.tcl $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/2_pdn.odb $(TOPSP_DIR)/2_pdn.def &: $(TOPSP_DIR)/2_pdn.sum
+	$(call topsp_stage,$(KNIFEFISH_FLOW)/pdn.tcl,2_pdn)
+
+# placement with the spare clusters
+$(TOPSP_DIR)/3_place.sum: $(TOPSP_DIR)/2_pdn.odb $(IMPL2_FLOW)/place.tcl $(TOPSP_FLOW)/spares.tcl \
+    flow/lib/spares.tcl $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/3_place.odb $(TOPSP_DIR)/3_place.def $(TOPSP_DIR)/3_place.v &: $(TOPSP_DIR)/3_place.sum
+	$(call topsp_stage,$(IMPL2_FLOW)/place.tcl,3_place)
+
+$(TOPSP_DIR)/3_place.png: export PICTURE_LEFS := $(HRTSP_VIEWS)/hrt_tracker.lef
+$(TOPSP_DIR)/3_place.png: $(TOPSP_DIR)/3_place.def $(HRTSP_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl
+	$(call draw_layout,$<,$@)
+
+place-knifefish_hrt_950_spares: $(TOPSP_DIR)/3_place.odb $(TOPSP_DIR)/3_place.png
+
+# clock tree with release 1.3's steps, chains by clock branch, repair at SS
+# and FF
+$(TOPSP_DIR)/4_cts.sum: $(TOPSP_DIR)/3_place.odb $(IMPL2_FLOW)/clock.tcl $(TOP950_FLOW)/clock_steps.tcl \
+    $(TOP950_FLOW)/scan_order.tcl $(IMPL2_FLOW)/scan_order.tcl $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/4_cts.odb $(TOPSP_DIR)/4_cts.def $(TOPSP_DIR)/4_cts.v &: $(TOPSP_DIR)/4_cts.sum
+	$(call topsp_stage,$(IMPL2_FLOW)/clock.tcl,4_cts,CLOCK_STEPS=$(TOP950_FLOW)/clock_steps.tcl)
+
+cts-knifefish_hrt_950_spares: $(TOPSP_DIR)/4_cts.odb
+
+# routing, ECO in shift mode then in functional mode, final database
+$(TOPSP_DIR)/5_route.sum: $(TOPSP_DIR)/4_cts.odb $(IMPL2_FLOW)/route.tcl $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/5_route.odb $(TOPSP_DIR)/5_route.def &: $(TOPSP_DIR)/5_route.sum
+	$(call topsp_stage,$(IMPL2_FLOW)/route.tcl,5_route)
+
+$(TOPSP_DIR)/6_eco_shift.sum: $(TOPSP_DIR)/5_route.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/6_eco_shift.odb $(TOPSP_DIR)/6_eco_shift.def &: $(TOPSP_DIR)/6_eco_shift.sum
+	$(call topsp_stage,$(IMPL2_FLOW)/eco.tcl,6_eco_shift,SIGNOFF_MODE=shift ECO_FROM=5_route ECO_TO=6_eco_shift)
+
+$(TOPSP_DIR)/6_eco.sum: $(TOPSP_DIR)/6_eco_shift.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/6_eco.odb $(TOPSP_DIR)/6_eco.def &: $(TOPSP_DIR)/6_eco.sum
+	$(call topsp_stage,$(IMPL2_FLOW)/eco.tcl,6_eco,SIGNOFF_MODE=func ECO_FROM=6_eco_shift ECO_TO=6_eco)
+
+$(TOPSP_DIR)/6_final.sum: $(TOPSP_DIR)/6_eco.odb $(KNIFEFISH_FLOW)/finish.tcl $(TOPSP_COMMON) FORCE
+	$(content_stamp)
+
+$(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.def $(TOPSP_DIR)/6_final.v $(TOPSP_DIR)/6_final.spef &: \
+    $(TOPSP_DIR)/6_final.sum
+	$(call topsp_stage,$(KNIFEFISH_FLOW)/finish.tcl,6_final)
+
+$(TOPSP_DIR)/6_final.png: export PICTURE_LEFS := $(HRTSP_VIEWS)/hrt_tracker.lef
+$(TOPSP_DIR)/6_final.png: $(TOPSP_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl
+	$(call draw_layout,$<,$@)
+
+# GDS: the top's cells, then release 1.4's partition merged in
+TOPSP_GDS_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(PLATFORM_MACRO_LEFS) \
+  $(abspath $(HRTSP_VIEWS)/hrt_tracker.lef)
+
+$(TOPSP_DIR)/6_top.gds: $(TOPSP_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tracker.lef flow/lib/gds.py $(PLATFORM_TCL)
+	$(call run_stage,gds,$(TOPSP_DIR)/logs/6_gds.log,klayout -zz -r flow/lib/gds.py \
+	  -rd def=$< -rd out=$@ -rd top=knifefish_hrt -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOPSP_GDS_LEFS)" -rd cells="$(KNIFEFISH_GDS_CELLS)" \
+	  -rd allow_empty='fake.*|hrt_tracker')
+
+$(TOPSP_DIR)/6_final.gds: $(TOPSP_DIR)/6_top.gds $(HRTSP_DIR)/6_final.gds
+	$(call run_stage,gds_merge,$(TOPSP_DIR)/logs/6_gds_merge.log, \
+	  strm2gds --blend-mode=2 $(HRTSP_DIR)/6_final.gds+$< $@)
+
+route-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.gds $(TOPSP_DIR)/6_final.png
+	@cat $(TOPSP_DIR)/logs/[4-6]_*.time
+	@cat $(TOPSP_DIR)/reports/6_final.corners.rpt
+
+# equivalence of the final netlist with the patched RTL, the partitions as
+# black boxes read from release 1.4's view
+TOPSP_LEC_NETLIST ?= $(TOPSP_DIR)/6_final.v
+.PHONY: equivalence-knifefish_hrt_950_spares
+equivalence-knifefish_hrt_950_spares: $(TOPSP_LEC_NETLIST) $(TOP950_SYNTH)/synth.v
+	$(call equivalence_top,$<,$(ECO1_SOURCES),$(TOP950_SYNTH)/stages,$(TOPSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out,$(HRTSP_VIEWS)/hrt_tracker_SS.lib)
+
+# floorplan and scan targets, and the spare check, as for the partition
+TOPSP_LEFS := $(subst $(KNIFEFISH_VIEWS),$(HRTSP_VIEWS),$(KNIFEFISH_LEFS))
+.PHONY: check-floorplan-knifefish_hrt_950_spares check-spares-knifefish_hrt_950_spares
+check-floorplan-knifefish_hrt_950_spares: $(TOPSP_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $< $(addprefix --lef ,$(TOPSP_LEFS)) \
+	  $(subst $(KNIFEFISH_DIR)/settings.txt,$(TOPSP_DIR)/settings.txt,$(KNIFEFISH_TARGETS))
+
+check-spares-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.def scripts/check_spares.py
+	python3 scripts/check_spares.py --def $< $(addprefix --lef ,$(TOPSP_LEFS)) $(SPARE_TARGETS) \
+	  --table $(TOPSP_DIR)/reports/6_final.spares.csv
+
+# census of the routed top with release 1.2's limits, spares a kind of
+# their own and left out of the instances
+.PHONY: census-knifefish_hrt_950_spares
+census-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.odb scripts/layout_census.tcl scripts/census_lib.tcl
+	@mkdir -p $(TOPSP_DIR)/reports
+	CENSUS_DB=$< CENSUS_REPORT=$(TOPSP_DIR)/reports/census.rpt CENSUS_LIMITS='$(IMPL2_CENSUS_LIMITS)' \
+	  $(call place_and_route,scripts/layout_census.tcl) > $(TOPSP_DIR)/reports/census.log 2>&1 || \
+	  { tail -n 5 $(TOPSP_DIR)/reports/census.log; exit 1; }
+	@grep "^census:" $(TOPSP_DIR)/reports/census.log
+
+# sign-off, partition first, since the top reads its result, each after the
+# earlier releases' configurations, one whole run at a time
+.PHONY: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.4
+signoff-hrt_tracker_950_spares: route-hrt_tracker_950_spares signoff-knifefish_hrt_950
+	$(SIGNOFF) run signoff/hrt_tracker_950_spares.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-hrt_tracker_950_spares.log
+
+signoff-knifefish_hrt_950_spares: route-knifefish_hrt_950_spares signoff-hrt_tracker_950_spares
+	$(SIGNOFF) run signoff/knifefish_hrt_950_spares.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_950_spares.log
+
+# the project's own checks on both levels of release 1.4: flat timing at
+# 1,052 ps, the netlist targets, the census, the spare checks, the scan
+# shift through every chain, equivalence of each final netlist with its
+# RTL, the floorplan checks, and the patched testbench in four states and
+# from random starts at 1,052 ps. The top's spare check comes last: it
+# fails on the margins' clusters, which hold no flop (signoff/pending).
+signoff-own-checks-1.4: route-knifefish_hrt_950_spares route-hrt_tracker_950_spares
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
+	  FLAT_TOP_SDC=$(TOP950_SDC) FLAT_DIR=$(TOPSP_DIR)/flat
+	python3 scripts/check_netlist_targets.py $(HRTSP_DIR)/6_final.v $(TOPSP_DIR)/6_final.v
+	$(MAKE) census-knifefish_hrt_950_spares check-spares-hrt_tracker_950_spares \
+	  test-spare-check scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares \
+	  equivalence-knifefish_hrt_950_spares equivalence-hrt_tracker_950_spares HRTSP_LEC_NETLIST=$(HRTSP_DIR)/6_final.v \
+	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-950 pictures-1.4
+	$(MAKE) check-spares-knifefish_hrt_950_spares
+
+# Release 1.4's routed levels under the released 850 MHz constraints: each
+# level alone, and flat in both modes at both corners
+.PHONY: timing-1.4-at-850
+timing-1.4-at-850: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
+	$(call speed_grade_paths,$(HRTSP_DIR)/6_final.odb,$(HRTSP_DIR)/6_final.spef,$(HRT_TRACKER_SDC),,$(TOPSP_DIR)/at_850/hrt_tracker)
+	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(KNIFEFISH_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/at_850/knifefish_hrt,$(TOP950_PATH_GROUPS))
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
+	  FLAT_TOP_SDC=$(KNIFEFISH_SDC) FLAT_DIR=$(TOPSP_DIR)/at_850/flat
+
+# hand-off of release 1.4: both levels with the shift-mode views, the chain
+# reports and the spare-cell tables, into a folder of its own
+.PHONY: handoff-1.4
+handoff-1.4: check-spares-hrt_tracker_950_spares check-spares-knifefish_hrt_950_spares
+	$(MAKE) handoff HANDOFF_PARTITION_DB=$(HRTSP_DIR)/6_final.odb HANDOFF_PARTITION_GDS=$(HRTSP_DIR)/6_final.gds \
+	  HANDOFF_PARTITION_VIEWS=$(HRTSP_VIEWS) HANDOFF_PARTITION_SDC=$(HRT950_SDC) \
+	  HANDOFF_PARTITION_CHAINS=$(HRTSP_DIR)/reports/3_place.scan_chains.rpt \
+	  HANDOFF_TOP_DB=$(TOPSP_DIR)/6_final.odb HANDOFF_TOP_GDS=$(TOPSP_DIR)/6_final.gds HANDOFF_TOP_SDC=$(TOP950_SDC) \
+	  HANDOFF_SCAN_CHAINS=$(TOPSP_DIR)/reports/4_cts.scan_chains.rpt \
+	  HANDOFF_SCAN_SIM='scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares' \
+	  HANDOFF_TOP_CHAIN_SCRIPT=$(TOP950_FLOW)/scan_order.tcl \
+	  HANDOFF_PARTITION_SPARES=$(HRTSP_DIR)/reports/6_final.spares.csv \
+	  HANDOFF_TOP_SPARES=$(TOPSP_DIR)/reports/6_final.spares.csv HANDOFF_DIR=$(BUILD)/handoff_1.4
+
+# pictures of both routed levels, each spare cluster framed
+SPARE_PICTURES := $(HRTSP_DIR)/6_final_spares.png $(TOPSP_DIR)/6_final_spares.png
+$(SPARE_PICTURES): export PICTURE_GROUPS := ^(spare_c[0-9]+)_
+$(TOPSP_DIR)/6_final_spares.png: export PICTURE_LEFS := $(HRTSP_VIEWS)/hrt_tracker.lef
+$(TOPSP_DIR)/6_final_spares.png: export PICTURE_RESOLUTION := 0.3175
+
+$(HRTSP_DIR)/6_final_spares.png: $(HRTSP_DIR)/6_final.def flow/lib/picture.tcl scripts/mark_picture.py
+	$(call draw_layout,$<,$@)
+
+$(TOPSP_DIR)/6_final_spares.png: $(TOPSP_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl \
+    scripts/mark_picture.py
+	$(call draw_layout,$<,$@)
+
+.PHONY: pictures-1.4
+pictures-1.4: $(SPARE_PICTURES)
