@@ -141,3 +141,19 @@ scan-sim-hrt_tracker_950: $(SCAN_CELL_MODELS) $(SCAN_950_PARTITION) $(SCAN_BENCH
 
 scan-sim-knifefish_hrt_950: $(SCAN_CELL_MODELS) $(SCAN_950_TOP) $(SCAN_950_PARTITION) $(SCAN_BENCH_WRITER)
 	$(call scan_shift_final,knifefish_hrt_950,knifefish_hrt,$(SCAN_950_PARTITION) $(SCAN_950_TOP),$(SCAN_950_TOP),$(SCAN_950_TOP_CHAINS),$(SCAN_950_TOP_OPTIONS))
+
+# Release 1.4: the 950 MHz levels with spare cells, whose spare flops are on
+# no chain
+.PHONY: scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares
+SCAN_SPARES_PARTITION := $(BUILD)/hrt_tracker_950_spares/6_final.v
+SCAN_SPARES_PARTITION_CHAINS := $(BUILD)/hrt_tracker_950_spares/reports/3_place.scan_chains.rpt
+SCAN_SPARES_TOP := $(BUILD)/knifefish_hrt_950_spares/6_final.v
+SCAN_SPARES_TOP_CHAINS := $(BUILD)/knifefish_hrt_950_spares/reports/4_cts.scan_chains.rpt
+SCAN_SPARES_TOP_OPTIONS := --partition hrt_tracker=$(SCAN_SPARES_PARTITION_CHAINS) \
+  --clock clk --clock cfg_clk --hold scan_en=1 --hold test_mode=1 --extra $(SCAN_EXTRA)
+
+scan-sim-hrt_tracker_950_spares: $(SCAN_CELL_MODELS) $(SCAN_SPARES_PARTITION) $(SCAN_BENCH_WRITER)
+	$(call scan_shift_final,hrt_tracker_950_spares,hrt_tracker,$(SCAN_SPARES_PARTITION),$(SCAN_SPARES_PARTITION),$(SCAN_SPARES_PARTITION_CHAINS),$(SCAN_TRACKER_OPTIONS))
+
+scan-sim-knifefish_hrt_950_spares: $(SCAN_CELL_MODELS) $(SCAN_SPARES_TOP) $(SCAN_SPARES_PARTITION) $(SCAN_BENCH_WRITER)
+	$(call scan_shift_final,knifefish_hrt_950_spares,knifefish_hrt,$(SCAN_SPARES_PARTITION) $(SCAN_SPARES_TOP),$(SCAN_SPARES_TOP),$(SCAN_SPARES_TOP_CHAINS),$(SCAN_SPARES_TOP_OPTIONS))
