@@ -439,6 +439,139 @@ setup repair and in shift mode. The rows R3-1 to R3-5 are its findings.
        requirements set; release 1.2 keeps its own +40 ps.
      - run record S0; specification, Release 1.3
 
+Release 1.4 (spare cells) had its own review once its plan was written. A
+reviewer who had no part in it got the interface's register-port section,
+the specification's clocking, test and floorplan sections and the spare-cell
+plan (Release 1.4), with the kit's LEF and Liberty and release 1.3's routed
+databases for facts. It measured the plan's sites on release 1.3's DEF and
+timed the worked fixes in the timer on release 1.3's netlists and
+parasitics. The rows R4-1 to R4-10 are its findings, and R4-11 is a weakness
+that the sign-off found later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The margin rows at the west and east ends of the top are 1.134 um
+       wide, with a tap cell at each end, so 0.918 um is free and no
+       cluster with an SDFHx1 (1.35 um) fits there. Without margin
+       clusters, 99 port buffers on release 1.3's layout are 108 to 127 um
+       from the nearest cluster.
+     - serious
+     - The margin clusters hold the mix without its flops (no flop of the
+       kit fits, DFFHQNx1 is 1.08 um, as trial U3 found). The cells there
+       are within 25 um of a gate cluster but about 104 to 125 um from a
+       complete one: the reach target is missed for them and stands in
+       signoff/pending. The outline and the partitions' places are frozen.
+     - spare check of the final top (run U); trials U3 and U4
+   * - R4-2
+     - The limit-compare fix fails setup at the reach limit: with the OR
+       gate 35 um from the compare, the worst bit-0 path misses by 9.6 ps
+       at SS, since the OR's wire also loads the limit register's QN (111
+       to 141 ps). At the plan's sites, 12.5 to 29 um away, it keeps about
+       +32 ps.
+     - serious
+     - Two clusters stand beside the compares' bit-0 gates, at (242, 67)
+       and (258, 67), within 10 um of every one of them, in place of the
+       one at (250, 72).
+     - run U6 (the fix made and timed on release 1.4's top)
+   * - R4-3
+     - All 16 compare gates have one nearest cluster, which holds only four
+       OR-type gates, so "the fix takes its cells from the nearest cluster"
+       is false, and the fix can need every OR-type gate of the clusters in
+       reach.
+     - minor
+     - The two new clusters and three more within reach hold 20 OR-type
+       gates. The specification names the clusters that the fix draws on,
+       nearest first.
+     - run U6
+   * - R4-4
+     - In ranges 11 and 15 the bit-0 term sits on three pins (A1 to A3 of
+       an AO32, ``!limit[0]`` on two of them); rejoining two pins leaves the
+       term ``!limit[0]`` and the old behaviour.
+     - minor
+     - The fix rejoins every pin of the term's input group.
+     - run U6 finds the group of each range by the gate's function
+   * - R4-5
+     - The busy bit has four gate levels from register to register, not
+       five.
+     - minor
+     - Corrected.
+     - specification, Release 1.4
+   * - R4-6
+     - The delayed credit leaves a functional register off the chains, so
+       the interface's statement that every register is on a chain no
+       longer holds, and the drain procedure's wait grows by one edge.
+     - minor
+     - The fix either joins the spare flop into a chain in metal or lists
+       the register in the interface, and updates the drain procedure. The
+       specification says so.
+     - specification, Release 1.4; the later fix's own review
+   * - R4-7
+     - The plan says only that the top's chain stitch skips the spares; the
+       partition stitches its chains in the placement stage, which also
+       places the spares.
+     - minor
+     - The spares are created after the first stitch in both levels, and
+       the top's second stitch leaves out ``spare_*``. The spare check fails
+       on any spare input that is not tied, SI included.
+     - spare check of both levels
+   * - R4-8
+     - A metal-only fix may change M2 to M5 in the partition and M2 to M7 in
+       the top, where the power grid also runs, but the plan freezes only
+       M8 and M9.
+     - minor
+     - The fix's configuration freezes M8 and M9 in its layers list, and
+       the grid below, which shares its layers with signals, is held by the
+       sign-off's grid and IR checks, which every fix reruns.
+     - specification, Release 1.4
+   * - R4-9
+     - The floorplan gives the middle region as 70 um; from ``u_bank1`` to
+       ``u_bank2`` there are 90 um of top cells.
+     - minor
+     - No change: the 90 um are the 70 um region and the channel on each
+       side of it, as the floorplan section states. The spare plan's
+       sentence that the inner partitions abut the middle region was wrong
+       and is gone.
+     - floorplan check (``middle region u_bank1 to u_bank2: 90.000 um,
+       channels 10.000 um``)
+   * - R4-10
+     - The channel clusters sit on the channels' centre lines, not in a
+       corner as the plan said.
+     - minor
+     - Reworded. Channel rows are at most 19% used in any 4 um band, so
+       the clusters leave the repeaters room.
+     - specification, Release 1.4
+   * - R4-11
+     - Found by the sign-off, not by the review: every gate-level run of
+       release 1.4's final partition from the random start of seed 3 stops
+       at the first clock edge on the memory model's assertion that a
+       header store reads and writes address 0 at one edge. The store's
+       read and write enables come from registers that the core reset has
+       not yet cleared, and nothing holds them off during the reset.
+       Release 1.3's partition passed the same seed only because its flops
+       drew other values.
+     - minor
+     - None in this release, which changes no RTL: the collision can happen
+       only before the reset has acted, when the store's contents do not
+       matter. Holding both enables off while ``rst_q`` is high is the fix
+       for a later release. The item stands in signoff/pending.
+     - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4)
+
+The reviewer also found sound: the counts and shares, the sites' reach on
+release 1.3's layout outside the margins (22.3 um in the partition, 26.4 um
+in the top), the busy bit's decode, polarities and load timing (+213 ps at
+``read_hold[1]/D``), the compare fix's logic apart from R4-4, the delayed
+credit's polarity and reset, the tie cells' loads against the kit, the layers
+that a fix needs, and the 850 MHz argument. It could not check the spare
+flops against release 1.4's tree, which did not yet exist.
+
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion
 latency with the bank mux inside it, the SRAM read and write cycles with the

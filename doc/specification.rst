@@ -453,7 +453,7 @@ Floorplan
 
 The core is a strip of 516.1 x 85.9 um (6.0:1) between the mesh stop on the
 north long edge and the link layer on the south. From west to east it holds
-``u_bank0``, ``u_bank1``, the top's middle region (70 um), ``u_bank2`` and
+``u_bank0``, ``u_bank1``, the top's middle region (90 um), ``u_bank2`` and
 ``u_bank3``, with channels of 10 um (at most 12) between neighbours and 2.16 um
 margins. Each partition is 100.44 x 81.54 um. The plan's first estimate was
 475 x 79 um with partitions of 91 x 75 um. The first synthesis gave partitions
@@ -1024,3 +1024,281 @@ Targets
        1,800 um) is out of reach with links inside a leaf
    * - power of the sustained workload at TT, top's and partition's share
      - stated against release 1.2's 86.84 mW, no limit
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is release 1.3 laid out again with spare cells in the base
+layers of both levels, so that a small fix after tapeout can be made in
+metal alone. Function, netlists, constraints and design lists are release
+1.3's, and so is the abstract of each level: the sign-off holds ports, pin
+shapes, pin order and outline to release 1.3's routed DEF, and chip
+integration keeps release 1.3's LEF. Release 1.2, the 850 MHz layout, stays
+without spares. Every internal share of the cycle is shorter at 1.052 ns
+than at 1.176 ns (mesh 631 against 706 ps inside the block, link 524
+against 586, partition 425 against 476), so the 950 MHz part also meets the
+850 MHz constraints, and this one base serves both speeds. Run U5 times
+release 1.4's routed levels with the released 850 MHz constraints to show
+it.
+
+The levels are ``hrt_tracker_950_spares`` and ``knifefish_hrt_950_spares``.
+They run release 1.3's stage scripts with one step more, which places the
+spare clusters on the global placement (``flow/lib/spares.tcl``, sourced
+through the placement stage's ``PLACE_STEPS`` hook from
+``flow/hrt_tracker_950_spares/spares.tcl`` and
+``flow/knifefish_hrt_950_spares/spares.tcl``). Legalization, the clock tree,
+the repairs and fill then see the spares like any other cell.
+
+Worked fixes
+~~~~~~~~~~~~
+
+We sized the spares from three fixes that a chip team could plausibly ask
+for, each worked onto the kit's gates against release 1.3's netlist. Every
+register of the block is an SDFH scan flop, which has only a QN output, so
+the fixes read each register's complement. Register names survive
+synthesis and layout. Nets and cells that synthesis named are found through
+the pins that they connect. Run U6 makes all three on release 1.4's routed
+top, in memory, with the nearest free spares, and times them.
+
+Ingress busy at the register port (review row E1-1). ``STATUS`` bit 1 reads 1
+while a request flit waits in the mesh input register or the ingress buffer.
+The term goes into ``read_hold[1]`` when the access flag is set, the address
+is 0x142 and the access is a read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - gate
+     - cell
+     - inputs and output
+   * - g1
+     - AND4x1
+     - QN of ``u_regport.command_addr[9]``, ``[7]``, ``[5]``, ``[4]`` (the
+       address bits that must be 0)
+   * - g2
+     - AND4x1
+     - QN of ``u_regport.command_addr[3]``, ``[2]``, ``[0]`` and of
+       ``u_regport.command_we``
+   * - g3
+     - OR4x1
+     - QN of ``u_regport.command_addr[8]``, ``[6]``, ``[1]`` and of the access
+       flag ``u_regport.busy``: 1 when the address misses or no access runs
+   * - g4
+     - AND5x1
+     - QN of ``u_ingress.in_valid`` and of ``u_ingress.u_buffer.count[3:0]``:
+       1 when the ingress is empty
+   * - g5
+     - NOR2x1
+     - g3, g4
+   * - g6
+     - AND3x1
+     - g1, g2, g5: the new bit
+   * - g7
+     - OR2x2
+     - g6 and the net that drove ``u_regport.read_hold[1]/D``, which is cut
+       from that pin; g7 drives the pin
+
+The register loads through a multiplexer in its D net, so the term counts
+only when the access flag is set, which g3 ensures. Seven gates, all from one
+cluster's mix, and four gate levels from register to register. The
+interface's register map and the testbench gain the bit with the fix.
+
+Limit compare from less-or-equal to less-than. The range check takes a line
+address as local when ``base <= line <= limit``. Changing the limit compare to
+``line < limit`` changes only the term of bit 0: synthesis built each of the
+16 compares from ``line > limit``, whose bit-0 term ``line[0] & !limit[0]``
+sits on one AND input group of an AO32 or AO22 gate beside the bit-1 term
+(range 0 in release 1.3: the B1 and B2 pins of an AO32, on the QN net of
+``u_regport.g_range[0].limit_low_word[0]`` and on ``u_ingress.in_flit[0]``
+through an inverter; in ranges 11 and 15 the term takes all three pins A1
+to A3, with ``!limit[0]`` on two of them). The fix needs
+``line[0] | !limit[0]`` there instead: an OR gate on those two nets, with
+every pin of the group cut from its net and joined to the OR's output. That
+is one OR gate in each of the 16 ranges. An OR4x1 or an AO21x1 serves as an
+OR2 with inputs joined, so a cluster offers four (two OR2x2, the OR4x1 and
+the AO21x1).
+
+This fix is the hard one. The compares are the top's slowest logic, their
+16 bit-0 gates all sit within x 241 to 259 and y 64 to 68 um, and the extra
+load of the OR's wire slows the limit register's QN as well as adding the
+OR itself. Review row R4-2 timed it on release 1.3's netlists at SS: the
+worst bit-0 path keeps +32 ps with the OR 12 to 29 um away, +1 ps at 30 um
+and -10 ps at 35 um. So two clusters stand beside these gates, at (242, 67)
+and (258, 67), within 10 um of every one of them, and the fix takes its 16
+OR gates from those two and the clusters at (226, 72), (275, 72) and
+(250, 43), nearest first.
+
+Credit to the mesh one cycle later. ``mesh_req_credit`` is delayed by one cycle
+for a mesh stop that samples it late. The net from the inverter behind
+``u_ingress.mesh_req_credit/QN`` to the output buffer of ``mesh_req_credit`` is
+cut at the buffer. A spare SDFHx1 takes that net on D, and a spare INVx2
+takes its QN and drives the buffer. The new flop needs no reset of its own:
+the credit register is held at 0 through the core reset, which lasts longer
+than a cycle, so the flop is 0 from the second cycle of the reset. Its clock
+pin is already on a leaf of the tree and its SE on ``scan_en``. Its SI stays
+tied low, so the fix leaves one register off the chains unless it also
+joins the flop into a chain in metal (its SI to a chain's link and its QN
+on to the next flop). The interface then lists the register, and the
+drain procedure's wait after the last write grows by one edge. Two cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds the whole mix below, so that the busy bit or the delayed
+credit takes its cells from the cluster nearest to it. The mix has the
+seven gates of the busy bit, two more OR gates for the limit compare, the
+flop and inverter of the delayed credit, and a few general gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - per cluster
+     - use
+   * - INVx2 (LVT)
+     - 2
+     - the delayed credit's output, any inversion
+   * - NAND2x1, NOR2x1 (LVT)
+     - 1, 2
+     - the busy bit (g5), general logic
+   * - AND2x2, AND3x1, AND4x1, AND5x1 (LVT)
+     - 1, 1, 2, 1
+     - the busy bit (g1, g2, g4, g6), decodes
+   * - OR2x2, OR4x1, AO21x1 (LVT)
+     - 2, 1, 1
+     - the busy bit (g3, g7), the limit compare
+   * - OAI21x1, XNOR2x2 (LVT)
+     - 1, 1
+     - general logic, a bit compare
+   * - SDFHx1 (RVT)
+     - 2
+     - the delayed credit, a pipeline stage or a counter bit
+   * - TIELOx1 (RVT)
+     - 3
+     - hold every spare input low, at most 16 each
+
+That is 18 spare gates and flops and three tie cells, 21 cells a cluster.
+The sites follow from the floorplan and a reach of 30 um (Manhattan, from
+any standard cell to the nearest cell of a cluster). We placed candidate
+sites over release 1.3's final placement and kept the fewest that leave some
+margin, then added the two beside the compares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12 18
+
+   * - level
+     - sites (cluster centres, um)
+     - clusters
+     - farthest cell on release 1.3
+   * - partition
+     - a grid of x = 12, 37, 62, 86 by y = 10.5, 30.5, 50.5, 70.5; the east
+       column stands clear of the memories' keep-out
+     - 16
+     - 22.4 um
+   * - top, middle region and the channels beside it
+     - (226, 14), (246, 14), (267.3, 14) and (281.7, 14) in the gaps between
+       the memories, (298, 16); (226, 43), (250, 43), (271, 40), (290, 48);
+       (226, 72), (242, 67), (258, 67), (275, 72), (298, 72)
+     - 14
+     - 26.5 um
+   * - top, outer channels
+     - x = 107.6 and 408.5 (the channels' centre lines), y = 21 and 64
+     - 4
+     -
+   * - top, margins
+     - x = 0.57 and 515.5, y = 21 and 64, gates only
+     - 4
+     - see below
+
+The margins at the west and east ends of the top hold the port buffers of
+the register port and the test ports. Their rows are 21 sites (1.134 um)
+wide between the die edge and the partition's halo, and an end cap at each
+end leaves 0.918 um, less than any flop of the kit (SDFHx1 1.35 um,
+DFFHQNx1 1.08 um). So the four margin clusters hold the mix without its
+flops, and the 120 cells there are about 104 to 125 um from the nearest
+complete cluster, in a channel. The specification's target, every cell within
+30 um of a complete cluster, is missed for them (review row R4-1), and the
+item stands in signoff/pending: the outline and the partitions' places are
+frozen, and the margins stay as narrow as release 1.3 has them. A fix at
+those ports takes its gates from the margin cluster and a flop from the
+outer channel's cluster.
+
+This makes 336 spare cells in the partition and 454 in the top, about 1.4%
+and 2.7% of their instances (fill, taps and spares not counted), within the
+specification's 1% to 3%. A cluster is about 3.5 x 1.6 um before
+legalization, and its cells stay within a few um of its site. In a channel
+it sits on the centre line and takes 1.6 um of the channel's 80 um length,
+so the buses' repeaters keep the rest.
+
+Ties, clocks and scan. Each tie cell holds at most 16 inputs of its own
+cluster, all within a few um. Gates, tie cells and tie nets are dont_touch,
+so that no repair sizes, buffers or removes them (the router warns that the
+tie nets carry many pins and leaves them). The flops are not dont_touch,
+since that stops the tree builder. They join the ``clk`` net before the
+tree is built, so the tree builder places them on leaves and balances them
+like any register, and their SE joins the scan enable net of the nearest
+scan flop, as every scan flop's must (floorplan check). D and SI are tied
+low, so in shift mode they load 0. The spares are created after the chains
+are first stitched, and the top's stitch by clock branch at the clock stage
+leaves out every cell named ``spare_*``, so no spare is on a chain; the spare
+check holds every SI tied.
+
+Threshold voltage. The gates are LVT, so that the limit compare, the top's
+worst path, keeps its setup slack with a gate and its wire added. The flops
+are RVT like the design's own flops, and the ties are the flow's tie cell.
+No spare is SLVT.
+
+Fill is placed around the spares by the finish stage, like around any cell,
+and with the taps it belongs to the base layers.
+
+What a metal-only fix may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on this base changes signal wires and vias only: V1 and M2 to M5
+inside a partition, V1 and M2 to M7 in the top (M6 and M7 over the
+partitions, as now). Neither level routes a signal on M1, so the cells' own
+M1 is never touched. A fix cuts a spare's inputs from its tie net and joins
+them and its output to the nets of the fix. Cells, fill, taps and every
+layer below the first via stay as they are. The fix's own sign-off
+configuration lists this release's routed DEF as its ``[frozen]`` start with
+``base_layers`` in its keep list, which holds it to the same cells in the
+same places, fill included. The power grid shares M2 to M7 with the signals,
+so the keep list cannot freeze those layers whole: the top's M8 and M9 go
+into the ``[frozen]`` layers, and the grid below is held by the sign-off's
+grid and IR checks, which every fix reruns.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - sign-off of ``hrt_tracker_950_spares`` and ``knifefish_hrt_950_spares``
+     - SIGNOFF PASS, each with its ``[frozen]`` table against release 1.3's
+       routed DEF of the level (ports, pins, pin order, outline)
+   * - spare cells of each level
+     - 1% to 3% of the instances (fill, taps and spares not counted), in
+       clusters that each hold the whole mix, every standard cell within
+       30 um of a complete cluster, every spare input tied (the project's
+       spare check)
+   * - function
+     - each final netlist proved equal to its RTL, and the sign-off's
+       equivalence, structure and gate-level checks passed
+   * - flat setup at SS in ``func``, 1,052 ps
+     - at least 0, each class of path compared with run S
+   * - flat hold at FF in both modes
+     - at least 0
+   * - hold buffers of the top, on scan paths, instances of the top without
+       spares
+     - at most 900, 300 and 18,000 (release 1.2's census limits), spares
+       counted as a class of their own
+   * - SLVT share of each level, spares counted
+     - at most 35%
+   * - power of the sustained workload at TT, spares' own share, static IR
+       drop of both levels
+     - stated against run S's 92.39 mW, no limit
