@@ -50,7 +50,49 @@ if {[catch {
   # propagated through the built trees at both levels.
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
+
+  # Shift mode holds scan_en at 1, and the kit's clock gates (ICG*) then
+  # meet the condition ENA + SE of their fall-only CLK to GCLK arc. The timer
+  # drops the unconditional arc, the only one with a rising edge, so no
+  # register behind a gate would be clocked. We move the constant from the
+  # port to the SE pins of the flops it reached, so the flops still shift and
+  # the gates pass the clock. The move is made as soon as the constraints set
+  # scan_en, because they then measure the mean clock arrival that the port
+  # budgets count from, and that mean must see the gated registers too. The
+  # gates' own SE and ENA checks become timed, which only adds checks.
+  # FLAT_SCAN_EN_AT_PORT=1 keeps the old behaviour, to see the count fail.
+  set ::flat_held_se_pins {}
+  proc flat_move_scan_en {command code result operation} {
+    set port [lindex [get_ports -quiet scan_en] 0]
+    if {$code != 0 || $port eq "" || $port ni [lindex $command end] || [lindex $command 1] ni {1 one}} {
+      return
+    }
+    foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend ::flat_held_se_pins $pin
+      }
+    }
+    if {![llength $::flat_held_se_pins]} {
+      error "scan_en at 1 reaches no flop's SE pin"
+    }
+    unset_case_analysis $port
+    set_case_analysis 1 $::flat_held_se_pins
+  }
+  set move_scan_en [expr {$mode eq "shift" &&
+    !([info exists ::env(FLAT_SCAN_EN_AT_PORT)] && $::env(FLAT_SCAN_EN_AT_PORT) eq "1")}]
+  if {$move_scan_en} {
+    trace add execution set_case_analysis leave flat_move_scan_en
+  }
   flow_read_sdc $::env(TOP_SDC)
+  if {$move_scan_en} {
+    trace remove execution set_case_analysis leave flat_move_scan_en
+    if {![llength $::flat_held_se_pins]} {
+      error "shift mode: the constraints never set scan_en to 1"
+    }
+    puts "shift mode: scan_en held at 1 on [llength $::flat_held_se_pins] flop SE pins instead of its port"
+  } elseif {$mode eq "shift"} {
+    puts "shift mode: scan_en left at 1 on its port (FLAT_SCAN_EN_AT_PORT)"
+  }
 
   # Every driver with a load must carry parasitics. Outputs that drive
   # nothing, such as unused carry outputs and memory data bits, have no net
@@ -81,6 +123,78 @@ if {[catch {
   set setup_tns [total_negative_slack -max]
   set hold_tns [total_negative_slack -min]
 
+  # registers timed
+  # Every register instance of both levels and all four copies counts, as
+  # the timer lists them: the flops and the memory macros. Clock gates are
+  # not counted, in either mode. A register is timed when a clock reaches
+  # each of its clock pins with the edge that clocks it.
+  set register_count 0
+  set timed_count 0
+  set unclocked {}
+  set region_counts {}
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict lappend clock_pins [get_full_name [$pin instance]] $pin
+  }
+  foreach register [all_registers] {
+    set name [get_full_name $register]
+    set region [expr {[regexp {^(u_bank[0-3])/} $name -> bank] ? $bank : "top"}]
+    if {![dict exists $clock_pins $name]} {
+      error "register $name has no clock pin"
+    }
+    set clocked 1
+    foreach pin [dict get $clock_pins $name] {
+      set vertex [lindex [$pin vertices] 0]
+      set active {}
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup}} {
+          foreach arc [$edge timing_arcs] {
+            lappend active [$arc from_edge_name]
+          }
+        }
+      }
+      $edges finish
+      if {![llength $active]} {
+        error "no clocked arc at [get_full_name $pin]"
+      }
+      foreach transition [lsort -unique $active] {
+        set found 0
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+          if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
+            set found 1
+          }
+        }
+        $paths finish
+        set clocked [expr {$clocked && $found}]
+      }
+    }
+    incr register_count
+    dict incr region_counts $region,all
+    if {$clocked} {
+      incr timed_count
+      dict incr region_counts $region,timed
+    } else {
+      lappend unclocked $name
+    }
+  }
+  if {$register_count == 0} {
+    error "the netlist has no registers"
+  }
+  set register_table {}
+  foreach region [concat $partitions top] {
+    set all [expr {[dict exists $region_counts $region,all] ? [dict get $region_counts $region,all] : 0}]
+    set timed [expr {[dict exists $region_counts $region,timed] ? [dict get $region_counts $region,timed] : 0}]
+    lappend register_table [format "  %-8s %6d of %6d" $region $timed $all]
+  }
+  puts "registers timed by region (flops and memories, clock gates not counted):\n[join $register_table \n]"
+  puts "registers timed: $timed_count of $register_count"
+  if {$timed_count < $register_count} {
+    puts "REGISTERS UNTIMED: [expr {$register_count - $timed_count}] of $register_count get no clock at their active edge, such as [join [lrange $unclocked 0 4] {, }]"
+  }
+
   # reports
   # The worst endpoint of each partition and of the top's own logic, and
   # the worst paths into and out of each partition, since the top's own
@@ -89,6 +203,8 @@ if {[catch {
   puts $out "flat timing, mode $mode, corner $corner"
   puts $out [format "setup WNS %.1f ps, TNS %.1f ps" $setup $setup_tns]
   puts $out [format "hold WNS %.1f ps, TNS %.1f ps" $hold $hold_tns]
+  puts $out "\nregisters timed by region (flops and memories, clock gates not counted):"
+  puts $out [join $register_table \n]
   foreach delay {max min} {
     set worst {}
     foreach end [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
@@ -157,8 +273,9 @@ if {[catch {
 
 # FLAT_MIN_SETUP, where given, raises the setup bound above 0 (ps).
 set setup_bound [expr {[info exists ::env(FLAT_MIN_SETUP)] && $::env(FLAT_MIN_SETUP) ne "" ? $::env(FLAT_MIN_SETUP) : 0}]
-set verdict [expr {$setup < $setup_bound || $hold < 0 ? "FAIL" : "PASS"}]
-puts [format "flat timing %s %s: setup %.1f ps (at least %s), hold %.1f ps: %s" $mode $corner $setup $setup_bound $hold $verdict]
+set verdict [expr {$setup < $setup_bound || $hold < 0 || $timed_count < $register_count ? "FAIL" : "PASS"}]
+puts [format "flat timing %s %s: registers %d of %d timed, setup %.1f ps (at least %s), hold %.1f ps: %s" \
+  $mode $corner $timed_count $register_count $setup $setup_bound $hold $verdict]
 if {$verdict ne "PASS"} {
   exit 1
 }

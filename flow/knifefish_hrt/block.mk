@@ -246,6 +246,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FL
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	    sta -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -h "^REGISTERS UNTIMED" $(FLAT_DIR)/$$run.log || true; \
 	  grep -h "^flat timing \|^FLAT TIMING FAILED" $(FLAT_DIR)/$$run.log || \
 	    { echo "flat timing $$run: no closing line, log in $(FLAT_DIR)/$$run.log"; status=1; }; \
 	done; \
