@@ -29,6 +29,21 @@ hrt_tracker_950,setup_slack_ns,0.068596
 hrt_tracker_950,synth_cells,21109
 hrt_tracker_950,timed_endpoints,32546
 hrt_tracker_950,wire_length_um,160800
+hrt_tracker_950_spares,bench_completion_latency_cycles,6
+hrt_tracker_950_spares,bench_completions_per_cycle,0.9993
+hrt_tracker_950_spares,bench_requests_per_cycle,1
+hrt_tracker_950_spares,cell_area_um2,4214.71
+hrt_tracker_950_spares,core_area_um2,7994.51
+hrt_tracker_950_spares,die_area_um2,8189.88
+hrt_tracker_950_spares,excepted_endpoints,0
+hrt_tracker_950_spares,exceptions,1
+hrt_tracker_950_spares,hold_slack_ns,0.010225
+hrt_tracker_950_spares,period_ns,1.052
+hrt_tracker_950_spares,power_mw,17.4303
+hrt_tracker_950_spares,setup_slack_ns,0.055781
+hrt_tracker_950_spares,synth_cells,21109
+hrt_tracker_950_spares,timed_endpoints,32578
+hrt_tracker_950_spares,wire_length_um,162008
 knifefish_hrt,bench_completion_latency_cycles,6
 knifefish_hrt,bench_completions_per_cycle,0.9996
 knifefish_hrt,bench_requests_per_cycle,1
@@ -61,6 +76,22 @@ knifefish_hrt_950,setup_slack_ns,0.05768
 knifefish_hrt_950,synth_cells,13473
 knifefish_hrt_950,timed_endpoints,25432
 knifefish_hrt_950,wire_length_um,276095
+knifefish_hrt_950_spares,bench_completion_latency_cycles,6
+knifefish_hrt_950_spares,bench_completions_per_cycle,0.9993
+knifefish_hrt_950_spares,bench_requests_per_cycle,1
+knifefish_hrt_950_spares,cell_area_um2,3444.83
+knifefish_hrt_950_spares,core_area_um2,44315.1
+knifefish_hrt_950_spares,die_area_um2,44315.1
+knifefish_hrt_950_spares,excepted_endpoints,540
+knifefish_hrt_950_spares,exceptions,12
+knifefish_hrt_950_spares,hold_slack_ns,0.002442
+knifefish_hrt_950_spares,max_delays_ns,17.577
+knifefish_hrt_950_spares,period_ns,1.052
+knifefish_hrt_950_spares,power_mw,93.2358
+knifefish_hrt_950_spares,setup_slack_ns,0.08938
+knifefish_hrt_950_spares,synth_cells,13473
+knifefish_hrt_950_spares,timed_endpoints,25432
+knifefish_hrt_950_spares,wire_length_um,278036
 knifefish_hrt_eco1,bench_completion_latency_cycles,6
 knifefish_hrt_eco1,bench_completions_per_cycle,0.9996
 knifefish_hrt_eco1,bench_requests_per_cycle,1
