@@ -1100,9 +1100,13 @@ is 0x142 and the access is a read:
        from that pin; g7 drives the pin
 
 The register loads through a multiplexer in its D net, so the term counts
-only when the access flag is set, which g3 ensures. Seven gates, all from one
-cluster's mix, and four gate levels from register to register. The
-interface's register map and the testbench gain the bit with the fix.
+only when the access flag is set, which g3 ensures. Seven gates, every kind
+of them in each cluster's mix, and four gate levels from register to
+register. The fix's pins spread from ``read_hold[1]`` at (226, 63) to
+``in_valid`` at (271, 69) and ``command_addr`` near (255, 41), so no one cluster
+is within 30 um of all of them, and each gate comes from the cluster nearest
+its own inputs (run U6 takes them from five). The interface's register map
+and the testbench gain the bit with the fix.
 
 Limit compare from less-or-equal to less-than. The range check takes a line
 address as local when ``base <= line <= limit``. Changing the limit compare to
@@ -1111,8 +1115,8 @@ address as local when ``base <= line <= limit``. Changing the limit compare to
 sits on one AND input group of an AO32 or AO22 gate beside the bit-1 term
 (range 0 in release 1.3: the B1 and B2 pins of an AO32, on the QN net of
 ``u_regport.g_range[0].limit_low_word[0]`` and on ``u_ingress.in_flit[0]``
-through an inverter; in ranges 11 and 15 the term takes all three pins A1
-to A3, with ``!limit[0]`` on two of them). The fix needs
+through an inverter; in ranges 4, 11 and 15 the term takes all three pins
+A1 to A3, with ``!limit[0]`` on two of them). The fix needs
 ``line[0] | !limit[0]`` there instead: an OR gate on those two nets, with
 every pin of the group cut from its net and joined to the OR's output. That
 is one OR gate in each of the 16 ranges. An OR4x1 or an AO21x1 serves as an
@@ -1145,8 +1149,8 @@ drain procedure's wait after the last write grows by one edge. Two cells.
 Spare cells
 ~~~~~~~~~~~
 
-Each cluster holds the whole mix below, so that the busy bit or the delayed
-credit takes its cells from the cluster nearest to it. The mix has the
+Each cluster holds the whole mix below, so that any gate of a fix can come
+from the cluster nearest its own inputs. The mix has the
 seven gates of the busy bit, two more OR gates for the limit compare, the
 flop and inverter of the delayed credit, and a few general gates.
 
@@ -1218,8 +1222,8 @@ the register port and the test ports. Their rows are 21 sites (1.134 um)
 wide between the die edge and the partition's halo, and an end cap at each
 end leaves 0.918 um, less than any flop of the kit (SDFHx1 1.35 um,
 DFFHQNx1 1.08 um). So the four margin clusters hold the mix without its
-flops, and the 120 cells there are about 104 to 125 um from the nearest
-complete cluster, in a channel. The specification's target, every cell within
+flops, and the 99 cells there are 105 to 125 um from the nearest complete
+cluster, in an outer channel (run U4). The specification's target, every cell within
 30 um of a complete cluster, is missed for them (review row R4-1), and the
 item stands in signoff/pending: the outline and the partitions' places are
 frozen, and the margins stay as narrow as release 1.3 has them. A fix at

@@ -156,7 +156,7 @@ signoff-own-checks-1.4: route-knifefish_hrt_950_spares route-hrt_tracker_950_spa
 	$(MAKE) census-knifefish_hrt_950_spares check-spares-hrt_tracker_950_spares \
 	  test-spare-check scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares \
 	  equivalence-knifefish_hrt_950_spares equivalence-hrt_tracker_950_spares HRTSP_LEC_NETLIST=$(HRTSP_DIR)/6_final.v \
-	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-950 pictures-1.4
+	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-950 pictures-1.4 trial-spares
 	$(MAKE) check-spares-knifefish_hrt_950_spares
 
 # Release 1.4's routed levels under the released 850 MHz constraints: each
@@ -198,3 +198,22 @@ $(TOPSP_DIR)/6_final_spares.png: $(TOPSP_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tra
 
 .PHONY: pictures-1.4
 pictures-1.4: $(SPARE_PICTURES)
+
+# worst paths of both routed levels at SS in functional mode, by class, as
+# for release 1.3 (make paths-950)
+.PHONY: paths-1.4
+paths-1.4: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
+	$(call speed_grade_paths,$(HRTSP_DIR)/6_final.odb,$(HRTSP_DIR)/6_final.spef,$(HRT950_SDC),,$(HRTSP_DIR)/paths)
+	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(TOP950_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/paths,$(TOP950_PATH_GROUPS))
+
+# run U6: the three worked fixes made on the routed top in memory, one at a
+# time, with the nearest free spares within 30 um, and timed at SS (setup)
+# and FF (hold); any fix that cannot find its cells or leaves negative
+# slack on its own paths fails
+.PHONY: trial-spares
+trial-spares: $(TOPSP_DIR)/6_final.odb $(HRTSP_VIEW_FILES) scripts/spare_trial.tcl
+	@mkdir -p $(TOPSP_DIR)/trial
+	TRIAL_DB=$< TRIAL_VIEWS=$(HRTSP_VIEWS)/hrt_tracker_SS.lib TRIAL_HOLD_VIEWS=$(HRTSP_VIEWS)/hrt_tracker_FF.lib \
+	  TRIAL_SDC=$(TOP950_SDC) TRIAL_OUT=$(TOPSP_DIR)/trial $(call place_and_route,scripts/spare_trial.tcl) \
+	  > $(TOPSP_DIR)/trial/trial.log 2>&1 || { grep "SPARE TRIAL FAILED" $(TOPSP_DIR)/trial/trial.log || tail -n 5 $(TOPSP_DIR)/trial/trial.log; exit 1; }
+	@grep -E "^fix|through the fix|^spare trial" $(TOPSP_DIR)/trial/summary.txt
