@@ -411,10 +411,14 @@ setup repair and in shift mode. The rows R3-1 to R3-5 are its findings.
      - minor
      - The sign-off times the gated registers in shift mode (its hold
        tables name range and entry registers), so their shift hold is
-       judged there. The flow's repair and the project's flat timing still
-       see only the ungated ones in shift mode, which stands as a listed
-       weakness of every release.
-     - sign-off ``slack`` in shift mode at SS and FF, both levels
+       judged there. From release 1.4 the project's flat timing moves the
+       constant from the ``scan_en`` port to the flops' SE pins, so the
+       gates pass the clock, and counts the registers timed: 30,761 of
+       30,761 on every top of releases 1.0 to 1.3 in both modes (2,665 in
+       shift mode before), and all pass. The flow's own repair still sees
+       only the ungated registers in shift mode.
+     - sign-off ``slack`` in shift mode; ``make flat-timing`` on every top
+       that ``make signoff`` checks
    * - R3-4
      - 1,472 of the top's 5,744 registers are range registers, so moving
        their clocks 20 ps ahead moves the mean arrival that every port
@@ -466,8 +470,8 @@ that the sign-off found later.
      - serious
      - The margin clusters hold the mix without its flops (no flop of the
        kit fits, DFFHQNx1 is 1.08 um, as trial U3 found). The cells there
-       are within 25 um of a gate cluster but about 104 to 125 um from a
-       complete one: the reach target is missed for them and stands in
+       are within 26 um of a gate cluster but 105 to 125 um from a complete
+       one: the reach target is missed for them and stands in
        signoff/pending. The outline and the partitions' places are frozen.
      - spare check of the final top (run U); trials U3 and U4
    * - R4-2

@@ -23,8 +23,10 @@ Release 1.2 lays out the top again with release 1.1's function and the same
 pins, outline and grid, with far fewer buffers (run I2); its scan chains
 keep their ports and lengths but not their order. Release 1.3 is a 950 MHz
 speed grade of release 1.2 with the same function and the same abstract at
-both levels (section 950 MHz grade, run S). The release note (Knifefish-HRT
-release 1.3) gives the state of both grades.
+both levels (section 950 MHz grade, run S). Release 1.4 is release 1.3 with
+spare cells in both levels for metal-only fixes (section Spare cells and
+metal-only fixes, run U). The release note (Knifefish-HRT release 1.4) gives
+the state of every release.
 
 Placement in the chip
 ---------------------
@@ -712,6 +714,48 @@ the chain reports of release 1.3.
 listed in the manifest. Its Liberty views and constraints are the 950 MHz
 ones, and its LEF equals release 1.2's in pins and outline.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.4 is release 1.3 laid out again with spare cells in the base
+layers of both levels, so that a small fix after tapeout can be made in
+metal alone. Its function, abstract, pins, supply straps and timing budgets
+are release 1.3's, and the chip takes release 1.3's LEF, floorplan and feed
+unchanged; the sign-off holds each level's ports, pin shapes, pin order
+and outline to release 1.3's. The 950 MHz part also meets the 850 MHz
+constraints (run U5), so release 1.4 serves both speeds. Release 1.2 has no
+spares.
+
+The spares stand in clusters of one mix: 18 gates and flops (inverters,
+NAND, NOR, AND and OR gates of two to five inputs, AO21, OAI21, XNOR2, all
+LVT, and two RVT SDFHx1) and three TIELO cells that hold every spare input
+low. Each partition has 16 clusters, and the top 22: 14 over the middle
+region and the channels beside it, two in each outer channel, and two in
+each end margin, which hold the gates alone because no flop fits the
+margins' rows. ``make handoff-1.4`` lists every spare of each level, with
+its cell, centre, cluster and tie net, in ``LEVEL.spares.csv`` (Knifefish-HRT
+specification, Release 1.4, gives the sites and three worked fixes).
+
+A metal-only fix on release 1.4 works like this:
+
+#. Write the change as RTL and map it onto spare cells of the clusters
+   nearest its nets, as the specification's worked fixes do. A cluster's
+   spare is free while its output drives nothing.
+#. On the routed database, cut each spare input that the fix uses from its
+   tie net and join it to the fix's net, and cut and join the design's nets
+   that the fix changes. Only V1 and the metal above it may change: M2 to
+   M5 inside a partition, M2 to M7 in the top. Neither level routes signals
+   on M1, and cells, fill and taps stay where they are.
+#. Route the changed nets again, extract, and time the design at every
+   corner in both modes. Spare flops are already on the clock tree and the
+   scan enable tree. One that the fix uses is off the scan chains unless
+   the fix also joins its SI and QN into a chain.
+#. Sign the fix off with a configuration of its own: this release's routed
+   DEF of the level as its ``[frozen]`` start, with ``base_layers`` (the same
+   cells in the same places, fill included), ``ports``, ``pins`` and
+   ``outline`` kept and the top's M8 and M9 in its frozen layers, and prove
+   the new netlist equal to the changed RTL.
+
 Hand-off files
 --------------
 
@@ -839,6 +883,6 @@ Nothing stands open in the sign-off. Not checked:
 * Shift-mode timing views of releases 1.0 and 1.1, which have functional
   views only.
 * Shift-mode hold of the registers behind clock gates in the flow's own
-  timing and in the project's flat timing, which time only the ungated ones
-  in that mode; the sign-off's shift-mode timing judges them (review
-  R3-3).
+  repair, which times only the ungated ones in that mode; the sign-off's
+  shift-mode timing and, from release 1.4, the project's flat timing judge
+  them (review R3-3).

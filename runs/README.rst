@@ -406,6 +406,66 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - 0
      - top 16,802 instances, 3,402 um2 of cells; 92.39 mW
+   * - U1
+     - partition, release 1.4
+     - 16 spare clusters, tie nets named after their cells
+     - routed, sign-off
+     - +50.5 (flow)
+     - 0
+     - +10.1 (flow)
+     -
+     - 0
+     - 336 spares, 1.40%; ten sign-off checks without a netlist
+   * - U2
+     - partition, release 1.4
+     - tie nets renamed
+     - routed, sign-off
+     - +55.8 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     -
+     - 0
+     - gate-level runs fail from one random start (R4-11)
+   * - U3
+     - top, release 1.4
+     - 21 clusters, flops in the end margins
+     - routed
+     - +73.4 (flow)
+     - 0
+     - +4.8 (flow)
+     -
+     - 0
+     - margin flops legalized 104 um away
+   * - U4
+     - both, release 1.4
+     - gate-only margin clusters, two clusters beside the compares
+     - routed, sign-off
+     - partition +55.8, top +89.4 (sign-off)
+     - 0
+     - partition +10.2, top +2.4 (sign-off)
+     -
+     - 0
+     - top 17,045 instances and 454 spares; 93.24 mW
+   * - U5
+     - both, release 1.4
+     - routed levels timed with the released 850 MHz constraints
+     - timed
+     - partition +105.2, top +194.6 (SS, each level alone)
+     - 0
+     -
+     -
+     -
+     -
+   * - U6
+     - top, release 1.4
+     - the three worked fixes made in memory on the routed top and timed
+     - timed
+     - through each fix: busy +176.6, compares +60.2, credit +381.3
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -442,5 +502,9 @@ Records
   950 MHz grade.
 * ``knifefish_hrt/s_release_1_3.rst``: S, the release run of release 1.3,
   with both grades side by side.
+* ``knifefish_hrt/u1_spare_trials.rst``: U1 to U4, the trials of release
+  1.4's spare cells.
+* ``knifefish_hrt/u5_at_850_and_fixes.rst``: U5, release 1.4 under the
+  850 MHz constraints, and U6, the worked fixes made on its routed top.
 
 Pictures are in ``pictures/``.
