@@ -1,5 +1,129 @@
-Knifefish-HRT release 1.3
+Knifefish-HRT release 1.4
 =========================
+
+Release 1.4 is commit 703c241. It is release 1.3 laid out again with spare
+cells in the base layers of both levels, so that a small fix after tapeout
+can be made in metal alone. Function, netlists, constraints, design lists
+and the abstract of both levels are release 1.3's. The 950 MHz part also
+meets the 850 MHz constraints (run U5), so this base serves both speeds.
+Release 1.2, the 850 MHz layout, stays without spares, and releases 1.0 to
+1.3 keep their scripts and databases.
+
+What changed
+------------
+
+* Spare cells: clusters of 21 cells (two INVx2, NAND2x1, two NOR2x1,
+  AND2x2, two OR2x2, AND3x1, two AND4x1, OR4x1, AND5x1, AO21x1, OAI21x1 and
+  XNOR2x2 in LVT, two SDFHx1 and three TIELOx1 in RVT), 16 in each partition
+  (336 cells, 1.40% of its instances) and 22 in the top (454, 2.66%), the
+  four in the top's end margins without their flops. They are placed after
+  global placement by ``flow/lib/spares.tcl``, sourced through a new hook of
+  the placement stage (``PLACE_STEPS``) from ``flow/hrt_tracker_950_spares/``
+  and ``flow/knifefish_hrt_950_spares/``; the rest is release 1.3's stage
+  scripts. Inputs are tied low, gates, ties and tie nets are dont_touch, and
+  the flops hang on the clock tree and the scan enable tree, on no chain.
+  The released scripts give the released databases byte for byte with the
+  hook.
+* The plan (Knifefish-HRT specification, Release 1.4) derives the mix and
+  the sites from three worked fixes. A fresh review (rows R4-1 to R4-10)
+  found that no flop fits the top's margins and that the range compares'
+  fix would fail setup at the full reach, which moved two clusters beside
+  the compares. Run U6 makes all three fixes on the routed top, in memory,
+  and times them: all pass.
+* Checks: the spare check (share, complete clusters, 30 um reach, ties) with
+  its bad case, the census with spares as a kind of their own, and flat
+  timing that now times every register in shift mode and counts them
+  (review R3-3), on every top.
+* Sign-off: ``hrt_tracker_950_spares`` and ``knifefish_hrt_950_spares``, with
+  the locked 950 MHz limits and ``[frozen]`` tables against release 1.3's
+  routed DEF of each level. CI adds the spare partition's placement with its
+  floorplan and spare checks, its equivalence, and the early sign-off of
+  both levels.
+* Hand-off: ``make handoff-1.4`` builds release 1.4's views and a table of
+  every spare of each level, each read back and listed in the manifest.
+
+Sign-off
+--------
+
+From a clean checkout of commit a62d0e1, which differs from the release
+commit only in the recipe of ``make handoff-1.4`` and in documents, one ``make
+signoff`` rebuilt every level of the eight configurations and ran their
+sign-off and the project's own checks (147 minutes on 15 cores, run U).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+   * - ``hrt_tracker``
+     - SIGNOFF PASS (28 checks passed)
+   * - ``knifefish_hrt`` (release 1.0's top)
+     - SIGNOFF PASS (29 checks passed)
+   * - ``knifefish_hrt_eco1`` (release 1.1's top)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``knifefish_hrt_impl2`` (release 1.2's top)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``hrt_tracker_950`` (release 1.3)
+     - SIGNOFF PASS (29 checks passed)
+   * - ``knifefish_hrt_950`` (release 1.3)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``hrt_tracker_950_spares`` (release 1.4)
+     - SIGNOFF OPEN (28 checks passed; ``gatesim`` open, review row R4-11)
+   * - ``knifefish_hrt_950_spares`` (release 1.4)
+     - SIGNOFF OPEN (29 checks passed; ``levels`` open on the partition's
+       verdict)
+
+Release 1.4 is not signed off. ``signoff run --release``, which allows no open
+item, ran on the main build of the same databases and gave SIGNOFF FAIL for
+``hrt_tracker_950_spares`` (29 checks passed, ``gatesim`` failed) and for
+``knifefish_hrt_950_spares`` (30 passed, ``levels`` failed). ``make
+handoff-1.4`` built and read back release 1.4's 30 files there, and ``make
+handoff-950``, ``make handoff``, ``make handoff-1.1`` and ``make handoff-1.0``
+still built. CI passed on a clean checkout of a62d0e1 in 15 minutes 2
+seconds.
+
+The project's own checks passed on every top in run U but one: flat timing
+of every top in both modes at SS and FF, with every register timed (release
+1.4: setup +63.5 ps at SS, hold +1.1 ps at FF), the census of release 1.4's
+top against release 1.2's limits (17,045 instances, 330 hold buffers, 47 on
+scan paths, 454 spares apart), the scan shift through the partition's 8
+chains and the top's 40, the netlist targets (SLVT 1.2% and 9.2%), the
+equivalence of both final netlists with their RTL, the floorplan checks,
+the partition's spare check and the check's own bad case, the trial of the
+worked fixes (run U6), the four-state and random-start runs of the patched
+testbench at 1.052 ns, and the pictures. The top's spare check fails on the
+margins' clusters (open, review row R4-1), and it runs last, so ``make
+signoff`` ends with that failure.
+
+Open points and estimates
+-------------------------
+
+* The top's end margins hold the port buffers of the register port and the
+  test ports. Their rows leave 0.918 um between their end caps, and no flop
+  of the kit fits, so the four margin clusters hold gates only, and 99 cells
+  there are 105 to 125 um from a complete cluster against the
+  specification's 30 um. They are within 26 um of a gate cluster. Open in
+  signoff/pending (review row R4-1).
+* Every gate-level run of the partition's final netlist from the sign-off's
+  third random start stops at the first clock edge on the memory model's
+  check of a read and a write of one address, before the reset has acted.
+  The store's enables are not held off during the reset in the RTL, which
+  this release does not change. Open in signoff/pending (review row R4-11);
+  the sign-off reads the top as open too, since it counts the partition's
+  verdict. The fix, for a later release, holds both enables off while the
+  reset is high.
+* The partition lost 12.8 ps of setup at the sign-off (+55.8 against
+  +68.6 ps) and the top's flat hold 3.1 ps at FF (+1.1 against +4.2 ps),
+  since the spares move the cells around them when legalized; both still
+  pass. The top's clock skew rose from 61.5 to 99.3 ps with a new tree; the
+  spare flops sit inside its spread (run record U).
+* The worked fixes were made in memory on placement estimates, not routed
+  or signed off. A metal-only fix that uses a spare flop leaves one
+  register off the scan chains unless it also joins it to a chain.
+* Release 1.3's open points stand, but for the flat timing in shift mode.
+
+Release 1.3
+-----------
 
 Release 1.3 is commit 6637914. It is a 950 MHz speed grade of release 1.2:
 the same function (the patched RTL and testbench of release 1.1), the same
@@ -8,7 +132,7 @@ abstract at both levels, and a core clock of 1.052 ns. Release 1.2 stays the
 databases.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Constraints of both levels at 1.052 ns (``constraints/*_950.sdc``): mesh
   and other core-clock ports 421 ps outside, link ports 528 ps, the
@@ -44,7 +168,7 @@ What changed
   R3-5), the integration notes, and the run records S0, S1 to S8 and S.
 
 Sign-off
---------
+~~~~~~~~
 
 From a clean checkout of commit e609609, the parent of the release commit,
 which differs from it only in a prerequisite of the CI target
@@ -127,7 +251,7 @@ earlier releases passed as before.
      - 2,611 to 3,402 um
 
 Open points and estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The chains' wire fell by about a tenth, not to release 1.1's 1,800 um.
   With links inside a leaf net, the bit-by-bit placement of the gated
@@ -143,7 +267,9 @@ Open points and estimates
   about 2 to 3 ps less than the flow's on the paths into the home map.
 * In shift mode the flow's timing and the project's flat timing see only the
   registers that no clock gate drives; the gated ones are judged by the
-  sign-off's shift-mode timing alone (review R3-3).
+  sign-off's shift-mode timing alone (review R3-3). Release 1.4's job made
+  the flat timing time every register, and release 1.3's top then passes in
+  both modes (shift hold +4.2 ps at FF).
 * Power rises with the clock: 92.4 mW against 86.8 mW at 850 MHz. The figures
   through the memories, the power and the IR drop are estimates, as before.
   The DRC deck ran on a sample of windows.

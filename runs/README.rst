@@ -466,6 +466,18 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      -
      -
+   * - U
+     - all eight
+     - ``make signoff`` from a clean checkout of a62d0e1, release 1.4's code
+       but for the recipe of ``make handoff-1.4``
+     - SIGNOFF PASS at the six of releases 1.0 to 1.3, OPEN at release
+       1.4's two, recorded
+     - 1.4: partition +55.8, top +89.4 (sign-off), flat +63.5
+     - 0
+     - 1.4: +10.2, +2.4 (sign-off), flat +1.1
+     -
+     - 0
+     - top 17,045 instances and 454 spares; 93.24 mW
 
 Records
 -------
@@ -506,5 +518,7 @@ Records
   1.4's spare cells.
 * ``knifefish_hrt/u5_at_850_and_fixes.rst``: U5, release 1.4 under the
   850 MHz constraints, and U6, the worked fixes made on its routed top.
+* ``knifefish_hrt/u_release_1_4.rst``: U, the release run of release 1.4,
+  with releases 1.3 and 1.4 side by side.
 
 Pictures are in ``pictures/``.
