@@ -26,6 +26,11 @@ set edge_margin 2.16
 set end_margin 2.16
 set partition_halo {1.0 2.16}
 set macro_gap 6.0
+# A level laid out again may set these in a file of its own, named by
+# TOP_FLOORPLAN_SETTINGS, which is read over them.
+if {[info exists ::env(TOP_FLOORPLAN_SETTINGS)] && $::env(TOP_FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(TOP_FLOORPLAN_SETTINGS)
+}
 
 # power grid
 # Widths, spacings and pitches in um, derived in the specification (Power

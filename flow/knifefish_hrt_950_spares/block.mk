@@ -3,18 +3,21 @@
 #
 # Release 1.3's netlist and stage scripts (release 1.2's, with the 950 MHz
 # clock steps and ECO hold floor), with one step more after global placement
-# (spares.tcl, through the placement stage's PLACE_STEPS hook).
+# (spares.tcl, through the placement stage's PLACE_STEPS hook), and end
+# margins 0.54 um wider, so that the margins' clusters hold flops
+# (floorplan_settings.tcl, read by every stage).
 
 TOPSP_DIR := $(BUILD)/knifefish_hrt_950_spares
 TOPSP_FLOW := flow/knifefish_hrt_950_spares
-TOPSP_COMMON := $(TOP950_COMMON) $(TOP950_SYNTH)/synth.v $(HRTSP_VIEW_FILES)
+TOPSP_COMMON := $(TOP950_COMMON) $(TOP950_SYNTH)/synth.v $(HRTSP_VIEW_FILES) \
+  $(TOPSP_FLOW)/floorplan_settings.tcl
 
 # $(call topsp_stage,SCRIPT,STAGE)
 topsp_stage = $(call run_stage,$(2),$(TOPSP_DIR)/logs/$(2).log,TOP_BUILD=$(TOPSP_DIR) \
   TOP_SDC=$(TOP950_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOP950_SYNTH)/synth.v \
   PINS_FROM=$(IMPL2_PINS) HOLD_REPAIR_OPTIONS='$(PNR_HOLD_REPAIR_OPTIONS)' \
   CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOP950_ECO_HOLD_FLOOR) \
-  PLACE_STEPS=$(TOPSP_FLOW)/spares.tcl $(3) $(call place_and_route,$(1)))
+  PLACE_STEPS=$(TOPSP_FLOW)/spares.tcl TOP_FLOORPLAN_SETTINGS=$(TOPSP_FLOW)/floorplan_settings.tcl $(3) $(call place_and_route,$(1)))
 
 .PHONY: place-knifefish_hrt_950_spares cts-knifefish_hrt_950_spares route-knifefish_hrt_950_spares
 
@@ -146,8 +149,8 @@ signoff-knifefish_hrt_950_spares: route-knifefish_hrt_950_spares signoff-hrt_tra
 # 1,052 ps, the netlist targets, the census, the spare checks, the scan
 # shift through every chain, equivalence of each final netlist with its
 # RTL, the floorplan checks, and the patched testbench in four states and
-# from random starts at 1,052 ps. The top's spare check comes last: it
-# fails on the margins' clusters, which hold no flop (signoff/pending).
+# from random starts at 1,052 ps, the trial of the worked fixes, and last
+# the top's spare check.
 signoff-own-checks-1.4: route-knifefish_hrt_950_spares route-hrt_tracker_950_spares
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \

@@ -6,16 +6,19 @@ source [file join $flow_dir lib spares.tcl]
 # each edge margin and each channel that holds top cells, and fourteen over
 # the middle region, two of them beside the range compares' gates, whose
 # fix takes 16 OR gates. The 6 um gaps between the memories take narrower
-# rows.
-# The margins' rows leave 0.918 um between their end caps, too little for a
-# flop, so the clusters there hold the mix without its flops.
+# rows. Sites in the channels, the memories' gaps and at the middle
+# region's ends follow the partitions and memories, which sit 0.54 um nearer
+# the centre than in release 1.3 (floorplan_settings.tcl).
+# The margins' rows (floorplan_settings.tcl) leave 1.458 um between their
+# end caps in the west and 1.512 um in the east: one cell a row, the
+# SDFHx1 included.
 set spare_sites {
-  {0.57 21 0.9 gates} {0.57 64 0.9 gates}
-  {107.6 21} {107.6 64}
-  {226 14} {246 14} {267.3 14 2.4} {281.7 14 2.4} {298 16}
-  {226 43} {250 43} {271 40} {290 48}
-  {226 72} {242 67} {258 67} {275 72} {298 72}
-  {408.5 21} {408.5 64}
-  {515.5 21 0.9 gates} {515.5 64 0.9 gates}
+  {0.837 21 1.45} {0.837 64 1.45}
+  {108.14 21} {108.14 64}
+  {226.54 14} {246 14} {266.76 14 2.4} {281.16 14 2.4} {297.46 16}
+  {226.54 43} {250 43} {271 40} {290 48}
+  {226.54 72} {242 67} {258 67} {275 72} {297.46 72}
+  {407.96 21} {407.96 64}
+  {515.268 21 1.5} {515.268 64 1.5}
 }
 spare_place_clusters $spare_sites clk
