@@ -468,12 +468,16 @@ that the sign-off found later.
        clusters, 99 port buffers on release 1.3's layout are 108 to 127 um
        from the nearest cluster.
      - serious
-     - The margin clusters hold the mix without its flops (no flop of the
-       kit fits, DFFHQNx1 is 1.08 um, as trial U3 found). The cells there
-       are within 26 um of a gate cluster but 105 to 125 um from a complete
-       one: the reach target is missed for them and stands in
-       signoff/pending. The outline and the partitions' places are frozen.
-     - spare check of the final top (run U); trials U3 and U4
+     - Release 1.4's top widens both end margins by 0.54 um (10 sites) and
+       narrows the middle region by twice that, so the outline, pins,
+       channels and the middle's centre line stay release 1.3's. The margin
+       rows then leave 1.458 and 1.512 um between their end caps, and the
+       four margin clusters hold the whole mix with their SDFHx1 flops.
+       Every cell of the top is within 24.9 um of a complete cluster. (The
+       first cut of release 1.4, run U, kept release 1.3's margins, left
+       the flops out of the margin clusters and missed the reach by up to
+       125 um.)
+     - spare check of the final top (runs V1 and V); trials U3 and U4
    * - R4-2
      - The limit-compare fix fails setup at the reach limit: with the OR
        gate 35 um from the compare, the worst bit-0 path misses by 9.6 ps
@@ -484,7 +488,9 @@ that the sign-off found later.
      - Two clusters stand beside the compares' bit-0 gates, at (242, 67)
        and (258, 67), within 10 um of every one of them, in place of the
        one at (250, 72).
-     - run U6 (the fix made and timed on release 1.4's top)
+     - run U6 (the fix made and timed on the first cut's top: +60.2 ps);
+       run V's trial on release 1.4's top: +2.8 ps, on placement
+       estimates, a thin margin listed as a weakness in the run record
    * - R4-3
      - All 16 compare gates have one nearest cluster, which holds only four
        OR-type gates, so "the fix takes its cells from the nearest cluster"

@@ -25,7 +25,7 @@ keep their ports and lengths but not their order. Release 1.3 is a 950 MHz
 speed grade of release 1.2 with the same function and the same abstract at
 both levels (section 950 MHz grade, run S). Release 1.4 is release 1.3 with
 spare cells in both levels for metal-only fixes (section Spare cells and
-metal-only fixes, run U). The release note (Knifefish-HRT release 1.4) gives
+metal-only fixes, run V; its first cut was run U). The release note (Knifefish-HRT release 1.4) gives
 the state of every release.
 
 Placement in the chip
@@ -52,7 +52,9 @@ edge faces the link layer. The die and the core are the same rectangle.
 
 From west to east the strip holds ``u_bank0``, ``u_bank1``, the top's middle
 region (70 um wide), ``u_bank2`` and ``u_bank3``, with 10 um channels between
-neighbours and 2.16 um margins at the edges. The home map and the two
+neighbours and 2.16 um margins at the edges (release 1.4: 2.70 um margins
+and a 68.92 um middle region, the partitions 0.54 um nearer the centre,
+the outline and pins unchanged). The home map and the two
 link-queue macros stand against the south edge of the middle region. The
 placement is described in the Knifefish-HRT specification, section Floorplan.
 
@@ -723,7 +725,7 @@ metal alone. Its function, abstract, pins, supply straps and timing budgets
 are release 1.3's, and the chip takes release 1.3's LEF, floorplan and feed
 unchanged; the sign-off holds each level's ports, pin shapes, pin order
 and outline to release 1.3's. The 950 MHz part also meets the 850 MHz
-constraints (run U5), so release 1.4 serves both speeds. Release 1.2 has no
+constraints (runs U5 and V2), so release 1.4 serves both speeds. Release 1.2 has no
 spares.
 
 The spares stand in clusters of one mix: 18 gates and flops (inverters,
@@ -731,8 +733,9 @@ NAND, NOR, AND and OR gates of two to five inputs, AO21, OAI21, XNOR2, all
 LVT, and two RVT SDFHx1) and three TIELO cells that hold every spare input
 low. Each partition has 16 clusters, and the top 22: 14 over the middle
 region and the channels beside it, two in each outer channel, and two in
-each end margin, which hold the gates alone because no flop fits the
-margins' rows. ``make handoff-1.4`` lists every spare of each level, with
+each end margin, one cell a row, for which release 1.4 widens the
+margins. Every standard cell is within 30 um of a complete cluster
+(24.9 um at most in the top, 20.8 um in a partition). ``make handoff-1.4`` lists every spare of each level, with
 its cell, centre, cluster and tie net, in ``LEVEL.spares.csv`` (Knifefish-HRT
 specification, Release 1.4, gives the sites and three worked fixes).
 

@@ -1,13 +1,16 @@
 Knifefish-HRT release 1.4
 =========================
 
-Release 1.4 is commit 703c241. It is release 1.3 laid out again with spare
+Release 1.4 is commit 418adc3. It is release 1.3 laid out again with spare
 cells in the base layers of both levels, so that a small fix after tapeout
 can be made in metal alone. Function, netlists, constraints, design lists
 and the abstract of both levels are release 1.3's. The 950 MHz part also
-meets the 850 MHz constraints (run U5), so this base serves both speeds.
-Release 1.2, the 850 MHz layout, stays without spares, and releases 1.0 to
-1.3 keep their scripts and databases.
+meets the 850 MHz constraints (runs U5 and V2), so this base serves both
+speeds. Release 1.2, the 850 MHz layout, stays without spares, and releases
+1.0 to 1.3 keep their scripts and databases. A first cut of release 1.4,
+commit 703c241 (run U), kept release 1.3's end margins on the top, whose
+clusters there held no flop; this release supersedes it with wider margins
+and complete clusters, and its partition is the first cut's.
 
 What changed
 ------------
@@ -15,21 +18,29 @@ What changed
 * Spare cells: clusters of 21 cells (two INVx2, NAND2x1, two NOR2x1,
   AND2x2, two OR2x2, AND3x1, two AND4x1, OR4x1, AND5x1, AO21x1, OAI21x1 and
   XNOR2x2 in LVT, two SDFHx1 and three TIELOx1 in RVT), 16 in each partition
-  (336 cells, 1.40% of its instances) and 22 in the top (454, 2.66%), the
-  four in the top's end margins without their flops. They are placed after
-  global placement by ``flow/lib/spares.tcl``, sourced through a new hook of
-  the placement stage (``PLACE_STEPS``) from ``flow/hrt_tracker_950_spares/``
-  and ``flow/knifefish_hrt_950_spares/``; the rest is release 1.3's stage
+  (336 cells, 1.40% of its instances) and 22 in the top (462, 2.71%), each
+  with the whole mix. They are placed after global placement by
+  ``flow/lib/spares.tcl``, sourced through a new hook of the placement stage
+  (``PLACE_STEPS``) from ``flow/hrt_tracker_950_spares/`` and
+  ``flow/knifefish_hrt_950_spares/``; the rest is release 1.3's stage
   scripts. Inputs are tied low, gates, ties and tie nets are dont_touch, and
   the flops hang on the clock tree and the scan enable tree, on no chain.
-  The released scripts give the released databases byte for byte with the
-  hook.
+  Every standard cell is within 20.8 um (partition) and 24.9 um (top) of a
+  complete cluster.
+* The top's end margins are 2.70 um in place of 2.16 um and its middle
+  region 68.92 um in place of 70 um, read by every stage from
+  ``flow/knifefish_hrt_950_spares/floorplan_settings.tcl`` through a new
+  hook of the top's setup (``TOP_FLOORPLAN_SETTINGS``). The partitions stand
+  0.54 um nearer the centre; the outline, pins, channels and the middle
+  region's centre line are release 1.3's. The margin rows then fit an
+  SDFHx1. The released scripts give the released databases byte for byte
+  with both hooks.
 * The plan (Knifefish-HRT specification, Release 1.4) derives the mix and
   the sites from three worked fixes. A fresh review (rows R4-1 to R4-10)
-  found that no flop fits the top's margins and that the range compares'
-  fix would fail setup at the full reach, which moved two clusters beside
-  the compares. Run U6 makes all three fixes on the routed top, in memory,
-  and times them: all pass.
+  found that no flop fitted release 1.3's margins and that the range
+  compares' fix would fail setup at the full reach, which moved two
+  clusters beside the compares. Runs U6 and V2 make all three fixes on the
+  routed top, in memory, and time them: all pass.
 * Checks: the spare check (share, complete clusters, 30 um reach, ties) with
   its bad case, the census with spares as a kind of their own, and flat
   timing that now times every register in shift mode and counts them
@@ -45,10 +56,9 @@ What changed
 Sign-off
 --------
 
-From a clean checkout of commit a62d0e1, which differs from the release
-commit only in the recipe of ``make handoff-1.4`` and in documents, one ``make
-signoff`` rebuilt every level of the eight configurations and ran their
-sign-off and the project's own checks (147 minutes on 15 cores, run U).
+From a clean checkout of the release commit, one ``make signoff`` rebuilt
+every level of the eight configurations and ran their sign-off and the
+project's own checks (130 minutes on 15 cores, run V).
 
 .. list-table::
    :header-rows: 1
@@ -74,49 +84,51 @@ sign-off and the project's own checks (147 minutes on 15 cores, run U).
        verdict)
 
 Release 1.4 is not signed off. ``signoff run --release``, which allows no open
-item, ran on the main build of the same databases and gave SIGNOFF FAIL for
+item, ran on run V's build and gave SIGNOFF FAIL for
 ``hrt_tracker_950_spares`` (29 checks passed, ``gatesim`` failed) and for
-``knifefish_hrt_950_spares`` (30 passed, ``levels`` failed). ``make
-handoff-1.4`` built and read back release 1.4's 30 files there, and ``make
-handoff-950``, ``make handoff``, ``make handoff-1.1`` and ``make handoff-1.0``
-still built. CI passed on a clean checkout of a62d0e1 in 15 minutes 2
-seconds.
+``knifefish_hrt_950_spares`` (30 passed, ``levels`` failed). ``make handoff-1.4``
+built and read back release 1.4's 30 files there, and ``make
+handoff-950``, ``make handoff``, ``make handoff-1.1`` and ``make
+handoff-1.0`` still built. CI passed on a clean checkout of the release
+commit with an empty home folder in 15 minutes 17 seconds, while ``make
+signoff`` ran beside it.
 
-The project's own checks passed on every top in run U but one: flat timing
-of every top in both modes at SS and FF, with every register timed (release
-1.4: setup +63.5 ps at SS, hold +1.1 ps at FF), the census of release 1.4's
-top against release 1.2's limits (17,045 instances, 330 hold buffers, 47 on
-scan paths, 454 spares apart), the scan shift through the partition's 8
-chains and the top's 40, the netlist targets (SLVT 1.2% and 9.2%), the
+The project's own checks passed on every top in run V: flat timing of every
+top in both modes at SS and FF, with every register timed (release 1.4:
+setup +58.6 ps at SS, hold +3.3 ps at FF), the census of release 1.4's top
+against release 1.2's limits (17,023 instances, 263 hold buffers, 34 on
+scan paths, 462 spares apart), the scan shift through the partition's 8
+chains and the top's 40, the netlist targets (SLVT 1.2% and 7.4%), the
 equivalence of both final netlists with their RTL, the floorplan checks,
-the partition's spare check and the check's own bad case, the trial of the
-worked fixes (run U6), the four-state and random-start runs of the patched
-testbench at 1.052 ns, and the pictures. The top's spare check fails on the
-margins' clusters (open, review row R4-1), and it runs last, so ``make
-signoff`` ends with that failure.
+the spare checks of both levels and the check's own bad case, the trial of
+the worked fixes (run V2), the four-state and random-start runs of the
+patched testbench at 1.052 ns, and the pictures.
 
 Open points and estimates
 -------------------------
 
-* The top's end margins hold the port buffers of the register port and the
-  test ports. Their rows leave 0.918 um between their end caps, and no flop
-  of the kit fits, so the four margin clusters hold gates only, and 99 cells
-  there are 105 to 125 um from a complete cluster against the
-  specification's 30 um. They are within 26 um of a gate cluster. Open in
-  signoff/pending (review row R4-1).
 * Every gate-level run of the partition's final netlist from the sign-off's
   third random start stops at the first clock edge on the memory model's
   check of a read and a write of one address, before the reset has acted.
   The store's enables are not held off during the reset in the RTL, which
-  this release does not change. Open in signoff/pending (review row R4-11);
+  this release may not change. Open in signoff/pending (review row R4-11);
   the sign-off reads the top as open too, since it counts the partition's
   verdict. The fix, for a later release, holds both enables off while the
   reset is high.
+* The limit compare's worked fix keeps only +2.8 ps of setup at SS on
+  placement estimates (run V2; +60.2 ps on the first cut, run U6). The top's
+  worst path, the same compare, lost 23 ps against the first cut (+66.3
+  against +89.4 ps at the sign-off; +57.7 ps in release 1.3), since the
+  launch and capture registers share less of the new clock tree (10.0 ps
+  of reconvergence credit against 37.4 ps). A metal-only change of the
+  compare must be timed on its routed wires and may need a stronger gate.
 * The partition lost 12.8 ps of setup at the sign-off (+55.8 against
-  +68.6 ps) and the top's flat hold 3.1 ps at FF (+1.1 against +4.2 ps),
-  since the spares move the cells around them when legalized; both still
-  pass. The top's clock skew rose from 61.5 to 99.3 ps with a new tree; the
-  spare flops sit inside its spread (run record U).
+  +68.6 ps), since the spares move the cells around them when legalized;
+  it still passes. Flat, the worst path into the partitions fell from
+  +420.6 to +358.7 ps against release 1.3, on a weak pair of repair
+  inverters (run record V).
+* The middle region is 1.5% narrower than release 1.3's to make room for
+  the margins' flops.
 * The worked fixes were made in memory on placement estimates, not routed
   or signed off. A metal-only fix that uses a spare flop leaves one
   register off the scan chains unless it also joins it to a chain.

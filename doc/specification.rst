@@ -1037,9 +1037,9 @@ integration keeps release 1.3's LEF. Release 1.2, the 850 MHz layout, stays
 without spares. Every internal share of the cycle is shorter at 1.052 ns
 than at 1.176 ns (mesh 631 against 706 ps inside the block, link 524
 against 586, partition 425 against 476), so the 950 MHz part also meets the
-850 MHz constraints, and this one base serves both speeds. Run U5 times
-release 1.4's routed levels with the released 850 MHz constraints to show
-it.
+850 MHz constraints, and this one base serves both speeds. Runs U5 and V2
+time release 1.4's routed levels (the first cut's and the release's) with
+the released 850 MHz constraints to show it.
 
 The levels are ``hrt_tracker_950_spares`` and ``knifefish_hrt_950_spares``.
 They run release 1.3's stage scripts with one step more, which places the
@@ -1047,7 +1047,9 @@ spare clusters on the global placement (``flow/lib/spares.tcl``, sourced
 through the placement stage's ``PLACE_STEPS`` hook from
 ``flow/hrt_tracker_950_spares/spares.tcl`` and
 ``flow/knifefish_hrt_950_spares/spares.tcl``). Legalization, the clock tree,
-the repairs and fill then see the spares like any other cell.
+the repairs and fill then see the spares like any other cell. The top also
+reads its own floorplan settings, with wider end margins (below, Spare
+cells).
 
 Worked fixes
 ~~~~~~~~~~~~
@@ -1057,8 +1059,9 @@ for, each worked onto the kit's gates against release 1.3's netlist. Every
 register of the block is an SDFH scan flop, which has only a QN output, so
 the fixes read each register's complement. Register names survive
 synthesis and layout. Nets and cells that synthesis named are found through
-the pins that they connect. Run U6 makes all three on release 1.4's routed
-top, in memory, with the nearest free spares, and times them.
+the pins that they connect. Runs U6 and V2 make all three on release 1.4's
+routed top (the first cut's and the release's), in memory, with the
+nearest free spares, and time them.
 
 Ingress busy at the register port (review row E1-1). ``STATUS`` bit 1 reads 1
 while a request flit waits in the mesh input register or the ingress buffer.
@@ -1131,7 +1134,10 @@ worst bit-0 path keeps +32 ps with the OR 12 to 29 um away, +1 ps at 30 um
 and -10 ps at 35 um. So two clusters stand beside these gates, at (242, 67)
 and (258, 67), within 10 um of every one of them, and the fix takes its 16
 OR gates from those two and the clusters at (226, 72), (275, 72) and
-(250, 43), nearest first.
+(250, 43), nearest first. On release 1.4's routed top it keeps +2.8 ps on
+placement estimates (run V2; +60.2 ps on the first cut, run U6), since the
+compare itself starts from +66.7 ps there: a real change of the compare
+must be timed on its routed wires.
 
 Credit to the mesh one cycle later. ``mesh_req_credit`` is delayed by one cycle
 for a mesh stop that samples it late. The net from the inverter behind
@@ -1203,34 +1209,40 @@ margin, then added the two beside the compares:
      - 16
      - 22.4 um
    * - top, middle region and the channels beside it
-     - (226, 14), (246, 14), (267.3, 14) and (281.7, 14) in the gaps between
-       the memories, (298, 16); (226, 43), (250, 43), (271, 40), (290, 48);
-       (226, 72), (242, 67), (258, 67), (275, 72), (298, 72)
+     - (226.54, 14), (246, 14), (266.76, 14) and (281.16, 14) in the gaps
+       between the memories, (297.46, 16); (226.54, 43), (250, 43), (271, 40),
+       (290, 48); (226.54, 72), (242, 67), (258, 67), (275, 72), (297.46, 72)
      - 14
      - 26.5 um
    * - top, outer channels
-     - x = 107.6 and 408.5 (the channels' centre lines), y = 21 and 64
+     - x = 108.14 and 407.96 (the channels' centre lines), y = 21 and 64
      - 4
      -
    * - top, margins
-     - x = 0.57 and 515.5, y = 21 and 64, gates only
+     - x = 0.837 and 515.268, y = 21 and 64, one cell a row
      - 4
-     - see below
+     -
 
 The margins at the west and east ends of the top hold the port buffers of
-the register port and the test ports. Their rows are 21 sites (1.134 um)
-wide between the die edge and the partition's halo, and an end cap at each
-end leaves 0.918 um, less than any flop of the kit (SDFHx1 1.35 um,
-DFFHQNx1 1.08 um). So the four margin clusters hold the mix without its
-flops, and the 99 cells there are 105 to 125 um from the nearest complete
-cluster, in an outer channel (run U4). The specification's target, every cell within
-30 um of a complete cluster, is missed for them (review row R4-1), and the
-item stands in signoff/pending: the outline and the partitions' places are
-frozen, and the margins stay as narrow as release 1.3 has them. A fix at
-those ports takes its gates from the margin cluster and a flop from the
-outer channel's cluster.
+the register port and the test ports. In release 1.3 their rows are 21
+sites (1.134 um) wide between the die edge and the partition's halo, and an
+end cap at each end leaves 0.918 um, less than any flop of the kit (SDFHx1
+1.35 um, DFFHQNx1 1.08 um), so no complete cluster fits there, and the 99
+cells of the margins would be 105 to 125 um from one (review row R4-1, runs
+U3 and U4). Release 1.4's top therefore widens both end margins from 2.16
+to 2.70 um and narrows the middle region from 70 to 68.92 um: the two
+western partitions stand 0.54 um further east and the two eastern ones
+0.54 um further west, and the outline, the pins, the channels (10 um) and
+the middle region's centre line are release 1.3's. The margin rows are then
+31 sites (1.674 um) wide in the west and 32 (1.728 um) in the east, with
+1.458 and 1.512 um between their end caps, and each margin cluster holds
+the whole mix, one cell a row. The sites in the outer channels, in the gaps
+between the memories and at the middle region's ends move with the
+partitions and memories. A step of 10 sites (0.54 um) leaves 0.108 um
+beside an SDFHx1 in the west margin; 8 sites would fit it with nothing to
+spare. The middle region loses 1.5% of its width (run V1).
 
-This makes 336 spare cells in the partition and 454 in the top, about 1.4%
+This makes 336 spare cells in the partition and 462 in the top, about 1.4%
 and 2.7% of their instances (fill, taps and spares not counted), within the
 specification's 1% to 3%. A cluster is about 3.5 x 1.6 um before
 legalization, and its cells stay within a few um of its site. In a channel

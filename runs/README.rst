@@ -478,6 +478,39 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - 0
      - top 17,045 instances and 454 spares; 93.24 mW
+   * - V1
+     - top, release 1.4
+     - end margins 0.54 um wider, middle region 1.08 um narrower, margin
+       clusters with the whole mix
+     - routed, sign-off (not recorded)
+     - +66.3 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     -
+     - 0
+     - 462 spares, every cell within 24.9 um of a complete cluster
+   * - V2
+     - top, release 1.4
+     - V1 timed with the 850 MHz constraints, and the worked fixes on it
+     - timed
+     - top +142.2 (850 MHz, alone), flat +151.6; through each fix: busy
+       +193.9, compares +2.8, credit +394.8
+     -
+     - flat +3.3
+     -
+     -
+     -
+   * - V
+     - all eight
+     - ``make signoff`` from a clean checkout of 418adc3, release 1.4's commit
+     - SIGNOFF PASS at the six of releases 1.0 to 1.3, OPEN at release
+       1.4's two, recorded
+     - 1.4: partition +55.8, top +66.3 (sign-off), flat +58.6
+     - 0
+     - 1.4: +10.2, +1.1 (sign-off), flat +3.3
+     -
+     - 0
+     - top 17,023 instances and 462 spares; 93.14 mW
 
 Records
 -------
@@ -518,7 +551,11 @@ Records
   1.4's spare cells.
 * ``knifefish_hrt/u5_at_850_and_fixes.rst``: U5, release 1.4 under the
   850 MHz constraints, and U6, the worked fixes made on its routed top.
-* ``knifefish_hrt/u_release_1_4.rst``: U, the release run of release 1.4,
-  with releases 1.3 and 1.4 side by side.
+* ``knifefish_hrt/u_release_1_4.rst``: U, the release run of release 1.4's
+  first cut, with releases 1.3 and 1.4 side by side.
+* ``knifefish_hrt/v_release_1_4.rst``: V1 (the wider end margins), V2 (the
+  850 MHz constraints and the worked fixes on it) and V, the release run of
+  release 1.4, with release 1.3, the first cut and release 1.4 side by
+  side.
 
 Pictures are in ``pictures/``.

@@ -79,19 +79,19 @@ knifefish_hrt_950,wire_length_um,276095
 knifefish_hrt_950_spares,bench_completion_latency_cycles,6
 knifefish_hrt_950_spares,bench_completions_per_cycle,0.9993
 knifefish_hrt_950_spares,bench_requests_per_cycle,1
-knifefish_hrt_950_spares,cell_area_um2,3444.83
+knifefish_hrt_950_spares,cell_area_um2,3457.79
 knifefish_hrt_950_spares,core_area_um2,44315.1
 knifefish_hrt_950_spares,die_area_um2,44315.1
 knifefish_hrt_950_spares,excepted_endpoints,540
 knifefish_hrt_950_spares,exceptions,12
-knifefish_hrt_950_spares,hold_slack_ns,0.002442
+knifefish_hrt_950_spares,hold_slack_ns,0.001058
 knifefish_hrt_950_spares,max_delays_ns,17.577
 knifefish_hrt_950_spares,period_ns,1.052
-knifefish_hrt_950_spares,power_mw,93.2358
-knifefish_hrt_950_spares,setup_slack_ns,0.08938
+knifefish_hrt_950_spares,power_mw,93.1363
+knifefish_hrt_950_spares,setup_slack_ns,0.066272
 knifefish_hrt_950_spares,synth_cells,13473
 knifefish_hrt_950_spares,timed_endpoints,25432
-knifefish_hrt_950_spares,wire_length_um,278036
+knifefish_hrt_950_spares,wire_length_um,284242
 knifefish_hrt_eco1,bench_completion_latency_cycles,6
 knifefish_hrt_eco1,bench_completions_per_cycle,0.9996
 knifefish_hrt_eco1,bench_requests_per_cycle,1

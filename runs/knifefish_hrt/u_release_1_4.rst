@@ -147,7 +147,7 @@ cluster framed (``make pictures-1.4``):
 .. image:: ../pictures/hrt_tracker_950_spares.png
    :alt: routed partition with its 16 spare clusters framed
 
-.. image:: ../pictures/knifefish_hrt_950_spares.png
+.. image:: ../pictures/knifefish_hrt_950_spares_u.png
    :alt: routed top with its 22 spare clusters framed
 
 What was not run
