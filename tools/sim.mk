@@ -44,7 +44,7 @@ judge() { \
 }
 endef
 
-.PHONY: sim-verilator sim-fourstate sim-random-start sim-all sim-clean
+.PHONY: sim-verilator sim-fourstate sim-random-start sim-random-start-survey sim-all sim-clean
 
 $(SIM_FILE_LIST): $(SIM_FILES)
 	@mkdir -p $(@D)
@@ -99,6 +99,39 @@ sim-random-start: $(SIM_FILE_LIST)
 	  printf '%-28s %-4s  %s\n' "$$run,start=$$seed" $$verdict "$$(grep -m1 'BENCH FAIL\|^ERROR' $$log)"; \
 	done; \
 	exit $$failed
+
+# Survey of random starts with every assertion kept, the memory models'
+# included: each start is one run of SIM_SURVEY_RUN, counted as a pass, a
+# stop on the memory model's read-and-write check, or another failure. It
+# measures how often a random start trips the model's check before the reset
+# has acted; a run that ends in none of these (a time-out, a crash, no
+# verdict) fails the survey.
+SIM_SURVEY_RUN ?= test=core_reset
+SIM_SURVEY_SEEDS ?= $(shell seq 1 64)
+SIM_SURVEY_TIMEOUT_S ?= 120
+sim-random-start-survey: $(SIM_FILE_LIST)
+	@mkdir -p $(SIM_BUILD)/logs/survey; $(sim_judge); unjudged=0; passed=0; collided=0; other=0; \
+	run=$(SIM_SURVEY_RUN); \
+	for seed in $(SIM_SURVEY_SEEDS); do \
+	  log=$(SIM_BUILD)/logs/survey/$$run,start=$$seed.log; rc=0; \
+	  timeout $(SIM_SURVEY_TIMEOUT_S) $(POPPY) sim -f $(SIM_FILE_LIST) --top $(SIM_TOP) --seed $$seed \
+	    --threads $(SIM_THREADS) --timescale 1ns/1ps --cache $(SIM_POPPY_CACHE) \
+	    --two-state=random:$$seed --two-state-module knifefish_hrt \
+	    +$${run//,/ +} +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	  collision=$$(grep -m1 -A1 "read and write of address" $$log | tr -s ' \n' ' '); \
+	  if [ $$rc -eq 124 ] || [ $$rc -gt 128 ] || ! grep -q "^BENCH PASS$$\|BENCH FAIL" $$log; then \
+	    verdict="NO VERDICT (exit $$rc)"; unjudged=$$((unjudged + 1)); \
+	  elif [ -n "$$collision" ] && [ $$(grep -c "^ERROR\|BENCH FAIL\|Assertion failed\|%Error" $$log) -eq $$(grep -c "read and write of address" $$log) ]; then \
+	    verdict="collision: $$collision"; collided=$$((collided + 1)); \
+	  elif judge $$log $$rc; then \
+	    verdict=pass; passed=$$((passed + 1)); \
+	  else \
+	    verdict="other failure: $$(grep -m1 '^ERROR\|BENCH FAIL\|Assertion failed\|%Error' $$log)"; other=$$((other + 1)); \
+	  fi; \
+	  printf '%-28s %s\n' "$$run,start=$$seed" "$$verdict"; \
+	done; \
+	echo "survey of $(words $(SIM_SURVEY_SEEDS)) random starts of $$run: $$passed pass, $$collided stop on the memory model's read-and-write check alone, $$other fail otherwise, $$unjudged without a verdict"; \
+	[ $$unjudged -eq 0 ] || { echo "survey failed: $$unjudged runs without a verdict"; exit 1; }
 
 sim-all:
 	@status=0; \
