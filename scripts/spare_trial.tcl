@@ -280,6 +280,15 @@ proc report_through {iterms delay scene file} {
     -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $file
 }
 
+# Total capacitance of a net, the larger of its range, in fF
+proc net_load {net} {
+  with_output_to_variable text { report_net -digits 1 [$net getName] }
+  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text - load]} {
+    error "no capacitance in the report of net [$net getName]"
+  }
+  return $load
+}
+
 proc note {line} {
   puts $line
   lappend ::summary $line
@@ -287,8 +296,9 @@ proc note {line} {
 
 # One fix on the database as it stands: the spares picked in the order
 # given, wired, timed and taken out again. A gate is {label role inputs
-# drives}: inputs are {net NET} or {gate LABEL}, and drives are the pins cut
-# from their nets and joined to the gate's output.
+# drives ?moves?}: inputs are {net NET} or {gate LABEL}, drives are the pins
+# cut from their nets and joined to the gate's output, and moves are
+# {pin NET} pairs of the design's pins that go to another existing net.
 proc trial_fix {fix gates} {
   set ::owner {}
   set ::assigned {}
@@ -352,6 +362,7 @@ proc trial_fix {fix gates} {
     lassign $gate label role inputs drives
     dict set gate_before $label [expr {[llength $drives] ? [slack_text [slack_through $drives max SS]] : "-"}]
   }
+  set loads_before [lmap net $::watch_nets { net_load $net }]
   set before_setup [slack_through $cut max SS]
   set before_hold [expr {$::hold ? [slack_through $cut min FF] : ""}]
   report_through $cut max SS [file join $::out_dir ${fix}_before.rpt]
@@ -397,10 +408,18 @@ proc trial_fix {fix gates} {
     foreach pin $drives {
       rewire $pin [dict get $outputs $label]
     }
+    # pins of the design moved from one existing net to another
+    foreach move [lindex $gate 4] {
+      lassign $move pin net
+      rewire $pin $net
+    }
     lappend new_pins [$inst findITerm $output]
   }
 
   estimate_parasitics -placement
+  set loads [lmap net $::watch_nets before $loads_before {
+    format "%s %.1f to %.1f fF" [$net getName] $before [net_load $net]
+  }]
   set after_setup [slack_through $new_pins max SS]
   set after_hold [expr {$::hold ? [slack_through $new_pins min FF] : ""}]
   set after_wns [worst_slack -max -scene SS]
@@ -429,7 +448,7 @@ proc trial_fix {fix gates} {
     error "$fix: [free_spares] spares are free after the undo, not $::base_free"
   }
 
-  dict create rows $rows before_setup $before_setup after_setup $after_setup \
+  dict create rows $rows loads $loads before_setup $before_setup after_setup $after_setup \
     before_hold $before_hold after_hold $after_hold after_wns $after_wns after_whs $after_whs
 }
 
@@ -498,6 +517,8 @@ if {[catch {
     [expr {$hold ? [format ", hold WNS at FF %.1f ps" $base_whs] : ""}] $base_free]
   set failures {}
   set fixes {}
+  # nets whose load each fix reports
+  set watch_nets {}
 
   # fix a: ingress busy
   if {[catch {
@@ -551,6 +572,7 @@ if {[catch {
     }
 
     set limit_gates {}
+    set limit_out_gates {}
     for {set range 0} {$range < 16} {incr range} {
       set limit [register_qn u_regport.g_range\[$range\].limit_low_word\[0\]]
       set found {}
@@ -597,14 +619,48 @@ if {[catch {
         $range [$inst getName] $master [join $pair ""] [join $on_limit ,] [join $on_flit ,] [$flit_net getName]]
       set drives [lmap name [concat $on_limit $on_flit] { $inst findITerm $name }]
       lappend limit_gates [list r$range or2 [list [list net $limit] [list net $flit_net]] $drives]
+
+      # The second mapping keeps the term's group on the gate: the group's
+      # pins on line[0] move to the limit's net, so the group gives
+      # !limit[0] alone, and an OR gate behind the gate's output adds
+      # line[0]. The gate's loads are cut from its output and joined to the
+      # OR's. The same function, with line[0] through the OR alone.
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net eq "NULL"} {
+        error "range $range: [$inst getName]/Y has no net"
+      }
+      set loads {}
+      foreach pin [$output_net getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+          lappend loads $pin
+        }
+      }
+      if {![llength $loads] || [llength [$output_net getBTerms]]} {
+        error "range $range: [$inst getName]/Y drives [llength $loads] pins and [llength [$output_net getBTerms]] ports"
+      }
+      set moved [lmap name $on_flit { list [$inst findITerm $name] $limit }]
+      lappend limit_out_gates [list o$range or2 [list [list net $output_net] [list net $flit_net]] $loads $moved]
     }
     # The ranges with the least slack pick their OR gates first.
     set ranked [lmap gate $limit_gates { list [slack_through [lindex $gate 3] max SS] $gate }]
     set limit_gates [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+    set ranked [lmap gate $limit_out_gates { list [slack_through [lindex $gate 3] max SS] $gate }]
+    set limit_out_gates [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+    set watch_nets $flit_nets
     dict set fixes limit [trial_fix limit $limit_gates]
   } message]} {
     abandon_fix limit $message
   }
+  if {[catch {
+    if {![info exists limit_out_gates] || [llength $limit_out_gates] != 16} {
+      error "the limit compare's gates were not found"
+    }
+    dict set fixes limit_out [trial_fix limit_out $limit_out_gates]
+  } message]} {
+    abandon_fix limit_out $message
+  }
+
+  set watch_nets {}
 
   # fix c: delayed credit
   if {[catch {
@@ -644,7 +700,7 @@ if {[catch {
   }
 
   # summary
-  foreach fix {busy limit credit} {
+  foreach fix {busy limit limit_out credit} {
     if {![dict exists $fixes $fix]} {
       note "fix $fix: not timed, [join [dict get $failures $fix] {, }]"
       continue
@@ -655,6 +711,9 @@ if {[catch {
       lassign $row label kind name distance reached before after
       note [format "  %-5s %-7s %-20s %5.1f um %-14s setup %6s ps before, %6s ps after" \
         $label $kind $name $distance $reached $before [slack_text $after]]
+    }
+    if {[llength [dict get $result loads]]} {
+      note "  load of line\[0\]'s nets: [join [dict get $result loads] {, }]"
     }
     note [format "  setup at SS through the fix: before %s ps, after %s ps" \
       [slack_text [dict get $result before_setup]] [slack_text [dict get $result after_setup]]]
@@ -690,4 +749,4 @@ if {[catch {
 } message]} {
   trial_fail $message
 }
-puts "spare trial passed: three fixes, each alone, with setup slack at SS"
+puts "spare trial passed: three fixes, the limit compare in two mappings, each alone, with setup slack at SS"

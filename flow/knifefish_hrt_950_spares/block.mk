@@ -234,3 +234,27 @@ trial-spares: $(TOPSP_DIR)/6_final.odb $(HRTSP_VIEW_FILES) scripts/spare_trial.t
 	  TRIAL_SDC=$(TOP950_SDC) TRIAL_OUT=$(TOPSP_DIR)/trial $(call place_and_route,scripts/spare_trial.tcl) \
 	  > $(TOPSP_DIR)/trial/trial.log 2>&1 || { grep "SPARE TRIAL FAILED" $(TOPSP_DIR)/trial/trial.log || tail -n 5 $(TOPSP_DIR)/trial/trial.log; exit 1; }
 	@grep -E "^fix|through the fix|^spare trial" $(TOPSP_DIR)/trial/summary.txt
+
+# Review row R4-11: how often a random start of the RTL (the testbench of
+# releases 1.1 to 1.4, at 1,052 ps) stops on the memory model's check of a
+# read and a write of one address before the reset has acted, with every
+# assertion kept; not part of make signoff
+.PHONY: survey-random-start
+survey-random-start: $(ECO1_SRC)/applied
+	$(MAKE) -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(TOPSP_DIR)/survey SIM_PERIOD_NS=1.052 \
+	  sim-random-start-survey
+
+# The candidate fix of R4-11 (eco/reset_assert_candidate.patch), which no
+# configuration applies: a copy of the same sources with the patch, surveyed
+# the same way, and the twelve testbench runs in two simulators
+CANDIDATE_DIR := $(TOPSP_DIR)/candidate
+CANDIDATE_PATCH := eco/reset_assert_candidate.patch
+.PHONY: survey-random-start-candidate
+survey-random-start-candidate: $(ECO1_SRC)/applied $(CANDIDATE_PATCH)
+	rm -rf $(CANDIDATE_DIR) && mkdir -p $(CANDIDATE_DIR)
+	cp -r $(ECO1_SRC) $(CANDIDATE_DIR)/src
+	out=$$(patch -d $(CANDIDATE_DIR)/src -p1 --batch --forward --fuzz=0 < $(CANDIDATE_PATCH) 2>&1) || \
+	  { echo "$$out"; echo "$(CANDIDATE_PATCH) does not apply"; exit 1; }; \
+	if echo "$$out" | grep -q "offset"; then echo "$$out"; echo "$(CANDIDATE_PATCH) applies only with an offset"; exit 1; fi
+	$(MAKE) -C $(CANDIDATE_DIR)/src -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(CANDIDATE_DIR)/sim SIM_PERIOD_NS=1.052 \
+	  sim-random-start-survey sim-verilator sim-fourstate
