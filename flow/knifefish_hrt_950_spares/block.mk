@@ -244,17 +244,20 @@ survey-random-start: $(ECO1_SRC)/applied
 	$(MAKE) -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(TOPSP_DIR)/survey SIM_PERIOD_NS=1.052 \
 	  sim-random-start-survey
 
-# The candidate fix of R4-11 (eco/reset_assert_candidate.patch), which no
-# configuration applies: a copy of the same sources with the patch, surveyed
-# the same way, and the twelve testbench runs in two simulators
+# The candidate fix of R4-11 in two parts, which no configuration applies:
+# a copy of the same sources with the patches, surveyed the same way, and
+# the twelve testbench runs in two simulators. CANDIDATE_PATCHES= one part
+# surveys that part alone.
 CANDIDATE_DIR := $(TOPSP_DIR)/candidate
-CANDIDATE_PATCH := eco/reset_assert_candidate.patch
+CANDIDATE_PATCHES ?= eco/r4_11_reset_assert.patch eco/r4_11_store_enables.patch
 .PHONY: survey-random-start-candidate
-survey-random-start-candidate: $(ECO1_SRC)/applied $(CANDIDATE_PATCH)
+survey-random-start-candidate: $(ECO1_SRC)/applied $(CANDIDATE_PATCHES)
 	rm -rf $(CANDIDATE_DIR) && mkdir -p $(CANDIDATE_DIR)
 	cp -r $(ECO1_SRC) $(CANDIDATE_DIR)/src
-	out=$$(patch -d $(CANDIDATE_DIR)/src -p1 --batch --forward --fuzz=0 < $(CANDIDATE_PATCH) 2>&1) || \
-	  { echo "$$out"; echo "$(CANDIDATE_PATCH) does not apply"; exit 1; }; \
-	if echo "$$out" | grep -q "offset"; then echo "$$out"; echo "$(CANDIDATE_PATCH) applies only with an offset"; exit 1; fi
+	for file in $(CANDIDATE_PATCHES); do \
+	  out=$$(patch -d $(CANDIDATE_DIR)/src -p1 --batch --forward --fuzz=0 < $$file 2>&1) || \
+	    { echo "$$out"; echo "$$file does not apply"; exit 1; }; \
+	  if echo "$$out" | grep -q "offset"; then echo "$$out"; echo "$$file applies only with an offset"; exit 1; fi; \
+	done
 	$(MAKE) -C $(CANDIDATE_DIR)/src -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(CANDIDATE_DIR)/sim SIM_PERIOD_NS=1.052 \
 	  sim-random-start-survey sim-verilator sim-fourstate
