@@ -490,7 +490,11 @@ that the sign-off found later.
        one at (250, 72).
      - run U6 (the fix made and timed on the first cut's top: +60.2 ps);
        run V's trial on release 1.4's top: +2.8 ps, on placement
-       estimates, a thin margin listed as a weakness in the run record
+       estimates, a thin margin listed as a weakness in the run record;
+       run W1 traces it to the load of ``line[0]``'s nets and to the eight
+       OR-capable spares beside the compares, and adds a second mapping
+       (also +2.8 ps as a whole, +34.0 to +46.5 ps for each range with an
+       OR2x2 within 8 um)
    * - R4-3
      - All 16 compare gates have one nearest cluster, which holds only four
        OR-type gates, so "the fix takes its cells from the nearest cluster"
@@ -570,9 +574,24 @@ that the sign-off found later.
      - minor
      - None in this release, which changes no RTL: the collision can happen
        only before the reset has acted, when the store's contents do not
-       matter. Holding both enables off while ``rst_q`` is high is the fix
-       for a later release. The item stands in signoff/pending.
-     - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4)
+       matter. The item stands in signoff/pending. The fix first proposed
+       here, holding both enables off while ``rst_q`` is high, cannot work:
+       every register from ``rst_n`` to the store is synchronous and holds
+       its random value for the first three to four edges, and the
+       collisions fall at the first three. Run W2 found the RTL of releases
+       1.1 to 1.4 stopping on this check from 5 of 64 random starts with
+       every assertion kept, so every release's gate-level verdict holds by
+       the draw of its three starts. A candidate for a later release, in two
+       patches that no configuration applies: the core reset asserted at
+       once by ``rst_n`` through its synchronizer and the top's pipeline
+       registers (released on ``clk`` as before), and both store enables
+       held off while the tracker's reset input is high; 0 of 64 starts then
+       collide (3 and 5 of 64 with either part alone), and the twelve
+       testbench runs pass. Not synthesized or laid out; its flops leave the
+       chains and need recovery and removal checks.
+     - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4); run W2
+       (``make survey-random-start`` and ``make
+       survey-random-start-candidate``)
 
 The reviewer also found sound: the counts and shares, the sites' reach on
 release 1.3's layout outside the margins (22.3 um in the partition, 26.4 um

@@ -338,6 +338,16 @@ port's handshake survives: an access that has started still ends with
 it. If the access in progress writes a register that the core reset clears,
 the write is lost.
 
+Before the first core reset has taken effect (up to edge F+4 after power-up)
+the registers hold whatever they powered up with, and a header store of a
+tracker may then read and write one address at one edge. No result depends
+on it, since the reset clears every entry that could use the store, but a
+chip-level simulation that starts from random register values with the
+memory model's read-and-write check on will stop there: the block's RTL does
+so from about one random start in thirteen (run W2, review row R4-11, open
+in every release). Such a simulation should hold ``rst_n`` low from time 0
+and not judge the memory models' checks before edge F+4.
+
 A register-port reset alone abandons the access in progress and holds
 ``cfg_ack`` low until three ``cfg_clk`` edges after ``cfg_rst_n`` rises.
 Traffic, credits and registers are not touched. The requester must drop

@@ -10,7 +10,12 @@ speeds. Release 1.2, the 850 MHz layout, stays without spares, and releases
 1.0 to 1.3 keep their scripts and databases. A first cut of release 1.4,
 commit 703c241 (run U), kept release 1.3's end margins on the top, whose
 clusters there held no flop; this release supersedes it with wider margins
-and complete clusters, and its partition is the first cut's.
+and complete clusters, and its partition is the first cut's. Later commits
+add two studies that change no database, netlist, configuration or
+hand-off of any release (run record W): a second mapping in the trial of
+the worked fixes (one of ``make signoff``'s own checks), and
+a survey of random starts with a candidate fix of the open item R4-11,
+applied to a copy of the sources only.
 
 What changed
 ------------
@@ -113,10 +118,24 @@ Open points and estimates
   The store's enables are not held off during the reset in the RTL, which
   this release may not change. Open in signoff/pending (review row R4-11);
   the sign-off reads the top as open too, since it counts the partition's
-  verdict. The fix, for a later release, holds both enables off while the
-  reset is high.
+  verdict. The check is latent in every release: the RTL that releases 1.1
+  to 1.4 share stops on it from 5 of 64 random starts with every assertion
+  kept (run W2), at the first three clock edges, so the earlier releases'
+  gate-level verdicts hold by the draw of the sign-off's three starts.
+  Holding the enables off in the tracker's registered reset cannot fix it,
+  since every register of the core reset's path is synchronous. A candidate
+  for a later release, on a copy of the sources only, asserts the core reset
+  at once through its synchronizer and the top's pipeline registers and
+  holds both store enables off while the tracker's reset input is high: 0 of
+  64 starts collide and the twelve testbench runs pass (run W2); it was not
+  synthesized or laid out.
 * The limit compare's worked fix keeps only +2.8 ps of setup at SS on
-  placement estimates (run V2; +60.2 ps on the first cut, run U6). The top's
+  placement estimates (run V2; +60.2 ps on the first cut, run U6). Run W1
+  traces it to the load that the ORs' wires add to ``line[0]``'s two nets
+  (13.6 to 29.1 fF) and to the eight OR-capable spares beside the compares,
+  which leave half the ranges an OR 18 to 30 um away; a second mapping (the
+  OR behind the compare's gate) keeps +34.0 to +46.5 ps where an OR2x2 is
+  near, but the whole fix still +2.8 ps. The top's
   worst path, the same compare, lost 23 ps against the first cut (+66.3
   against +89.4 ps at the sign-off; +57.7 ps in release 1.3), since the
   launch and capture registers share less of the new clock tree (10.0 ps

@@ -1139,6 +1139,25 @@ placement estimates (run V2; +60.2 ps on the first cut, run U6), since the
 compare itself starts from +66.7 ps there: a real change of the compare
 must be timed on its routed wires.
 
+The cost is the load of ``line[0]``'s nets, not the OR's own distance: the
+two inverters that carry ``line[0]`` to the compares feed every OR's input,
+and the wires to the ORs' clusters take their nets from 13.6 and 16.1 fF to
+29.1 and 24.6 fF (run W1), so the worst range's OR and AO32 see a slow
+input. A second mapping keeps the term on its gate and moves the OR behind
+it: the term's pins on ``line[0]`` move to the limit's net, so the term
+gives ``!limit[0]`` alone, and an OR gate joins the gate's output with
+``line[0]``, the gate's loads cut and joined to the OR's output. The
+function is the same and the cells are the same, one OR a range, and
+``line[0]`` then passes the OR alone. With an OR2x2 within 8 um it keeps
++34.0 to +46.5 ps a range where the first mapping keeps +2.8 to +51.2 ps,
+but its worst range is one whose OR is 29.7 um away, and the whole fix keeps
+the same +2.8 ps (run W1). On this base the fix's margin is set by the
+eight OR-capable spares of the two clusters beside the compares: the other
+eight ranges take an OR from 18 to 30 um away. A metal-only change of the
+compare should use the second mapping where the OR is near; a later layout
+of the base can add a third cluster beside the compares, or more OR2x2 in
+the two there.
+
 Credit to the mesh one cycle later. ``mesh_req_credit`` is delayed by one cycle
 for a mesh stop that samples it late. The net from the inverter behind
 ``u_ingress.mesh_req_credit/QN`` to the output buffer of ``mesh_req_credit`` is

@@ -511,6 +511,30 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - 0
      - top 17,023 instances and 462 spares; 93.14 mW
+   * - W1
+     - top, release 1.4
+     - the limit compare's fix in a second mapping (the OR behind the
+       compare's gate), and the load of ``line[0]``'s nets
+     - timed
+     - through the compare's fix: +2.8 in both mappings (first: the shared
+       net's load, 13.6 to 29.1 fF; second: the farthest OR, 29.7 um)
+     -
+     -
+     -
+     -
+     -
+   * - W2
+     - RTL of releases 1.1 to 1.4
+     - 64 random starts with every assertion kept, and a candidate fix of
+       R4-11 in a copy
+     - simulated
+     -
+     -
+     -
+     -
+     -
+     - 5 of 64 starts stop on the store's check; 0 of 64 with both parts of
+       the candidate
 
 Records
 -------
@@ -557,5 +581,9 @@ Records
   850 MHz constraints and the worked fixes on it) and V, the release run of
   release 1.4, with release 1.3, the first cut and release 1.4 side by
   side.
+* ``knifefish_hrt/w_release_1_4_studies.rst``: W1 (why the limit compare's
+  fix keeps only +2.8 ps, and its second mapping) and W2 (how often a random
+  start trips the header store's check before the reset, and a candidate
+  fix of review row R4-11 on a copy of the sources).
 
 Pictures are in ``pictures/``.
