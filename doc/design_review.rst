@@ -587,11 +587,14 @@ that the sign-off found later.
        registers (released on ``clk`` as before), and both store enables
        held off while the tracker's reset input is high; 0 of 64 starts then
        collide (3 and 5 of 64 with either part alone), and the twelve
-       testbench runs pass. Not synthesized or laid out; its flops leave the
-       chains and need recovery and removal checks.
-     - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4); run W2
+       testbench runs pass. On a separate clone with both applied, the
+       spare partition laid out again passes every gate-level run of the
+       sign-off (run W3), but the top's synthesis stops: the platform keeps
+       out DFFASRHQN*, the kit's only flop with an asynchronous set, and
+       such flops leave the chains and need recovery and removal checks.
+     - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4); runs W2
        (``make survey-random-start`` and ``make
-       survey-random-start-candidate``)
+       survey-random-start-candidate``) and W3
 
 The reviewer also found sound: the counts and shares, the sites' reach on
 release 1.3's layout outside the margins (22.3 um in the partition, 26.4 um

@@ -535,6 +535,18 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - 5 of 64 starts stop on the store's check; 0 of 64 with both parts of
        the candidate
+   * - W3
+     - partition, release 1.4 with the candidate of R4-11 (a separate clone)
+     - both patches applied to the RTL, the partition laid out again, the
+       sign-off's gate-level runs; the top's synthesis
+     - partition routed, sign-off ``gatesim`` only; top stopped in synthesis
+     - +47.2 (flow)
+     - 0
+     - +11.2 (flow)
+     -
+     -
+     - every gate-level run passes; the top needs a flop with asynchronous
+       set that the platform keeps out
 
 Records
 -------
@@ -582,8 +594,9 @@ Records
   release 1.4, with release 1.3, the first cut and release 1.4 side by
   side.
 * ``knifefish_hrt/w_release_1_4_studies.rst``: W1 (why the limit compare's
-  fix keeps only +2.8 ps, and its second mapping) and W2 (how often a random
+  fix keeps only +2.8 ps, and its second mapping), W2 (how often a random
   start trips the header store's check before the reset, and a candidate
-  fix of review row R4-11 on a copy of the sources).
+  fix of review row R4-11 on a copy of the sources) and W3 (that candidate
+  through the partition's layout and gate-level sign-off).
 
 Pictures are in ``pictures/``.

@@ -1,13 +1,14 @@
-W1 and W2: the limit compare's margin, and random starts before reset
-=====================================================================
+W1 to W3: the limit compare's margin, and random starts before reset
+===================================================================
 
-Two studies on release 1.4 (commit 418adc3) after its release run V. Neither
+Studies on release 1.4 (commit 418adc3) after its release run V. None
 changes a database, a netlist, a configuration or the hand-off: W1 adds a
-second mapping to the trial of the worked fixes, and W2 measures how often a
+second mapping to the trial of the worked fixes, W2 measures how often a
 random start of the RTL trips the memory model's check that stands open in
-signoff/pending (review row R4-11), and tries a candidate fix on a copy of
-the sources. Both ran on the main build, whose release 1.4 databases are run
-V's byte for byte.
+signoff/pending (review row R4-11) and tries a candidate fix on a copy of
+the sources, and W3 takes that candidate through the partition's layout and
+gate-level sign-off on a separate clone. W1 and W2 ran on the main build,
+whose release 1.4 databases are run V's byte for byte.
 
 W1: why the limit compare keeps only +2.8 ps
 --------------------------------------------
@@ -191,12 +192,40 @@ simulators:
      - pass
 
 A patch that does not apply stops the target (shown with the stale patch
-of the ECO's own test). The candidate was neither synthesized nor laid out.
-Before a later release takes it: the three registers become flops with an
-asynchronous reset (DFFASRHQNx1 in the kit, not a scan flop), so they leave
-the chains, need recovery and removal checks and a crossing entry for
+of the ECO's own test).
+
+W3: the candidate through the partition's layout and sign-off
+-------------------------------------------------------------
+
+On a separate clone of commit a1b7cbc with its own empty build folder, both
+patches were applied to ``rtl/`` (``patch -p1`` of each), and ``make
+route-hrt_tracker_950_spares`` rebuilt the spare partition from synthesis to
+GDS (53 s; the final stage's setup WNS +47.2 ps at SS and hold WNS
++11.2 ps at FF, against +50.5 and +10.1 ps for release 1.4's partition in
+the same stage). ``make eco1-source`` then copied the patched RTL
+into the testbench's sources, and ``signoff run
+signoff/hrt_tracker_950_spares.toml --only gatesim`` with its own ``--out``
+judged the gate-level runs, the top's RTL around the partition's netlists::
+
+   FAIL  gatesim      24 of 25 items passed, 104 s
+         fail pending/final/*: nothing fails under the pending row
+         hrt_tracker_950_spares:gatesim:final/*: remove the row
+
+Every gate-level run passed, the final netlist's from the third random start
+included; the one failure is the pending row, which has nothing left under
+it. No other sign-off check ran on that partition.
+
+``make route-knifefish_hrt_950_spares`` on the same clone stopped in
+synthesis: ``register u_reset.rst_core: the libraries have no flip-flop
+with set that may be used``. The platform's list of cells not to use keeps
+out DFFASRHQN*, the kit's only flop with an asynchronous set or reset, so
+the top cannot be built with the candidate as it stands.
+
+Before a later release takes the candidate: the three reset registers need
+that cell allowed for them alone, and then leave the scan chains (it is not
+a scan flop), need recovery and removal checks and a crossing entry for
 ``rst_n``; the store enables gain the reset input in their cone; the
-specification's reset section and the interface's reset text change; and
-the sign-off's gate-level runs then judge the fix at both levels. It is a
-change of RTL, which release 1.4 may not make, so R4-11 stays open in
-signoff/pending.
+specification's reset section and the interface's reset text change; both
+levels are laid out again; and the sign-off then judges the fix at both
+levels. It is a change of RTL, which release 1.4 may not make, so R4-11
+stays open in signoff/pending.
