@@ -219,11 +219,15 @@ it. No other sign-off check ran on that partition.
 synthesis: ``register u_reset.rst_core: the libraries have no flip-flop
 with set that may be used``. The platform's list of cells not to use keeps
 out DFFASRHQN*, the kit's only flop with an asynchronous set or reset, so
-the top cannot be built with the candidate as it stands.
+the top cannot be built with the candidate as it stands. With that entry
+taken out of the list on the clone alone, synthesis mapped the four reset
+registers to DFFASRHQNx1 and the floorplan stage stopped at its own check:
+``scan swap: 4 flops without a scan twin remain``.
 
-Before a later release takes the candidate: the three reset registers need
+Before a later release takes the candidate: the four reset registers need
 that cell allowed for them alone, and then leave the scan chains (it is not
-a scan flop), need recovery and removal checks and a crossing entry for
+a scan flop, so the floorplan's scan swap must pass them by), need recovery
+and removal checks and a crossing entry for
 ``rst_n``; the store enables gain the reset input in their cone; the
 specification's reset section and the interface's reset text change; both
 levels are laid out again; and the sign-off then judges the fix at both
