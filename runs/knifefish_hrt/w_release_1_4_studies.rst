@@ -216,8 +216,8 @@ included; the one failure is the pending row, which has nothing left under
 it. No other sign-off check ran on that partition.
 
 ``make route-knifefish_hrt_950_spares`` on the same clone stopped in
-synthesis: ``register u_reset.rst_core: the libraries have no flip-flop
-with set that may be used``. The platform's list of cells not to use keeps
+synthesis, which found no flop with a set that it may use for
+``u_reset.rst_core``. The platform's list of cells not to use keeps
 out DFFASRHQN*, the kit's only flop with an asynchronous set or reset, so
 the top cannot be built with the candidate as it stands. With that entry
 taken out of the list on the clone alone, synthesis mapped the four reset
