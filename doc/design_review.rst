@@ -587,11 +587,13 @@ that the sign-off found later.
        registers (released on ``clk`` as before), and both store enables
        held off while the tracker's reset input is high; 0 of 64 starts then
        collide (3 and 5 of 64 with either part alone), and the twelve
-       testbench runs pass. On a separate clone with both applied, the
-       spare partition laid out again passes every gate-level run of the
-       sign-off (run W3), but the top's synthesis stops: the platform keeps
-       out DFFASRHQN*, the kit's only flop with an asynchronous set, and
-       such flops leave the chains and need recovery and removal checks.
+       testbench runs pass. On a separate clone with both applied, and
+       two one-line flow changes for the top (DFFASRHQN*, the kit's only
+       flop with an asynchronous set, allowed and passed by the scan swap),
+       both levels were laid out again and every gate-level run of the
+       sign-off passed at both; the whole sign-offs failed only on the
+       locked RTL, the stale pending row, the new reset's crossing entries
+       and the recorded figures (run W3).
      - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4); runs W2
        (``make survey-random-start`` and ``make
        survey-random-start-candidate``) and W3

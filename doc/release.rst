@@ -128,10 +128,11 @@ Open points and estimates
   at once through its synchronizer and the top's pipeline registers and
   holds both store enables off while the tracker's reset input is high: 0 of
   64 starts collide and the twelve testbench runs pass (run W2). On a
-  separate clone with the candidate, the spare partition laid out again
-  passes every gate-level run of the sign-off, and the top's synthesis
-  stops, since the platform keeps out the kit's only flop with an
-  asynchronous set (run W3).
+  separate clone with the candidate, and two one-line flow changes that
+  let the top use and skip the kit's flop with an asynchronous set, both
+  levels laid out again pass every gate-level run of the sign-off; their
+  whole sign-offs fail only on the locked RTL, the stale pending row, the
+  new reset's crossing entries and the recorded figures (run W3).
 * The limit compare's worked fix keeps only +2.8 ps of setup at SS on
   placement estimates (run V2; +60.2 ps on the first cut, run U6). Run W1
   traces it to the load that the ORs' wires add to ``line[0]``'s two nets

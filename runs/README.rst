@@ -536,17 +536,18 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 5 of 64 starts stop on the store's check; 0 of 64 with both parts of
        the candidate
    * - W3
-     - partition, release 1.4 with the candidate of R4-11 (a separate clone)
-     - both patches applied to the RTL, the partition laid out again, the
-       sign-off's gate-level runs; the top's synthesis
-     - partition routed, sign-off ``gatesim`` only; top stopped in synthesis
-     - +47.2 (flow)
+     - both, release 1.4 with the candidate of R4-11 (a separate clone)
+     - both patches applied to the RTL; for the top, the flop with an
+       asynchronous set allowed and passed by the scan swap
+     - routed, sign-off (not recorded)
+     - partition +60.3, top +68.0 (sign-off)
      - 0
-     - +11.2 (flow)
+     - partition +0.7, top +1.4 (sign-off)
      -
-     -
-     - every gate-level run passes; the top needs a flop with asynchronous
-       set that the platform keeps out
+     - 0
+     - every gate-level run passes at both levels; FAIL only on the locked
+       RTL, the stale pending row, the new reset's crossing entries and the
+       recorded figures
 
 Records
 -------

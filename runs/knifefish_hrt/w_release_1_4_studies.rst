@@ -224,12 +224,47 @@ taken out of the list on the clone alone, synthesis mapped the four reset
 registers to DFFASRHQNx1 and the floorplan stage stopped at its own check:
 ``scan swap: 4 flops without a scan twin remain``.
 
-Before a later release takes the candidate: the four reset registers need
-that cell allowed for them alone, and then leave the scan chains (it is not
-a scan flop, so the floorplan's scan swap must pass them by), need recovery
-and removal checks and a crossing entry for
-``rst_n``; the store enables gain the reset input in their cone; the
-specification's reset section and the interface's reset text change; both
-levels are laid out again; and the sign-off then judges the fix at both
+To see what else the candidate needs, two one-line changes were made on
+the clone alone: ``DFFASRHQN*`` left the platform's list of cells not to
+use (``platform_dont_use`` in ``flow/platform.tcl``), and the scan swap's
+count of flops left without a scan twin passed over ``DFFASRHQN*`` (in
+``flow_swap_scan_flops``, ``flow/lib/scan.tcl``). The top was then laid out
+to GDS in 4 minutes 13 seconds, and one whole sign-off of each level ran on
+the clone, each with its own ``--out`` and without ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - what failed, and why
+     - setup / hold at the sign-off
+   * - ``hrt_tracker_950_spares``
+     - FAIL, 28 passed
+     - ``lock`` (the two RTL files differ from the locked ones);
+       ``gatesim``: every run passed, and the pending row has nothing left
+       under it
+     - +60.3 / +0.7 ps (release 1.4: +55.8 / +10.2 ps)
+   * - ``knifefish_hrt_950_spares``
+     - FAIL, 26 passed
+     - ``lock``; ``crossings``: ``rst_n`` now reaches three of the asynchronous
+       reset registers with no crossing entry, and the entry of the old
+       synchronizer names an instance that is gone; ``levels``: the
+       partition's FAIL; ``record``: the new layout's figures against run
+       V's recorded ones; ``frozen`` could not run, since the clone had not
+       built release 1.3's routed top
+     - +68.0 / +1.4 ps (release 1.4: +66.3 / +1.1 ps)
+
+Every other check passed at both levels, the top's ``gatesim`` (24 of 24)
+and ``equiv`` among them. The partition's hold at the sign-off, +0.7 ps
+against +11.2 ps in its flow's final stage, passes but is thin.
+
+Before a later release takes the candidate: its RTL changes the locked
+sources; the four reset registers need their cell allowed for them alone,
+and the scan swap and chains must pass them by (it is not a scan flop); the
+crossing entries of the core reset change to the new synchronizer; the
+store enables gain the reset input in their cone; the specification's reset
+section and the interface's reset text change; both levels are laid out
+again; the pending row goes; and the sign-off then judges the fix at both
 levels. It is a change of RTL, which release 1.4 may not make, so R4-11
 stays open in signoff/pending.
