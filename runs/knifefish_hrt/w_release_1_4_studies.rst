@@ -197,7 +197,7 @@ of the ECO's own test).
 W3: the candidate through the partition's layout and sign-off
 -------------------------------------------------------------
 
-On a separate clone of commit a1b7cbc with its own empty build folder, both
+On a separate clone of commit 6ac143a with its own empty build folder, both
 patches were applied to ``rtl/`` (``patch -p1`` of each), and ``make
 route-hrt_tracker_950_spares`` rebuilt the spare partition from synthesis to
 GDS (53 s; the final stage's setup WNS +47.2 ps at SS and hold WNS
