@@ -6,8 +6,8 @@ changes a database, a netlist, a configuration or the hand-off: W1 adds a
 second mapping to the trial of the worked fixes, W2 measures how often a
 random start of the RTL trips the memory model's check that stands open in
 signoff/pending (review row R4-11) and tries a candidate fix on a copy of
-the sources, and W3 takes that candidate through the partition's layout and
-gate-level sign-off on a separate clone. W1 and W2 ran on the main build,
+the sources, and W3 takes that candidate through the layout and sign-off of
+both levels on a separate clone. W1 and W2 ran on the main build,
 whose release 1.4 databases are run V's byte for byte.
 
 W1: why the limit compare keeps only +2.8 ps
@@ -132,8 +132,8 @@ The sign-off's gate-level runs of release 1.4's partition stop from its
 third random start at the first clock edge, on the memory model's check
 that a header store reads and writes one address at one edge (run U2, row
 R4-11). The project's own random-start runs leave the assertions out,
-because the design's invariants hold only from its first reset. ``make survey-random-start`` runs the
-RTL testbench of releases 1.1 to 1.4 (``test=core_reset``, 1,052 ps) from
+because the design's invariants hold only from its first reset. ``make
+survey-random-start`` runs the RTL testbench of releases 1.1 to 1.4 (``test=core_reset``, 1,052 ps) from
 64 random starts in the four-state simulator with every assertion kept,
 the memory models' included, and counts each start as a pass, a stop on the
 store's check alone, or another failure::
@@ -194,8 +194,8 @@ simulators:
 A patch that does not apply stops the target (shown with the stale patch
 of the ECO's own test).
 
-W3: the candidate through the partition's layout and sign-off
--------------------------------------------------------------
+W3: the candidate through the layout and sign-off of both levels
+----------------------------------------------------------------
 
 On a separate clone of commit 6ac143a with its own empty build folder, both
 patches were applied to ``rtl/`` (``patch -p1`` of each), and ``make
@@ -213,7 +213,7 @@ judged the gate-level runs, the top's RTL around the partition's netlists::
 
 Every gate-level run passed, the final netlist's from the third random start
 included; the one failure is the pending row, which has nothing left under
-it. No other sign-off check ran on that partition.
+it. The whole sign-off of that partition came later (below).
 
 ``make route-knifefish_hrt_950_spares`` on the same clone stopped in
 synthesis, which found no flop with a set that it may use for
