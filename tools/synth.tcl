@@ -2,6 +2,11 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow platform.tcl]
 
+# A release's own cell settings, read over the platform's lists
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+  source $::env(SYNTH_SETTINGS)
+}
+
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : ""}]
