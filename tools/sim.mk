@@ -105,7 +105,8 @@ sim-random-start: $(SIM_FILE_LIST)
 # stop on the memory model's read-and-write check, or another failure. It
 # measures how often a random start trips the model's check before the reset
 # has acted; a run that ends in none of these (a time-out, a crash, no
-# verdict) fails the survey.
+# verdict) fails the survey. With SIM_SURVEY_ALL_PASS set, so does any start
+# that does not pass.
 SIM_SURVEY_RUN ?= test=core_reset
 SIM_SURVEY_SEEDS ?= $(shell seq 1 64)
 SIM_SURVEY_TIMEOUT_S ?= 120
@@ -131,7 +132,9 @@ sim-random-start-survey: $(SIM_FILE_LIST)
 	  printf '%-28s %s\n' "$$run,start=$$seed" "$$verdict"; \
 	done; \
 	echo "survey of $(words $(SIM_SURVEY_SEEDS)) random starts of $$run: $$passed pass, $$collided stop on the memory model's read-and-write check alone, $$other fail otherwise, $$unjudged without a verdict"; \
-	[ $$unjudged -eq 0 ] || { echo "survey failed: $$unjudged runs without a verdict"; exit 1; }
+	[ $$unjudged -eq 0 ] || { echo "survey failed: $$unjudged runs without a verdict"; exit 1; }; \
+	[ -z "$(SIM_SURVEY_ALL_PASS)" ] || [ $$passed -eq $(words $(SIM_SURVEY_SEEDS)) ] || \
+	  { echo "survey failed: $$((collided + other)) of $(words $(SIM_SURVEY_SEEDS)) starts did not pass"; exit 1; }
 
 sim-all:
 	@status=0; \
