@@ -179,4 +179,4 @@ signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table sig
 
 signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1 \
     signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 signoff-knifefish_hrt_950 \
-    signoff-own-checks-950 signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.4
+    signoff-own-checks-950 signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5

@@ -15,6 +15,8 @@ proc census_kind {inst} {
   if {[regexp {^hold} $name]} { return hold }
   if {[regexp {^clk(buf|inv)} $name]} { return clock }
   if {[regexp {^(rebuffer|load_slew|wire|split|input|output|scan_in_buffer|scan_out_buffer)} $name]} { return repair }
+  # registers off the scan chains, such as release 1.5's reset registers
+  if {[regexp {^DFF} $master]} { return unscanned }
   return logic
 }
 

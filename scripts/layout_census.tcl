@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 
 set out [open $::env(CENSUS_REPORT) w]
 puts $out "instances of $::env(CENSUS_DB) by kind"
-foreach kind {logic clock hold repair spare tap filler macro} {
+foreach kind {logic unscanned clock hold repair spare tap filler macro} {
   puts $out [format "  %-8s %7d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
 }
 puts $out [format "  %-8s %7d" total [tcl::mathop::+ {*}[dict values $kinds]]]
@@ -44,6 +44,7 @@ close $in
 set figures [dict create instances $instances \
   spare [expr {[dict exists $kinds spare] ? [dict get $kinds spare] : 0}] \
   hold [expr {[dict exists $kinds hold] ? [dict get $kinds hold] : 0}] \
+  unscanned [expr {[dict exists $kinds unscanned] ? [dict get $kinds unscanned] : 0}] \
   scan [expr {[dict exists $classes scan] ? [dict get $classes scan] : 0}]]
 set failed 0
 if {[info exists ::env(CENSUS_LIMITS)] && $::env(CENSUS_LIMITS) ne ""} {

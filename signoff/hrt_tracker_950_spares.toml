@@ -1,10 +1,10 @@
-# Tracker partition of release 1.4: release 1.3's partition laid out again
-# with spare cells, same function and abstract
+# Tracker partition of release 1.5: release 1.4's partition with the reset
+# fix, synthesized and laid out again, with release 1.3's abstract
 include = "signoff/hrt_tracker_950.limits.toml"
-design = "designs/hrt_tracker_950.json"
+design = "designs/hrt_tracker_1_5.json"
 
 [files]
-synth = "build/synth/hrt_tracker_950/synth.v"
+synth = "build/synth/hrt_tracker_950_spares/synth.v"
 def = "build/hrt_tracker_950_spares/6_final.def"
 gds = "build/hrt_tracker_950_spares/6_final.gds"
 
@@ -12,7 +12,7 @@ gds = "build/hrt_tracker_950_spares/6_final.gds"
 [frozen]
 start = "build/hrt_tracker_950/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 keeps release 1.3's ports, pin shapes, pin order and outline, so chip integration keeps its LEF"
+reason = "release 1.5 keeps release 1.3's ports, pin shapes, pin order and outline, so chip integration keeps its LEF"
 
 # port budgets, the partition's own: 627 ps of the 1,052 ps cycle outside,
 # the share of the cycle that the released partition gives the top

@@ -1,10 +1,11 @@
-# Top level of release 1.4: release 1.3's top laid out again with spare
-# cells, over release 1.4's partition, with release 1.3's abstract
+# Top level of release 1.5: release 1.4's top with the reset fix,
+# synthesized and laid out again over release 1.5's partition, with release
+# 1.3's abstract
 include = ["signoff/knifefish_hrt_950.limits.toml", "signoff/knifefish_hrt.common.toml"]
-design = "designs/knifefish_hrt_950.json"
+design = "designs/knifefish_hrt_1_5.json"
 
 [files]
-synth = "build/knifefish_hrt_950/synth/synth.v"
+synth = "build/knifefish_hrt_950_spares/synth/synth.v"
 def = "build/knifefish_hrt_950_spares/6_final.def"
 gds = "build/knifefish_hrt_950_spares/6_final.gds"
 
@@ -12,17 +13,17 @@ gds = "build/knifefish_hrt_950_spares/6_final.gds"
 [frozen]
 start = "build/knifefish_hrt_950/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 keeps release 1.3's ports, pin shapes, pin order and outline, so chip integration keeps its LEF"
+reason = "release 1.5 keeps release 1.3's ports, pin shapes, pin order and outline, so chip integration keeps its LEF"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/knifefish_hrt_950.sdc"]
+sdc = ["constraints/knifefish_hrt_1_5.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/knifefish_hrt_950.sdc"]
+sdc = ["constraints/knifefish_hrt_1_5.sdc"]
 
-# hardened tracker partition of release 1.4, views from its own layout
+# hardened tracker partition of release 1.5, views from its own layout
 [[macro]]
 name = "hrt_tracker"
 lef = "build/knifefish_hrt_950_spares/views/hrt_tracker.lef"

@@ -23,8 +23,14 @@ proc eco_count_markers {report} {
   return $count
 }
 
+# A level may hold every end to a floor of hold (ECO_HOLD_FLOOR, in ps).
+set ::eco_hold_floor 0
+if {[info exists ::env(ECO_HOLD_FLOOR)] && $::env(ECO_HOLD_FLOOR) ne ""} {
+  set ::eco_hold_floor $::env(ECO_HOLD_FLOOR)
+}
+
 # Slack of each corner on freshly extracted wires, written to a report;
-# returns 1 where any is negative.
+# returns 1 where setup is negative or hold is under the floor.
 proc eco_timing {report markers} {
   extract_parasitics -ext_model_file $::platform_rcx_rules
   write_spef $::block_dir/6_eco.spef
@@ -35,7 +41,7 @@ proc eco_timing {report markers} {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
     puts $out [format "%s setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} { set late 1 }
+    if {$setup < 0 || $hold < $::eco_hold_floor} { set late 1 }
   }
   puts $out "router markers $markers"
   close $out
@@ -59,7 +65,7 @@ if {$late} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin_eco
-  repair_timing -hold -hold_margin $hold_margin_eco
+  repair_timing -hold -hold_margin [expr {max($hold_margin_eco, $::eco_hold_floor)}]
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $block_report_dir/6_eco.route_drc.rpt

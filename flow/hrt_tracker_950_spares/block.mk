@@ -1,17 +1,71 @@
-# Tracker partition of release 1.4: release 1.3's partition laid out again
-# with spare cells
+# Tracker partition of release 1.5: release 1.4's partition (release 1.3's
+# stage scripts with the spare step) synthesized again from the sources with
+# the reset fix and laid out again
 #
-# Release 1.3's netlist and stage scripts, with one step more after global
-# placement (spares.tcl, through the placement stage's PLACE_STEPS hook), so
-# that legalization, the clock tree, repair and fill see the spare clusters.
+# The patch in eco/ is applied to a copy of release 1.1's patched sources,
+# and both levels of release 1.5 are synthesized from that copy. The spare
+# step runs after global placement (spares.tcl, through the placement
+# stage's PLACE_STEPS hook), so that legalization, the clock tree, repair and
+# fill see the spare clusters.
+
+R15_DIR := $(BUILD)/release_1_5
+R15_SRC := $(R15_DIR)/src
+R15_PATCHES := eco/reset_1_5.patch
+R15_TRACKER_SOURCES := $(addprefix $(R15_SRC)/,$(HRT_TRACKER_SOURCES))
+R15_TOP_SOURCES := $(addprefix $(R15_SRC)/,$(KNIFEFISH_SOURCES) rtl/hrt_reset_sync.sv)
 
 HRTSP_DIR := $(BUILD)/hrt_tracker_950_spares
 HRTSP_FLOW := flow/hrt_tracker_950_spares
-HRTSP_COMMON := $(HRT950_COMMON) $(HRT950_SYNTH)/synth.v
+HRTSP_SYNTH := $(BUILD)/synth/hrt_tracker_950_spares
+HRTSP_COMMON := $(HRT950_COMMON) $(HRTSP_SYNTH)/synth.v
+
+.PHONY: r15-source synth-hrt_tracker_950_spares
+
+# patched copy
+# A patch that no longer applies exactly, offsets and fuzz included, fails
+# the build.
+$(R15_SRC)/inputs.sum: $(ECO1_SRC)/applied $(R15_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO1_SOURCES) $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/model/*.sv $(R15_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R15_SRC)/applied: $(R15_SRC)/inputs.sum
+	@find $(R15_SRC) -mindepth 1 -maxdepth 1 ! -name inputs.sum -exec rm -rf {} +
+	@cp -r $(addprefix $(ECO1_SRC)/,$(ECO1_COPIED)) $(R15_SRC)/
+	@for file in $(R15_PATCHES); do \
+	  out=$$(patch -d $(R15_SRC) -p1 --batch --forward --fuzz=0 < $$file 2>&1) || \
+	    { echo "$$out"; echo "$$file does not apply to release 1.1's sources"; exit 1; }; \
+	  if echo "$$out" | grep -q "offset"; then \
+	    echo "$$out"; echo "$$file applies only with an offset"; exit 1; fi; \
+	done
+	@find $(R15_SRC) -name '*.orig' -delete
+	@touch $@
+	@echo "r15-source: $(R15_PATCHES) applied in $(R15_SRC)"
+
+r15-source: $(R15_SRC)/applied
+
+# synthesis of the patched partition at 1,052 ps
+$(HRTSP_SYNTH)/inputs.sum: $(R15_SRC)/applied $(HRT950_SDC) $(SYNTH_SCRIPT) \
+    $(PLATFORM_TCL) tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@md5sum $(R15_TRACKER_SOURCES) $(filter-out $(R15_SRC)/applied FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HRTSP_SYNTH)/synth.v: $(HRTSP_SYNTH)/inputs.sum
+	$(call run_stage,synth,$(@D)/synth.log,$(call synthesize,hrt_tracker,$(@D),$(HRT950_SDC),$(R15_TRACKER_SOURCES),))
+
+synth-hrt_tracker_950_spares: $(HRTSP_SYNTH)/synth.v
+
+# The ECO holds every end to 4 ps of hold on its own extraction, as the
+# top's does: in run W3 the sign-off read this partition's hold at +0.7 ps,
+# within the 3.3 ps by which its extraction reads less hold than the flow's
+# (run S6).
+HRTSP_ECO_HOLD_FLOOR := 4
 
 # $(call hrtsp_stage,SCRIPT,STAGE)
 hrtsp_stage = $(call run_stage,$(2),$(HRTSP_DIR)/logs/$(2).log,BLOCK_DIR=$(HRTSP_DIR) \
-  SYNTH_NETLIST=$(HRT950_SYNTH)/synth.v BLOCK_SETTINGS=$(HRT950_FLOW)/settings.tcl \
+  SYNTH_NETLIST=$(HRTSP_SYNTH)/synth.v BLOCK_SETTINGS=$(HRT950_FLOW)/settings.tcl \
+  ECO_HOLD_FLOOR=$(HRTSP_ECO_HOLD_FLOOR) \
   PLACE_STEPS=$(HRTSP_FLOW)/spares.tcl $(call place_and_route,$(1)))
 
 .PHONY: place-hrt_tracker_950_spares cts-hrt_tracker_950_spares route-hrt_tracker_950_spares \
@@ -48,8 +102,8 @@ check-floorplan-hrt_tracker_950_spares: $(HRTSP_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $< $(addprefix --lef ,$(HRT_TRACKER_LEFS)) $(HRT_TRACKER_TARGETS)
 
 HRTSP_LEC_NETLIST ?= $(HRTSP_DIR)/3_place.v
-equivalence-hrt_tracker_950_spares: $(HRTSP_LEC_NETLIST) $(HRT950_SYNTH)/synth.v
-	$(call equivalence,hrt_tracker,$<,$(HRT_TRACKER_SOURCES),$(HRT950_SYNTH)/stages,$(HRTSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out)
+equivalence-hrt_tracker_950_spares: $(HRTSP_LEC_NETLIST) $(HRTSP_SYNTH)/synth.v
+	$(call equivalence,hrt_tracker,$<,$(R15_TRACKER_SOURCES),$(HRTSP_SYNTH)/stages,$(HRTSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out)
 
 # clock tree, routing, ECO and the final database, as release 1.3's
 $(HRTSP_DIR)/4_cts.sum: $(HRTSP_DIR)/3_place.odb $(HRT_TRACKER_FLOW)/clock.tcl $(HRTSP_COMMON) FORCE
@@ -67,7 +121,7 @@ $(HRTSP_DIR)/5_route.sum: $(HRTSP_DIR)/4_cts.odb $(HRT_TRACKER_FLOW)/route.tcl $
 $(HRTSP_DIR)/5_route.odb $(HRTSP_DIR)/5_route.def &: $(HRTSP_DIR)/5_route.sum
 	$(call hrtsp_stage,$(HRT_TRACKER_FLOW)/route.tcl,5_route)
 
-$(HRTSP_DIR)/6_eco.sum: $(HRTSP_DIR)/5_route.odb $(HRT_TRACKER_FLOW)/eco.tcl $(HRTSP_COMMON) FORCE
+$(HRTSP_DIR)/6_eco.sum: $(HRTSP_DIR)/5_route.odb $(HRT_TRACKER_FLOW)/eco.tcl $(HRTSP_FLOW)/block.mk $(HRTSP_COMMON) FORCE
 	$(content_stamp)
 
 $(HRTSP_DIR)/6_eco.odb $(HRTSP_DIR)/6_eco.def &: $(HRTSP_DIR)/6_eco.sum
@@ -88,7 +142,7 @@ $(HRTSP_DIR)/6_final.gds: $(HRTSP_DIR)/6_final.def flow/lib/gds.py $(PLATFORM_TC
 	  -rd def=$< -rd out=$@ -rd top=hrt_tracker -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(HRT_TRACKER_LEFS)" -rd cells="$(HRT_TRACKER_GDS_CELLS)" -rd allow_empty='fakeregfile_.*')
 
-# views for the top of release 1.4, one corner a session
+# views for the top of release 1.5, one corner a session
 HRTSP_VIEWS := $(BUILD)/knifefish_hrt_950_spares/views
 
 $(HRTSP_VIEWS)/inputs.sum: $(HRTSP_DIR)/6_final.odb $(HRT950_SDC) \
@@ -161,16 +215,9 @@ ci-place-hrt_tracker_950_spares: place-hrt_tracker_950_spares check-floorplan-hr
 	@cat $(HRTSP_DIR)/logs/*.time
 	@cat $(HRTSP_DIR)/reports/3_place.summary.rpt
 
-# CI: the early sign-off of both levels of release 1.4, the partition's on
-# its placed layout, the top's on release 1.3's synthesized netlist over the
-# spare partition's views
-.PHONY: early-hrt_tracker_950_spares early-knifefish_hrt_950_spares
-early-hrt_tracker_950_spares: $(HRTSP_DIR)/3_place.def eco1-source
+# CI: the early sign-off of release 1.5's partition on its placed layout
+.PHONY: early-hrt_tracker_950_spares
+early-hrt_tracker_950_spares: $(HRTSP_DIR)/3_place.def r15-source
 	$(SIGNOFF) run signoff/hrt_tracker_950_spares.toml --early $< > $(BUILD)/early-hrt_tracker_950_spares.log 2>&1 || \
 	  { grep -E "FAIL|ERROR" $(BUILD)/early-hrt_tracker_950_spares.log | head -20; exit 1; }
 	@tail -n 1 $(BUILD)/early-hrt_tracker_950_spares.log
-
-early-knifefish_hrt_950_spares: $(TOP950_SYNTH)/synth.v $(HRTSP_VIEW_FILES) eco1-source
-	$(SIGNOFF) run signoff/knifefish_hrt_950_spares.toml --early $< > $(BUILD)/early-knifefish_hrt_950_spares.log 2>&1 || \
-	  { grep -E "FAIL|ERROR" $(BUILD)/early-knifefish_hrt_950_spares.log | head -20; exit 1; }
-	@tail -n 1 $(BUILD)/early-knifefish_hrt_950_spares.log

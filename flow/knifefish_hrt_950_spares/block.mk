@@ -1,20 +1,41 @@
-# Top level of release 1.4: release 1.3's top laid out again with spare
-# cells, over the views of release 1.4's partition
+# Top level of release 1.5: release 1.4's top (release 1.3's stage scripts
+# with the spare step and the wider end margins) synthesized again from the
+# sources with the reset fix, over the views of release 1.5's partition
 #
-# Release 1.3's netlist and stage scripts (release 1.2's, with the 950 MHz
-# clock steps and ECO hold floor), with one step more after global placement
-# (spares.tcl, through the placement stage's PLACE_STEPS hook), and end
-# margins 0.54 um wider, so that the margins' clusters hold flops
-# (floorplan_settings.tcl, read by every stage).
+# Release 1.3's stage scripts (release 1.2's, with the 950 MHz clock steps and
+# ECO hold floor), with one step more after global placement (spares.tcl,
+# through the placement stage's PLACE_STEPS hook), end margins 0.54 um wider,
+# so that the margins' clusters hold flops, and the reset registers' cells
+# (floorplan_settings.tcl and cells.tcl, read by every stage and by
+# synthesis).
 
 TOPSP_DIR := $(BUILD)/knifefish_hrt_950_spares
 TOPSP_FLOW := flow/knifefish_hrt_950_spares
-TOPSP_COMMON := $(TOP950_COMMON) $(TOP950_SYNTH)/synth.v $(HRTSP_VIEW_FILES) \
-  $(TOPSP_FLOW)/floorplan_settings.tcl
+TOPSP_SYNTH := $(TOPSP_DIR)/synth
+TOPSP_SDC := constraints/knifefish_hrt_1_5.sdc
+TOPSP_COMMON := $(TOP950_COMMON) $(TOPSP_SDC) $(TOPSP_SYNTH)/synth.v $(HRTSP_VIEW_FILES) \
+  $(TOPSP_FLOW)/floorplan_settings.tcl $(TOPSP_FLOW)/cells.tcl
+
+.PHONY: synth-knifefish_hrt_950_spares
+
+# synthesis of the patched top at 1,052 ps, the partition a black box timed
+# by release 1.5's view
+$(TOPSP_SYNTH)/inputs.sum: $(R15_SRC)/applied $(TOPSP_SDC) $(SYNTH_SCRIPT) $(TOPSP_FLOW)/cells.tcl \
+    $(PLATFORM_TCL) tools/tools.mk $(HRTSP_VIEWS)/hrt_tracker_SS.lib FORCE
+	@mkdir -p $(@D)
+	@md5sum $(R15_TOP_SOURCES) $(filter-out $(R15_SRC)/applied FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOPSP_SYNTH)/synth.v: $(TOPSP_SYNTH)/inputs.sum
+	$(call run_stage,synth,$(@D)/synth.log,SYNTH_BOX_LIBS=$(HRTSP_VIEWS)/hrt_tracker_SS.lib \
+	  SYNTH_SETTINGS=$(TOPSP_FLOW)/cells.tcl \
+	  $(call synthesize,knifefish_hrt,$(@D),$(TOPSP_SDC),$(R15_TOP_SOURCES),hrt_tracker))
+
+synth-knifefish_hrt_950_spares: $(TOPSP_SYNTH)/synth.v
 
 # $(call topsp_stage,SCRIPT,STAGE)
 topsp_stage = $(call run_stage,$(2),$(TOPSP_DIR)/logs/$(2).log,TOP_BUILD=$(TOPSP_DIR) \
-  TOP_SDC=$(TOP950_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOP950_SYNTH)/synth.v \
+  TOP_SDC=$(TOPSP_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOPSP_SYNTH)/synth.v \
   PINS_FROM=$(IMPL2_PINS) HOLD_REPAIR_OPTIONS='$(PNR_HOLD_REPAIR_OPTIONS)' \
   CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOP950_ECO_HOLD_FLOOR) \
   PLACE_STEPS=$(TOPSP_FLOW)/spares.tcl TOP_FLOORPLAN_SETTINGS=$(TOPSP_FLOW)/floorplan_settings.tcl $(3) $(call place_and_route,$(1)))
@@ -90,7 +111,7 @@ $(TOPSP_DIR)/6_final.png: export PICTURE_LEFS := $(HRTSP_VIEWS)/hrt_tracker.lef
 $(TOPSP_DIR)/6_final.png: $(TOPSP_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tracker.lef flow/lib/picture.tcl
 	$(call draw_layout,$<,$@)
 
-# GDS: the top's cells, then release 1.4's partition merged in
+# GDS: the top's cells, then release 1.5's partition merged in
 TOPSP_GDS_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(PLATFORM_MACRO_LEFS) \
   $(abspath $(HRTSP_VIEWS)/hrt_tracker.lef)
 
@@ -109,11 +130,11 @@ route-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.gd
 	@cat $(TOPSP_DIR)/reports/6_final.corners.rpt
 
 # equivalence of the final netlist with the patched RTL, the partitions as
-# black boxes read from release 1.4's view
+# black boxes read from release 1.5's view
 TOPSP_LEC_NETLIST ?= $(TOPSP_DIR)/6_final.v
 .PHONY: equivalence-knifefish_hrt_950_spares
-equivalence-knifefish_hrt_950_spares: $(TOPSP_LEC_NETLIST) $(TOP950_SYNTH)/synth.v
-	$(call equivalence_top,$<,$(ECO1_SOURCES),$(TOP950_SYNTH)/stages,$(TOPSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out,$(HRTSP_VIEWS)/hrt_tracker_SS.lib)
+equivalence-knifefish_hrt_950_spares: $(TOPSP_LEC_NETLIST) $(TOPSP_SYNTH)/synth.v
+	$(call equivalence_top,$<,$(R15_TOP_SOURCES),$(TOPSP_SYNTH)/stages,$(TOPSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out,$(HRTSP_VIEWS)/hrt_tracker_SS.lib)
 
 # floorplan and scan targets, and the spare check, as for the partition
 TOPSP_LEFS := $(subst $(KNIFEFISH_VIEWS),$(HRTSP_VIEWS),$(KNIFEFISH_LEFS))
@@ -127,54 +148,60 @@ check-spares-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.def scripts/check_sp
 	  --table $(TOPSP_DIR)/reports/6_final.spares.csv
 
 # census of the routed top with release 1.2's limits, spares a kind of
-# their own and left out of the instances
+# their own and left out of the instances, and registers off the chains a
+# kind of their own
+# The four reset registers of release 1.5 are the only registers off the
+# chains (Release 1.5, Registers off the chains).
+TOPSP_CENSUS_LIMITS := $(IMPL2_CENSUS_LIMITS) unscanned 4
 .PHONY: census-knifefish_hrt_950_spares
 census-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.odb scripts/layout_census.tcl scripts/census_lib.tcl
 	@mkdir -p $(TOPSP_DIR)/reports
-	CENSUS_DB=$< CENSUS_REPORT=$(TOPSP_DIR)/reports/census.rpt CENSUS_LIMITS='$(IMPL2_CENSUS_LIMITS)' \
+	CENSUS_DB=$< CENSUS_REPORT=$(TOPSP_DIR)/reports/census.rpt CENSUS_LIMITS='$(TOPSP_CENSUS_LIMITS)' \
 	  $(call place_and_route,scripts/layout_census.tcl) > $(TOPSP_DIR)/reports/census.log 2>&1 || \
 	  { tail -n 5 $(TOPSP_DIR)/reports/census.log; exit 1; }
 	@grep "^census:" $(TOPSP_DIR)/reports/census.log
 
 # sign-off, partition first, since the top reads its result, each after the
 # earlier releases' configurations, one whole run at a time
-.PHONY: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.4
+.PHONY: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5
 signoff-hrt_tracker_950_spares: route-hrt_tracker_950_spares signoff-knifefish_hrt_950
 	$(SIGNOFF) run signoff/hrt_tracker_950_spares.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-hrt_tracker_950_spares.log
 
 signoff-knifefish_hrt_950_spares: route-knifefish_hrt_950_spares signoff-hrt_tracker_950_spares
 	$(SIGNOFF) run signoff/knifefish_hrt_950_spares.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_950_spares.log
 
-# the project's own checks on both levels of release 1.4: flat timing at
-# 1,052 ps, the netlist targets, the census, the spare checks, the scan
-# shift through every chain, equivalence of each final netlist with its
-# RTL, the floorplan checks, and the patched testbench in four states and
-# from random starts at 1,052 ps, the trial of the worked fixes, and last
-# the top's spare check.
-signoff-own-checks-1.4: route-knifefish_hrt_950_spares route-hrt_tracker_950_spares
+# the project's own checks on both levels of release 1.5: flat timing at
+# 1,052 ps and under the 850 MHz constraints, the netlist targets, the
+# census, the spare checks, the scan shift through every chain, equivalence
+# of each final netlist with its RTL, the floorplan checks, release 1.5's
+# testbench in four states and from random starts at 1,052 ps on the RTL
+# and on both final netlists, the random-start survey, the trial of the
+# worked fixes, and last the top's spare check.
+signoff-own-checks-1.5: route-knifefish_hrt_950_spares route-hrt_tracker_950_spares
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
-	  FLAT_TOP_SDC=$(TOP950_SDC) FLAT_DIR=$(TOPSP_DIR)/flat
+	  FLAT_TOP_SDC=$(TOPSP_SDC) FLAT_DIR=$(TOPSP_DIR)/flat
 	python3 scripts/check_netlist_targets.py $(HRTSP_DIR)/6_final.v $(TOPSP_DIR)/6_final.v
 	$(MAKE) census-knifefish_hrt_950_spares check-spares-hrt_tracker_950_spares \
 	  test-spare-check scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares \
 	  equivalence-knifefish_hrt_950_spares equivalence-hrt_tracker_950_spares HRTSP_LEC_NETLIST=$(HRTSP_DIR)/6_final.v \
-	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-950 pictures-1.4 trial-spares
+	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-1.5 survey-random-start \
+	  sim-netlist-random-start-1.5 pictures-1.5 timing-1.5-at-850 trial-spares
 	$(MAKE) check-spares-knifefish_hrt_950_spares
 
-# Release 1.4's routed levels under the released 850 MHz constraints: each
+# Release 1.5's routed levels under the released 850 MHz constraints: each
 # level alone, and flat in both modes at both corners
-.PHONY: timing-1.4-at-850
-timing-1.4-at-850: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
+.PHONY: timing-1.5-at-850
+timing-1.5-at-850: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call speed_grade_paths,$(HRTSP_DIR)/6_final.odb,$(HRTSP_DIR)/6_final.spef,$(HRT_TRACKER_SDC),,$(TOPSP_DIR)/at_850/hrt_tracker)
 	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(KNIFEFISH_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/at_850/knifefish_hrt,$(TOP950_PATH_GROUPS))
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
 	  FLAT_TOP_SDC=$(KNIFEFISH_SDC) FLAT_DIR=$(TOPSP_DIR)/at_850/flat
 
-# hand-off of release 1.4: both levels with the shift-mode views, the chain
+# hand-off of release 1.5: both levels with the shift-mode views, the chain
 # reports and the spare-cell tables, into a folder of its own
-.PHONY: handoff-1.4
+.PHONY: handoff-1.5
 # The spare tables come from the spare check of each final DEF, which writes
 # its table even where it fails on an item open in signoff/pending; the
 # hand-off takes a table only when it was written, and shows the faults.
@@ -189,16 +216,16 @@ $(TOPSP_DIR)/reports/6_final.spares.csv: $(TOPSP_DIR)/6_final.def scripts/check_
 	python3 scripts/check_spares.py --def $< $(addprefix --lef ,$(TOPSP_LEFS)) $(SPARE_TARGETS) \
 	  --table $@ > $(@:.csv=.log) || { test -s $@ && grep "spare check FAILED" $(@:.csv=.log); }
 
-handoff-1.4: $(SPARE_TABLES)
+handoff-1.5: $(SPARE_TABLES)
 	$(MAKE) handoff HANDOFF_PARTITION_DB=$(HRTSP_DIR)/6_final.odb HANDOFF_PARTITION_GDS=$(HRTSP_DIR)/6_final.gds \
 	  HANDOFF_PARTITION_VIEWS=$(HRTSP_VIEWS) HANDOFF_PARTITION_SDC=$(HRT950_SDC) \
 	  HANDOFF_PARTITION_CHAINS=$(HRTSP_DIR)/reports/3_place.scan_chains.rpt \
-	  HANDOFF_TOP_DB=$(TOPSP_DIR)/6_final.odb HANDOFF_TOP_GDS=$(TOPSP_DIR)/6_final.gds HANDOFF_TOP_SDC=$(TOP950_SDC) \
+	  HANDOFF_TOP_DB=$(TOPSP_DIR)/6_final.odb HANDOFF_TOP_GDS=$(TOPSP_DIR)/6_final.gds HANDOFF_TOP_SDC=$(TOPSP_SDC) \
 	  HANDOFF_SCAN_CHAINS=$(TOPSP_DIR)/reports/4_cts.scan_chains.rpt \
 	  HANDOFF_SCAN_SIM='scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares' \
 	  HANDOFF_TOP_CHAIN_SCRIPT=$(TOP950_FLOW)/scan_order.tcl \
 	  HANDOFF_PARTITION_SPARES=$(HRTSP_DIR)/reports/6_final.spares.csv \
-	  HANDOFF_TOP_SPARES=$(TOPSP_DIR)/reports/6_final.spares.csv HANDOFF_DIR=$(BUILD)/handoff_1.4
+	  HANDOFF_TOP_SPARES=$(TOPSP_DIR)/reports/6_final.spares.csv HANDOFF_DIR=$(BUILD)/handoff_1.5
 
 # pictures of both routed levels, each spare cluster framed
 SPARE_PICTURES := $(HRTSP_DIR)/6_final_spares.png $(TOPSP_DIR)/6_final_spares.png
@@ -213,15 +240,15 @@ $(TOPSP_DIR)/6_final_spares.png: $(TOPSP_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tra
     scripts/mark_picture.py
 	$(call draw_layout,$<,$@)
 
-.PHONY: pictures-1.4
-pictures-1.4: $(SPARE_PICTURES)
+.PHONY: pictures-1.5
+pictures-1.5: $(SPARE_PICTURES)
 
 # worst paths of both routed levels at SS in functional mode, by class, as
 # for release 1.3 (make paths-950)
-.PHONY: paths-1.4
-paths-1.4: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
+.PHONY: paths-1.5
+paths-1.5: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call speed_grade_paths,$(HRTSP_DIR)/6_final.odb,$(HRTSP_DIR)/6_final.spef,$(HRT950_SDC),,$(HRTSP_DIR)/paths)
-	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(TOP950_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/paths,$(TOP950_PATH_GROUPS))
+	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(TOPSP_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/paths,$(TOP950_PATH_GROUPS))
 
 # run U6: the three worked fixes made on the routed top in memory, one at a
 # time, with the nearest free spares within 30 um, and timed at SS (setup)
@@ -231,33 +258,33 @@ paths-1.4: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths
 trial-spares: $(TOPSP_DIR)/6_final.odb $(HRTSP_VIEW_FILES) scripts/spare_trial.tcl
 	@mkdir -p $(TOPSP_DIR)/trial
 	TRIAL_DB=$< TRIAL_VIEWS=$(HRTSP_VIEWS)/hrt_tracker_SS.lib TRIAL_HOLD_VIEWS=$(HRTSP_VIEWS)/hrt_tracker_FF.lib \
-	  TRIAL_SDC=$(TOP950_SDC) TRIAL_OUT=$(TOPSP_DIR)/trial $(call place_and_route,scripts/spare_trial.tcl) \
+	  TRIAL_SDC=$(TOPSP_SDC) TRIAL_OUT=$(TOPSP_DIR)/trial $(call place_and_route,scripts/spare_trial.tcl) \
 	  > $(TOPSP_DIR)/trial/trial.log 2>&1 || { grep "SPARE TRIAL FAILED" $(TOPSP_DIR)/trial/trial.log || tail -n 5 $(TOPSP_DIR)/trial/trial.log; exit 1; }
 	@grep -E "^fix|through the fix|^spare trial" $(TOPSP_DIR)/trial/summary.txt
 
-# Review row R4-11: how often a random start of the RTL (the testbench of
-# releases 1.1 to 1.4, at 1,052 ps) stops on the memory model's check of a
-# read and a write of one address before the reset has acted, with every
-# assertion kept; not part of make signoff
-.PHONY: survey-random-start
-survey-random-start: $(ECO1_SRC)/applied
+# Review row R4-11: how often a random start of the RTL stops on the memory
+# model's check of a read and a write of one address before the reset has
+# acted, with every assertion kept, at 1,052 ps: release 1.5's sources, and
+# the sources of releases 1.1 to 1.4 (run W2), which carry the fault
+.PHONY: survey-random-start survey-random-start-1.4
+survey-random-start: $(R15_SRC)/applied
+	$(MAKE) -C $(R15_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(R15_DIR)/survey SIM_PERIOD_NS=1.052 \
+	  sim-random-start-survey SIM_SURVEY_ALL_PASS=1
+
+survey-random-start-1.4: $(ECO1_SRC)/applied
 	$(MAKE) -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(TOPSP_DIR)/survey SIM_PERIOD_NS=1.052 \
 	  sim-random-start-survey
 
-# The candidate fix of R4-11 in two parts, which no configuration applies:
-# a copy of the same sources with the patches, surveyed the same way, and
-# the twelve testbench runs in two simulators. CANDIDATE_PATCHES= one part
-# surveys that part alone.
-CANDIDATE_DIR := $(TOPSP_DIR)/candidate
-CANDIDATE_PATCHES ?= eco/r4_11_reset_assert.patch eco/r4_11_store_enables.patch
-.PHONY: survey-random-start-candidate
-survey-random-start-candidate: $(ECO1_SRC)/applied $(CANDIDATE_PATCHES)
-	rm -rf $(CANDIDATE_DIR) && mkdir -p $(CANDIDATE_DIR)
-	cp -r $(ECO1_SRC) $(CANDIDATE_DIR)/src
-	for file in $(CANDIDATE_PATCHES); do \
-	  out=$$(patch -d $(CANDIDATE_DIR)/src -p1 --batch --forward --fuzz=0 < $$file 2>&1) || \
-	    { echo "$$out"; echo "$$file does not apply"; exit 1; }; \
-	  if echo "$$out" | grep -q "offset"; then echo "$$out"; echo "$$file applies only with an offset"; exit 1; fi; \
-	done
-	$(MAKE) -C $(CANDIDATE_DIR)/src -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(CANDIDATE_DIR)/sim SIM_PERIOD_NS=1.052 \
-	  sim-random-start-survey sim-verilator sim-fourstate
+# release 1.5's testbench in four states and from random starts at 1,052 ps
+.PHONY: sim-1.5
+sim-1.5: $(R15_SRC)/applied
+	$(MAKE) -C $(R15_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(R15_DIR)/tb SIM_PERIOD_NS=1.052 \
+	  sim-fourstate sim-random-start
+
+# CI: the early sign-off of release 1.5's top on its synthesized netlist,
+# over the partition's views
+.PHONY: early-knifefish_hrt_950_spares
+early-knifefish_hrt_950_spares: $(TOPSP_SYNTH)/synth.v $(HRTSP_VIEW_FILES) r15-source
+	$(SIGNOFF) run signoff/knifefish_hrt_950_spares.toml --early $< > $(BUILD)/early-knifefish_hrt_950_spares.log 2>&1 || \
+	  { grep -E "FAIL|ERROR" $(BUILD)/early-knifefish_hrt_950_spares.log | head -20; exit 1; }
+	@tail -n 1 $(BUILD)/early-knifefish_hrt_950_spares.log

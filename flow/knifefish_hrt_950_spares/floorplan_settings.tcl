@@ -9,3 +9,6 @@
 # clusters hold the whole mix (Release 1.4, Spare cells; review row R4-1).
 set end_margin 2.70
 set middle_width 68.92
+
+# release 1.5's cells
+source [file join [file dirname [file normalize [info script]]] cells.tcl]

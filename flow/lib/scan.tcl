@@ -44,12 +44,25 @@ proc flow_swap_scan_flops {scan_enable tie_cell} {
     incr swapped
   }
 
+  # A release may keep named flops off the chains (scan_kept_cells, by
+  # master pattern), and must list them with their reason.
+  set kept_patterns [expr {[info exists ::scan_kept_cells] ? $::scan_kept_cells : {}}]
   set left 0
+  set kept 0
   foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
+    set master_name [[$inst getMaster] getName]
+    if {![string match DFF* $master_name]} continue
+    set is_kept 0
+    foreach pattern $kept_patterns {
+      if {[string match $pattern $master_name]} { set is_kept 1 }
+    }
+    if {$is_kept} { incr kept } else { incr left }
   }
   if {$left} {
     flow_fail "scan swap: $left flops without a scan twin remain"
+  }
+  if {$kept} {
+    puts "scan swap: $kept flops kept off the chains ($kept_patterns)"
   }
   puts "scan swap: $swapped flops now SDFH, SE on $scan_enable, SI on scan_tie_low"
   return $swapped
