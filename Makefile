@@ -151,7 +151,8 @@ ci: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_track
     early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 \
     ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 \
-    ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_950_spares check-netlists signoff-ci
+    test-r15-patch ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_950_spares \
+    survey-random-start check-netlists signoff-ci
 
 # whole sign-off
 # Every level from a clean checkout to GDS, the sign-off of each (one at a

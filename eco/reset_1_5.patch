@@ -174,36 +174,6 @@ diff -ruN a/rtl/hrt_reset_sync.sv b/rtl/hrt_reset_sync.sv
 +  end
 +
 +endmodule
-diff -ruN a/rtl/hrt_return.sv b/rtl/hrt_return.sv
---- a/rtl/hrt_return.sv
-+++ b/rtl/hrt_return.sv
-@@ -37,6 +37,7 @@
-   logic [CREDIT_BITS-1:0] credits;
-   logic [CREDIT_BITS-1:0] credits_kept;
-   logic [CREDIT_BITS-1:0] credits_used;
-+  logic ready_held;
-   logic merge_valid;
-   logic [HEADER_BITS-1:0] merge_data;
-   logic [HEADER_BITS-1:0] merged;
-@@ -79,12 +80,16 @@
-   // completion can be taken at the core's first edge out of reset.
-   always_ff @(posedge clk) begin
-     if (rst_early || rst_partition) begin
--      link_cpl_ready <= 1'b0;
-+      ready_held <= 1'b0;
-     end else begin
--      link_cpl_ready <= accept ? credits_used != '0 : credits_kept != '0;
-+      ready_held <= accept ? credits_used != '0 : credits_kept != '0;
-     end
-   end
- 
-+  // Ready drops at once when the core reset asserts, so that no completion
-+  // is taken at the edge on which the reset first acts.
-+  assign link_cpl_ready = ready_held && !rst_partition;
-+
-   // T5 return merge, at most one bank answers in a cycle
-   always_comb begin
-     merged = '0;
 diff -ruN a/rtl/hrt_tracker.sv b/rtl/hrt_tracker.sv
 --- a/rtl/hrt_tracker.sv
 +++ b/rtl/hrt_tracker.sv
@@ -221,3 +191,34 @@ diff -ruN a/rtl/hrt_tracker.sv b/rtl/hrt_tracker.sv
    end
  
    hrt_sram_2p64x64 u_store_half0 (
+diff -ruN a/rtl/knifefish_hrt.sv b/rtl/knifefish_hrt.sv
+--- a/rtl/knifefish_hrt.sv
++++ b/rtl/knifefish_hrt.sv
+@@ -82,6 +82,7 @@
+   logic [BANKS-1:0][HEADER_BITS-1:0] iss_header;
+   logic [BANKS-1:0][ENTRY_BITS-1:0] iss_entry;
+   logic [BANKS-1:0] iss_credit;
++  logic cpl_ready_held;
+ 
+   // Resets
+   hrt_reset_ctrl u_reset (
+@@ -187,6 +188,10 @@
+   );
+ 
+   // Completion and return path
++  // The completion port's ready drops at once when the core reset asserts,
++  // so that no completion is taken at the edge on which the reset first acts.
++  assign link_cpl_ready = cpl_ready_held && !rst_partition;
++
+   hrt_return u_return (
+     .clk(clk),
+     .rst_core(rst_core),
+@@ -195,7 +200,7 @@
+     .link_cpl_valid(link_cpl_valid),
+     .link_cpl_tag(link_cpl_tag),
+     .link_cpl_resp(link_cpl_resp),
+-    .link_cpl_ready(link_cpl_ready),
++    .link_cpl_ready(cpl_ready_held),
+     .cpl_valid(cpl_valid),
+     .cpl_entry(cpl_entry),
+     .cpl_resp(cpl_resp),

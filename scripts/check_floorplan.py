@@ -388,9 +388,17 @@ class Checker:
         if 'channel_width' in self.settings and float(self.settings['channel_width']) > channel_limit:
             self.fault('the flow sets channels of %s um, over %.1f um' % (self.settings['channel_width'], channel_limit))
 
-    def check_scan(self, plain_pattern, scan_pattern, enable_port):
+    def check_scan(self, plain_pattern, scan_pattern, enable_port, unscanned=()):
         plain = [name for name, component in self.design.components.items()
                  if fnmatch.fnmatchcase(component['master'], plain_pattern)]
+        # registers listed as off the chains, each of which must be found
+        listed = [name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)]
+        for pattern in unscanned:
+            if not any(fnmatch.fnmatchcase(name, pattern) for name in listed):
+                self.fault('no flop without scan matches %s' % pattern)
+        if listed:
+            self.notes.append('%d flops off the chains as listed, such as %s' % (len(listed), listed[0]))
+        plain = [name for name in plain if name not in listed]
         if plain:
             self.fault('%d flops without scan, such as %s' % (len(plain), plain[0]))
         scan = [name for name, component in self.design.components.items()
@@ -470,6 +478,8 @@ def main():
     parser.add_argument('--signal-top')
     parser.add_argument('--supply-top')
     parser.add_argument('--scan-enable')
+    parser.add_argument('--unscanned', action='append', default=[],
+                        help='instance pattern of a register that is off the chains by design')
     parser.add_argument('--tolerance', type=float, default=0.5)
     options = parser.parse_args()
 
@@ -499,7 +509,7 @@ def main():
     if options.signal_top:
         checker.check_layers(options.signal_top, options.supply_top)
     if options.scan_enable:
-        checker.check_scan('DFF*', 'SDF*', options.scan_enable)
+        checker.check_scan('DFF*', 'SDF*', options.scan_enable, options.unscanned)
 
     for note in checker.notes:
         print('note: ' + note)

@@ -29,3 +29,18 @@ name = "hrt_tracker"
 lef = "build/knifefish_hrt_950_spares/views/hrt_tracker.lef"
 gds = "build/hrt_tracker_950_spares/6_final.gds"
 lib = { slow = "build/knifefish_hrt_950_spares/views/hrt_tracker_SS.lib", typical = "build/knifefish_hrt_950_spares/views/hrt_tracker_TT.lib", fast = "build/knifefish_hrt_950_spares/views/hrt_tracker_FF.lib" }
+
+# clock-domain crossings of release 1.5's reset, beside the shared entries
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.q"]
+modes = ["func"]
+reason = "core reset pin, asynchronous, clears both flops of its synchronizer at once; the release reaches the second flop only through the first"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.rst_core"]
+modes = ["func"]
+reason = "test-mode reset bypass, as for u_reset.rst_partition in the shared entry: with test_mode held at 0 the gate that sets both pipeline registers passes only the synchronized reset, and rst_n reaches the set pin through the gate's redundant consensus term, which cannot change its output"

@@ -44,6 +44,17 @@ $(R15_SRC)/applied: $(R15_SRC)/inputs.sum
 
 r15-source: $(R15_SRC)/applied
 
+# A stale patch must stop release 1.5's copy as it stops release 1.1's.
+.PHONY: test-r15-patch
+test-r15-patch: $(ECO1_SRC)/applied
+	@rm -rf $(BUILD)/r15_patch_test
+	@if $(MAKE) --no-print-directory R15_DIR=$(BUILD)/r15_patch_test \
+	    R15_PATCHES=tests/cases/eco_stale.patch r15-source > $(BUILD)/r15_patch_test.log 2>&1; then \
+	  echo "FAILED: a stale patch was applied"; exit 1; fi
+	@grep -q "does not apply\|only with an offset" $(BUILD)/r15_patch_test.log || \
+	  { tail -5 $(BUILD)/r15_patch_test.log; echo "FAILED: the stale patch failed for another reason"; exit 1; }
+	@echo "test-r15-patch: a stale patch stops release 1.5's copy"
+
 # synthesis of the patched partition at 1,052 ps
 $(HRTSP_SYNTH)/inputs.sum: $(R15_SRC)/applied $(HRT950_SDC) $(SYNTH_SCRIPT) \
     $(PLATFORM_TCL) tools/tools.mk FORCE

@@ -139,9 +139,13 @@ equivalence-knifefish_hrt_950_spares: $(TOPSP_LEC_NETLIST) $(TOPSP_SYNTH)/synth.
 # floorplan and scan targets, and the spare check, as for the partition
 TOPSP_LEFS := $(subst $(KNIFEFISH_VIEWS),$(HRTSP_VIEWS),$(KNIFEFISH_LEFS))
 .PHONY: check-floorplan-knifefish_hrt_950_spares check-spares-knifefish_hrt_950_spares
+# The four reset registers stand off the chains by design (Release 1.5,
+# Registers off the chains); any other flop without scan fails the check.
+TOPSP_UNSCANNED := u_reset.u_core_sync.meta* u_reset.u_core_sync.q* u_reset.rst_partition* u_reset.rst_core*
 check-floorplan-knifefish_hrt_950_spares: $(TOPSP_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $< $(addprefix --lef ,$(TOPSP_LEFS)) \
-	  $(subst $(KNIFEFISH_DIR)/settings.txt,$(TOPSP_DIR)/settings.txt,$(KNIFEFISH_TARGETS))
+	  $(subst $(KNIFEFISH_DIR)/settings.txt,$(TOPSP_DIR)/settings.txt,$(KNIFEFISH_TARGETS)) \
+	  $(addprefix --unscanned ,$(TOPSP_UNSCANNED))
 
 check-spares-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.def scripts/check_spares.py
 	python3 scripts/check_spares.py --def $< $(addprefix --lef ,$(TOPSP_LEFS)) $(SPARE_TARGETS) \
@@ -186,8 +190,23 @@ signoff-own-checks-1.5: route-knifefish_hrt_950_spares route-hrt_tracker_950_spa
 	  test-spare-check scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares \
 	  equivalence-knifefish_hrt_950_spares equivalence-hrt_tracker_950_spares HRTSP_LEC_NETLIST=$(HRTSP_DIR)/6_final.v \
 	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-1.5 survey-random-start \
-	  sim-netlist-random-start-1.5 pictures-1.5 timing-1.5-at-850 trial-spares
+	  sim-netlist-random-start-1.5 reset-timing-1.5 pictures-1.5 timing-1.5-at-850 trial-spares
 	$(MAKE) check-spares-knifefish_hrt_950_spares
+
+# recovery and removal of the reset registers' set and clear pins on the
+# routed top, in both modes at SS and FF; a negative or missing figure fails
+.PHONY: reset-timing-1.5
+reset-timing-1.5: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.spef $(HRTSP_VIEW_FILES) scripts/reset_timing.tcl
+	@mkdir -p $(TOPSP_DIR)/reports
+	@rm -f $(TOPSP_DIR)/reports/reset_timing.rpt
+	@for mode in func shift; do for corner in SS FF; do \
+	  RESET_DB=$(TOPSP_DIR)/6_final.odb RESET_SPEF=$(TOPSP_DIR)/6_final.spef RESET_SDC=$(TOPSP_SDC) \
+	    RESET_VIEWS=$(HRTSP_VIEWS) RESET_MODE=$$mode RESET_CORNER=$$corner \
+	    RESET_REPORT=$(TOPSP_DIR)/reports/reset_timing.rpt $(call place_and_route,scripts/reset_timing.tcl) \
+	    > $(TOPSP_DIR)/reports/reset_timing_$${mode}_$$corner.log 2>&1 || \
+	    { tail -n 3 $(TOPSP_DIR)/reports/reset_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(TOPSP_DIR)/reports/reset_timing.rpt
 
 # Release 1.5's routed levels under the released 850 MHz constraints: each
 # level alone, and flat in both modes at both corners
