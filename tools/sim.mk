@@ -21,7 +21,9 @@ SIM_RANDOM_START_RUN ?= test=fill
 # Design files first, the package ahead of the rest, then the bench
 SIM_DESIGN_FILES = rtl/hrt_pkg.sv $(filter-out rtl/hrt_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                    $(sort $(wildcard sim/models/*.v))
-SIM_BENCH_FILES = model/hrt_model.sv tb/hrt_tb_pkg.sv tb/knifefish_hrt_tb.sv
+# Release 1.5's bench adds checks that are bound into the RTL, so they stay
+# out of the netlists' runs.
+SIM_BENCH_FILES = model/hrt_model.sv tb/hrt_tb_pkg.sv tb/knifefish_hrt_tb.sv $(wildcard tb/hrt_reset_checks.sv)
 SIM_FILES = $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES)
 SIM_TOP = knifefish_hrt_tb
 
