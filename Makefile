@@ -55,6 +55,7 @@ include flow/hrt_tracker_950_spares/block.mk
 include flow/knifefish_hrt_950_spares/block.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/netlist_sim.mk
 include model/model.mk
 include tests/unit/hrt_tracker.mk
 include tests/unit/top_smoke.mk

@@ -4,9 +4,40 @@ release 1.1's sources (after eco/rtl.patch and eco/tests.patch).
 The core reset asserts at once when rst_n falls, through its synchronizer and
 its two pipeline registers, and is released on clk edges as before. The
 header stores' and the link queue's enables are held off from the moment the
-reset asserts, link_cpl_ready drops with it, and the register port's clk
-half reads the core reset through a synchronizer of its own.
+reset asserts, link_cpl_ready drops with it, and the egress pick and the
+register port's clk half read the core reset through synchronizers of
+their own.
 
+diff -ruN a/rtl/hrt_egress.sv b/rtl/hrt_egress.sv
+--- a/rtl/hrt_egress.sv
++++ b/rtl/hrt_egress.sv
+@@ -50,6 +50,7 @@
+   logic [7:0] picked_hash;
+   logic [BANK_BITS-1:0] picked_bank;
+ 
++  logic core_reset_synced;
+   logic map_enable;
+   logic map_write_enable;
+   logic [7:0] map_lookup_address;
+@@ -85,7 +86,17 @@
+   end
+ 
+   // Round-robin pick, starting after the bank picked last
+-  assign pick_allowed = !rst_core && !map_request && queue_room;
++  // The core reset asserts between clk edges, and the pick drives the home
++  // map's enable and address. The pick reads its own copy of the reset, so
++  // the home map, which the core reset must not disturb, sees no change
++  // within a cycle.
++  hrt_sync u_core_reset_sync (
++    .clk(clk),
++    .d(rst_core),
++    .q(core_reset_synced)
++  );
++
++  assign pick_allowed = !core_reset_synced && !map_request && queue_room;
+ 
+   always_comb begin
+     grant = '0;
 diff -ruN a/rtl/hrt_egress_queue.sv b/rtl/hrt_egress_queue.sv
 --- a/rtl/hrt_egress_queue.sv
 +++ b/rtl/hrt_egress_queue.sv
@@ -202,18 +233,19 @@ diff -ruN a/rtl/knifefish_hrt.sv b/rtl/knifefish_hrt.sv
  
    // Resets
    hrt_reset_ctrl u_reset (
-@@ -187,6 +188,10 @@
+@@ -187,6 +188,11 @@
    );
  
    // Completion and return path
 +  // The completion port's ready drops at once when the core reset asserts,
-+  // so that no completion is taken at the edge on which the reset first acts.
++  // so that the port takes no completion in the cycle in which the reset
++  // asserts. It is the one output that changes between edges.
 +  assign link_cpl_ready = cpl_ready_held && !rst_partition;
 +
    hrt_return u_return (
      .clk(clk),
      .rst_core(rst_core),
-@@ -195,7 +200,7 @@
+@@ -195,7 +201,7 @@
      .link_cpl_valid(link_cpl_valid),
      .link_cpl_tag(link_cpl_tag),
      .link_cpl_resp(link_cpl_resp),

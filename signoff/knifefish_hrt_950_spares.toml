@@ -32,11 +32,11 @@ lib = { slow = "build/knifefish_hrt_950_spares/views/hrt_tracker_SS.lib", typica
 
 # clock-domain crossings of release 1.5's reset, beside the shared entries
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 to = ["u_reset.u_core_sync.q"]
 modes = ["func"]
-reason = "core reset pin, asynchronous, clears both flops of its synchronizer at once; the release reaches the second flop only through the first"
+reason = "core reset pin, asynchronous, clears the second flop of its synchronizer together with the first (shared reset entry), so both assert at once; the release reaches the second flop only through the first, whose output is its D"
 
 [[crossing]]
 scheme = "other"

@@ -10,7 +10,7 @@
 
 R15_DIR := $(BUILD)/release_1_5
 R15_SRC := $(R15_DIR)/src
-R15_PATCHES := eco/reset_1_5.patch
+R15_PATCHES := eco/reset_1_5.patch eco/tests_1_5.patch
 R15_TRACKER_SOURCES := $(addprefix $(R15_SRC)/,$(HRT_TRACKER_SOURCES))
 R15_TOP_SOURCES := $(addprefix $(R15_SRC)/,$(KNIFEFISH_SOURCES) rtl/hrt_reset_sync.sv)
 

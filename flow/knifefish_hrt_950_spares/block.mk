@@ -33,11 +33,16 @@ $(TOPSP_SYNTH)/synth.v: $(TOPSP_SYNTH)/inputs.sum
 
 synth-knifefish_hrt_950_spares: $(TOPSP_SYNTH)/synth.v
 
+# The ECO sessions hold every end to 8 ps of hold on their own extraction:
+# with release 1.3's floor of 4 ps the sign-off read the home map's write
+# data at -1.2 ps at FF where the flow read +4.2 ps or more (run X3).
+TOPSP_ECO_HOLD_FLOOR := 8
+
 # $(call topsp_stage,SCRIPT,STAGE)
 topsp_stage = $(call run_stage,$(2),$(TOPSP_DIR)/logs/$(2).log,TOP_BUILD=$(TOPSP_DIR) \
   TOP_SDC=$(TOPSP_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOPSP_SYNTH)/synth.v \
   PINS_FROM=$(IMPL2_PINS) HOLD_REPAIR_OPTIONS='$(PNR_HOLD_REPAIR_OPTIONS)' \
-  CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOP950_ECO_HOLD_FLOOR) \
+  CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOPSP_ECO_HOLD_FLOOR) \
   PLACE_STEPS=$(TOPSP_FLOW)/spares.tcl TOP_FLOORPLAN_SETTINGS=$(TOPSP_FLOW)/floorplan_settings.tcl $(3) $(call place_and_route,$(1)))
 
 .PHONY: place-knifefish_hrt_950_spares cts-knifefish_hrt_950_spares route-knifefish_hrt_950_spares
@@ -88,13 +93,13 @@ $(TOPSP_DIR)/5_route.sum: $(TOPSP_DIR)/4_cts.odb $(IMPL2_FLOW)/route.tcl $(TOPSP
 $(TOPSP_DIR)/5_route.odb $(TOPSP_DIR)/5_route.def &: $(TOPSP_DIR)/5_route.sum
 	$(call topsp_stage,$(IMPL2_FLOW)/route.tcl,5_route)
 
-$(TOPSP_DIR)/6_eco_shift.sum: $(TOPSP_DIR)/5_route.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOPSP_COMMON) FORCE
+$(TOPSP_DIR)/6_eco_shift.sum: $(TOPSP_DIR)/5_route.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOPSP_FLOW)/block.mk $(TOPSP_COMMON) FORCE
 	$(content_stamp)
 
 $(TOPSP_DIR)/6_eco_shift.odb $(TOPSP_DIR)/6_eco_shift.def &: $(TOPSP_DIR)/6_eco_shift.sum
 	$(call topsp_stage,$(IMPL2_FLOW)/eco.tcl,6_eco_shift,SIGNOFF_MODE=shift ECO_FROM=5_route ECO_TO=6_eco_shift)
 
-$(TOPSP_DIR)/6_eco.sum: $(TOPSP_DIR)/6_eco_shift.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOPSP_COMMON) FORCE
+$(TOPSP_DIR)/6_eco.sum: $(TOPSP_DIR)/6_eco_shift.odb $(IMPL2_FLOW)/eco.tcl $(TOP950_FLOW)/block.mk $(TOPSP_FLOW)/block.mk $(TOPSP_COMMON) FORCE
 	$(content_stamp)
 
 $(TOPSP_DIR)/6_eco.odb $(TOPSP_DIR)/6_eco.def &: $(TOPSP_DIR)/6_eco.sum
@@ -190,7 +195,7 @@ signoff-own-checks-1.5: route-knifefish_hrt_950_spares route-hrt_tracker_950_spa
 	  test-spare-check scan-sim-hrt_tracker_950_spares scan-sim-knifefish_hrt_950_spares \
 	  equivalence-knifefish_hrt_950_spares equivalence-hrt_tracker_950_spares HRTSP_LEC_NETLIST=$(HRTSP_DIR)/6_final.v \
 	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-1.5 survey-random-start \
-	  sim-netlist-random-start-1.5 reset-timing-1.5 pictures-1.5 timing-1.5-at-850 trial-spares
+	  sim-netlist-random-start reset-timing-1.5 pictures-1.5 timing-1.5-at-850 trial-spares
 	$(MAKE) check-spares-knifefish_hrt_950_spares
 
 # recovery and removal of the reset registers' set and clear pins on the
