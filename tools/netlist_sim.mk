@@ -21,22 +21,23 @@ NETLIST_SIM_TIMEOUT_S ?= 1200
 NETLIST_SIM_JOBS ?= 3
 
 # cell models
-# The four reset flops of u_reset (DFFASRHQNx1) are given the scan flops'
-# 10 ps on QN as well, for the same reason. The scan swap leaves them out,
-# and they feed the synchronous resets of the whole top.
-NETLIST_SIM_CELL_MODELS := $(foreach vt,R L SL,$(NETLIST_SIM_BUILD)/cells/asap7_$(vt).v)
+# The reset flops of u_reset (DFFASRHQNx1) keep the kit's zero delay, unlike
+# the scan flops. rst_n reaches link_cpl_ready through two of them, and the
+# bench wants that output low 10 ps after rst_n falls.
+NETLIST_SIM_CELL_MODELS = $(SCAN_CELL_MODELS)
 
-$(NETLIST_SIM_BUILD)/cells/asap7_%.v: $(SCAN_BUILD)/cells/asap7_%.v
-	@mkdir -p $(@D)
-	sed -e '/^module DFFASRHQN/,/^endmodule/ s/buf (QN, int_fwire_IQN);/buf #(0.01) (QN, int_fwire_IQN);/' $< > $@
-	@test $$(grep -c 'buf #(0.01) (QN' $@) -eq 5 || { rm -f $@; echo "$@: the reset flop's model has changed"; exit 1; }
-
-# The kit's models define every ICG cell of both netlists, so the project's
-# own ICG models (sim/models/asap7_icg.v) stay out of this list.
-NETLIST_SIM_FILES = $(NETLIST_SIM_SOURCES)/rtl/hrt_pkg.sv $(NETLIST_SIM_CELL_MODELS) \
+# The netlists and the bench are copied first, so that every start reads the
+# same files while a layout run or a new patch may rewrite them. The bench's
+# checks bound into the RTL (tb/hrt_reset_checks.sv) name RTL signals and stay
+# out. The kit's models define every ICG cell of both netlists, so the
+# project's own ICG models (sim/models/asap7_icg.v) stay out too.
+NETLIST_SIM_COPY = $(NETLIST_SIM_BUILD)/inputs
+NETLIST_SIM_BENCH_SOURCES = $(addprefix $(NETLIST_SIM_SOURCES)/,rtl/hrt_pkg.sv model/hrt_model.sv \
+  tb/hrt_tb_pkg.sv tb/knifefish_hrt_tb.sv)
+NETLIST_SIM_FILES = $(NETLIST_SIM_COPY)/hrt_pkg.sv $(NETLIST_SIM_CELL_MODELS) \
   sim/models/fakeregfile_64x64.v sim/models/fakeram7_256x32.v \
-  $(NETLIST_SIM_BUILD)/netlists/hrt_tracker.v $(NETLIST_SIM_BUILD)/netlists/knifefish_hrt.v \
-  $(addprefix $(NETLIST_SIM_SOURCES)/,model/hrt_model.sv tb/hrt_tb_pkg.sv tb/knifefish_hrt_tb.sv)
+  $(NETLIST_SIM_COPY)/hrt_tracker.v $(NETLIST_SIM_COPY)/knifefish_hrt.v \
+  $(addprefix $(NETLIST_SIM_COPY)/,hrt_model.sv hrt_tb_pkg.sv knifefish_hrt_tb.sv)
 
 # random starts of both netlists
 # Each start draws every register and memory word of knifefish_hrt and its
@@ -45,17 +46,15 @@ NETLIST_SIM_FILES = $(NETLIST_SIM_SOURCES)/rtl/hrt_pkg.sv $(NETLIST_SIM_CELL_MOD
 .PHONY: sim-netlist-random-start
 
 sim-netlist-random-start: $(NETLIST_SIM_CELL_MODELS)
-	@rm -rf $(NETLIST_SIM_BUILD)/netlists && mkdir -p $(NETLIST_SIM_BUILD)/netlists $(NETLIST_SIM_BUILD)/logs
-
-# Both netlists are copied first, so that every start reads the same pair
-# while a layout run may rewrite them.
-	@cp $(NETLIST_SIM_PARTITION) $(NETLIST_SIM_BUILD)/netlists/hrt_tracker.v
-	@cp $(NETLIST_SIM_TOP) $(NETLIST_SIM_BUILD)/netlists/knifefish_hrt.v
-	@echo "partition $(NETLIST_SIM_PARTITION), top $(NETLIST_SIM_TOP)"
-	@md5sum $(NETLIST_SIM_BUILD)/netlists/*.v
+	@rm -rf $(NETLIST_SIM_COPY) && mkdir -p $(NETLIST_SIM_COPY) $(NETLIST_SIM_BUILD)/logs
+	@cp $(NETLIST_SIM_BENCH_SOURCES) $(NETLIST_SIM_COPY)/
+	@cp $(NETLIST_SIM_PARTITION) $(NETLIST_SIM_COPY)/hrt_tracker.v
+	@cp $(NETLIST_SIM_TOP) $(NETLIST_SIM_COPY)/knifefish_hrt.v
+	@echo "partition $(NETLIST_SIM_PARTITION), top $(NETLIST_SIM_TOP), bench $(NETLIST_SIM_SOURCES)"
 	@for file in $(NETLIST_SIM_FILES); do \
 	  [ -s $$file ] || { echo "sim-netlist-random-start: $$file is missing"; exit 1; }; \
 	done
+	@cd $(NETLIST_SIM_COPY) && md5sum hrt_tracker.v knifefish_hrt.v knifefish_hrt_tb.sv hrt_tb_pkg.sv | tee inputs.md5
 	@printf '%s\n' $(NETLIST_SIM_FILES) > $(NETLIST_SIM_BUILD)/files.f
 	@$(sim_judge); \
 	run=$(NETLIST_SIM_RUN); seeds="$(strip $(NETLIST_SIM_SEEDS))"; \
