@@ -13,12 +13,15 @@ NETLIST_SIM_TOP ?= $(BUILD)/knifefish_hrt_950_spares/6_final.v
 NETLIST_SIM_PARTITION ?= $(BUILD)/hrt_tracker_950_spares/6_final.v
 NETLIST_SIM_SOURCES ?= $(BUILD)/release_1_5/src
 NETLIST_SIM_BUILD ?= $(SIM_BUILD)/netlist
-NETLIST_SIM_RUN ?= test=core_reset
+# test=cfg_reset starts from both resets at power-up and resets each domain
+# alone later, in about two thirds of test=core_reset's time on the netlists.
+NETLIST_SIM_RUN ?= test=cfg_reset
 NETLIST_SIM_SEEDS ?= $(shell seq 1 16)
 NETLIST_SIM_MIN_STARTS ?= 16
 NETLIST_SIM_PERIOD_NS ?= 1.052
 NETLIST_SIM_TIMEOUT_S ?= 1200
-NETLIST_SIM_JOBS ?= 3
+NETLIST_SIM_JOBS ?= 4
+NETLIST_SIM_THREADS ?= 3
 
 # cell models
 # The reset flops of u_reset (DFFASRHQNx1) keep the kit's zero delay, unlike
@@ -64,7 +67,7 @@ sim-netlist-random-start: $(NETLIST_SIM_CELL_MODELS)
 	start_run() { \
 	  local seed=$$1 log=$(NETLIST_SIM_BUILD)/logs/$$run,start=$$1.log rc=0 begin=$$EPOCHREALTIME verdict; \
 	  timeout $(NETLIST_SIM_TIMEOUT_S) $(POPPY) sim -f $(NETLIST_SIM_BUILD)/files.f -nospecify --top $(SIM_TOP) \
-	    --seed $$seed --threads $(SIM_THREADS) --timescale 1ns/1ps \
+	    --seed $$seed --threads $(NETLIST_SIM_THREADS) --timescale 1ns/1ps \
 	    --two-state=random:$$seed --two-state-module knifefish_hrt \
 	    +$${run//,/ +} +seed=$$seed +period_ns=$(NETLIST_SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
 	  if judge $$log $$rc; then verdict=pass; \
