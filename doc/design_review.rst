@@ -494,7 +494,15 @@ that the sign-off found later.
        run W1 traces it to the load of ``line[0]``'s nets and to the eight
        OR-capable spares beside the compares, and adds a second mapping
        (also +2.8 ps as a whole, +34.0 to +46.5 ps for each range with an
-       OR2x2 within 8 um)
+       OR2x2 within 8 um). Release 1.5 adds a third cluster beside the
+       compares, at (247, 57); a fourth would take the top's spares over 3%
+       (run X2). On release 1.5's routed top the fix keeps +29.0 ps with
+       the specification's mapping and +17.5 ps with the second, hold at
+       least +234.7 ps (run X), so the fix as specified meets the +20 ps
+       aim and the second mapping misses it by 2.5 ps: range 8 takes its
+       OR from 24 um away (+17.5 ps) and range 9, whose compare is the
+       top's worst path (+63.7 ps before the fix), keeps +19.6 ps with an
+       OR 8 um away. Listed in the release note.
    * - R4-3
      - All 16 compare gates have one nearest cluster, which holds only four
        OR-type gates, so "the fix takes its cells from the nearest cluster"
@@ -595,8 +603,11 @@ that the sign-off found later.
        locked RTL, the stale pending row, the new reset's crossing entries
        and the recorded figures (run W3).
      - sign-off ``gatesim`` of ``hrt_tracker_950_spares`` (run U4); runs W2
-       (``make survey-random-start`` and ``make
-       survey-random-start-candidate``) and W3
+       (``make survey-random-start-1.4``) and W3. Closed in release 1.5,
+       which makes the candidate's change with its review's fixes (rows R5-1
+       to R5-6): the sign-off's gate-level runs of both levels, the RTL
+       survey and the 16 random starts of both final netlists pass (run X).
+       Releases 1.0 to 1.3 keep the fault.
 
 The reviewer also found sound: the counts and shares, the sites' reach on
 release 1.3's layout outside the margins (22.3 um in the partition, 26.4 um
@@ -605,6 +616,128 @@ in the top), the busy bit's decode, polarities and load timing (+213 ps at
 credit's polarity and reset, the tie cells' loads against the kit, the layers
 that a fix needs, and the 850 MHz argument. It could not check the spare
 flops against release 1.4's tree, which did not yet exist.
+
+Release 1.5 (reset fix) had a review of its own once the RTL change was
+made. A reviewer who had no part in it got the requirements, the
+interface's port and reset sections, the specification's reset, clocking
+and Release 1.4 sections, the patch and a summary of its intent, and hunted
+faults with failing cases. It simulated the patched RTL in a copy of the
+bench with ``rst_n`` falling 20 ps before an edge and a monitor on the
+memory pins and the outputs, traced the reset edges in a small bench of its
+own, and ran random starts in the four-state simulator. The rows R5-1 to
+R5-6 are its findings. R4-11 closes on release 1.5's runs (run record X).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The egress pick was held off by ``rst_core``, which now asserts
+       between edges, and the pick drives the home map's enable and
+       address. With ``rst_n`` falling 20 ps before an edge during a pick,
+       ``ce_in`` and ``addr_in`` of the home map changed 19 ps before the
+       edge, inside its 50 ps setup, and the home map is the one memory
+       whose contents must survive a core reset. No timing check sees the
+       path, since it runs through the set arc.
+     - serious
+     - The pick reads its own two-flop copy of the core reset
+       (``u_egress.u_core_reset_sync``), so the home map's pins change only
+       just after an edge. A pick may go on for two edges into the reset,
+       reading only.
+     - the reviewer's monitored runs (``core_reset``, ``both_resets`` and
+       ``test_mode``, ``rst_n`` 20 ps before an edge) on the fixed RTL: home
+       map enable late 0, against 1 before the fix
+   * - R5-2
+     - ``link_cpl_ready`` is ANDed with the inverse of ``rst_partition``, so
+       it falls between edges, against the interface's rule that outputs
+       change only just after an edge. A link layer that is not in reset
+       could sample it within its setup window and see a completion taken
+       that the block drops. Inside the block the gate adds nothing, since
+       the completion register is cleared at F anyway.
+     - moderate
+     - Kept, because the requirements let no port take a transfer while
+       the logic behind it is in reset, and a registered ready would take
+       one at F. For one run (X4) the gate was dropped, and it was put back.
+       The interface now names ``link_cpl_ready`` as the one output that
+       changes between edges, only when ``rst_n`` falls, and asks the link
+       layer to treat it as asynchronous while ``rst_n`` is low or to share
+       the block's reset. The gate stands at the top, so the ready register
+       keeps its name and its crossing entry.
+     - testbench (release 1.5): ``link_cpl_ready`` low 10 ps after every
+       fall of ``rst_n`` and while it stays low, and no completion taken at
+       F; interface, Resets
+   * - R5-3
+     - The testbench holds ``rst_n`` at 0 from time 0, so in simulation the
+       clear never sees a falling edge and the reset registers keep their
+       random values until the first ``clk`` edge, while in silicon the
+       clear acts on the level. With ``rst_partition`` random at 0, both
+       store enables could be 1 at the first edge: 9 of 960 random starts
+       (seeds 41 to 1000) stopped on the memory model's check at 526 ps.
+       The survey's 0 of 64 rested partly on the draw.
+     - moderate (simulation only)
+     - Release 1.5's testbench starts ``rst_n`` high and drives it low
+       0.1 ns later, before the first edge, so the clear acts as it does in
+       silicon. The nine stopping seeds then give no collision. The gap is
+       not closed for every start: when the synchronizer's output starts at
+       0, the set pins of ``rst_partition`` and ``rst_core`` see no edge, and
+       those registers keep their random value up to the first ``clk`` edge,
+       as the test engineer found. No start of the surveys below stopped on
+       it, and it cannot happen in silicon, where the set acts on the level.
+     - ``make survey-random-start`` (64 starts of the RTL) and the random
+       starts of both final netlists (``make sim-netlist-random-start-1.5``)
+       with the changed bench; the sign-off's gate-level runs
+   * - R5-4
+     - If ``rst_n`` falls within a register's setup time before F, bits of
+       one register can take the reset at F while others take their next
+       value. The dispatch credits could then read 255, and a
+       ``TRACKER_OCCUPANCY`` read at F+1 (which the register port can still
+       start) would return 129, where the new interface text promised 0.
+     - minor
+     - The interface's reset section now holds its rules only when
+       ``rst_n`` falls outside that window, and leaves the state after F
+       and a read at F+1 unspecified otherwise.
+     - interface, Resets (text)
+   * - R5-5
+     - A runt on ``rst_n``, too short for the clear pins, can leave the
+       synchronizer's output undecided and set ``rst_core`` without
+       ``rst_partition``, which resets the top without the partitions. The
+       draft specification invited short pulses by deriving only the clear
+       pins' need.
+     - minor
+     - The specification requires a pin free of runts and keeps the minimum
+       of 4 ``clk`` edges as the rule.
+     - specification, Resets (text)
+   * - R5-6
+     - Text out of step with the patch: the edges over which ``rst_core``
+       and ``rst_partition`` stay high, the rule that every register has a
+       synchronous reset, the rule that every register is on a chain, the
+       tester holding ``rst_n`` through a shift (cited but not stated), the
+       comment of release 1.5's cell settings. The path from the
+       partition's ``rst`` to the store enables carries about 117 ps of hold
+       buffers (its minimum input delay is 0 against the macros' 50 ps of
+       hold) and kept +49.0 ps at SS on the partition's flow reports, close
+       to the worst path.
+     - minor
+     - Texts corrected; the interface's test ports section now states the
+       tester's rule. The partition's locked constraints keep their comment
+       that ``rst`` takes the ports' budget, which still holds for the
+       enables' path. The enable path's margin is reported in run X.
+     - specification and interface (text); partition sign-off (run X)
+
+The reviewer also found sound: the release edges in functional and test
+mode, traced in simulation (the core leaves reset at E4 and E2, a 0.2 ns
+pulse between edges gives a full reset), the recovery and removal of the set
+pins on the cached layout, the absence of glitches at the AND gates and the
+``test_mode`` gate, that the store and queue enables open only after their
+registers have been cleared, the ports' behaviour at F, the register port's
+start and ``core_reset_seen`` behind their synchronizer, the ``STATUS`` overlap
+rule, scan with four registers off the chains, the twelve testbench runs and
+the survey of 64 starts.
 
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion

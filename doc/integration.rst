@@ -300,7 +300,8 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronized inside the block. Every register has a synchronous reset, so
+synchronized inside the block. Release 1.5 asserts the core reset at once
+(below). Every other register has a synchronous reset, so
 ``clk`` must run during a core reset, and both clocks during a register-port
 reset, since ``cfg_rst_n`` also reaches the ``clk`` half of the handshake
 through a synchronizer on ``clk``.
@@ -325,7 +326,7 @@ either may end first. After a power-up with both, ``STATUS.CORE_RESET`` reads
 1 whichever ended first, and once both have ended software must write the
 registers and set ``INGRESS_ENABLE`` as below.
 
-A core reset alone takes effect at edge F+4, where F is the first ``clk`` edge
+In releases 1.0 to 1.4 a core reset alone takes effect at edge F+4, where F is the first ``clk`` edge
 that samples ``rst_n`` low, and ends at edge E4, where E0 is the first edge
 that samples it high again. From F+4 to E4 the block drives
 ``mesh_req_credit``, ``mesh_bnc_valid``, ``mesh_rsp_valid``,
@@ -344,9 +345,24 @@ tracker may then read and write one address at one edge. No result depends
 on it, since the reset clears every entry that could use the store, but a
 chip-level simulation that starts from random register values with the
 memory model's read-and-write check on will stop there: the block's RTL does
-so from about one random start in thirteen (run W2, review row R4-11, open
-in every release). Such a simulation should hold ``rst_n`` low from time 0
-and not judge the memory models' checks before edge F+4.
+so from about one random start in thirteen (run W2, review row R4-11, in
+releases 1.0 to 1.4). Such a simulation of those releases should hold
+``rst_n`` low from time 0 and not judge the memory models' checks before edge
+F+4.
+
+In release 1.5 the core reset acts as soon as ``rst_n`` falls. The top's
+registers are cleared at edge F, the first ``clk`` edge after the fall, and
+the partitions' at F+1, and no header store or link-queue macro is read or
+written from F until the core leaves reset at E4, as before. The outputs
+that come from registers fall just after F, and ``link_cpl_ready`` falls
+with the pin itself: it is the one output that changes between edges, and a
+link layer that runs on through the block's core reset must treat it as
+asynchronous while ``rst_n`` is low, or share the block's reset. The pin must
+be free of runts, pulses too short to clear the reset synchronizer, and
+still low for at least 4 ``clk`` edges. Release 1.5's timing views were not yet written (``make handoff-1.5`` has not run), so what they show of the reset is not stated here. In a chip-level simulation
+of release 1.5 from random register values, drive ``rst_n`` low after time 0
+(release 1.5's bench lowers it 0.1 ns into the run), so that the simulated
+clear sees an edge. The memory models' checks then hold from time 0.
 
 A register-port reset alone abandons the access in progress and holds
 ``cfg_ack`` low until three ``cfg_clk`` edges after ``cfg_rst_n`` rises.
@@ -435,7 +451,10 @@ Scan and test mode
 ------------------
 
 Every register is on one of 40 scan chains of SDFH flops, each chain in one
-clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each
+clock domain, except in release 1.5 the four registers of the core reset's
+synchronizer and pipeline in ``u_reset``, which have no scan twin (the
+Knifefish-HRT specification, Release 1.5, lists them and their cost). The
+tester must hold ``rst_n`` and ``cfg_rst_n`` at one level through every shift. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each
 flop's QN feeds the next flop's SI, so the data inverts at every flop. In a
 partition the order of the flops is set by placement. From release 1.2 the
 top's chains are stitched again once its clock tree stands, grouped by the

@@ -547,10 +547,11 @@ in one bank, the read returns the count as it stood before both, so the
 field is correct for edge A-1.
 
 The rule of edge A holds across a core reset too. With F and E4 as in
-Resets, the core reset sets every field to 0 at edge F+4 and holds it there
-until E4, and requests taken at edges F+1 to F+3 are never counted. So a read
-made at edge A up to F+4 returns the count after edge A-1, and a read made at
-F+5 or later returns 0 until traffic counts again. The core reset does not
+Resets, the core reset sets every field to 0 at edge F and holds it there
+until E4 (at edge F+4 in releases 1.0 to 1.4, which never count the requests
+taken at edges F+1 to F+3). So a read made at edge A up to F returns the
+count after edge A-1, and a read made at F+1 or later returns 0 until
+traffic counts again. The core reset does not
 touch the read data once it is taken, so ``cfg_rdata`` stays steady while
 ``cfg_ack`` is high. A write to 0x144 changes no register, and its
 ``cfg_rdata`` is 0 like that of every write. The register-port reset does not
@@ -602,34 +603,70 @@ is met too.
 Resets
 ------
 
-Both resets are active low and may be asserted at any time. Each is
-synchronized inside the block, so its effect starts and ends a few edges after
-the pin changes.
+Both resets are active low and may be asserted at any time. The core reset
+takes effect as soon as ``rst_n`` falls, between ``clk`` edges too, and ends a
+few edges after the pin rises. The register-port reset is synchronized
+inside the block at both ends. This section describes release 1.5. Releases
+1.0 to 1.4 differ only in the core reset's assertion (Earlier releases,
+below).
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must be held low for at least 4 rising edges of ``clk``.
 
-Let F be the first ``clk`` edge that samples ``rst_n`` low. The block is in
-core reset from edge F+4 on. Let E0 be the first ``clk`` edge that samples
-``rst_n`` high again. The core leaves reset at edge E4: edge E4 is the first at
-which the core can take a transfer. The counters of mesh-granted credits leave
-reset earlier: a pulse on ``mesh_rsp_credit`` or ``mesh_bnc_credit`` is
-counted if it is sampled at edge E2 or later. Pulses sampled before E2 are
-lost.
+Let F be the first ``clk`` edge after ``rst_n`` falls. Every register of the
+top is cleared at edge F, and every register of the tracker partitions,
+which register their reset once more, at edge F+1. No header store or
+link-queue macro is read or written at any edge from F until the core leaves
+reset. ``link_cpl_ready`` falls as ``rst_n`` falls, so no completion is taken
+at F or later. It is the one output that changes between edges: the link
+layer must treat it as asynchronous while ``rst_n`` is low, or share the
+block's reset. Every other output changes only just after an edge. If ``rst_n``
+falls within about a register's setup time before F, the block's state after
+F is not specified, every register is cleared at F+1 instead, and the rules
+below hold from F+1: nothing that the block takes at F outlives the reset,
+and a register-port read made at F+1 returns data that is not specified. Let E0 be the
+first ``clk`` edge that samples ``rst_n`` high again. The core leaves reset at
+edge E4: edge E4 is the first at which the core can take a transfer. The
+counters of mesh-granted credits leave reset earlier: a pulse on
+``mesh_rsp_credit`` or ``mesh_bnc_credit`` is counted if it is sampled at edge
+E2 or later. Pulses sampled before E2 are lost.
 
 The core reset clears every tracker entry, every buffer, the egress queue, all
 credits, the range registers, ``RANGE_ENABLE``, ``CONTROL`` and
 ``DROP_COUNT``. The decoder's dispatch credits are set to 128 for each bank
-(every entry free), so every field of ``TRACKER_OCCUPANCY`` reads 0. It does not clear the home map. From edge F+4 to edge E4 the
-block drives ``mesh_req_credit``, ``mesh_bnc_valid``, ``mesh_rsp_valid``,
-``link_req_valid`` and ``link_cpl_ready`` low and takes no transfer. Transfers
-between edges F+1 and F+3 may be taken and are then lost with the rest of the
-state. The mesh stop and the link layer must therefore treat the falling
-``rst_n`` as the end of every transfer and credit: the mesh stop drops the
-ingress credits it holds, and grants its return and bounce credits again from
-edge E2.
+(every entry free), so every field of ``TRACKER_OCCUPANCY`` reads 0. It does
+not clear the home map.
+
+What each port shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - from the fall of ``rst_n`` to edge E4
+   * - ``link_cpl_ready``
+     - low from the fall, so no completion is taken at edge F or later
+   * - ``mesh_req_credit``, ``mesh_bnc_valid``, ``mesh_rsp_valid``,
+       ``link_req_valid``
+     - hold the value of the last edge before the fall until edge F, then
+       low. A credit, bounce, response or link flit that the block presented
+       before the fall may still be taken at edge F, and the block then
+       forgets it.
+   * - ``mesh_req_valid`` with its flit
+     - a flit sampled at edge F or later is dropped, and counts against no
+       credit
+   * - ``mesh_rsp_credit``, ``mesh_bnc_credit``
+     - pulses sampled before edge E2 are lost
+   * - register port
+     - unchanged by the core reset (below)
+
+The mesh stop and the link layer must therefore treat the falling ``rst_n`` as
+the end of every transfer and credit: the mesh stop drops the ingress
+credits it holds, and grants its return and bounce credits again from edge
+E2.
 
 Requests that were outstanding on the link when the core reset began are
 forgotten by the block. Their completions may still arrive. While
@@ -642,11 +679,14 @@ entry, and a new request to a line could go on the link while a request to
 that line from before the reset is still outstanding.
 
 The core reset does not reset the register port's handshake. It only holds
-off the start of an access: a request seen while the core is in reset is made
-once the core leaves reset. An access that has started when the core reset
-begins still completes with ``cfg_ack``. If it writes a register that the core
-reset clears, the write is lost, and its read data is not specified. A write
-to the home map that overlaps the core reset may or may not land.
+off the start of an access: the ``clk`` half sees the core reset through its
+own two-flop synchronizer, so an access can still start at edges F and F+1,
+and a request seen later while the core is in reset is made two edges after
+the core leaves reset. An access that has started when the core reset begins
+still completes with ``cfg_ack``. If it writes a register that the core reset
+clears, the write is lost, and its read data is not specified. A write to the
+home map that overlaps the core reset lands, because the home map is not
+reset and the register port's accesses to it are not cut.
 
 Register-port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,17 +709,37 @@ Both resets together
 Each behaves as above. After both have ended, the core needs ``INGRESS_ENABLE``
 set again and the registers written again.
 
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.4 the core reset is synchronized at both ends. With F
+as above, the block is in core reset from edge F+4 on, transfers between
+edges F+1 and F+3 may be taken and are then lost, and ``link_cpl_ready``
+falls at F+4. Before F+4 the header stores' enables come from registers
+that the reset has not yet cleared, so from a random power-up state a store
+can be read and written at one address at one of the first edges, and the
+block's first state is then not defined. A chip-level simulation of those
+releases from a random start must hold ``rst_n`` low from time 0 and judge
+no memory check before F+4. Release timing, the register-port reset and the
+test-mode edges are the same in every release.
+
 Test ports
 ----------
 
 In scan shift mode ``test_mode`` is 1, ``scan_en`` is 1 and both clocks run at
-10 ns. Every register is then on one of the 40 scan chains. The chains and
+10 ns. Every register is then on one of the 40 scan chains, except in release
+1.5 the four registers of the core reset's synchronizer and pipeline
+(``u_reset.u_core_sync.meta``, ``u_reset.u_core_sync.q``,
+``u_reset.rst_partition`` and ``u_reset.rst_core``), which have no scan twin.
+The tester must hold ``rst_n`` and ``cfg_rst_n`` at one level through every
+shift. The chains and
 their lengths are given in the specification.
 
 While ``test_mode`` is 1 each reset comes straight from its pin, past the
 synchronizers, so that a tester controls it. With ``scan_en`` at 0 the block
-then works as in functional mode, except for the reset edges: the core is in
-reset from edge F+2 and leaves it at edge E2, mesh credits are counted from
+then works as in functional mode, except for the reset edges: the pin sets
+the core reset at once (in releases 1.0 to 1.4 the core is in reset from
+edge F+2), the core leaves reset at edge E2, mesh credits are counted from
 edge E0, and the register port's halves follow ``cfg_rst_n`` at the first
 edge of their own clock that samples it.
 

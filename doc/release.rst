@@ -1,5 +1,118 @@
-Knifefish-HRT release 1.4
+Knifefish-HRT release 1.5
 =========================
+
+Release 1.5 is commit 9b0350e, signed off level by level (below); the one ``make signoff`` of a clean checkout that the release needs is still to run. It is release 1.4 (950 MHz, spare cells,
+the wider end margins of review row R4-1) with the reset fix of review row
+R4-11, synthesized and laid out again at both levels. Release 1.4 (commit
+418adc3) is superseded and was never signed off. It still rebuilds from its
+own commit. Releases 1.0 to 1.3 keep their sources, scripts and databases,
+and carry R4-11 (Open points).
+
+What changed
+------------
+
+* RTL, as a patch on release 1.1's sources (``eco/reset_1_5.patch``, applied
+  by make to a copy under ``build/release_1_5/``). The core reset asserts at
+  once when ``rst_n`` falls: the pin clears both flops of its synchronizer,
+  whose output sets ``rst_partition`` and ``rst_core``, and release is on
+  ``clk`` edges as before (the core leaves reset at E4). The header stores'
+  and the link queue's enables are held off while their reset is high, and
+  ``link_cpl_ready`` drops with the reset. The egress pick and the register
+  port's ``clk`` half read the core reset through two-flop synchronizers of
+  their own, so the home map and the handshake change only just after an
+  edge. The register-port reset is unchanged.
+* Four registers leave the scan chains: ``u_reset.u_core_sync.meta`` and
+  ``.q``, ``u_reset.rst_partition`` and ``u_reset.rst_core``, on the kit's
+  only flop with an asynchronous set and clear (DFFASRHQNx1), which has no
+  scan twin. Release 1.5's top allows that cell in its own settings
+  (``flow/knifefish_hrt_950_spares/cells.tcl``, read by synthesis through a
+  new setting and by every layout stage), the scan swap leaves the listed
+  masters alone, and the census and the floorplan check fail on any other
+  register off the chains. The specification lists the test coverage it
+  costs (Release 1.5, Registers off the chains).
+* Constraints: ``constraints/knifefish_hrt_1_5.sdc`` sources the locked 950
+  MHz constraints and lifts one check, the removal of the synchronizer's
+  clear from the pin in scan shift, where the tester holds ``rst_n``. The
+  partition keeps the locked 950 MHz constraints.
+* Testbench, as a patch (``eco/tests_1_5.patch``): the core reset at every
+  phase of the cycle in mid-traffic, ``link_cpl_ready`` and the outputs in
+  reset, writes and both resets across every ``cfg_clk`` cycle of a write,
+  ``rst_n`` falling before the first edge so that the simulated clear acts
+  as in silicon, and checks of the memory enables bound into the RTL.
+* Layout: both levels by release 1.4's stage scripts and spare step. The
+  top gains one spare cluster beside the range compares (23 clusters, 483
+  cells), the partition's ECO holds every end to 4 ps of hold and the
+  top's to 8 ps.
+* Checks: the RTL survey of 64 random starts must pass every start; 16
+  random starts of both final netlists together in the four-state
+  simulator; recovery and removal of the reset registers at SS and FF in
+  both modes; the floorplan check's list of registers off the chains.
+* A fresh review (rows R5-1 to R5-6) found the home map's pins moving within
+  a cycle at a core reset, the asynchronous ``link_cpl_ready``, the
+  testbench's first edge from a random start, and text out of step; each
+  has its fix or its reason.
+* Hand-off: ``make handoff-1.5`` (``make handoff-1.4`` is retired with
+  release 1.4).
+
+Sign-off
+--------
+
+Both release 1.5 configurations were built in the main build from the
+sources of commit 9b0350e and signed off one at a time with ``--record``
+(run X): ``hrt_tracker_950_spares`` SIGNOFF PASS (29 checks passed, setup
++51.4 ps, hold +10.8 ps) and ``knifefish_hrt_950_spares`` SIGNOFF PASS (30
+passed, setup +62.0 ps, hold +6.1 ps). signoff/pending is empty. The
+project's own checks passed on the same databases: flat timing (+56.5 ps
+setup, +8.2 ps hold, every register timed in both modes), the census
+(16,878 instances, 380 hold buffers, 82 on scan paths, 4 registers off the
+chains, 483 spares apart), the spare checks and their bad case, the
+netlist targets, the floorplan checks, the scan shift through every chain,
+the equivalence of both final netlists with the patched RTL, the recovery
+and removal report of the reset registers, the RTL survey (0 of 64 starts
+stop), the 16 random starts of both final netlists and the trial of the
+worked fixes.
+
+Not yet run: one ``make signoff`` of a clean checkout, which was started
+and stopped after its first two configurations (``hrt_tracker`` and
+``knifefish_hrt``, both SIGNOFF PASS), ``signoff run --release`` of the two
+release 1.5 configurations, ``make handoff-1.5`` and the 850 MHz timing of
+release 1.5. Until they have run, release 1.5 is not handed off. CI passed
+on a clean checkout of 9b0350e with an empty home folder (36 minutes 43
+seconds, with the sign-offs running beside it).
+
+Open points and estimates
+-------------------------
+
+* ``link_cpl_ready`` is the one output that changes between edges: it falls
+  as ``rst_n`` falls, so that the port takes no completion in the cycle in
+  which the reset asserts. A link layer that runs on while the block is in
+  core reset must treat it as asynchronous then (review row R5-2).
+* Every other port may still complete a transfer that the block presented
+  before ``rst_n`` fell at edge F, which the block then forgets, as the
+  interface states.
+* Four registers are off the chains. Scan neither loads nor observes them,
+  and the faults of their D inputs are left to functional tests of the
+  reset.
+* The mutants that remove only one of a store's or the queue's two enable
+  hold-offs change no port and trip no memory model: a read or a write alone
+  in reset is harmless. They are caught only by the checks bound into the
+  RTL, which the netlists' runs do not read.
+* The limit compare's worked fix keeps +29.0 ps of setup on placement
+  estimates with the specification's mapping, and +17.5 ps with the second
+  mapping, 2.5 ps short of the +20 ps aim (review row R4-2).
+* The test engineer's later additions to the bench and the mutant runner
+  are not in the project yet (run record X).
+* Releases 1.0 to 1.3 carry R4-11: from a random power-up state a header
+  store can be read and written at one address before the reset has acted,
+  and the memory model stops on that (5 of 64 random starts of their RTL,
+  run W2). A chip-level simulation of those releases must hold ``rst_n`` low
+  from time 0 and judge no memory check before F+4 (Knifefish-HRT
+  integration notes).
+* Release 1.4's open points on the partition's and the top's margins
+  against release 1.3 stand, with release 1.5's figures in run record X.
+
+Release 1.4
+-----------
 
 Release 1.4 is commit 418adc3. It is release 1.3 laid out again with spare
 cells in the base layers of both levels, so that a small fix after tapeout
@@ -17,8 +130,8 @@ the worked fixes (one of ``make signoff``'s own checks), and
 a survey of random starts with a candidate fix of the open item R4-11,
 applied to a copy of the sources only.
 
-What changed
-------------
+What changed in release 1.4
+---------------------------
 
 * Spare cells: clusters of 21 cells (two INVx2, NAND2x1, two NOR2x1,
   AND2x2, two OR2x2, AND3x1, two AND4x1, OR4x1, AND5x1, AO21x1, OAI21x1 and
@@ -58,8 +171,8 @@ What changed
 * Hand-off: ``make handoff-1.4`` builds release 1.4's views and a table of
   every spare of each level, each read back and listed in the manifest.
 
-Sign-off
---------
+Sign-off of release 1.4
+-----------------------
 
 From a clean checkout of the release commit, one ``make signoff`` rebuilt
 every level of the eight configurations and ran their sign-off and the
@@ -109,8 +222,8 @@ the spare checks of both levels and the check's own bad case, the trial of
 the worked fixes (run V2), the four-state and random-start runs of the
 patched testbench at 1.052 ns, and the pictures.
 
-Open points and estimates
--------------------------
+Open points of release 1.4
+--------------------------
 
 * Every gate-level run of the partition's final netlist from the sign-off's
   third random start stops at the first clock edge on the memory model's

@@ -38,7 +38,9 @@ Clocks and modes
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` (scan shift), ``test_mode`` and ``scan_en`` are 1 and both clocks run
 at 10 ns. Every register uses a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one.
+has an asynchronous one. From release 1.5 the four registers of the core
+reset's synchronizer and pipeline are the exception, off the chains (Release
+1.5: reset fix).
 
 Units
 -----
@@ -393,7 +395,10 @@ Resets
 ------
 
 ``rst_n`` goes through a two-flop synchronizer on ``clk`` (the early reset)
-and then through a pipeline of two more registers. The first pipeline stage
+and then through a pipeline of two more registers. From release 1.5 the pin
+clears the synchronizer and sets the two pipeline registers at once, so the
+reset asserts between edges and is still released on ``clk`` edges (Release
+1.5: reset fix). The first pipeline stage
 drives the partitions' ``rst`` ports, which register it once more, and the
 second is the top's core reset, so top and partitions leave reset at the same
 edge. The counters of credits that the mesh grants (return and bounce) and
@@ -413,6 +418,21 @@ two-flop synchronizer (a pulse must be seen at least once for sure, and is
 then held by the pipeline) and leaves every synchronous reset at least one
 active edge. A pulse of 4 ``cfg_clk`` edges is about 34 ``clk`` edges in
 ``func``, so the ``clk`` half of the handshake is also reset.
+
+In release 1.5 the core reset's clear acts on any clean pulse that reaches
+the synchronizer's clear pins, and the pipeline then holds ``rst_core`` high
+over the edges E0 to E3 after the pin rises (``rst_partition`` over E0 to
+E2, and the partitions' own register one edge later). So even a clean pulse
+shorter than a cycle gives every synchronous reset of the core at least
+three active edges, and the two-flop copies of the core reset in the egress
+pick and the register port see it. A runt, a pulse too short for the clear
+pins to take, can leave the synchronizer's output undecided and set
+``rst_core`` without ``rst_partition``, which would reset the top and not
+the partitions. The pin must therefore be free of runts, and we keep the
+minimum at 4 ``clk`` edges, which is far longer than any clear pin needs, so
+that one reset controller on the chip serves every release and the
+testbench's runs at the minimum length stay valid for all of them. The
+register-port reset is unchanged in release 1.5, and so is its minimum.
 
 Credit loops
 ------------
@@ -1337,3 +1357,185 @@ Targets
    * - power of the sustained workload at TT, spares' own share, static IR
        drop of both levels
      - stated against run S's 92.39 mW, no limit
+
+Release 1.5: reset fix
+----------------------
+
+Release 1.5 is release 1.4 (950 MHz, spare cells, the wider end margins of
+review row R4-1) with the reset fix of review row R4-11, synthesized and
+laid out again at both levels. Release 1.4 is superseded and was never
+signed off. The levels keep their names, ``hrt_tracker_950_spares`` and
+``knifefish_hrt_950_spares``, and the sign-off still holds ports, pin shapes,
+pin order and outline to release 1.3's routed DEF, so chip integration keeps
+release 1.3's LEF.
+
+The fault
+~~~~~~~~~
+
+In releases 1.0 to 1.4 every register from ``rst_n`` to the header stores is
+reset synchronously. From a random start state the store enables come from
+registers that the reset has not yet cleared, and for the first three
+``clk`` edges a store can be read and written at one address. The memory
+model stops on that, and the macro's read data is then undefined. Run W2
+found it from 5 of 64 random starts of the RTL. Holding the enables off with
+the tracker's registered reset cannot help, since that register is itself
+random until the reset has reached it.
+
+Design
+~~~~~~
+
+The core reset is now asserted at once and released on ``clk`` edges, the
+usual scheme for a reset that must act before the clock has run:
+
+* ``rst_n`` clears both flops of its synchronizer (``hrt_reset_sync``)
+  directly, so ``rst_n_synced`` falls with the pin. Release still takes two
+  ``clk`` edges.
+* ``rst_partition`` and ``rst_core`` are set by ``rst_n_synced`` (by the pin
+  in ``test_mode``), so both rise with the pin and fall on ``clk`` edges as
+  before. Their set pins are released by a flop on ``clk``, so recovery and
+  removal there are ordinary timed checks.
+* Each tracker holds both enables of each header store off while its ``rst``
+  input is high, and the link queue holds both enables of its macros off
+  while its reset is high. These gates act from the moment the reset
+  asserts, before any register has been cleared.
+* The egress pick drives the home map's enable and address, and the home
+  map must keep its contents through a core reset. The pick therefore reads
+  the core reset through a two-flop synchronizer of its own
+  (``u_egress.u_core_reset_sync``), so the home map's pins change only just
+  after an edge. A pick may go on for two edges into the reset. It only
+  reads the home map, and everything else that it loads is cleared.
+* The ``clk`` half of the register port keeps running through a core reset,
+  so it must not see the core reset change between edges. It reads the core
+  reset through a two-flop synchronizer of its own
+  (``u_regport.u_core_reset_sync``) for the start of an access and for
+  ``core_reset_seen``.
+* ``link_cpl_ready`` is the ready register ANDed with the inverse of
+  ``rst_partition``, at the top, so that the completion port takes no
+  completion in the cycle in which the reset asserts. It is the one output
+  that changes between edges, and only when ``rst_n`` falls (review row
+  R5-2). The ready register keeps its name, ``u_return.link_cpl_ready``.
+
+The register-port reset is unchanged. It resets only the handshake, which
+holds no memory enable, so its synchronous assertion two ``cfg_clk`` edges
+after the pin is still enough. The register port's home-map accesses are
+deliberately not cut between edges: ``map_request`` also stops the core's
+lookup, and cutting it between edges would change the core's grant within a
+cycle while the core runs. From a random start the register port, and the
+pick for its first two edges, may therefore read or write one random
+home-map word before the resets have acted. That is harmless, because the
+home map has no defined content until software writes it, and it has no
+read-and-write hazard.
+
+We chose this over a reset that is asserted by a gate from the pin and
+released by ordinary scan flops, which would have kept every register on a
+chain. With a gate, a pulse on ``rst_n`` shorter than the synchronizer's two
+edges releases the reset again at the end of the pulse, between edges, and
+only a second gate on the synchronizer's first stage could prevent that,
+which the crossing rules forbid. The asynchronously cleared synchronizer
+extends any pulse to a clean release. Its cost is four registers off the
+chains.
+
+Registers off the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's only flop with an asynchronous set or clear (DFFASRHQNx1) has no
+scan twin, and the platform's cell list keeps it out for that reason.
+Release 1.5's top allows it for synthesis and layout in a setting of its own
+(``flow/knifefish_hrt_950_spares/cells.tcl``), and the scan swap leaves it
+alone. Exactly four registers use it, and the census fails on any other
+register off the chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - register
+     - use
+   * - ``u_reset.u_core_sync.meta``
+     - first stage of the core reset's synchronizer, cleared by ``rst_n``
+   * - ``u_reset.u_core_sync.q``
+     - second stage (``rst_n_synced``), cleared by ``rst_n``
+   * - ``u_reset.rst_partition``
+     - partitions' reset, set by ``rst_n_synced`` (the pin in ``test_mode``)
+   * - ``u_reset.rst_core``
+     - top's core reset, set likewise
+
+Test coverage lost: scan can neither load nor observe these four registers.
+In ``test_mode`` the synchronizer is bypassed as before (``rst_early``
+follows the pin), and the pin sets ``rst_partition`` and ``rst_core`` at
+once, so the tester still controls every reset. What is not tested by scan
+is the synchronizer's own data path (its D inputs are tied high) and the D
+inputs of the two pipeline registers, whose stuck-at faults are seen only
+by functional tests of the reset. The chains keep their count.
+
+Timing of the reset
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - path
+     - how it is timed
+   * - ``rst_n`` to the synchronizer's clear pins
+     - functional mode: the 950 MHz constraints' maximum delay from the pin
+       (421 + 1,052 ps) bounds the recovery check, and their false hold path
+       lifts removal, because the synchronizer takes the release
+       asynchronously by design. Shift mode: recovery is timed against the
+       pin's 4 ns budget, and removal is lifted by release 1.5's own
+       constraint (``constraints/knifefish_hrt_1_5.sdc``), because the
+       tester holds ``rst_n`` at one level through the shift.
+   * - ``rst_n_synced`` to the set pins of ``rst_partition`` and ``rst_core``
+     - recovery and removal against ``clk`` at SS and FF, no exception. In
+       shift mode the pin drives them through the ``test_mode`` gate and is
+       timed against its 4 ns budget.
+   * - ``rst_n`` through the ``test_mode`` gate (the consensus term that
+       synthesis keeps in functional mode)
+     - bounded by the same maximum delay, as in every earlier release
+   * - assertion through the clear and set arcs to the registers' D pins,
+       the header stores' and link queue's enables and ``link_cpl_ready``
+     - not timed. The assertion is asynchronous by nature: a register whose D
+       changes too close to the first edge takes the reset at the next one,
+       and the reset is held for at least three more edges (Resets). These
+       memories' contents do not outlive the reset, so a read or write that
+       the falling enable spoils at edge F does no harm.
+   * - release of ``rst_partition`` and ``rst_core`` to the core's registers
+     - ordinary setup and hold on ``clk``, as before
+   * - ``rst_core`` into the egress pick's and the register port's own
+       synchronizers
+     - same clock, timed as an ordinary path. The synchronizers guard against
+       the asynchronous assertion, which no timing check can see, so that
+       the home map's pins and the register port's handshake change only
+       just after an edge.
+
+The crossing check lists ``rst_n`` into ``u_reset.u_core_sync.meta`` under
+the reset scheme, as before. Release 1.5's own entries add the clear of
+``u_reset.u_core_sync.q`` and the consensus term to ``u_reset.rst_core``
+(beside ``u_reset.rst_partition`` in the shared test-mode entry), both taken
+on their written reasons.
+
+Targets
+~~~~~~~
+
+Release 1.5 keeps release 1.4's targets (above) and adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - random starts of the RTL, every assertion kept
+     - 0 of 64 stop (``make survey-random-start``)
+   * - random starts of both final netlists in the four-state simulator
+     - at least 16, every one passing
+   * - recovery and removal of the reset registers' set and clear pins, SS
+       and FF, both modes
+     - at least 0 where timed, stated in run record X
+   * - registers off the chains
+     - the four of the table above, no other (census and floorplan check)
+   * - worked fixes on the routed top (``make trial-spares``)
+     - setup at SS at least +20 ps through each fix, hold at FF at least 0
+   * - sign-off hold of both levels
+     - at least 0, stated; the ECO holds every end to a floor (4 ps in the
+       partition, 8 ps in the top)
+

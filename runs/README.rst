@@ -548,9 +548,72 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - every gate-level run passes at both levels; FAIL only on the locked
        RTL, the stale pending row, the new reset's crossing entries and the
        recorded figures
+   * - X1
+     - both, release 1.5
+     - first layout with the reset fix; the ready gate in the return module
+     - routed, partition sign-off
+     - partition +51.4 (sign-off), top +65.5 (flow)
+     - 0
+     - partition +10.8 (sign-off), top +4.1 (flow)
+     -
+     - 0
+     - partition SIGNOFF FAIL only on the stale pending row (removed); limit fix +13.2 ps, second mapping -1.5 ps
+   * - X2
+     - top
+     - two more spare clusters beside the compares
+     - routed
+     - +15.0 (flow; -17.6 estimated, the reset pin through two hold buffers)
+     - 0
+     - +10.2
+     -
+     - 0
+     - limit fix +74.1 ps; spares 3.03%, over 3%
+   * - X3
+     - top
+     - shift-mode removal of the synchronizer clear lifted; no hold buffer on rst_n
+     - routed, sign-off stopped
+     - +85.7 (flow)
+     - 0
+     - +4.3 (flow)
+     -
+     - 0
+     - crossings failed: three unlisted reset paths and one stale entry
+   * - X4
+     - top
+     - ready gate at the top; one cluster less (483 spares, 2.94%); crossing entries
+     - routed, sign-off stopped
+     - +68.6 (flow)
+     - 0
+     - -1.2 (sign-off, home map write data at FF)
+     -
+     - 0
+     - one crossing entry of the wrong scheme
+   * - X5
+     - top
+     - review fixes: egress pick on its own reset copy; ready gate dropped for a trial; ECO hold floor 8 ps
+     - routed, sign-off (not recorded)
+     - +77.8 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     -
+     - 0
+     - FAIL only on levels (stale partition report) and record
+   * - X
+     - both, release 1.5
+     - ready gate restored; release 1.5 at commit 9b0350e
+     - routed, sign-off of each level with --record
+     - partition +51.4, top +62.0 (sign-off); flat +56.5
+     - 0
+     - partition +10.8, top +6.1 (sign-off); flat +8.2
+     -
+     - 0
+     - SIGNOFF PASS at both levels (29 and 30 checks); own checks passed; clean make signoff not yet run
 
 Records
 -------
+
+* ``knifefish_hrt/x_release_1_5.rst``: X1 to X5 and X, release 1.5 (the reset
+  fix), its design choice, trials and sign-off.
 
 * ``hrt_tracker/p1_first_synthesis.rst``: P1 and P2, the cell count and the
   choice of 128 entries.

@@ -32,18 +32,18 @@ hrt_tracker_950,wire_length_um,160800
 hrt_tracker_950_spares,bench_completion_latency_cycles,6
 hrt_tracker_950_spares,bench_completions_per_cycle,0.9993
 hrt_tracker_950_spares,bench_requests_per_cycle,1
-hrt_tracker_950_spares,cell_area_um2,4214.71
+hrt_tracker_950_spares,cell_area_um2,4237.2
 hrt_tracker_950_spares,core_area_um2,7994.51
 hrt_tracker_950_spares,die_area_um2,8189.88
 hrt_tracker_950_spares,excepted_endpoints,0
 hrt_tracker_950_spares,exceptions,1
-hrt_tracker_950_spares,hold_slack_ns,0.010225
+hrt_tracker_950_spares,hold_slack_ns,0.010845
 hrt_tracker_950_spares,period_ns,1.052
-hrt_tracker_950_spares,power_mw,17.4303
-hrt_tracker_950_spares,setup_slack_ns,0.055781
-hrt_tracker_950_spares,synth_cells,21109
+hrt_tracker_950_spares,power_mw,17.4441
+hrt_tracker_950_spares,setup_slack_ns,0.051361
+hrt_tracker_950_spares,synth_cells,21194
 hrt_tracker_950_spares,timed_endpoints,32578
-hrt_tracker_950_spares,wire_length_um,162008
+hrt_tracker_950_spares,wire_length_um,162137
 knifefish_hrt,bench_completion_latency_cycles,6
 knifefish_hrt,bench_completions_per_cycle,0.9996
 knifefish_hrt,bench_requests_per_cycle,1
@@ -79,19 +79,19 @@ knifefish_hrt_950,wire_length_um,276095
 knifefish_hrt_950_spares,bench_completion_latency_cycles,6
 knifefish_hrt_950_spares,bench_completions_per_cycle,0.9993
 knifefish_hrt_950_spares,bench_requests_per_cycle,1
-knifefish_hrt_950_spares,cell_area_um2,3457.79
+knifefish_hrt_950_spares,cell_area_um2,3458.81
 knifefish_hrt_950_spares,core_area_um2,44315.1
 knifefish_hrt_950_spares,die_area_um2,44315.1
-knifefish_hrt_950_spares,excepted_endpoints,540
-knifefish_hrt_950_spares,exceptions,12
-knifefish_hrt_950_spares,hold_slack_ns,0.001058
+knifefish_hrt_950_spares,excepted_endpoints,548
+knifefish_hrt_950_spares,exceptions,13
+knifefish_hrt_950_spares,hold_slack_ns,0.00608
 knifefish_hrt_950_spares,max_delays_ns,17.577
 knifefish_hrt_950_spares,period_ns,1.052
-knifefish_hrt_950_spares,power_mw,93.1363
-knifefish_hrt_950_spares,setup_slack_ns,0.066272
-knifefish_hrt_950_spares,synth_cells,13473
-knifefish_hrt_950_spares,timed_endpoints,25432
-knifefish_hrt_950_spares,wire_length_um,284242
+knifefish_hrt_950_spares,power_mw,93.3553
+knifefish_hrt_950_spares,setup_slack_ns,0.062036
+knifefish_hrt_950_spares,synth_cells,13472
+knifefish_hrt_950_spares,timed_endpoints,25446
+knifefish_hrt_950_spares,wire_length_um,279661
 knifefish_hrt_eco1,bench_completion_latency_cycles,6
 knifefish_hrt_eco1,bench_completions_per_cycle,0.9996
 knifefish_hrt_eco1,bench_requests_per_cycle,1

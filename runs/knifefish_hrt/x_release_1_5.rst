@@ -1,0 +1,197 @@
+X: release 1.5, the reset fix on the spare-cell base
+====================================================
+
+Release 1.4 was not signed off: from one of the sign-off's random starts the
+partition's gate-level runs stopped on the header store's read-and-write
+check before the core reset had acted (review row R4-11), and run W2 showed
+the RTL of releases 1.1 to 1.4 doing so from 5 of 64 random starts. Release
+1.5 asserts the core reset at once and holds the memory enables off while
+it is high (Knifefish-HRT specification, Release 1.5). The change is
+``eco/reset_1_5.patch`` with the testbench's ``eco/tests_1_5.patch``, both
+applied to a copy of release 1.1's sources. Runs X1 to X5 are the trials
+in the main build, on 4 threads a stage; run X is one ``make signoff`` of a
+clean checkout of the release commit.
+
+Design choice
+-------------
+
+We took run W3's candidate, with its pipeline registers set by the
+synchronizer's output rather than by the pin, so that their release is an
+ordinary recovery and removal check on ``clk``. A reset asserted by a gate
+from the pin and released by scan flops would keep every register on a
+chain, but a pulse shorter than the synchronizer's latency would then end
+the reset between edges. The register-port reset stays synchronous: it
+holds no memory enable, and making it asynchronous would have let its
+assertion reach the running core's grant and status logic within a cycle.
+On the first RTL the 64-start survey gave 64 passes, and the twelve runs
+passed in both simulators, apart from ``test_mode`` while the set came from
+the synchronizer alone. In ``test_mode`` the pin now sets the registers
+through a gate, which keeps the test-mode edges of every earlier release.
+
+X1: first layout of both levels
+-------------------------------
+
+The partition, synthesized from the patched tracker (21,194 cells), routed
+with setup +47.2 ps and hold +11.2 ps on the flow's extraction. Its whole
+sign-off failed only on the pending row of R4-11, which now had nothing
+under it (every gate-level run passed), so the row was removed: setup
++51.4 ps, hold +10.8 ps, 29 checks passed. The top routed at +65.5 ps and
++4.1 ps, with the four reset registers on DFFASRHQNx1 and off the chains.
+The trial of the worked fixes failed: the limit compare kept +13.2 ps with
+its first mapping and -1.5 ps with its second, since its 16 OR gates came
+from clusters up to 30 um away and ``line[0]``'s net rose from 26.4 to
+39.7 fF.
+
+X2 and X3: the clusters beside the compares, and the reset pin's hold
+---------------------------------------------------------------------
+
+Two more clusters at (247, 57) and (238, 60) put twelve OR-capable spares
+within 10 um of the compares, and the limit fix kept +74.1 ps and +66.8 ps
+(X2). But the spares then made 3.03% of the top's instances (504 of
+16,615), over the 3% bound, and the design's worst path on placement
+estimates was -17.6 ps (+15.0 ps extracted): ``rst_n`` to
+``u_return.credits[0]`` through the test-mode gate, slowed by two hold
+buffers (105 ps) on the pin. Shift-mode hold repair had put them there for
+the removal check of the synchronizer's clear, which still missed by 18 ps
+at FF:
+
+.. code-block:: text
+
+   u_reset.u_core_sync.meta$_DFF_PN0_/RESETN  329.58  311.41  -18.17 (VIOLATED)
+
+The tester holds ``rst_n`` through a shift, so release 1.5's constraints
+lift that one check in shift mode (``constraints/knifefish_hrt_1_5.sdc``).
+With it (X3) the pin carries no hold buffer, the design's worst estimate
+rose to +90.2 ps, and the top's whole sign-off passed every check up to
+``gatesim`` (24 of 24) but ``crossings``: ``rst_n`` to the synchronizer's
+second flop and to ``rst_core``'s set were unlisted, and the renamed ready
+register left the shared entry for ``u_return.link_cpl_ready`` without a
+match.
+
+X4 and X5: the gate at the top, one cluster less, the review's fixes
+--------------------------------------------------------------------
+
+X4 moved the ready gate to the top, so the ready register kept its name,
+and dropped the cluster at (238, 60) (483 spares, 2.94%). Its sign-off read
+hold -1.2 ps at FF into the home map's write data, where the flow's ECO had
+held every end to its 4 ps floor (the gap of run S6, 3.3 ps, had grown),
+and a crossing entry that named the synchronizer's second flop as a
+synchronizer of its own failed, since that flop feeds the reset's loads.
+The fresh review then found the home map's enable and address moving
+within a cycle at a core reset (R5-1) and the asynchronous ready (R5-2).
+X5 gave the egress pick its own copy of the core reset, dropped the ready
+gate for a trial, raised the top's ECO floor to 8 ps and listed the two
+reset paths as ``other`` with their reasons. Its whole sign-off failed only
+on ``levels`` (the partition's report, older than the RTL) and ``record``
+(one more exception): setup +77.8 ps, hold +5.1 ps, 93.24 mW, wire
+279,050 um, 29 checks passed. The ready gate was then put back (R5-2),
+which makes the release.
+
+X: the release run
+------------------
+
+Both levels were built from commit 9b0350e's sources in the main build
+(the partition's final netlist equal, byte for byte, to X1's), and each had
+one whole sign-off with ``--record``. The own checks ran on the same
+databases. One ``make signoff`` of a clean checkout was started on commit
+df9aef0 and stopped after its first two configurations (both SIGNOFF
+PASS), since at the machine's load that day it would have ended after the
+time this work had; it is still to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (V)
+     - release 1.5 (X)
+   * - sign-off verdicts
+     - OPEN, OPEN
+     - partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (30 passed)
+   * - partition setup, hold (sign-off)
+     - +55.8 ps, +10.2 ps
+     - +51.4 ps, +10.8 ps
+   * - top setup, hold (sign-off)
+     - +66.3 ps, +1.1 ps
+     - +62.0 ps, +6.1 ps
+   * - flat setup at SS ``func``; hold, worst of SS and FF in both modes;
+       registers timed
+     - +58.6 ps; +3.3 ps; 30,933 of 30,933
+     - +56.5 ps; +8.2 ps; 30,939 of 30,939
+   * - removal of ``rst_partition``'s and ``rst_core``'s set, released from
+       the synchronizer, ``func``
+     - none
+     - SS +130.6 and +131.3 ps, FF +52.9 and +53.7 ps
+   * - recovery there, worst path (from ``rst_n`` through the test-mode
+       gate, bounded by the pin's maximum delay)
+     - none
+     - SS +418.6 ps, FF +698.1 ps
+   * - recovery of the synchronizer's clear from the pin; removal
+     - none
+     - ``func`` SS +638.6 ps, FF +811.0 ps; shift +5,924.8 ps; removal lifted
+       by design (``func``) and by release 1.5's constraint (shift)
+   * - top instances by kind (census), without fill and taps
+     - 13,624 logic, 820 clock, 263 hold (34 on scan), 2,309 repair,
+       7 macros: 17,023; and 462 spares
+     - 13,616 logic, 4 off the chains, 846 clock, 380 hold (82 on scan),
+       2,025 repair, 7 macros: 16,878; and 483 spares
+   * - spare share and reach
+     - partition 1.40%, 20.8 um; top 2.71%, 24.9 um
+     - partition 1.39%, 20.7 um; top 2.86%, 25.2 um
+   * - SLVT share, partition and top, spares counted
+     - 1.2%, 7.4%
+     - 0.9%, 8.0%
+   * - power of the sustained workload at TT (sign-off)
+     - 93.14 mW (partition 17.43)
+     - 93.36 mW (partition 17.44)
+   * - static IR drop, top VDD and VSS; partition
+     - 0.92%, 1.76%; 0.75%
+     - 0.91%, 1.77%; 0.75%
+   * - wire, top and partition
+     - 284,242 um, 162,008 um
+     - 279,661 um, 162,137 um
+   * - clock skew of the top's registers, port skew; partition's skew
+     - 64.4 ps, 19.9 ps; 21.8 ps
+     - 61.1 ps, 14.7 ps; 19.6 ps
+   * - worked fixes (``make trial-spares``, setup at SS through the fix,
+       placement estimates)
+     - busy +123.6, limit +2.8, credit +403.6 ps (V2)
+     - busy +239.5, limit +29.0 (second mapping +17.5), credit +392.8 ps;
+       hold at FF at least +27.9 ps
+   * - random starts: RTL survey; both final netlists
+     - 5 of 64 stop (W2); not run
+     - 0 of 64 stop; 16 of 16 pass (``test=cfg_reset``)
+
+Other own checks on these databases passed: the census with release 1.2's
+limits and the four registers off the chains, the spare checks of both
+levels and the check's bad case, the netlist targets, the floorplan checks
+(the four reset registers listed), the scan shift through 8 and 40 chains,
+the equivalence of both final netlists with the patched RTL, the twelve
+runs in both simulators and the random starts of the RTL bench. The
+pictures with the spare clusters framed are
+``runs/pictures/hrt_tracker_1_5_spares.png`` and
+``runs/pictures/knifefish_hrt_1_5_spares.png``.
+
+.. image:: ../pictures/knifefish_hrt_1_5_spares.png
+   :alt: release 1.5's routed top with its spare clusters framed
+
+
+What was not run or not checked
+-------------------------------
+
+* The worked fixes were made in memory on placement estimates, not routed.
+* The review's monitored runs (memory pins and outputs at ``rst_n`` 20 ps
+  before an edge) ran in the reviewer's copy of the bench, not in the
+  project's.
+* ``make handoff-1.5``, release 1.5's timing under the 850 MHz constraints
+  (``make timing-1.5-at-850``) and the clean ``make signoff`` were not run.
+* The test engineer's hand-made mutants (a to l) ran on a later version of
+  the bench than the one committed, with the checks bound into the RTL: 11
+  of 12 killed, the survivor (the egress pick on ``rst_core`` directly)
+  moves pins only between edges, which no zero-delay run can show. That
+  later bench version (a home-map write met by a core reset must land, the
+  first reset while the link queue drains) and the mutant runner are not
+  in the project yet. On the committed bench, the bound checks killed the
+  store's write hold-off mutant (``core_reset`` and ``both_resets``).
+* CI passed on a clean checkout of 9b0350e with an empty home folder in
+  36 minutes 43 seconds, over the 20-minute aim, while the sign-offs ran
+  beside it.
