@@ -108,3 +108,28 @@ proc handoff_quiet_timer {label script} {
     flow_fail "$label: [llength $warnings] timer warnings\n  [join [lrange $warnings 0 19] "\n  "]"
   }
 }
+
+# Lines of a level's SDC, with each file that it sources beside itself put
+# in place, so that a copy written elsewhere still reads them. Sources named
+# by an absolute path stay as they are.
+proc handoff_sdc_lines {sdc} {
+  set source [open $sdc]
+  set lines [split [read $source] \n]
+  close $source
+  set expanded {}
+  foreach line $lines {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      set included [file join [file dirname $sdc] $name]
+      if {![file exists $included]} {
+        flow_fail "$sdc sources $included, which does not exist"
+      }
+      lappend expanded "# $name, as sourced by [file tail $sdc]"
+      lappend expanded {*}[handoff_sdc_lines $included]
+    } elseif {[regexp {^\s*source\s} $line] && ![regexp {^\s*source\s+/} $line]} {
+      flow_fail "$sdc sources a file by a path that a copy cannot follow: $line"
+    } else {
+      lappend expanded $line
+    }
+  }
+  return $expanded
+}

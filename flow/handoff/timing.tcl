@@ -22,9 +22,7 @@ set design [[ord::get_db_block] getName]
 # constraints without the port drivers
 # The model would count the driving cell into every arc, which hides that
 # much hold at the level above.
-set source [open $level_sdc]
-set lines [split [read $source] \n]
-close $source
+set lines [handoff_sdc_lines $level_sdc]
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
   flow_fail "$level_sdc has no set_driving_cell line to drop"
