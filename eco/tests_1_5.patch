@@ -18,7 +18,15 @@ edge, so that the simulated clear of the core reset sees an edge as the
 pin's level clears it in silicon (review row R5-3). A file of checks bound
 into the RTL, and so left out of the netlists' runs, holds the header
 stores' and the link queue's enables at 0 at every falling clk edge while
-their reset is high.
+their reset is high, and the home map's enable, write enable and address
+to change only in the time step of a rising clk edge.
+
+A home-map write that a core reset meets must land, since the reset cuts
+none of its accesses. Only a register-port reset leaves it open. The first
+mid-traffic core reset of test=core_reset comes three cycles after a stall
+of the link ends, while the link queue drains, so that its macros are read
+and written around F.
+
 
 diff -ruN a/model/hrt_model.sv b/model/hrt_model.sv
 --- a/model/hrt_model.sv
@@ -42,8 +50,9 @@ diff -ruN a/model/hrt_model.sv b/model/hrt_model.sv
 diff -ruN a/tb/hrt_reset_checks.sv b/tb/hrt_reset_checks.sv
 --- a/tb/hrt_reset_checks.sv
 +++ b/tb/hrt_reset_checks.sv
-@@ -0,0 +1,45 @@
-+// Memory enables held off while the reset is high, bound into the RTL only
+@@ -0,0 +1,75 @@
++// Memory enables held off while the reset is high, and the home map's pins
++// moving only at clk edges, bound into the RTL only
 +
 +module hrt_store_reset_check (
 +  input logic       clk,
@@ -75,6 +84,28 @@ diff -ruN a/tb/hrt_reset_checks.sv b/tb/hrt_reset_checks.sv
 +
 +endmodule
 +
++module hrt_map_pin_check (
++  input logic       clk,
++  input logic       enable,
++  input logic       write_enable,
++  input logic [7:0] address
++);
++
++  realtime edge_time = 0.0;
++
++  always @(posedge clk) edge_time = $realtime;
++
++  // The core reset asserts between edges and must not disturb the home map,
++  // so its pins may change only in the time step of a rising clk edge. Any
++  // other change is a path from the reset pin that static timing cannot see.
++  always @(enable or write_enable or address) begin
++    if ($realtime > 0.0 && $realtime != edge_time)
++      $error("home map pins moved between clk edges: enable %b, write %b, address %h",
++             enable, write_enable, address);
++  end
++
++endmodule
++
 +bind hrt_tracker hrt_store_reset_check u_store_reset_check (
 +  .clk(clk),
 +  .rst(rst),
@@ -87,6 +118,13 @@ diff -ruN a/tb/hrt_reset_checks.sv b/tb/hrt_reset_checks.sv
 +  .rst(rst),
 +  .read_enable(macro_read),
 +  .write_enable(macro_write)
++);
++
++bind hrt_egress hrt_map_pin_check u_map_pin_check (
++  .clk(clk),
++  .enable(map_enable),
++  .write_enable(map_write_enable),
++  .address(map_lookup_address)
 +);
 diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
 --- a/tb/hrt_tb_pkg.sv
@@ -126,9 +164,9 @@ diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
 +    // core is cleared from F on. E0 is the first edge that samples rst_n
 +    // high again, and the core leaves reset at edge E0 + reset_edges.
 +    // reset_edges is 4 in functional mode and 2 with test_mode at 1, where
-+    // the pins drive the resets. rst_n is low from power-up, so F of the
-+    // power-up reset is the edge before the first step. powered_up is set
-+    // once that reset has ended.
++    // the pins drive the resets. rst_n falls before the first edge, so F of
++    // the power-up reset is the edge before the first step. powered_up is
++    // set once that reset has ended.
      int reset_hold;
      longint f_edge, e0_edge;
      bit reset_low;
@@ -297,16 +335,17 @@ diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
        edge_number++;
        return pins;
      endfunction
-@@ -568,12 +659,17 @@
+@@ -568,12 +659,18 @@
      function void check_edge(longint x, bit active, core_inputs_t pins, core_outputs_t outputs);
        bit ready;
  
 -      // Outputs held low in core reset, from F+5 to E3 in functional mode
 -      if (x >= f_edge + reset_edges + 1 && x <= e0_edge + reset_edges - 1) begin
 +      // Outputs held low in core reset, from F+1 to E3 in functional mode
-+      // and to E1 with test_mode at 1. At power-up rst_n has no fall, and a
-+      // simulator that starts the design from random state acts on the low
-+      // level only at the first edge, so the check starts at F+2 there.
++      // and to E1 with test_mode at 1. From a random start state the set of
++      // rst_partition and rst_core can be low from time 0 and see no edge
++      // when rst_n falls, so the simulated reset may act only at the first
++      // edge, and at power-up the check starts at F+2.
 +      if (x >= f_edge + (powered_up ? 1 : 2) && x <= e0_edge + reset_edges - 1) begin
          if (outputs.mesh_req_credit !== 1'b0 || outputs.mesh_bnc_valid !== 1'b0 ||
              outputs.mesh_rsp_valid !== 1'b0 || outputs.link_req_valid !== 1'b0 ||
@@ -318,7 +357,7 @@ diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
        end
  
        // Credits counted from E2 in functional mode, before the core leaves reset
-@@ -628,6 +724,13 @@
+@@ -628,6 +725,13 @@
          cfg.reset_hold = 4;
          cfg.reset_after_start = -1;
        end
@@ -332,7 +371,19 @@ diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
        if (cfg.reset_hold > 0 && !cfg.in_reset) begin
          cfg.in_reset = 1;
          cfg.resets_total++;
-@@ -718,6 +821,10 @@
+@@ -688,7 +792,10 @@
+             cfg.last_overlap = f_edge != FAR && cfg.start_edge <= e0_edge + 4 && edge_number >= f_edge;
+             if (cfg.write) begin
+               if (rdata !== '0) fail($sformatf("cfg_rdata %08h during a write acknowledge", rdata));
+-              uncertain = f_edge != FAR && cfg.start_edge < f_edge && edge_number >= f_edge;
++              // A core reset that meets the write clears the registers it
++              // clears, and the write may then be lost. A home-map write
++              // always lands, since the reset cuts none of its accesses.
++              uncertain = cfg.addr >= HOME_MAP_ENTRIES && cfg.start_edge < f_edge && edge_number >= f_edge;
+               model.write_done(cfg.addr, cfg.data, cfg.start_edge, edge_number, uncertain);
+             end else begin
+               cfg.last_read = rdata;
+@@ -718,6 +825,10 @@
                cfg.reset_hold = 4;
                cfg.reset_after_start = -1;
              end
@@ -389,9 +440,9 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +
 +  // link_cpl_ready is low from the fall of rst_n, so no completion is taken
 +  // at edge F. The 10 ps only let the zero-delay logic settle. The steps
-+  // check it from edge F+1 to E3 with the other outputs. rst_n is low from
-+  // power-up without a fall, so these checks start with the first reset
-+  // after it.
++  // check it from edge F+1 to E3 with the other outputs. These checks start
++  // with the first reset after power-up, since from a random start state
++  // the fall at power-up need not set the core reset (see check_edge).
 +  realtime reset_fall_time = -1;
 +  int unsigned ready_checks = 0;
 +
@@ -484,15 +535,16 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
      cfg_write(ADDR_RANGE + 4 * 9 + 2, env.rng.next());
      cfg_check(ADDR_RANGE + 4 * 9 + 2);
      cfg_check(ADDR_STATUS);
-@@ -1313,6 +1381,41 @@
+@@ -1313,6 +1381,44 @@
      setup(0);
    endtask
  
 +  // A core reset of minimum length at the given cfg_clk edge of a write, at
 +  // a random time in the clk cycle after that edge, and with together set a
 +  // register-port reset at that cfg_clk edge too. The write goes to the home
-+  // map or to CONTROL (INGRESS_ENABLE 0, a new PORT_ID) and may or may not
-+  // land. Its read-back is the first access after the resets.
++  // map, where it must land unless the register-port reset abandons it, or
++  // to CONTROL (INGRESS_ENABLE 0, a new PORT_ID), where it may be lost. Its
++  // read-back is the first access after the resets.
 +  task automatic core_reset_in_write(int position, bit together);
 +    int addr;
 +    logic [31:0] data;
@@ -513,10 +565,12 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +  // ranges and the ingress are set up again afterwards.
 +  task automatic core_reset_sweep(bit together);
 +    int length;
++    string resets;
 +    cfg_write(8'hF4, env.rng.next());
 +    length = env.cfg.last_total;
-+    $display("sweep: a core reset%s at each of %0d cfg_clk edges of a write, from edge %0d",
-+             together ? " and a register-port reset" : "", length + 1, env.edge_number);
++    resets = together ? "a core reset and a register-port reset" : "a core reset";
++    $display("sweep: %s at each of %0d cfg_clk edges of a write, from edge %0d", resets, length + 1,
++             env.edge_number);
 +    for (int k = 0; k <= length; k++) core_reset_in_write(k, together);
 +    cfg_check(ADDR_STATUS);
 +    cfg_write(ADDR_STATUS, 32'h1);
@@ -526,7 +580,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
    task automatic pick_reset_credits();
      env.mesh.rsp_credits = env.rng.between(2, 10);
      env.mesh.bnc_credits = env.rng.between(1, 4);
-@@ -1322,7 +1425,7 @@
+@@ -1322,7 +1428,7 @@
      env.link.delay_min = 20;
      env.link.delay_max = 90;
      env.link.ready_percent = 80;
@@ -535,16 +589,25 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
      setup();
      for (int round = 0; round < 3; round++) begin
        int unsigned drops;
-@@ -1336,12 +1439,16 @@
+@@ -1336,12 +1442,25 @@
          env.cfg.push(1, 8'hF7, env.rng.next());
          cycles(env.rng.between(2, 12));
        end
 -      core_reset(4);
 -      after_core_reset();
++      // The first round comes while the link queue drains after a stall of
++      // the link, so the queue's macros are read and written around F
++      if (round == 0) begin
++        env.link.ready_percent = 0;
++        cycles(40);
++        env.link.ready_percent = 100;
++        cycles(3);
++      end
 +      // rst_n falls at the falling edge with traffic at F, then twice at a
 +      // random time in the cycle, once in a longer reset that a write meets
 +      if (round == 1) core_reset_with_write(24, 2);
 +      else core_reset(4, round == 0 ? 1 : 2);
++      env.link.ready_percent = 80;
 +      after_core_reset(round == 1);
        if (env.model.drops_total == drops) env.fail("no completion arrived late to be dropped");
        queue_mixed(60, 50, 0, 0);
@@ -554,7 +617,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
      // A planned core reset after the drain procedure of the interface
      drain_before_reset();
      queue_mixed(60, 50, 0, 0);
-@@ -1424,7 +1531,7 @@
+@@ -1424,7 +1543,7 @@
          cycles(env.rng.between(1, 10));
          env.cfg.reset_hold = 4;
        end
@@ -563,7 +626,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
        after_core_reset();
        queue_mixed(60, 50, 0, 0);
        drain();
-@@ -1449,11 +1556,11 @@
+@@ -1449,11 +1568,11 @@
        core_first = env.f_edge;
        env.cfg.reset_hold = 4;
        if (round == 0) begin
@@ -577,7 +640,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
        end
        while (env.cfg.reset_first == cfg_first || env.f_edge == core_first) @(posedge clk);
        // Queued in reset, so it starts in the first cycle after
-@@ -1465,6 +1572,8 @@
+@@ -1465,6 +1584,8 @@
        queue_mixed(60, 50, 0, 0);
        drain();
      end

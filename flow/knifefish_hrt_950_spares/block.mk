@@ -184,8 +184,8 @@ signoff-knifefish_hrt_950_spares: route-knifefish_hrt_950_spares signoff-hrt_tra
 # census, the spare checks, the scan shift through every chain, equivalence
 # of each final netlist with its RTL, the floorplan checks, release 1.5's
 # testbench in four states and from random starts at 1,052 ps on the RTL
-# and on both final netlists, the random-start survey, the trial of the
-# worked fixes, and last the top's spare check.
+# and on both final netlists, the random-start survey, the reset fix's
+# mutants, the trial of the worked fixes, and last the top's spare check.
 signoff-own-checks-1.5: route-knifefish_hrt_950_spares route-hrt_tracker_950_spares
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
@@ -196,6 +196,7 @@ signoff-own-checks-1.5: route-knifefish_hrt_950_spares route-hrt_tracker_950_spa
 	  equivalence-knifefish_hrt_950_spares equivalence-hrt_tracker_950_spares HRTSP_LEC_NETLIST=$(HRTSP_DIR)/6_final.v \
 	  check-floorplan-hrt_tracker_950_spares check-floorplan-knifefish_hrt_950_spares sim-1.5 survey-random-start \
 	  sim-netlist-random-start reset-timing-1.5 pictures-1.5 timing-1.5-at-850 trial-spares
+	$(MAKE) reset-mutants-1.5
 	$(MAKE) check-spares-knifefish_hrt_950_spares
 
 # recovery and removal of the reset registers' set and clear pins on the
@@ -298,6 +299,23 @@ survey-random-start: $(R15_SRC)/applied
 survey-random-start-1.4: $(ECO1_SRC)/applied
 	$(MAKE) -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(TOPSP_DIR)/survey SIM_PERIOD_NS=1.052 \
 	  sim-random-start-survey
+
+# mutants of the reset fix
+# Each mutant goes through release 1.5's bench and the 64-start survey on
+# the RTL, with the checks bound into it. One that must be killed and
+# survives fails the target, as does the unchanged design failing a run.
+.PHONY: reset-mutants-1.5 test-reset-mutants
+reset-mutants-1.5: $(R15_SRC)/applied scripts/reset_mutants.py
+	python3 scripts/reset_mutants.py --source $(R15_SRC) --work $(R15_DIR)/mutants --jobs 3 --threads 4
+
+# A mutant that changes nothing must fail the runner.
+test-reset-mutants: $(R15_SRC)/applied scripts/reset_mutants.py
+	@if python3 scripts/reset_mutants.py --source $(R15_SRC) --work $(R15_DIR)/mutants_noop \
+	    --only none --noop --no-baseline --no-survey > $(R15_DIR)/mutants_noop.log 2>&1; then \
+	  cat $(R15_DIR)/mutants_noop.log; echo "FAILED: a mutant that changes nothing passed"; exit 1; fi
+	@grep -q "must be killed and survived: noop" $(R15_DIR)/mutants_noop.log || \
+	  { tail -5 $(R15_DIR)/mutants_noop.log; echo "FAILED: the runner failed for another reason"; exit 1; }
+	@echo "test-reset-mutants: a mutant that changes nothing fails the runner"
 
 # release 1.5's testbench in four states and from random starts at 1,052 ps
 .PHONY: sim-1.5
