@@ -97,6 +97,11 @@ SIGNOFF_ECO_CI_CHECKS := lock,design,bench,mutants
 # failure that stands in signoff/pending leaves the verdict open, which
 # passes here.
 signoff-ci: eco1-source
+	@$(MAKE) --no-print-directory signoff-ci-checks
+
+# the same without prerequisites, for CI to start beside the flow
+.PHONY: signoff-ci-checks
+signoff-ci-checks:
 	@mkdir -p $(BUILD)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
@@ -148,12 +153,24 @@ check-netlists: $(NETLIST_TARGETS)
 	  echo "check-netlists: the bad netlist passed"; exit 1; fi
 
 # continuous integration: the README's test command
-ci: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker equivalence-hrt_tracker \
-    early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
+# The sign-off's checks take longest and read only the sources and their
+# patched copy, so they start first and run beside the flow's steps. Their
+# make has no prerequisites, so that the two makes never build one file.
+.PHONY: ci-flow
+ci-flow: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker \
+    equivalence-hrt_tracker early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 \
     ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 \
     test-r15-patch ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_950_spares \
-    survey-random-start check-netlists signoff-ci
+    survey-random-start check-netlists
+
+ci: eco1-source
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory signoff-ci-checks > $(BUILD)/signoff-ci.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$checks; signoff=$$?; \
+	echo "sign-off checks of CI:"; cat $(BUILD)/signoff-ci.log; \
+	[ $$flow -eq 0 ] && [ $$signoff -eq 0 ]
 
 # whole sign-off
 # Every level from a clean checkout to GDS, the sign-off of each (one at a
