@@ -217,12 +217,15 @@ reset-timing-1.5: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.spef $(HRTSP_VIE
 # Release 1.5's routed levels under the released 850 MHz constraints: each
 # level alone, and flat in both modes at both corners
 .PHONY: timing-1.5-at-850
-timing-1.5-at-850: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
+# The top's 850 MHz constraints are release 1.2's with release 1.5's one
+# exception for the reset synchronizer's clear.
+TOPSP_850_SDC := constraints/knifefish_hrt_1_5_850.sdc
+timing-1.5-at-850: $(TOPSP_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb $(TOPSP_850_SDC) scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call speed_grade_paths,$(HRTSP_DIR)/6_final.odb,$(HRTSP_DIR)/6_final.spef,$(HRT_TRACKER_SDC),,$(TOPSP_DIR)/at_850/hrt_tracker)
-	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(KNIFEFISH_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/at_850/knifefish_hrt,$(TOP950_PATH_GROUPS))
+	$(call speed_grade_paths,$(TOPSP_DIR)/6_final.odb,$(TOPSP_DIR)/6_final.spef,$(TOPSP_850_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(TOPSP_DIR)/at_850/knifefish_hrt,$(TOP950_PATH_GROUPS))
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOPSP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOPSP_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
-	  FLAT_TOP_SDC=$(KNIFEFISH_SDC) FLAT_DIR=$(TOPSP_DIR)/at_850/flat
+	  FLAT_TOP_SDC=$(TOPSP_850_SDC) FLAT_DIR=$(TOPSP_DIR)/at_850/flat
 
 # hand-off of release 1.5: both levels with the shift-mode views, the chain
 # reports and the spare-cell tables, into a folder of its own
