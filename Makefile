@@ -167,8 +167,8 @@ ci-flow: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_
 ci: eco1-source
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory signoff-ci-checks > $(BUILD)/signoff-ci.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
-	wait $$checks; signoff=$$?; \
+	flow=0; $(MAKE) --no-print-directory ci-flow || flow=$$?; \
+	signoff=0; wait $$checks || signoff=$$?; \
 	echo "sign-off checks of CI:"; cat $(BUILD)/signoff-ci.log; \
 	[ $$flow -eq 0 ] && [ $$signoff -eq 0 ]
 
