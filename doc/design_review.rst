@@ -651,7 +651,10 @@ R5-6 are its findings. R4-11 closes on release 1.5's runs (run record X).
        reading only.
      - the reviewer's monitored runs (``core_reset``, ``both_resets`` and
        ``test_mode``, ``rst_n`` 20 ps before an edge) on the fixed RTL: home
-       map enable late 0, against 1 before the fix
+       map enable late 0, against 1 before the fix; in the project, a check
+       bound into the RTL that fails any change of the home map's pins
+       outside a rising ``clk`` edge, which kills the mutant with the pick
+       on ``rst_core`` (``make reset-mutants-1.5``)
    * - R5-2
      - ``link_cpl_ready`` is ANDed with the inverse of ``rst_partition``, so
        it falls between edges, against the interface's rule that outputs
@@ -689,7 +692,7 @@ R5-6 are its findings. R4-11 closes on release 1.5's runs (run record X).
        as the test engineer found. No start of the surveys below stopped on
        it, and it cannot happen in silicon, where the set acts on the level.
      - ``make survey-random-start`` (64 starts of the RTL) and the random
-       starts of both final netlists (``make sim-netlist-random-start-1.5``)
+       starts of both final netlists (``make sim-netlist-random-start``)
        with the changed bench; the sign-off's gate-level runs
    * - R5-4
      - If ``rst_n`` falls within a register's setup time before F, bits of

@@ -359,10 +359,33 @@ with the pin itself: it is the one output that changes between edges, and a
 link layer that runs on through the block's core reset must treat it as
 asynchronous while ``rst_n`` is low, or share the block's reset. The pin must
 be free of runts, pulses too short to clear the reset synchronizer, and
-still low for at least 4 ``clk`` edges. Release 1.5's timing views were not yet written (``make handoff-1.5`` has not run), so what they show of the reset is not stated here. In a chip-level simulation
-of release 1.5 from random register values, drive ``rst_n`` low after time 0
-(release 1.5's bench lowers it 0.1 ns into the run), so that the simulated
-clear sees an edge. The memory models' checks then hold from time 0.
+still low for at least 4 ``clk`` edges.
+
+Release 1.5's Liberty views of the top (``make handoff-1.5``) show the reset
+as a setup check of ``rst_n`` against the rising edge of ``clk``, which is
+the recovery of its release at the synchronizer (-5 to 48 ps for a rising
+``rst_n`` at SS and -32 to -8 ps at FF, over the tables' slews). The
+functional views have no hold check on ``rst_n``, since the constraints lift
+it. The shift-mode views add a hold check of 415 to 462 ps at SS (239 to
+259 ps at FF), the removal of the set of ``rst_partition`` and
+``rst_core``, which ``rst_n`` drives directly while ``test_mode`` is 1. The
+tester holds ``rst_n`` through shift, so that check does not bind. No view
+has an arc from ``rst_n`` to an output, so a chip-level timing run over the
+views does not see ``link_cpl_ready`` fall with the pin, and the link layer
+must treat that fall as asynchronous, as above. The partition's views time
+its ``rst`` pin as a synchronous input with setup and hold against ``clk``,
+as in release 1.4. The top drives that pin from the asynchronously set
+``rst_partition``, and the top's own constraints and sign-off cover it.
+
+In a chip-level simulation of release 1.5 from random register values,
+drive ``rst_n`` low after time 0 (release 1.5's bench lowers it 0.1 ns into
+the run), so that the simulated clear of the synchronizer sees an edge. If
+the synchronizer starts at 0, the set of ``rst_partition`` and ``rst_core``
+sees no edge and those two registers act only at the first ``clk`` edge, as
+the synchronous reset of earlier releases did. No memory is enabled before
+that edge, so the memory models' checks hold from time 0. The same is true
+of the final netlists (16 random starts of both, among the own checks of
+release 1.5).
 
 A register-port reset alone abandons the access in progress and holds
 ``cfg_ack`` low until three ``cfg_clk`` edges after ``cfg_rst_n`` rises.

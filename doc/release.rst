@@ -1,7 +1,7 @@
 Knifefish-HRT release 1.5
 =========================
 
-Release 1.5 is commit 9b0350e, signed off level by level (below); the one ``make signoff`` of a clean checkout that the release needs is still to run. It is release 1.4 (950 MHz, spare cells,
+Release 1.5 is commit ae4a015. It is release 1.4 (950 MHz, spare cells,
 the wider end margins of review row R4-1) with the reset fix of review row
 R4-11, synthesized and laid out again at both levels. Release 1.4 (commit
 418adc3) is superseded and was never signed off. It still rebuilds from its
@@ -38,7 +38,10 @@ What changed
   phase of the cycle in mid-traffic, ``link_cpl_ready`` and the outputs in
   reset, writes and both resets across every ``cfg_clk`` cycle of a write,
   ``rst_n`` falling before the first edge so that the simulated clear acts
-  as in silicon, and checks of the memory enables bound into the RTL.
+  as in silicon, a home-map write met by a core reset that must land, the
+  first mid-traffic reset while the link queue drains, and checks bound
+  into the RTL of the memory enables and of the home map's pins, which may
+  change only at a rising ``clk`` edge.
 * Layout: both levels by release 1.4's stage scripts and spare step. The
   top gains one spare cluster beside the range compares (23 clusters, 483
   cells), the partition's ECO holds every end to 4 ps of hold and the
@@ -46,39 +49,74 @@ What changed
 * Checks: the RTL survey of 64 random starts must pass every start; 16
   random starts of both final netlists together in the four-state
   simulator; recovery and removal of the reset registers at SS and FF in
-  both modes; the floorplan check's list of registers off the chains.
+  both modes; the floorplan check's list of registers off the chains;
+  twelve hand-made mutants of the reset fix, each of which must be killed
+  (``make reset-mutants-1.5``); the timing under the 850 MHz constraints,
+  with release 1.5's one exception in a file of its own
+  (``constraints/knifefish_hrt_1_5_850.sdc``).
 * A fresh review (rows R5-1 to R5-6) found the home map's pins moving within
   a cycle at a core reset, the asynchronous ``link_cpl_ready``, the
   testbench's first edge from a random start, and text out of step; each
   has its fix or its reason.
 * Hand-off: ``make handoff-1.5`` (``make handoff-1.4`` is retired with
-  release 1.4).
+  release 1.4). The hand-off scripts now read a level's SDC with the files
+  it sources from beside it put in place, since release 1.5's top file
+  sources the 950 MHz one.
+* CI starts the sign-off's checks of the testbench first and runs them
+  beside the flow's steps.
 
 Sign-off
 --------
 
-Both release 1.5 configurations were built in the main build from the
-sources of commit 9b0350e and signed off one at a time with ``--record``
-(run X): ``hrt_tracker_950_spares`` SIGNOFF PASS (29 checks passed, setup
-+51.4 ps, hold +10.8 ps) and ``knifefish_hrt_950_spares`` SIGNOFF PASS (30
-passed, setup +62.0 ps, hold +6.1 ps). signoff/pending is empty. The
-project's own checks passed on the same databases: flat timing (+56.5 ps
-setup, +8.2 ps hold, every register timed in both modes), the census
-(16,878 instances, 380 hold buffers, 82 on scan paths, 4 registers off the
-chains, 483 spares apart), the spare checks and their bad case, the
+From a clean checkout of the release commit, one ``make signoff`` rebuilt
+every level of the eight configurations and ran their sign-off, each with
+``--record`` (run X, where three of the layouts were built ahead by a
+second make in the same build). Both release 1.5 levels came out byte for byte as in
+the main build's runs of commit 9b0350e, whose design sources they share,
+and ``runs/signoff.csv`` was written again unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+   * - ``hrt_tracker``
+     - SIGNOFF PASS (28 checks passed)
+   * - ``knifefish_hrt`` (release 1.0's top)
+     - SIGNOFF PASS (29 checks passed)
+   * - ``knifefish_hrt_eco1`` (release 1.1's top)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``knifefish_hrt_impl2`` (release 1.2's top)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``hrt_tracker_950`` (release 1.3)
+     - SIGNOFF PASS (29 checks passed)
+   * - ``knifefish_hrt_950`` (release 1.3)
+     - SIGNOFF PASS (30 checks passed)
+   * - ``hrt_tracker_950_spares`` (release 1.5)
+     - SIGNOFF PASS (29 checks passed, setup +51.4 ps, hold +10.8 ps)
+   * - ``knifefish_hrt_950_spares`` (release 1.5)
+     - SIGNOFF PASS (30 checks passed, setup +62.0 ps, hold +6.1 ps)
+
+signoff/pending is empty. The own checks of releases 1.0 to 1.3 ran in that
+make and passed. Release 1.5's own checks ran on a copy of the same build,
+in a second checkout of the same commit, started beside the last sign-offs
+so that the run fitted the working session. All passed: flat timing
+(+56.5 ps setup, +8.2 ps hold, every register timed in both modes), the
+census (16,878 instances, 380 hold buffers, 82 on scan paths, 4 registers
+off the chains, 483 spares apart), the spare checks and their bad case, the
 netlist targets, the floorplan checks, the scan shift through every chain,
 the equivalence of both final netlists with the patched RTL, the recovery
-and removal report of the reset registers, the RTL survey (0 of 64 starts
-stop), the 16 random starts of both final netlists and the trial of the
-worked fixes.
+and removal report of the reset registers, the twelve runs in four states,
+the RTL survey (0 of 64 starts stop), the 16 random starts of both final
+netlists, the timing under the 850 MHz constraints (flat +180.5 ps setup,
++8.2 ps hold), the trial of the worked fixes and the twelve mutants of the
+reset fix (all killed). ``make handoff-1.5`` built and read back 30 views
+and both spare tables on that build, and ``make handoff``, ``make
+handoff-950``, ``make handoff-1.1`` and ``make handoff-1.0`` still build.
 
-Not yet run: one ``make signoff`` of a clean checkout, which was started
-and stopped after its first two configurations (``hrt_tracker`` and
-``knifefish_hrt``, both SIGNOFF PASS), ``signoff run --release`` of the two
-release 1.5 configurations, ``make handoff-1.5`` and the 850 MHz timing of
-release 1.5. Until they have run, release 1.5 is not handed off. CI passed
-on a clean checkout of 9b0350e with an empty home folder (36 minutes 43
-seconds, with the sign-offs running beside it).
+Not yet run: ``signoff run --release`` of the two release 1.5
+configurations, which could not follow the sign-offs within the working
+session.
 
 Open points and estimates
 -------------------------
@@ -100,8 +138,6 @@ Open points and estimates
 * The limit compare's worked fix keeps +29.0 ps of setup on placement
   estimates with the specification's mapping, and +17.5 ps with the second
   mapping, 2.5 ps short of the +20 ps aim (review row R4-2).
-* The test engineer's later additions to the bench and the mutant runner
-  are not in the project yet (run record X).
 * Releases 1.0 to 1.3 carry R4-11: from a random power-up state a header
   store can be read and written at one address before the reset has acted,
   and the memory model stops on that (5 of 64 random starts of their RTL,

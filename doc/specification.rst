@@ -1403,7 +1403,10 @@ usual scheme for a reset that must act before the clock has run:
   the core reset through a two-flop synchronizer of its own
   (``u_egress.u_core_reset_sync``), so the home map's pins change only just
   after an edge. A pick may go on for two edges into the reset. It only
-  reads the home map, and everything else that it loads is cleared.
+  reads the home map, and everything else that it loads is cleared. A
+  check bound into the RTL fails any change of those pins outside the time
+  step of a rising ``clk`` edge, since a zero-delay run shows no other sign
+  of a pick that reads ``rst_core`` itself.
 * The ``clk`` half of the register port keeps running through a core reset,
   so it must not see the core reset change between edges. It reads the core
   reset through a two-flop synchronizer of its own
@@ -1483,8 +1486,10 @@ Timing of the reset
        lifts removal, because the synchronizer takes the release
        asynchronously by design. Shift mode: recovery is timed against the
        pin's 4 ns budget, and removal is lifted by release 1.5's own
-       constraint (``constraints/knifefish_hrt_1_5.sdc``), because the
-       tester holds ``rst_n`` at one level through the shift.
+       constraint (``constraints/knifefish_hrt_1_5.sdc``, and
+       ``constraints/knifefish_hrt_1_5_850.sdc`` for the timing at 850
+       MHz), because the tester holds ``rst_n`` at one level through the
+       shift.
    * - ``rst_n_synced`` to the set pins of ``rst_partition`` and ``rst_core``
      - recovery and removal against ``clk`` at SS and FF, no exception. In
        shift mode the pin drives them through the ``test_mode`` gate and is
@@ -1538,4 +1543,11 @@ Release 1.5 keeps release 1.4's targets (above) and adds these:
    * - sign-off hold of both levels
      - at least 0, stated; the ECO holds every end to a floor (4 ps in the
        partition, 8 ps in the top)
+   * - hand-made mutants of the reset fix (``make reset-mutants-1.5``),
+       each through the twelve runs and the 64-start survey of the RTL
+     - every one killed, among them each enable's hold-off and the
+       reset's asynchronous assertion
+   * - timing under the 850 MHz constraints (``make timing-1.5-at-850``)
+     - setup at SS in ``func`` and hold at FF in both modes at least 0,
+       every register timed
 

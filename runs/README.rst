@@ -598,21 +598,35 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - 0
      - FAIL only on levels (stale partition report) and record
-   * - X
-     - both, release 1.5
-     - ready gate restored; release 1.5 at commit 9b0350e
-     - routed, sign-off of each level with --record
-     - partition +51.4, top +62.0 (sign-off); flat +56.5
+   * - X6
+     - RTL and both levels, release 1.5
+     - later bench, a check of the home map's pins bound into the RTL,
+       twelve mutants of the reset fix; timing at 850 MHz; hand-off
+     - simulated, timed
+     - at the 850 MHz constraints: partition +101.2, top +179.4, flat +180.5
      - 0
-     - partition +10.8, top +6.1 (sign-off); flat +8.2
+     - flat +8.2 (850 MHz constraints, both modes)
+     -
+     -
+     - 12 of 12 mutants killed (11 before the pin check); handoff-1.5 30
+       files read back
+   * - X
+     - all eight
+     - ``make signoff`` from a clean checkout of ae4a015, release 1.5's
+       commit; release 1.5's own checks on a copy of that build
+     - SIGNOFF PASS at all eight, recorded
+     - 1.5: partition +51.4, top +62.0 (sign-off); flat +56.5
+     - 0
+     - 1.5: partition +10.8, top +6.1 (sign-off); flat +8.2
      -
      - 0
-     - SIGNOFF PASS at both levels (29 and 30 checks); own checks passed; clean make signoff not yet run
+     - both 1.5 levels byte for byte as built from 9b0350e's sources; own
+       checks passed
 
 Records
 -------
 
-* ``knifefish_hrt/x_release_1_5.rst``: X1 to X5 and X, release 1.5 (the reset
+* ``knifefish_hrt/x_release_1_5.rst``: X1 to X6 and X, release 1.5 (the reset
   fix), its design choice, trials and sign-off.
 
 * ``hrt_tracker/p1_first_synthesis.rst``: P1 and P2, the cell count and the

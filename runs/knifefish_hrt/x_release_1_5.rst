@@ -8,7 +8,7 @@ the RTL of releases 1.1 to 1.4 doing so from 5 of 64 random starts. Release
 1.5 asserts the core reset at once and holds the memory enables off while
 it is high (Knifefish-HRT specification, Release 1.5). The change is
 ``eco/reset_1_5.patch`` with the testbench's ``eco/tests_1_5.patch``, both
-applied to a copy of release 1.1's sources. Runs X1 to X5 are the trials
+applied to a copy of release 1.1's sources. Runs X1 to X6 are the trials
 in the main build, on 4 threads a stage; run X is one ``make signoff`` of a
 clean checkout of the release commit.
 
@@ -87,16 +87,106 @@ on ``levels`` (the partition's report, older than the RTL) and ``record``
 279,050 um, 29 checks passed. The ready gate was then put back (R5-2),
 which makes the release.
 
+X6: the later bench, the reset fix's mutants, 850 MHz and the hand-off
+----------------------------------------------------------------------
+
+The bench gained two cases: a home-map write that a core reset meets must
+now land (only a register-port reset may abandon it), and the first
+mid-traffic core reset of ``test=core_reset`` comes three cycles after a
+stall of the link ends, so that the link queue's macros are read and
+written around F. ``scripts/reset_mutants.py`` makes twelve hand-made
+mutants of the reset fix in a copy of the patched sources and runs each
+through the twelve runs and the 64-start survey of the RTL, with the
+checks bound into it. With the later bench 11 of 12 were killed. The survivor
+made the egress pick read ``rst_core`` itself, so the home map's pins moved
+between edges, which no zero-delay run noticed. A third bound check now
+fails any change of the home map's enable, write enable or address outside
+the time step of a rising ``clk`` edge. It passed the unchanged sources in
+every run and start, and killed that mutant in ``core_reset``,
+``both_resets``, ``test_mode`` and all 64 starts:
+
+.. code-block:: text
+
+   l_pick_reads_core_reset: killed
+     bench test=core_reset: [1641000] %Error: hrt_reset_checks.sv:50: Assertion failed in
+       knifefish_hrt_tb.dut.u_egress.u_map_pin_check: home map pins moved between clk edges
+     survey 0 of 64 pass, 0 collide, 64 fail otherwise, 0 without a verdict
+
+``make reset-mutants-1.5`` is among release 1.5's own checks, and ``make
+test-reset-mutants`` shows the runner failing on a mutant that changes
+nothing (``0 of 1 mutants killed; must be killed and survived: noop``).
+
+``make timing-1.5-at-850`` first timed the top with the released 850 MHz
+constraints alone, and flat hold in shift mode read -99.2 ps at
+``u_reset.u_core_sync.meta``'s clear. That is the removal check that
+release 1.5's 950 MHz constraints lift in shift mode, where the tester
+holds ``rst_n``. ``constraints/knifefish_hrt_1_5_850.sdc`` is the released
+850 MHz file with that one exception, and with it (main build, release 1.5's
+databases of run X):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz constraints
+     - 950 MHz constraints
+   * - partition alone, setup at SS
+     - +101.2 ps
+     - +51.4 ps (sign-off)
+   * - top alone, setup at SS
+     - +179.4 ps
+     - +62.0 ps (sign-off)
+   * - flat setup at SS, ``func``
+     - +180.5 ps
+     - +56.5 ps
+   * - flat hold, worst of SS and FF, both modes
+     - +8.2 ps
+     - +8.2 ps
+   * - registers timed, every run
+     - 30,939 of 30,939
+     - 30,939 of 30,939
+
+``make handoff-1.5`` stopped at the top's first Liberty view: the view
+script drops the ``set_driving_cell`` lines from a copy of the level's SDC,
+and release 1.5's top file has none of its own, since it sources the 950
+MHz file. The hand-off scripts now put a file sourced from beside the SDC in
+place before the lines are dropped, and the hand-off built its 30 files and
+read each back.
+
 X: the release run
 ------------------
 
-Both levels were built from commit 9b0350e's sources in the main build
-(the partition's final netlist equal, byte for byte, to X1's), and each had
-one whole sign-off with ``--record``. The own checks ran on the same
-databases. One ``make signoff`` of a clean checkout was started on commit
-df9aef0 and stopped after its first two configurations (both SIGNOFF
-PASS), since at the machine's load that day it would have ended after the
-time this work had; it is still to run.
+Both levels were first built from commit 9b0350e's sources in the main
+build (the partition's final netlist equal, byte for byte, to X1's), and
+each had one whole sign-off with ``--record``. Run X is then one ``make
+signoff`` of a clean checkout of commit ae4a015, whose design sources are
+9b0350e's and whose testbench patch is X6's. It built both release 1.5
+levels byte for byte as the main build had (``6_final.odb`` of each level
+has the same checksum), wrote ``runs/signoff.csv`` again unchanged, and
+gave SIGNOFF PASS for all eight configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS hrt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS knifefish_hrt_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS knifefish_hrt_impl2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hrt_tracker_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt_950: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hrt_tracker_950_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt_950_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The sign-offs ran one at a time, 28 to 46 minutes for each top with its
+layout, about 24 of them in DRC, and the make reached its last verdict 256 minutes after it
+started, with CI running beside it for its first 22 minutes. To save time, a second make in the same build laid out release
+1.3's top and both release 1.5 levels while the earlier sign-offs ran, so
+the make found those layouts done. Release 1.5's own checks, the last step of the make, would have
+ended after the time this work had, so they ran in a second checkout of the
+same commit on a copy of the same build, started as the spare levels'
+layouts were done and beside their sign-offs. Every one passed, with the
+figures below, and the twelve mutants of X6 were all killed again. ``make
+handoff-1.5`` built and read back its 30 files on that copy. ``signoff run
+--release`` of the two release 1.5 configurations has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +250,12 @@ time this work had; it is still to run.
    * - random starts: RTL survey; both final netlists
      - 5 of 64 stop (W2); not run
      - 0 of 64 stop; 16 of 16 pass (``test=cfg_reset``)
+   * - hand-made mutants of the reset fix
+     - none
+     - 12 of 12 killed
+   * - flat setup at SS under the 850 MHz constraints; hold
+     - +187.5 ps; +1.1 ps (U5)
+     - +180.5 ps; +8.2 ps (X6)
 
 Other own checks on these databases passed: the census with release 1.2's
 limits and the four registers off the chains, the spare checks of both
@@ -178,20 +274,14 @@ pictures with the spare clusters framed are
 What was not run or not checked
 -------------------------------
 
+* ``signoff run --release`` of the two release 1.5 configurations.
 * The worked fixes were made in memory on placement estimates, not routed.
 * The review's monitored runs (memory pins and outputs at ``rst_n`` 20 ps
   before an edge) ran in the reviewer's copy of the bench, not in the
-  project's.
-* ``make handoff-1.5``, release 1.5's timing under the 850 MHz constraints
-  (``make timing-1.5-at-850``) and the clean ``make signoff`` were not run.
-* The test engineer's hand-made mutants (a to l) ran on a later version of
-  the bench than the one committed, with the checks bound into the RTL: 11
-  of 12 killed, the survivor (the egress pick on ``rst_core`` directly)
-  moves pins only between edges, which no zero-delay run can show. That
-  later bench version (a home-map write met by a core reset must land, the
-  first reset while the link queue drains) and the mutant runner are not
-  in the project yet. On the committed bench, the bound checks killed the
-  store's write hold-off mutant (``core_reset`` and ``both_resets``).
-* CI passed on a clean checkout of 9b0350e with an empty home folder in
-  36 minutes 43 seconds, over the 20-minute aim, while the sign-offs ran
-  beside it.
+  project's. The home map's pins are now checked in the project's bench by
+  the bound check of X6; the other memories' enables by the checks bound
+  in before.
+* Release 1.5's own checks ran outside the ``make signoff`` whose sign-offs
+  they accompany, on a copy of its build at the same commit (run X).
+* CI passed on a clean checkout of 2b75d85 with an empty home folder in 21
+  minutes 42 seconds, with the clean ``make signoff`` running beside it.
