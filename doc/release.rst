@@ -114,9 +114,18 @@ reset fix (all killed). ``make handoff-1.5`` built and read back 30 views
 and both spare tables on that build, and ``make handoff``, ``make
 handoff-950``, ``make handoff-1.1`` and ``make handoff-1.0`` still build.
 
-Not yet run: ``signoff run --release`` of the two release 1.5
-configurations, which could not follow the sign-offs within the working
-session.
+``signoff run --release`` of both release 1.5 configurations then ran on
+the same build, one at a time: ``hrt_tracker_950_spares`` SIGNOFF PASS (30
+checks passed) and ``knifefish_hrt_950_spares`` SIGNOFF PASS (31 checks
+passed). The partition's draw of mutants in that run left two survivors
+that the check allows, 25 (a bit of the picker's ``last_index`` inverted in
+a compare) and 90 (``starve_half[1]`` stuck at 1), of the kind that run R5
+found to need the partition's unit testbench, which a release run does not
+count. Survivor 25 was not run through that testbench here. The top's
+draw left three: 8, the inverted tag-gate clock that changes nothing at
+the ports (run R5), and 2 and 99, an entry's ``issued`` bit reset to 1
+instead of 0, which the bench does not see. Those two have not been
+analysed yet, and no better test has been written for them.
 
 Open points and estimates
 -------------------------

@@ -185,8 +185,26 @@ ended after the time this work had, so they ran in a second checkout of the
 same commit on a copy of the same build, started as the spare levels'
 layouts were done and beside their sign-offs. Every one passed, with the
 figures below, and the twelve mutants of X6 were all killed again. ``make
-handoff-1.5`` built and read back its 30 files on that copy. ``signoff run
---release`` of the two release 1.5 configurations has not run yet.
+handoff-1.5`` built and read back its 30 files on that copy, and ``make
+handoff``, ``make handoff-950``, ``make handoff-1.1`` and ``make
+handoff-1.0`` still built theirs. ``signoff run --release`` then ran on the
+clean build, one configuration at a time, each with its own folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS hrt_tracker_950_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     note: survivor 25 (all): rtl/hrt_tracker_picker.sv:56: gen_picker[1].u_picker.last_index[0] inverted
+     note: survivor 90 (control): rtl/hrt_tracker.sv:349: starve_half[1] stuck at 1
+   SIGNOFF PASS knifefish_hrt_950_spares: 31 passed; not applicable: antenna, rebuilt, faults
+     note: survivor 2 (all): rtl/hrt_tracker_entry.sv:64: bit 0 of a constant inverted in 'if (rst_q) begin' (issued)
+     note: survivor 8 (all): rtl/hrt_clock_gate.sv:20: a tag gate's clock inverted
+     note: survivor 99 (control): rtl/hrt_tracker_entry.sv:64: bit 0 of a constant inverted in 'if (rst_q) begin' (issued)
+
+The two survivors are of the kind that run R5 found to need the
+partition's unit testbench, which a release run does not count. Survivor
+25 was not run through that testbench here. At the top, survivor 8 is the
+inverted tag-gate clock of run R5, and survivors 2 and 99 reset an entry's
+``issued`` bit to 1, which no run noticed. They are not analysed yet.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +292,8 @@ pictures with the spare clusters framed are
 What was not run or not checked
 -------------------------------
 
-* ``signoff run --release`` of the two release 1.5 configurations.
+* Survivor 25 of the partition's release run through the partition's
+  unit testbench, and a better test for the top's survivors 2 and 99.
 * The worked fixes were made in memory on placement estimates, not routed.
 * The review's monitored runs (memory pins and outputs at ``rst_n`` 20 ps
   before an edge) ran in the reviewer's copy of the bench, not in the
