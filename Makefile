@@ -199,3 +199,23 @@ signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table sig
 signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1 \
     signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 signoff-knifefish_hrt_950 \
     signoff-own-checks-950 signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5
+
+# parallel whole sign-off
+# With make -j3 signoff the layouts and the own checks run beside the one
+# sign-off at a time. The own checks read netlists of every level and share
+# build folders with each other, so in that run they wait for every layout,
+# go one after another, and run their own steps serially (-j1).
+SIGNOFF_ROUTES := route-hrt_tracker route-knifefish_hrt route-knifefish_hrt_eco1 route-knifefish_hrt_impl2 \
+  route-hrt_tracker_950 route-knifefish_hrt_950 route-hrt_tracker_950_spares route-knifefish_hrt_950_spares
+OWN_CHECK_TARGETS := signoff-own-checks signoff-own-checks-eco1 signoff-own-checks-impl2 signoff-own-checks-950 \
+  signoff-own-checks-1.5
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(OWN_CHECK_TARGETS): $(SIGNOFF_ROUTES)
+signoff-own-checks-eco1: | signoff-own-checks
+signoff-own-checks-impl2: | signoff-own-checks-eco1
+signoff-own-checks-950: | signoff-own-checks-impl2
+signoff-own-checks-1.5: | signoff-own-checks-950
+endif
+
+$(OWN_CHECK_TARGETS): MAKE += -j1
