@@ -153,9 +153,12 @@ check-netlists: $(NETLIST_TARGETS)
 	  echo "check-netlists: the bad netlist passed"; exit 1; fi
 
 # continuous integration: the README's test command
-# The sign-off's checks take longest and read only the sources and their
-# patched copy, so they start first and run beside the flow's steps. Their
-# make has no prerequisites, so that the two makes never build one file.
+# The sign-off's checks read only the sources and their patched copy, so
+# they start first and run beside the flow's steps. Their make has no
+# prerequisites, so that the two makes never build one file. The flow's
+# steps write folders of their own, so they run three at a time.
+CI_FLOW_JOBS := 3
+
 .PHONY: ci-flow
 ci-flow: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker \
     equivalence-hrt_tracker early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
@@ -167,7 +170,7 @@ ci-flow: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_
 ci: eco1-source
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory signoff-ci-checks > $(BUILD)/signoff-ci.log 2>&1 & checks=$$!; \
-	flow=0; $(MAKE) --no-print-directory ci-flow || flow=$$?; \
+	flow=0; $(MAKE) --no-print-directory -j$(CI_FLOW_JOBS) --output-sync=target ci-flow || flow=$$?; \
 	signoff=0; wait $$checks || signoff=$$?; \
 	echo "sign-off checks of CI:"; cat $(BUILD)/signoff-ci.log; \
 	[ $$flow -eq 0 ] && [ $$signoff -eq 0 ]
