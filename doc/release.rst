@@ -121,11 +121,13 @@ passed). The partition's draw of mutants in that run left two survivors
 that the check allows, 25 (a bit of the picker's ``last_index`` inverted in
 a compare) and 90 (``starve_half[1]`` stuck at 1), of the kind that run R5
 found to need the partition's unit testbench, which a release run does not
-count. Survivor 25 was not run through that testbench here. The top's
-draw left three: 8, the inverted tag-gate clock that changes nothing at
-the ports (run R5), and 2 and 99, an entry's ``issued`` bit reset to 1
-instead of 0, which the bench does not see. Those two have not been
-analysed yet, and no better test has been written for them.
+count. The whole sign-off of run X, which counts it, caught both. The
+top's draw left three: 8, the inverted tag-gate clock that changes nothing
+at the ports (run R5), and 2 and 99, an entry's ``issued`` bit reset to 1
+instead of 0. A free entry's ``issued`` bit reaches no output, which
+``make survivor-issued-reset`` proves for one entry with its release fed
+back, and the partition's unit testbench with its invariants stops on a
+copy carrying the change (run X7).
 
 Open points and estimates
 -------------------------

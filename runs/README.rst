@@ -622,12 +622,24 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 0
      - both 1.5 levels byte for byte as built from 9b0350e's sources; own
        checks passed
+   * - X7
+     - top and partition, release 1.5
+     - the sign-off's surviving mutants: an entry's ``issued`` bit reset to
+       1 (top 2 and 99), the picker's compare (partition 25)
+     - proved, simulated
+     -
+     -
+     -
+     -
+     -
+     - no output the tracker reads can differ (proof); unit testbench's
+       invariants stop it; 25 and 90 caught in X's whole sign-off
 
 Records
 -------
 
-* ``knifefish_hrt/x_release_1_5.rst``: X1 to X6 and X, release 1.5 (the reset
-  fix), its design choice, trials and sign-off.
+* ``knifefish_hrt/x_release_1_5.rst``: X1 to X7 and X, release 1.5 (the reset
+  fix), its design choice, trials, surviving mutants and sign-off.
 
 * ``hrt_tracker/p1_first_synthesis.rst``: P1 and P2, the cell count and the
   choice of 128 entries.

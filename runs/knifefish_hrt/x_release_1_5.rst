@@ -201,10 +201,10 @@ clean build, one configuration at a time, each with its own folder:
      note: survivor 99 (control): rtl/hrt_tracker_entry.sv:64: bit 0 of a constant inverted in 'if (rst_q) begin' (issued)
 
 The two survivors are of the kind that run R5 found to need the
-partition's unit testbench, which a release run does not count. Survivor
-25 was not run through that testbench here. At the top, survivor 8 is the
-inverted tag-gate clock of run R5, and survivors 2 and 99 reset an entry's
-``issued`` bit to 1, which no run noticed. They are not analysed yet.
+partition's unit testbench, which a release run does not count. At the
+top, survivor 8 is the inverted tag-gate clock of run R5, and survivors 2
+and 99 reset an entry's ``issued`` bit to 1. Run X7 below answers both
+groups.
 
 .. list-table::
    :header-rows: 1
@@ -289,11 +289,46 @@ pictures with the spare clusters framed are
    :alt: release 1.5's routed top with its spare clusters framed
 
 
+X7: the top's surviving mutants
+-------------------------------
+
+Survivors 2 and 99 of the top's draw, the same in run X's whole sign-off
+and in its release run, reset one entry's ``issued`` bit to 1 instead of 0
+(``u_bank1`` entry 100 and ``u_bank3`` entry 78). The tracker reads
+``issued`` in one place, the release at T1 (``t1_hit & entry_valid &
+entry_issued``), and every write that sets ``valid`` also writes
+``issued``. A free entry's ``issued`` bit therefore never reaches an
+output, and no test at the ports can catch the change. The sign-off itself
+proved the same change in ``u_bank3`` entry 54 equivalent (#100 of the
+same draw) and ran out of time on the other two.
+
+``make survivor-issued-reset`` (about 3 minutes) shows it three ways:
+
+* A proof on one entry and its mutant, each with its release fed back as
+  the tracker computes it, from a start of zeros as the sign-off's own
+  proof starts (SymbiYosys with ABC's PDR, ``tests/cases/issued_reset``).
+  Every output that the tracker reads (release, match, valid, tail, next,
+  pending) stays equal; PDR proved it in frame 3. The second task, which
+  also compares ``issued`` itself, fails with a counterexample, so the
+  proof does see the change.
+* The partition's unit testbench with its invariants compiled in stops on
+  a release 1.5 copy in which only entry 100 carries the change, on "free
+  entry with state bits set" at its first check after the reset. The
+  unchanged copy passes.
+* Through its ports alone, as the sign-off runs it, the unit testbench
+  passes on the changed copy, as the proof says it must.
+
+Survivor 25 of the partition's release run (a bit of ``last_index``
+inverted in the picker's mask compare) was caught in run X's whole
+sign-off by the unit testbench (``hrt_tracker_tb.seed=1``), which that
+check counts as an extra bench and a release run does not; so was 90. That
+draw gave 30 of 30 and 20 of 20 at the partition. Survivor 8, the inverted
+tag-gate clock, stays as run R5 left it (testbench notes, Changes no run
+can show).
+
 What was not run or not checked
 -------------------------------
 
-* Survivor 25 of the partition's release run through the partition's
-  unit testbench, and a better test for the top's survivors 2 and 99.
 * The worked fixes were made in memory on placement estimates, not routed.
 * The review's monitored runs (memory pins and outputs at ``rst_n`` 20 ps
   before an edge) ran in the reviewer's copy of the bench, not in the
