@@ -63,7 +63,9 @@ What changed
   it sources from beside it put in place, since release 1.5's top file
   sources the 950 MHz one.
 * CI starts the sign-off's checks of the testbench first and runs them
-  beside the flow's steps.
+  beside the flow's steps, which go three at a time.
+* ``make -j3 signoff`` runs the layouts and the own checks beside the one
+  sign-off at a time.
 
 Sign-off
 --------
@@ -100,7 +102,17 @@ and ``runs/signoff.csv`` was written again unchanged.
 signoff/pending is empty. The own checks of releases 1.0 to 1.3 ran in that
 make and passed. Release 1.5's own checks ran on a copy of the same build,
 in a second checkout of the same commit, started beside the last sign-offs
-so that the run fitted the working session. All passed: flat timing
+so that the run fitted the working session.
+
+A second clean run then put every own check inside the make (run X8): one
+``make -j3 signoff`` of a clean checkout of commit a04fef0, which adds to
+the release commit only the make rules that let the layouts and the own
+checks run beside the one sign-off at a time. It ended with exit 0 after
+199 minutes, with SIGNOFF PASS for all eight configurations as in the
+table above, every own check of every level passed inside it, the
+databases of all eight levels the same as run X's, and
+``runs/signoff.csv`` unchanged. The own checks of release 1.5 passed in
+both runs with the same figures: flat timing
 (+56.5 ps setup, +8.2 ps hold, every register timed in both modes), the
 census (16,878 instances, 380 hold buffers, 82 on scan paths, 4 registers
 off the chains, 483 spares apart), the spare checks and their bad case, the
@@ -111,8 +123,9 @@ the RTL survey (0 of 64 starts stop), the 16 random starts of both final
 netlists, the timing under the 850 MHz constraints (flat +180.5 ps setup,
 +8.2 ps hold), the trial of the worked fixes and the twelve mutants of the
 reset fix (all killed). ``make handoff-1.5`` built and read back 30 views
-and both spare tables on that build, and ``make handoff``, ``make
-handoff-950``, ``make handoff-1.1`` and ``make handoff-1.0`` still build.
+and both spare tables on run X's build and again on run X8's, and ``make
+handoff``, ``make handoff-950``, ``make handoff-1.1`` and ``make
+handoff-1.0`` still build on both.
 
 ``signoff run --release`` of both release 1.5 configurations then ran on
 the same build, one at a time: ``hrt_tracker_950_spares`` SIGNOFF PASS (30

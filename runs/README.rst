@@ -634,11 +634,23 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      -
      - no output the tracker reads can differ (proof); unit testbench's
        invariants stop it; 25 and 90 caught in X's whole sign-off
+   * - X8
+     - all eight
+     - ``make -j3 signoff`` from a clean checkout of a04fef0 (ae4a015 with
+       the make rules for a parallel run); every own check inside the make
+     - SIGNOFF PASS at all eight, recorded; exit 0 after 199 minutes
+     - as X
+     - 0
+     - as X
+     -
+     - 0
+     - every level's databases as X's (tops' GDS apart from record dates);
+       runs/signoff.csv unchanged; all own checks passed
 
 Records
 -------
 
-* ``knifefish_hrt/x_release_1_5.rst``: X1 to X7 and X, release 1.5 (the reset
+* ``knifefish_hrt/x_release_1_5.rst``: X1 to X8 and X, release 1.5 (the reset
   fix), its design choice, trials, surviving mutants and sign-off.
 
 * ``hrt_tracker/p1_first_synthesis.rst``: P1 and P2, the cell count and the

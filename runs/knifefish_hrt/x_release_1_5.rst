@@ -10,7 +10,8 @@ it is high (Knifefish-HRT specification, Release 1.5). The change is
 ``eco/reset_1_5.patch`` with the testbench's ``eco/tests_1_5.patch``, both
 applied to a copy of release 1.1's sources. Runs X1 to X6 are the trials
 in the main build, on 4 threads a stage; run X is one ``make signoff`` of a
-clean checkout of the release commit.
+clean checkout of the release commit, X7 answers the sign-off's surviving
+mutants, and X8 is one ``make -j3 signoff`` with every own check inside.
 
 Design choice
 -------------
@@ -326,6 +327,61 @@ draw gave 30 of 30 and 20 of 20 at the partition. Survivor 8, the inverted
 tag-gate clock, stays as run R5 left it (testbench notes, Changes no run
 can show).
 
+X8: one make with every own check inside
+----------------------------------------
+
+Run X left release 1.5's own checks outside the ``make signoff`` whose
+sign-offs they accompany, because the make ran the layouts, the sign-offs
+and the checks one after another and would have ended after the time this
+work had. The make now takes ``-j3``: the layouts and the own checks run
+beside the one sign-off at a time, which the chain of sign-off targets
+still keeps to one. The own checks read netlists of every level and share
+build folders with each other, so in that run they wait for every layout,
+go one after another, and run their own steps with ``-j1``. Nothing else
+in the build changed.
+
+Run X8 is one ``make -j3 signoff`` of a clean checkout of commit a04fef0,
+which differs from ae4a015 in those make rules and in documents, on an
+empty build folder with an empty home folder. It started at 06:56 and
+ended with exit 0 after 199 minutes. The eight layouts were done after
+23 minutes, and every own check ran inside the make and passed, the
+last of them (release 1.5's) about 25 minutes before the last verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS hrt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS knifefish_hrt_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS knifefish_hrt_impl2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hrt_tracker_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt_950: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hrt_tracker_950_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knifefish_hrt_950_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+   exit 0
+
+The final ``.odb``, ``.def`` and ``.v`` of all eight levels have the same
+checksums as run X's, the partitions' GDS too, and the tops' GDS differ
+from run X's only in the dates of their library and structure records.
+``runs/signoff.csv`` was written again unchanged, so every figure of run
+X's table stands for X8 as well (partition +51.4 / +10.8 ps, top +62.0 /
++6.1 ps at sign-off). Release 1.5's own checks gave the figures of run X
+again: flat timing +56.5 / +8.2 ps with 30,939 of 30,939 registers timed
+in both modes, the census (16,878 instances, 380 hold buffers, 82 on scan
+paths, 4 registers off the chains), both spare checks and the bad case,
+the netlist targets (SLVT 0.9% and 8.0%), both floorplan checks, the scan
+shift through 8 and 40 chains, both equivalence proofs, the reset timing
+report, the RTL survey (64 of 64 pass), 16 of 16 random starts of both
+final netlists, the timing under the 850 MHz constraints, the trial of the
+worked fixes and 12 of 12 mutants of the reset fix killed. The sign-offs
+took 13 to 29 minutes each. After the make, on the same build, ``make
+handoff-1.5`` built and read back its 30 files, and ``make handoff-950``
+(28), ``make handoff`` (28), ``make handoff-1.1`` (20) and ``make
+handoff-1.0`` (20) built and read back theirs.
+
+CI of commit 4fca805, whose flow steps now run three at a time beside the
+sign-off's checks, passed on a clean checkout with an empty home folder in
+17 minutes 6 seconds, with X8 running beside it.
+
 What was not run or not checked
 -------------------------------
 
@@ -335,7 +391,7 @@ What was not run or not checked
   project's. The home map's pins are now checked in the project's bench by
   the bound check of X6; the other memories' enables by the checks bound
   in before.
-* Release 1.5's own checks ran outside the ``make signoff`` whose sign-offs
-  they accompany, on a copy of its build at the same commit (run X).
-* CI passed on a clean checkout of 2b75d85 with an empty home folder in 21
-  minutes 42 seconds, with the clean ``make signoff`` running beside it.
+* CI's time alone was not measured: 17 minutes 6 seconds is its time
+  beside run X8.
+* ``signoff run --release`` was not repeated on X8's build; its databases
+  and testbench are run X's, on which both release runs passed.
