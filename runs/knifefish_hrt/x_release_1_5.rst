@@ -380,7 +380,8 @@ handoff-1.0`` (20) built and read back theirs.
 
 CI of commit 4fca805, whose flow steps now run three at a time beside the
 sign-off's checks, passed on a clean checkout with an empty home folder in
-17 minutes 6 seconds, with X8 running beside it.
+17 minutes 6 seconds, with X8 running beside it. On a clean checkout of
+7a842f6 with nothing else running it passed in 11 minutes 47 seconds.
 
 What was not run or not checked
 -------------------------------
@@ -391,7 +392,5 @@ What was not run or not checked
   project's. The home map's pins are now checked in the project's bench by
   the bound check of X6; the other memories' enables by the checks bound
   in before.
-* CI's time alone was not measured: 17 minutes 6 seconds is its time
-  beside run X8.
 * ``signoff run --release`` was not repeated on X8's build; its databases
   and testbench are run X's, on which both release runs passed.
