@@ -467,7 +467,8 @@ and ignore writes. Unlisted bits read as 0.
    * - 0x142
      - ``STATUS``
      - see below
-     - 0 ``CORE_RESET``, sticky, write 1 to clear
+     - 0 ``CORE_RESET``, sticky, write 1 to clear; 1 ``INGRESS_BUSY``, read
+       only, writes are ignored (release 1.6)
    * - 0x143
      - ``DROP_COUNT``
      - 0
@@ -484,6 +485,53 @@ core reset. ``STATUS.CORE_RESET`` is set in every cycle in which the core reset
 is active, and this takes priority over a clear. It is cleared by writing 1 to
 it, or by a register-port reset that no core reset overlaps. After a power-up
 with both resets it reads 1, whichever reset ends first.
+
+Ingress busy
+~~~~~~~~~~~~
+
+``STATUS.INGRESS_BUSY`` was added in release 1.6. It reads 1 while a request
+that the block has taken from the mesh is neither counted in
+``TRACKER_OCCUPANCY`` nor taken back by the mesh stop as a bounce. That is a
+request in any of these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - stage
+     - place
+   * - I0
+     - the mesh input register, from the edge at which the flit is sampled on
+       ``mesh_req``
+   * - I1
+     - the ingress buffer
+   * - I2
+     - the decoder's register, where a local request waits for a bounce
+       credit and a remote one for a free entry in its bank
+   * - I3
+     - the bounce register, while ``mesh_bnc_valid`` is high and the mesh
+       stop has not yet sampled it
+
+A remote request leaves I2 at the edge at which its bank's field of
+``TRACKER_OCCUPANCY`` counts it, so at every edge it is seen by one of the two
+registers. A request in the dispatch register is already counted, and a local
+request leaves the bit at the edge at which the mesh stop samples its bounce.
+
+A read of ``STATUS`` follows the rule of edge A (Timing of a read): it returns
+the bit as it stood after edge A-1. With a flit sampled on ``mesh_req`` at
+edge e into an empty block, a read at edge e returns 0 and a read at e+1 or
+later returns 1. A remote request counted at edge d is in a read of
+``STATUS`` made at edge d and in a read of ``TRACKER_OCCUPANCY`` made at edge
+d+1 or later. A local request whose bounce is driven after edge b is sampled
+by the mesh stop at edge b+1, and a read at edge b+2 or later no longer
+shows it.
+
+Writes to bit 1 are ignored, and a write to ``STATUS`` acts on bit 0 alone.
+The core reset empties all four places at edge F (Resets), so a read made at
+edge F+1 or later returns 0 until the mesh stop sends a flit again, which it
+can do only after software has set ``INGRESS_ENABLE``. The register-port reset
+does not change the bit. After a scan shift the bit shows whatever the shift
+left in those registers, like ``TRACKER_OCCUPANCY``.
 
 Tracker occupancy
 ~~~~~~~~~~~~~~~~~
@@ -573,32 +621,42 @@ core reset, software makes sure that the block holds none:
 #. Have the mesh stop give up, or use, every ingress credit that it still
    holds. The block accepts a flit for each credit already granted, so up to
    8 more requests can arrive after step 1.
-#. Wait until the ingress buffer and the decoder are empty. The count cannot
-   show them, so this step rests on the mesh stop. With nothing ahead of it,
-   a flit taken at edge e leaves the buffer at e+2, and with 7 flits ahead of
-   it (the most that 8 credits allow) at e+9. A local flit among them waits
-   for a bounce credit. With at least 4 bounce credits, each granted again
-   within D cycles after the mesh stop takes its bounce, the last flit is
-   counted or bounced by edge e+12+2D. So software waits at least 16 + 2D
-   ``clk`` cycles after the mesh stop has sent its last request flit, which
-   is 16 cycles for a mesh stop that grants a credit in the cycle after it
-   takes the bounce (the credit loop of Credit loops and the minimum
-   credits). A mesh stop that grants fewer than 4 bounce credits, or holds
-   them back for longer, can keep a remote request in the ingress path
-   while every field reads 0. A bank that has no free entry also holds up
-   the ingress, but its field then reads 128, or 127 for the one edge
-   between the return of a credit and the waiting request taking it.
-#. Read ``TRACKER_OCCUPANCY`` until every field is 0. That needs the link
-   layer to complete every request that the block has sent. With the
+#. Read ``STATUS`` until ``INGRESS_BUSY`` is 0. With no ingress credit left
+   outside the block, no flit can arrive any more, so the bit stays 0 once it
+   has read 0. A local request holds the bit at 1 until the mesh stop has
+   granted a bounce credit and taken the bounce, and a remote request until
+   its bank has a free entry, however long that takes.
+#. Then read ``TRACKER_OCCUPANCY`` until every field is 0. That needs the
+   link layer to complete every request that the block has sent. With the
    functional clocks (or any pair in which the ``clk`` period is no longer
-   than the ``cfg_clk`` period), every response has left on ``mesh_rsp``
-   by the time software sees the read's ``cfg_ack``, since the response
-   leaves two edges after its request leaves the count and ``cfg_ack``
-   rises at least two ``cfg_clk`` cycles after the access edge.
+   than the ``cfg_clk`` period), every response has left on ``mesh_rsp`` by
+   the time software sees the read's ``cfg_ack``, since the response leaves
+   two edges after its request leaves the count and ``cfg_ack`` rises at
+   least two ``cfg_clk`` cycles after the access edge.
+
+The order of steps 3 and 4 matters. A remote request moves from I2 into the
+count at one edge, so when ``STATUS`` reads 0 at edge A every request taken
+so far is counted or bounced by edge A-1, and every later read of
+``TRACKER_OCCUPANCY`` includes the counted ones until they complete. In the
+other order, a request still in I2 when ``TRACKER_OCCUPANCY`` is read can be
+counted at that very edge and leave I2 before the ``STATUS`` read, so both
+read 0 while the request is in its bank. Software that reads both registers
+in a loop must therefore take a 0 of ``TRACKER_OCCUPANCY`` only from a read
+made after a read of ``STATUS`` that returned 0.
 
 The core reset can then be applied. Since every request that the block sent
-has been completed, the rule on setting ``INGRESS_ENABLE`` after the reset
-is met too.
+has been completed, the rule on setting ``INGRESS_ENABLE`` after the reset is
+met too.
+
+In releases 1.0 to 1.5 ``STATUS`` bit 1 reads 0 and step 3 is a wait instead.
+With nothing ahead of it, a flit taken at edge e leaves the buffer at e+2, and
+with 7 flits ahead of it at e+9. With at least 4 bounce credits, each granted
+again within D cycles after the mesh stop takes its bounce, the last flit is
+counted or bounced by edge e+12+2D, so software waits at least 16 + 2D ``clk``
+cycles after the mesh stop has sent its last request flit. A mesh stop that
+grants fewer than 4 bounce credits, or holds them back for longer, can keep a
+remote request in the ingress path while every field reads 0 (review row
+E1-1).
 
 Resets
 ------
@@ -606,7 +664,7 @@ Resets
 Both resets are active low and may be asserted at any time. The core reset
 takes effect as soon as ``rst_n`` falls, between ``clk`` edges too, and ends a
 few edges after the pin rises. The register-port reset is synchronized
-inside the block at both ends. This section describes release 1.5. Releases
+inside the block at both ends. This section describes releases 1.5 and 1.6. Releases
 1.0 to 1.4 differ only in the core reset's assertion (Earlier releases,
 below).
 
