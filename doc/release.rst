@@ -1,15 +1,33 @@
-Knifefish-HRT release 1.5
-=========================
+Knifefish-HRT release notes
+===========================
+
+Knifefish-HRT is built in ASAP7 as a top level with four hardened copies of
+one tracker partition. Release 1.0 is the whole block at 850 MHz. Release 1.1
+adds one read-only register by a functional ECO on the routed top, and
+release 1.2 lays the top out again with release 1.1's function. Release 1.3
+is a 950 MHz speed grade of release 1.2, release 1.4 adds spare cells to that
+grade, and release 1.5 fixes the core reset on release 1.4's base. Every
+figure names the run that made it, and the run records are in ``runs/``.
+
+Release 1.5
+-----------
 
 Release 1.5 is commit ae4a015. It is release 1.4 (950 MHz, spare cells,
 the wider end margins of review row R4-1) with the reset fix of review row
-R4-11, synthesized and laid out again at both levels. Release 1.4 (commit
-418adc3) is superseded and was never signed off. It still rebuilds from its
-own commit. Releases 1.0 to 1.3 keep their sources, scripts and databases,
-and carry R4-11 (Open points).
+R4-11, synthesized and laid out again at both levels. In releases 1.0 to 1.4
+every register from ``rst_n`` to the header stores is reset synchronously,
+so from a random power-up state a store can be read and written at one
+address in the first clock edges (5 of 64 random starts of their RTL, run
+W2). Release 1.5 asserts the core reset at once when ``rst_n`` falls and
+still releases it on ``clk`` edges. Chip integration keeps release 1.3's
+LEF, because the sign-off holds each level's ports, pins, pin order and
+outline to release 1.3's routed layout. Release 1.4 (commit 418adc3) is
+superseded and was never signed off. It still rebuilds from its own commit,
+and its record is run V. Releases 1.0 to 1.3 keep their sources, scripts and
+databases, and carry R4-11 (Open points and estimates).
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * RTL, as a patch on release 1.1's sources (``eco/reset_1_5.patch``, applied
   by make to a copy under ``build/release_1_5/``). The core reset asserts at
@@ -68,7 +86,7 @@ What changed
   sign-off at a time.
 
 Sign-off
---------
+~~~~~~~~
 
 From a clean checkout of the release commit, one ``make signoff`` rebuilt
 every level of the eight configurations and ran their sign-off, each with
@@ -125,7 +143,9 @@ netlists, the timing under the 850 MHz constraints (flat +180.5 ps setup,
 reset fix (all killed). ``make handoff-1.5`` built and read back 30 views
 and both spare tables on run X's build and again on run X8's, and ``make
 handoff``, ``make handoff-950``, ``make handoff-1.1`` and ``make
-handoff-1.0`` still build on both.
+handoff-1.0`` still build on both. On 15 cores run X8 took 199 minutes,
+against 256 minutes to the last verdict of run X, which ran without release
+1.5's own checks. Those take another 71 minutes.
 
 ``signoff run --release`` of both release 1.5 configurations then ran on
 the same build, one at a time: ``hrt_tracker_950_spares`` SIGNOFF PASS (30
@@ -142,8 +162,85 @@ instead of 0. A free entry's ``issued`` bit reaches no output, which
 back, and the partition's unit testbench with its invariants stops on a
 copy carrying the change (run X7).
 
+Later commits change only make rules for parallel runs (the sign-off's and
+CI's), tests outside the sign-off, and documents.
+
+Test and sign-off commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` is the test command, which CI runs. It synthesizes and places
+both levels, checks the floorplan, the scan chains and the netlists, proves
+the placed partition equal to its RTL, runs the sign-off's checks of the
+testbench (lock, design, bench, coverage, mutants) and its early constraint
+checks at both levels, and the lock, design, bench and mutants checks of the
+ECO's configuration on the patched copy. It also places the second
+implementation of the top (release 1.2), checks its floorplan and runs the
+sign-off's early checks on its placed layout, and shows that a stale ECO
+patch stops the build. For the 950 MHz grade it places the partition, checks
+its floorplan and proves it equal to its RTL, and runs the sign-off's early
+checks on the placed partition and on the top's synthesized netlist. For
+release 1.4 it places the partition with its spare cells, checks its
+floorplan, its spares and the spare check's own bad case (a layout without
+one corner cluster must fail), proves it equal to its RTL, and runs the
+sign-off's early checks on it and on the top. Since release 1.5 these are
+release 1.5's levels, and CI also shows that a stale release 1.5 patch stops
+the build and runs the survey of 64 random starts of release 1.5's RTL,
+every one of which must pass. The sign-off's checks start first and run
+beside the flow's steps, which go three at a time. CI passed on a clean
+checkout of commit 7a842f6 with an empty home folder in 11 minutes 47
+seconds with nothing else running, and on one of 4fca805 in 17 minutes 6
+seconds beside a clean ``make -j3 signoff``. At the previous landing, with
+the flow's steps one at a time, it took 23 minutes 32 seconds.
+
+``make signoff`` rebuilds both levels to GDS, runs the whole sign-off of
+each (the partition first, with ``--record``) and the project's own checks
+on the final netlists (flat timing, the scan shift through every chain, the
+netlist targets, and the four-state and random-start testbench runs). It
+then makes ECO 1. It applies the patches in ``eco/`` to a copy below
+``build/``, synthesizes the patched top, runs the ECO stage on the released
+top's routed database, checks the committed ``[frozen]`` table against the
+ECO's change record, and runs the ECO's whole sign-off with ``--record`` and
+the same own checks on the ECO's netlist, with its equivalence to the
+patched RTL. Next it lays out the second implementation from the same
+patched synthesis and runs its whole sign-off with ``--record`` and its own
+checks (flat timing with a setup bound of +40 ps, the census with its
+limits, the scan shift, its equivalence to the patched RTL and the check of
+the committed pin table). Then it lays out the 950 MHz grade, partition
+first, and runs the whole sign-off of both levels with ``--record`` and
+their own checks (flat timing at 1.052 ns, the netlist targets, the census,
+the scan shift through every chain of both levels, the equivalence of each
+final netlist with its RTL, the floorplan checks, and the patched testbench
+in four states and from random starts). Last it lays out release 1.4's two
+levels with their spare cells and runs their whole sign-off with
+``--record`` and their own checks. These are release 1.3's, the spare check
+of both levels and its bad case, the trial of the worked fixes on the routed
+top (runs U6 and V2), the pictures with the spare clusters framed, and last
+the top's spare check. Flat timing times every register in shift mode too.
+For release 1.5 these two levels are built from the patched copy of the
+sources, and their own checks add the RTL survey of 64 random starts, 16
+random starts of both final netlists together in the four-state simulator,
+the recovery and removal report of the reset registers, release 1.5's timing
+under the 850 MHz constraints and the twelve mutants of the reset fix
+(``make reset-mutants-1.5``). ``make signoff`` runs outside CI. Run as
+``make -j3 signoff``, the layouts and the own checks run beside the one
+sign-off at a time (the sign-off targets form one chain), and the own checks
+wait for every layout and go one after another.
+
+``make handoff`` builds the hand-off views of release 1.2 (the top's from
+the second implementation, the partition's as released) into
+``build/handoff/``. These are GDS, LEF, Liberty at SS, TT and FF in
+functional and in shift mode, netlists, SPEF, the SDC of each mode and the
+scan chain reports, each read back and listed in a manifest. ``make
+handoff-950`` builds release 1.3's views of both 950 MHz levels in the same
+way into ``build/handoff_950/``. ``make handoff-1.5`` builds release 1.5's
+views and a table of every spare cell of each level (instance, cell, centre,
+cluster, tie net, read back against the physical netlist) into
+``build/handoff_1.5/``. ``make handoff-1.1`` and ``make handoff-1.0`` build
+the earlier releases' views. Release 1.4's ``make handoff-1.4`` is retired
+with it, and runs from its own commit.
+
 Open points and estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``link_cpl_ready`` is the one output that changes between edges: it falls
   as ``rst_n`` falls, so that the port takes no completion in the cycle in
@@ -168,6 +265,9 @@ Open points and estimates
   run W2). A chip-level simulation of those releases must hold ``rst_n`` low
   from time 0 and judge no memory check before F+4 (Knifefish-HRT
   integration notes).
+* Release 1.5's bench starts ``rst_n`` high and lowers it 0.1 ns into the
+  run, so that the simulated clear sees an edge. A chip-level bench of
+  release 1.5 should do the same.
 * Release 1.4's open points on the partition's and the top's margins
   against release 1.3 stand, with release 1.5's figures in run record X.
 
@@ -190,8 +290,8 @@ the worked fixes (one of ``make signoff``'s own checks), and
 a survey of random starts with a candidate fix of the open item R4-11,
 applied to a copy of the sources only.
 
-What changed in release 1.4
----------------------------
+What changed
+~~~~~~~~~~~~
 
 * Spare cells: clusters of 21 cells (two INVx2, NAND2x1, two NOR2x1,
   AND2x2, two OR2x2, AND3x1, two AND4x1, OR4x1, AND5x1, AO21x1, OAI21x1 and
@@ -231,8 +331,8 @@ What changed in release 1.4
 * Hand-off: ``make handoff-1.4`` builds release 1.4's views and a table of
   every spare of each level, each read back and listed in the manifest.
 
-Sign-off of release 1.4
------------------------
+Sign-off
+~~~~~~~~
 
 From a clean checkout of the release commit, one ``make signoff`` rebuilt
 every level of the eight configurations and ran their sign-off and the
@@ -282,8 +382,8 @@ the spare checks of both levels and the check's own bad case, the trial of
 the worked fixes (run V2), the four-state and random-start runs of the
 patched testbench at 1.052 ns, and the pictures.
 
-Open points of release 1.4
---------------------------
+Open points
+~~~~~~~~~~~
 
 * Every gate-level run of the partition's final netlist from the sign-off's
   third random start stops at the first clock edge on the memory model's
@@ -335,9 +435,18 @@ Release 1.3
 
 Release 1.3 is commit 6637914. It is a 950 MHz speed grade of release 1.2:
 the same function (the patched RTL and testbench of release 1.1), the same
-abstract at both levels, and a core clock of 1.052 ns. Release 1.2 stays the
-850 MHz part, and releases 1.0 to 1.2 keep their scripts, constraints and
-databases.
+abstract at both levels, and a core clock of 1.052 ns. The abstract covers
+the outline, pins, pin order and the top's power grid, so chip integration
+takes the same LEF at either grade. Release 1.2 stays the 850 MHz part, and
+releases 1.0 to 1.2 keep their scripts, constraints and databases.
+
+.. image:: ../runs/pictures/knifefish_hrt_950_small.png
+   :alt: routed top level, partitions u_bank0 to u_bank3 and the middle region
+
+The routed top level of the 950 MHz grade (release 1.3, run S), without its
+M8 and M9 power mesh. The four partitions stand in a row with 10 um
+channels, the top's wires cross them on M6, and the home map and the two
+link-queue macros sit in the middle region.
 
 What changed
 ~~~~~~~~~~~~
@@ -346,19 +455,23 @@ What changed
   and other core-clock ports 421 ps outside, link ports 528 ps, the
   partition's ports 627 ps, each the share of the cycle it has at 850 MHz.
   Scan shift and ``cfg_clk`` stay at 100 MHz.
-* Both levels synthesized again at the new period and laid out with the
-  released stage scripts. The partition's run takes the grade's constraints
+* Run S0 timed release 1.2 at the new period. The partition kept +6.1 ps,
+  and the top failed by 56.5 ps on the range compare into the ingress
+  buffer. Both levels synthesized again at the new period, which rebuilt
+  that compare, and laid out with the released stage scripts. The partition's run takes the grade's constraints
   and setup margins from ``flow/hrt_tracker_950/settings.tcl``. The top runs
   release 1.2's scripts on its floorplan, pins and grid, and its clock stage
   takes steps of its own from ``flow/knifefish_hrt_950/clock_steps.tcl``: the
   range registers' clock gates hang from tree nets ahead of the registers'
-  mean, and the scan chains take a shorter walk inside each leaf group. Its
+  mean, and the scan chains take a shorter walk inside each leaf group
+  (about 3,000 um a chain against release 1.2's 3,400). Its
   ECO sessions hold every end to 4 ps of hold on their own extraction.
   The released scripts take these settings through two hooks and give the
   released databases byte for byte.
 * A fault in the re-stitch of the top's scan chains, shared with release
   1.2's flow, is fixed: the walk back from ``scan_out`` could pass a repair
-  buffer that also fed functional loads and cut its input. Release 1.2's
+  buffer that also fed functional loads and cut its input. The sign-off's
+  equivalence check found it in trial S1. Release 1.2's
   layout has no such buffer, and its clock stage gives the same database with
   the fix.
 * Sign-off: two configurations, ``hrt_tracker_950`` and ``knifefish_hrt_950``,
@@ -373,7 +486,8 @@ What changed
   reports of both levels), each read back and listed in the manifest.
   ``make handoff`` still builds release 1.2's.
 * Documents: the specification (Release 1.3), the review table (R3-1 to
-  R3-5), the integration notes, and the run records S0, S1 to S8 and S.
+  R3-5), the integration notes, and the run records S0, S1 to S8 and S. The
+  fresh review of the plan corrected its reading of the worst paths.
 
 Sign-off
 ~~~~~~~~
@@ -417,7 +531,8 @@ partition's 8 chains and the top's 40, the netlist targets (SLVT 1.3% in the
 partition, 7.6% in the top), the equivalence of both final netlists with
 their RTL, the floorplan checks of both levels, and the four-state and
 random-start runs of the patched testbench at 1.052 ns. The checks of the
-earlier releases passed as before.
+earlier releases passed as before. Later commits change documents, run
+records and the recorded figures only.
 
 .. list-table:: both grades side by side (sign-off figures unless marked)
    :header-rows: 1
@@ -491,7 +606,10 @@ level with release 1.1's function: the same patched RTL and testbench, the
 partitions as released, and the top's outline, pins, pin order and power grid
 of release 1.1, so chip integration takes the same abstract. The layout was
 made again to take out the hold and repair buffers that the first one
-gathered (runs C1 and I2).
+gathered (runs C1 and I2). Run C1 found the causes on release 1.1's
+database. The router's hold repair padded ends that already met hold, at
+three stages, and the timing-driven placer kept the buffers of its early
+passes.
 
 What changed
 ~~~~~~~~~~~~
@@ -530,7 +648,7 @@ Sign-off
 From a clean checkout of commit a469c50, one ``make signoff`` rebuilt the
 partition, release 1.0's top, the ECO and the second implementation, and ran
 the sign-off of the four configurations and the project's own checks
-(73 minutes on 15 cores). ``signoff run --release`` of the second
+(run I2, 73 minutes on 15 cores). ``signoff run --release`` of the second
 implementation then ran on the same build.
 
 .. list-table::
@@ -564,7 +682,10 @@ four-state and random-start runs of the released and the patched testbench.
 The hand-off views of release 1.2 come from ``make handoff`` on that build:
 28 files, each read back and listed in the manifest. Release 1.1's set still
 builds with ``make handoff-1.1`` (20 files, checked on this machine before
-the release run).
+the release run). Releases 1.1 (commit e592b79) and 1.0 (commit ed501ff)
+still build, with ``make handoff-1.1`` and ``make handoff-1.0`` for their
+views. Later commits change documents, run records and the recorded figures
+(``runs/signoff.csv``, written by run I2) only.
 
 Open points and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,8 +710,11 @@ Release 1.1
 Release 1.1 is commit e592b79. It is release 1.0 with one functional
 ECO on the top level: the read-only register ``TRACKER_OCCUPANCY`` at
 register-port address 0x144, whose four fields give each bank's taken
-entries (Knifefish-HRT interface, Tracker occupancy). The partitions, pins,
-pin order, outline, power grid and clock tree are those of release 1.0.
+entries (Knifefish-HRT interface, Tracker occupancy). Software reads it to
+drain the block before a planned core reset. The partitions, pins, pin
+order, outline, power grid and clock tree are those of release 1.0. The RTL
+and test changes are patches in ``eco/``, and the released sources and
+scripts are unchanged and still rebuild release 1.0.
 
 What changed
 ~~~~~~~~~~~~
@@ -646,7 +770,10 @@ final netlist with the patched RTL.
 
 The hand-off views of release 1.1 come from ``make handoff`` on that build:
 the top's from the ECO's final database, the partition's as released, each
-read back and listed in the manifest.
+read back and listed in the manifest. ``make handoff-1.1`` builds them now
+(Knifefish-HRT integration notes). Later commits change documents, run
+records and the recorded figures (``runs/signoff.csv``, written by that run)
+only.
 
 Open points and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -672,7 +799,10 @@ Release 1.0 is commit ed501ff. It is the whole block, the top level
 From a clean checkout of that commit, ``make signoff`` rebuilt both levels to
 GDS and ran the sign-off of each and the project's own checks (runs R6 and
 T6), and ``signoff run --release`` then passed at both levels on the same
-build.
+build. The RTL was frozen at commit 192ec7d, and release 1.1 changes it only
+through its patch. Release 1.0's figures still stand, because the clean build
+of release 1.1 reproduced them (runs R7 and T7). ``make handoff-1.0`` builds
+release 1.0's views.
 
 .. list-table::
    :header-rows: 1
@@ -703,3 +833,219 @@ the IR drop are estimates, because the memories' views are typical only and
 their power is the specification's figure. The DRC deck ran on a sample of
 windows, and the kit has no antenna rules. The integration notes list what
 was not checked.
+
+Targets of earlier releases
+---------------------------
+
+The targets are the specification's, and each figure names its run. Runs R6
+and T6 are one ``make signoff`` of commit ed501ff, and runs R7, T7 and E1 one
+``make signoff`` of release 1.1's commit. Run I2 is the release run of
+release 1.2's commit, which rebuilt and signed off all four configurations,
+and run S the release run of release 1.3's commit, which rebuilt and signed
+off all six. Release 1.3's figures are at its own period. Run V is one
+``make signoff`` of release 1.4's commit, which rebuilt all eight
+configurations. Its figures for release 1.4 equal those of run V1 in the
+main build, byte for byte in the databases. The partition of release 1.4 is
+that of run U, the first cut. Figures that rest on the memories are
+estimates, because the fakeregfile_64x64 and fakeram7_256x32 views are
+typical only (their delays are derated by 10% at every corner), and their
+power in the IR analysis is the specification's figure, not a model's.
+Where a release leaves a figure as it was, its column says so. Release
+1.5's figures are in the project's README, Targets and results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 15 12 12 12 14 8
+
+   * - target (the specification's)
+     - limit
+     - release 1.0 (R6, T6)
+     - release 1.1 (E1)
+     - release 1.2 (I2)
+     - release 1.3 (S)
+     - release 1.4 (V)
+     - run
+   * - clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty
+     - 1.176 ns (1.052 ns in releases 1.3 and 1.4)
+     - setup +127.1 ps (partition), +54.0 ps (top); flat +40.1 ps (estimate
+       through the memories)
+     - top +34.8 ps; flat +13.3 ps
+     - top +76.3 ps (sign-off); flat +68.6 ps
+     - 1.052 ns: partition +68.6 ps, top +57.7 ps (sign-off); flat +47.1 ps
+     - 1.052 ns: partition +55.8 ps, top +66.3 ps (sign-off); flat +58.6 ps;
+       at the 850 MHz constraints flat +151.6 ps (V2)
+     - R6, T6, E1, I2, S, V
+   * - hold at SS and FF, 8 ps uncertainty
+     - 0 ps slack
+     - +10.9 ps (partition), +12.7 ps (top); flat +11.5 ps
+     - top +12.7 ps; flat +11.5 ps
+     - top +2.0 ps (sign-off); flat +3.0 ps
+     - partition +10.3 ps, top +1.8 ps (sign-off); flat +4.2 ps
+     - partition +10.2 ps, top +1.1 ps (sign-off); flat +3.3 ps, every
+       register timed in both modes
+     - R6, T6, E1, I2, S, V
+   * - requests per cycle (sustained workload)
+     - at least 0.99
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - T6, E1, I2, S, V, bench ``test=workload``
+   * - completions per cycle (sustained workload)
+     - at least 0.99
+     - 0.9996
+     - 0.9996
+     - 0.9996
+     - 0.9993
+     - 0.9993
+     - T6, E1, I2, S, V, bench ``test=workload``
+   * - completion latency, completion input register to return output
+       register
+     - at most 7 cycles
+     - 6 cycles, the largest seen
+     - 6 cycles
+     - 6 cycles
+     - 6 cycles
+     - 6 cycles
+     - T6, E1, I2, S, V, bench, every run
+   * - back-to-back same-line allocation at every bank
+     - one per cycle
+     - taken at one per cycle and sent in order
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - T6, E1, I2, S, V, bench ``test=workload``
+   * - fill of every entry of every bank
+     - 512 entries
+     - 512 distinct indices outstanding at once
+     - as 1.0, and ``TRACKER_OCCUPANCY`` reads 128 in every field
+     - as 1.1
+     - as 1.1
+     - as 1.1
+     - T6, E1, I2, S, V, bench ``test=fill``
+   * - withdrawn fakeregfile_128x64 in any netlist
+     - none
+     - none in the six netlists; synthesis and linking refuse it
+     - none in the patched synthesis and the ECO's final netlist
+     - none in the second implementation's netlists
+     - none in the 950 MHz levels' netlists
+     - none in release 1.4's netlists
+     - T6, E1, I2, S, V, ``make check-netlists``
+   * - SLVT share of instances
+     - at most 35%
+     - partition 3.5%, top 1.3% (final netlists)
+     - top 1.3%
+     - top 6.9%
+     - partition 1.3%, top 7.6%
+     - partition 1.2%, top 7.4%, spares counted
+     - R6, T6, E1, I2, S, V
+   * - partition utilization
+     - 52%
+     - 52.1% at the floorplan, 58.7% routed
+     - as released
+     - as released
+     - 58.4% routed
+     - 59.1% routed (cell area 4,215 against 4,167 um2)
+     - R6, S, U
+   * - top channels
+     - at most 12 um
+     - 10 um
+     - as released
+     - 10 um (the outline is release 1.1's)
+     - 10 um (release 1.2's outline)
+     - 10 um (release 1.3's outline; the end margins 0.54 um wider, the
+       middle region 1.08 um narrower)
+     - T6, S, V
+   * - die area (the outline at RTL freeze)
+     - partition 8,200 um2, top 44,400 um2
+     - 8,190 um2 and 44,315 um2
+     - as released (the sign-off's frozen check)
+     - as 1.1 (the sign-off's frozen check)
+     - as 1.2 (the sign-off's frozen check, both levels)
+     - as 1.3 (the sign-off's frozen check, both levels)
+     - R6, T6, E1, I2, S, V
+   * - static IR drop per rail (estimate)
+     - 3%: top 2%, partition 1%
+     - top VDD 0.86% and VSS 1.62% from the package's bumps; partition 0.69%
+       and 0.65%
+     - top VDD 0.86% and VSS 1.62%
+     - top VDD 0.98% and VSS 1.62%
+     - top VDD 0.94% and VSS 1.76%; partition 0.75%
+     - top VDD 0.92% and VSS 1.76%; partition 0.75% and 0.70%
+     - T6, R6, E1, I2, S, V
+   * - power, sustained workload at TT (estimate)
+     - none
+     - 87.3 mW (each partition 16.3 mW)
+     - 86.9 mW (each partition 16.3 mW)
+     - 86.8 mW (the top's own share 21.5 mW, against 21.6 mW in 1.1)
+     - 92.4 mW at 950 MHz (the top's own share 23.3 mW, each partition 17.3 mW)
+     - 93.1 mW (top 23.4 mW, each partition 17.4 mW; the spares 0.20 mW in
+       all, mostly their flops' clock pins)
+     - T6, R6, E1, I2, S, V
+   * - instances
+     - about 102,000 (22,000 a partition, 14,000 in the top)
+     - 116,224 in the final netlists without fillers and taps: 24,049 in each
+       partition and 20,028 in the top
+     - 20,129 in the top, 116,325 in all
+     - 16,552 in the top, 112,748 in all
+     - 16,802 in the top, 113,214 in all
+     - 17,023 in the top and 24,062 in a partition, 113,271 in all, without
+       the 1,806 spares
+     - R6, T6, E1, I2, S, V
+   * - ECO: released cells moved; cells added (the ECO's own targets)
+     - 0; at most 1,200
+     -
+     - 0; 994 (893 removed, 4,997 nets rerouted)
+     - not an ECO
+     - not an ECO
+     - not an ECO
+     - E1
+   * - hold buffers of the top (on scan paths); release 1.2's targets
+     - at most 900 (300)
+     - 2,102 (1,379) in run T4; the released database holds 3,174 (2,206)
+     - 3,176 (2,208)
+     - 279 (18)
+     - 181 (28)
+     - 263 (34)
+     - C1, I2, S, V, ``make census-knifefish_hrt_impl2``, ``make census-knifefish_hrt_950``,
+       ``make census-knifefish_hrt_950_spares``
+   * - spare cells (release 1.4's targets): share of instances, each cell
+       within reach of a complete cluster
+     - 1% to 3%; 30 um
+     -
+     -
+     -
+     -
+     - partition 1.40%, 20.8 um; top 2.71%, 24.9 um (run U, the first cut:
+       124.8 um in the end margins)
+     - U, V, ``make check-spares-*``
+
+Exit criteria of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - criterion
+     - shown by
+     - run
+   * - the sustained testbench run shows no completion over seven cycles and
+       back-to-back same-line allocation at every bank
+     - ``test=workload`` prints ``FIGURE completion_latency_cycles 6`` and
+       checks one allocation per cycle at each bank, and the sign-off reads
+       the figures as goals
+     - T6
+   * - no netlist contains the withdrawn macro
+     - ``make check-netlists`` on the six netlists of both levels, and
+       ``make test-withdrawn-macro``
+     - T6
+   * - a fill test occupies every entry of every bank
+     - ``test=fill`` (and three random starts of it in four states)
+     - T6
+   * - a one-page rebank note gives shapes, counts and macro area before and
+       after, marked as estimates
+     - the Rebank note
+     -
