@@ -1551,3 +1551,222 @@ Release 1.5 keeps release 1.4's targets (above) and adds these:
      - setup at SS in ``func`` and hold at FF in both modes at least 0,
        every register timed
 
+
+Release 1.6: ingress busy in metal
+----------------------------------
+
+Release 1.6 adds ``STATUS`` bit 1, ``INGRESS_BUSY``, which closes review row
+E1-1: the drain procedure before a planned core reset now waits on the bit
+instead of on the mesh stop's bounce credits (Knifefish-HRT interface, Ingress
+busy). The change is made the way a fix after tapeout is made. Release 1.5's
+routed top is edited in metal alone, with spare gates that are already in its
+base layers, and release 1.5's partition is used as it is. The RTL change is
+a patch on release 1.5's sources, and the top's level is
+``knifefish_hrt_eco2``.
+
+The bit
+~~~~~~~
+
+The bit is 1 while a request that the block has taken from the mesh is in
+the mesh input register (I0), the ingress buffer (I1), the decoder's I2
+register, or the bounce register (I3, ``mesh_bnc_valid``). In the RTL it is
+``in_valid || head_valid`` from the ingress and ``i2_valid || mesh_bnc_valid``
+from the decoder, ORed at the top and read as bit 1 of ``STATUS``. The worked
+fix of release 1.4 looked at I0 and I1 only, which leaves two gaps: a local
+request waiting in I2 for a bounce credit with the buffer empty, and a remote
+one in I2 at the edge it leaves for its bank. A remote request leaves I2 at the
+same edge at which its bank's dispatch credit is taken, so the dispatch
+register needs no term of its own. The bounce register is covered so that a
+bounce counts until the mesh stop has sampled it, and the bit then means
+"taken from the mesh and neither counted nor given back" at every edge.
+
+Mapping
+~~~~~~~
+
+Every register of the block is an SDFH scan flop with QN alone, so each term
+reads the complement. On release 1.5's netlist the register port is placed
+differently from release 1.3's, and ``u_regport.read_hold[1]`` loads through
+an OAI22 gate that forms its hold multiplexer, so the fix was derived again on
+that netlist. The term is ORed into ``read_hold[1]/D``. When an access is made
+to 0x142 as a read, the old D value of bit 1 is 0 (``STATUS`` had no bit 1),
+so the OR gives the new bit. Otherwise the term is 0 and the OR passes the old
+value.
+
+The ECO stage (``flow/knifefish_hrt_eco2/eco.tcl``) finds each register by its
+name and each spare by its cluster, and gives each gate a free spare of its
+kind from the cluster nearest its own pins, nearest being the least sum of
+Manhattan distances from the cluster's centre to the registers' QN pins that
+the gate reads, the pin that it drives and the spares already chosen for the
+gates that it joins. The gates with pins of the design go first. The table
+is the stage's report on release 1.5's routed top (run Y1). Distances are
+Manhattan, in um, from the spare's pin to the pin on the other side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 15 43 12 12
+
+   * - gate
+     - cell
+     - spare
+     - inputs (QN of the register unless named)
+     - input distance
+     - load distance
+   * - g1
+     - AND4x1
+     - ``spare_c11_and4_0``
+     - ``u_regport.command_addr[9]``, ``[7]``, ``[5]``, ``[4]`` (address bits
+       that must be 0)
+     - 12.5 to 14.0
+     - 1.1 (g6)
+   * - g2
+     - AND4x1
+     - ``spare_c11_and4_1``
+     - ``u_regport.command_addr[3]``, ``[2]``, ``[0]``,
+       ``u_regport.command_we`` (a read)
+     - 11.0 to 17.6
+     - 0.5 (g6)
+   * - g3
+     - OR4x1
+     - ``spare_c11_or4_0``
+     - ``u_regport.command_addr[8]``, ``[6]``, ``[1]``, ``u_regport.busy``
+       (1 when the address misses or no access runs)
+     - 7.3 to 10.7
+     - 1.6 (g5)
+   * - g4
+     - AND5x1
+     - ``spare_c16_and5_0``
+     - ``u_ingress.in_valid``, ``u_ingress.u_buffer.count[0]`` to ``[3]``
+       (I0 and I1 empty)
+     - 8.1 to 17.0
+     - 1.3 (g8)
+   * - g8
+     - AND3x1
+     - ``spare_c16_and3_0``
+     - g4, ``u_decode.i2_valid``, ``u_decode.mesh_bnc_valid`` (I0 to I3
+       empty)
+     - 1.3 to 16.0
+     - 37.1 (g5)
+   * - g5
+     - NOR2x1
+     - ``spare_c11_nor2_0``
+     - g3, g8 (an access to 0x142 runs and a request waits)
+     - 1.6, 37.1
+     - 2.2 (g6)
+   * - g6
+     - AND3x1
+     - ``spare_c11_and3_0``
+     - g1, g2, g5 (the new bit)
+     - 0.5 to 2.2
+     - 56.4 (g7)
+   * - g7
+     - OR2x2
+     - ``spare_c14_or2_0``
+     - g6 and the net of ``_16777_/Y`` (OAI22x1), which is cut from
+       ``read_hold[1]/D``; g7 drives the pin
+     - 56.4, 7.2
+     - 8.2 (D)
+
+Eight gates from three clusters: c11 at (270.9, 39.5) beside the register
+port's command registers, c16 at (274.7, 71.8) beside the ingress and decoder
+registers, and c14 at (241.8, 66.6) beside ``read_hold[1]``. The one long wire
+is g6 to g7 (56 um), which carries the finished term. Four gate levels lie
+between the registers and ``read_hold[1]``, whose path has a whole cycle.
+
+The fix changes the pins of 34 nets, which bounds ``nets_rerouted``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - nets
+     - count
+   * - outputs of g1 to g8, new
+     - 8
+   * - QN nets of the 19 registers that the gates read
+     - 19
+   * - the old net of ``read_hold[1]/D``, which loses the pin and gains g7
+     - 1
+   * - tie nets of the used spares' inputs (c11: two, c16: three, c14: one)
+     - 6
+   * - total, the bound on ``nets_rerouted``
+     - 34
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The stage reads release 1.5's ``6_final.odb``, picks the spares, moves their
+inputs from the tie nets to the fix's nets, gives each output a net of its
+own and moves ``read_hold[1]/D`` to g7. The 34 nets lose their wires and are
+routed again, first globally in an incremental session and then in detail.
+The router moves other nets' wires to make way, near the fix and far from
+it, and ``dont_touch`` does not stop it. The first trial moved the wires of
+two neighbours beside c14, and a trial that held only the nets within 10 um
+of the fix moved 36 nets elsewhere on the die (run Y1).
+So every other routed net is held for the routing as a special net: its wire
+is detached and its shapes are drawn as special wiring, which the router
+keeps, and the wire is put back unchanged afterwards. The stage then checks
+the wiring for opens and the rules with every wire in place, counts cells
+moved, resized, added and removed (all must be 0), writes the final database,
+DEF, netlist and SPEF, and times the new bit's paths on the extracted wires.
+
+The fix's nets route on M2 to M5, and the router lands them on the spares'
+M1 pins through V1. So the sign-off's ``[frozen]`` table holds the base
+layers (the same cells in the same places, fill and taps included), the ports,
+pins, pin order and outline against release 1.5's routed DEF, and freezes
+every layer from V5 up: M6 and M7, which the top uses over the partitions,
+and M8 and M9 with the power mesh (review row R4-8). The power grid below M6
+shares its layers with the signals, and the sign-off's grid and IR checks
+hold it.
+
+What the used spares leave
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight of the top's 414 spare gates and flops (23 clusters of 18, beside
+their 69 tie cells) are used, so 406 stay free, and 21 of the 23 clusters
+still hold at least one cell of each kind. Cluster c11 has no
+AND4x1, AND3x1 or OR4x1 left, c16 no AND5x1 or AND3x1, and c14 one OR2x2 of
+two. A later fix that needs one of those cells near the register port takes
+it from c10, about 20 um from the command registers, and near the ingress
+from c12 or c15, about 26 um from its registers. The limit compare's fix
+(Release 1.4, Worked fixes) loses one of the eight OR-capable spares of the
+two clusters beside the compares (c14 and c15), so by the count one more
+range would take its OR gate from 18 to 30 um away. That was reasoned from
+the counts, not timed. The spare check of the ECO's top (run Y2) lists the
+used spares by cluster and gives each kind's reach: the farthest standard
+cell is 35.6 um from a free AND3x1 and 35.3 um from a free AND5x1, and 25.5
+to 29.1 um from a free cell of every other kind. With c11, c14 and c16 no
+longer complete, the farthest cell is 33.7 um from a complete cluster,
+against the 30 um to which the base was built, and 25.2 um from any
+cluster.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - sign-off of ``knifefish_hrt_eco2``
+     - SIGNOFF PASS, with ``[frozen]`` against release 1.5's routed DEF
+       (base layers, ports, pins, pin order, outline, and every layer from V5
+       up)
+   * - cells added, removed, moved and resized
+     - 0 each
+   * - ``nets_rerouted``
+     - at most 34 (Mapping)
+   * - the new bit's paths, routed and extracted
+     - setup at SS at least +20 ps, hold at FF at least 0
+   * - flat timing over release 1.5's partition and the ECO's top, 1,052 ps
+     - setup at SS in ``func`` at least 0, hold at FF in both modes at least
+       0, every register timed; and the same under the 850 MHz constraints
+   * - function
+     - the final netlist proved equal to the patched RTL; the new tests of
+       the bench pass on the RTL and on the final netlist; the hand-made
+       mutants of the change all killed
+   * - census, spares and scan
+     - release 1.2's census limits with used spares counted as logic; the
+       spare check lists the used spares by cluster and reports the free
+       share and each kind's reach; every chain shifts
+   * - power of the sustained workload at TT, static IR drop
+     - stated against run X, no limit
