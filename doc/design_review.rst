@@ -742,6 +742,76 @@ start and ``core_reset_seen`` behind their synchronizer, the ``STATUS`` overlap
 rule, scan with four registers off the chains, the twelve testbench runs and
 the survey of 64 starts.
 
+Release 1.6 (the ingress-busy bit as a metal-only ECO) had a review of its
+own once the RTL patch and the mapping were made. A reviewer who had no part
+in it got the requirements, the interface's register port, ingress busy,
+tracker occupancy, drain and reset sections, the specification's Release 1.4
+to 1.6 sections, the RTL patch, the ECO's mapping and path reports, its
+script and sign-off configuration, and both routed DEFs, and hunted faults
+that it could show with a failing case. It found none in the function, the
+mapping, the routing or the frozen layers. The rows E2-1 to E2-3 are its
+findings, all in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2-1
+     - The interface said that with a flit sampled at edge e into an empty
+       block a read of ``STATUS`` at e+1 or later returns 1. A remote flit
+       whose bank has a free entry is counted at e+3, so a read at e+4
+       returns 0. The reviewer's simulation of the ingress and decoder RTL
+       showed 0 at e, 1 at e+1 to e+3 and 0 from e+4, and for a local flit
+       with a bounce credit already counted 1 at e+1 to e+4 and 0 at e+5.
+     - minor
+     - The interface gives the bit's edges for both cases, and says that it
+       stays 1 until the request is counted or its bounce is sampled.
+     - ``test=busy_stages`` and ``test=busy_edges``: ``STATUS`` read at each
+       edge of a remote and a local request's way through I0 to I3
+   * - E2-2
+     - The specification said that four gate levels lie between the
+       registers and ``read_hold[1]``. From ``u_ingress.in_valid`` and the
+       buffer's count the path passes g4, g8, g5, g6 and g7, five levels.
+       Four held for release 1.4's worked fix, which had no g8.
+     - minor
+     - Text corrected: three levels from the address bits, four from g3 and
+       the decoder's registers, five from I0 and I1. Timing is not affected.
+     - the ECO stage's path report: +554.7 ps of setup at SS through g4 and
+       g8 (run Y1)
+   * - E2-3
+     - The specification first counted c14 among the clusters that still
+       hold every kind, then among those no longer complete. Only
+       ``spare_c14_or2_0`` is used there, so c14 keeps one OR2x2 and every
+       other kind.
+     - minor
+     - Text corrected: c14 holds every kind but not the whole mix, and the
+       reach of 33.7 um counts only clusters with the whole mix.
+     - the spare check of the ECO's top (run Y2), which lists the used
+       spares by cluster
+
+The reviewer also found sound, by simulation of the ingress and decoder RTL,
+the drain with ``STATUS`` read first for a request in each of I0 to I3 on
+its way to a bounce and to a dispatch, and the race in the other order that
+the interface states. It traced the rule of edge A in the RTL and the
+netlist, and reasoned from the RTL (without simulating) the bit through each
+reset and the ignored writes. It checked the polarity of every QN that the
+mapping reads by comparing each register's D logic in the final netlist with
+the RTL's next value, and matched the whole D logic of ``read_hold[1]``
+against the RTL's bit 1 on 60,000 random vectors and the eight gates alone
+over all of their 20 inputs, with no mismatch. On the DEFs it found the
+cells, pins, vias and supply nets byte-identical to release 1.5's, exactly
+34 nets changed, none of them with a wire on M1 or a shape on V5 or above,
+and no short or spacing fault against the supply shapes on M1 to M5 (end of
+line and cut rules not checked). It noted that the ECO's path report covers
+the new bit's paths only, and that the other loads of the 20 rerouted nets,
+scan hops included, are timed by the stage's whole-design check in
+functional mode and by the sign-off in both modes.
+
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion
 latency with the bank mux inside it, the SRAM read and write cycles with the

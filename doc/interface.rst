@@ -519,12 +519,16 @@ request leaves the bit at the edge at which the mesh stop samples its bounce.
 
 A read of ``STATUS`` follows the rule of edge A (Timing of a read): it returns
 the bit as it stood after edge A-1. With a flit sampled on ``mesh_req`` at
-edge e into an empty block, a read at edge e returns 0 and a read at e+1 or
-later returns 1. A remote request counted at edge d is in a read of
-``STATUS`` made at edge d and in a read of ``TRACKER_OCCUPANCY`` made at edge
-d+1 or later. A local request whose bounce is driven after edge b is sampled
-by the mesh stop at edge b+1, and a read at edge b+2 or later no longer
-shows it.
+edge e into an empty block, a read at edge e returns 0 and a read at e+1
+returns 1, and the bit stays 1 until the request is counted or its bounce is
+sampled. A remote request with a free entry in its bank is counted at e+3,
+so reads at e+1 to e+3 return 1 and a read at e+4 returns 0 (and
+``TRACKER_OCCUPANCY`` then shows it). In general a remote request counted at
+edge d is in a read of ``STATUS`` made at edge d and in a read of
+``TRACKER_OCCUPANCY`` made at edge d+1 or later. A local request whose bounce
+is driven after edge b is sampled by the mesh stop at edge b+1, and a read at
+edge b+2 or later no longer shows it (with a bounce credit already counted,
+b is e+3, so reads at e+1 to e+4 return 1).
 
 Writes to bit 1 are ignored, and a write to ``STATUS`` acts on bit 0 alone.
 The core reset empties all four places at edge F (Resets), so a read made at

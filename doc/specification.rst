@@ -1669,8 +1669,11 @@ Manhattan, in um, from the spare's pin to the pin on the other side.
 Eight gates from three clusters: c11 at (270.9, 39.5) beside the register
 port's command registers, c16 at (274.7, 71.8) beside the ingress and decoder
 registers, and c14 at (241.8, 66.6) beside ``read_hold[1]``. The one long wire
-is g6 to g7 (56 um), which carries the finished term. Four gate levels lie
-between the registers and ``read_hold[1]``, whose path has a whole cycle.
+is g6 to g7 (56 um), which carries the finished term. Between the registers
+and ``read_hold[1]`` lie three gate levels from the address bits (g1 or g2,
+g6, g7), four from g3 and the decoder's registers, and five from the mesh
+input register and the buffer's count (g4, g8, g5, g6, g7), in a path that
+has a whole cycle.
 
 The fix changes the pins of 34 nets, which bounds ``nets_rerouted``:
 
@@ -1734,10 +1737,10 @@ range would take its OR gate from 18 to 30 um away. That was reasoned from
 the counts, not timed. The spare check of the ECO's top (run Y2) lists the
 used spares by cluster and gives each kind's reach: the farthest standard
 cell is 35.6 um from a free AND3x1 and 35.3 um from a free AND5x1, and 25.5
-to 29.1 um from a free cell of every other kind. With c11, c14 and c16 no
-longer complete, the farthest cell is 33.7 um from a complete cluster,
-against the 30 um to which the base was built, and 25.2 um from any
-cluster.
+to 29.1 um from a free cell of every other kind. Counting as complete only
+the clusters that still hold the whole mix (so not c11, c16, or c14 with one
+OR2x2 of two), the farthest cell is 33.7 um from a complete cluster, against
+the 30 um to which the base was built, and 25.2 um from any cluster.
 
 Targets
 ~~~~~~~
