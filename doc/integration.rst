@@ -414,12 +414,16 @@ ended.
 
 From release 1.1, software can drain the block before a planned core reset
 instead: clear ``INGRESS_ENABLE``, have the mesh stop use or give up the
-ingress credits it holds, wait, and read ``TRACKER_OCCUPANCY`` until every
-field is 0. The steps and the wait are in the Knifefish-HRT interface,
-section Tracker occupancy. The register does not see the ingress buffer and
-the decoder, so the wait rests on the mesh stop: it must hold at least 4
-bounce credits and grant each one again within a known number of cycles.
-The chip should make that bound part of the mesh stop's own specification.
+ingress credits it holds, and read the block's registers until it holds no
+request. The steps are in the Knifefish-HRT interface, section Tracker
+occupancy. From release 1.6 software reads ``STATUS`` until
+``INGRESS_BUSY`` is 0 and only then ``TRACKER_OCCUPANCY`` until every field
+is 0, in that order, and the drain needs nothing of the mesh stop's bounce
+credits. In releases 1.1 to 1.5 ``TRACKER_OCCUPANCY`` does not see the
+ingress buffer and the decoder, so a fixed wait stands in for the
+``STATUS`` reads, and it rests on the mesh stop: it must hold at least 4
+bounce credits and grant each one again within a known number of cycles,
+which the chip should then make part of the mesh stop's own specification.
 A drained block also meets step 1 above.
 
 Mesh credits and the link handshake
@@ -811,12 +815,27 @@ A metal-only fix on release 1.4 works like this:
    ``outline`` kept and the top's M8 and M9 in its frozen layers, and prove
    the new netlist equal to the changed RTL.
 
+Release 1.6 is the first such fix. It adds ``STATUS.INGRESS_BUSY`` on release
+1.5's routed top from eight spare gates of three clusters near the register
+port and the ingress (c11, c14 and c16), with release 1.5's partition as it
+is. Cells, fill and taps are release 1.5's, the fix's wires lie on V1 to M5,
+and M6 and up are unchanged, so the chip keeps release 1.3's LEF, floorplan
+and feed: ``make handoff-1.6`` writes the top's abstract again and compares
+it pin for pin with one written from release 1.3's routed top. Its spare
+table marks the eight spares in use. For chip-level simulation, take release
+1.6's netlist or its patched RTL: the ports and timing budgets are
+unchanged, and the only change that a test sees is ``STATUS`` bit 1, which
+reads 1 while a request waits in the ingress path. A chip test that compares
+a ``STATUS`` read exactly with the value of release 1.5 or earlier must
+expect that bit or mask it.
+
 Hand-off files
 --------------
 
-``make handoff`` builds the hand-off set of release 1.2 from the routed
-databases into ``build/handoff/LEVEL/``: the top's from the second
-implementation's final database, the partition's as released. ``make
+``make handoff-1.6`` builds the hand-off set of the current release into
+``build/handoff_1.6/LEVEL/``. ``make handoff`` builds the set of release 1.2
+from the routed databases into ``build/handoff/LEVEL/``: the top's from the
+second implementation's final database, the partition's as released. ``make
 handoff-1.1`` and ``make handoff-1.0`` build the earlier releases' sets into
 ``build/handoff_1.1/`` and ``build/handoff_1.0/``, without the shift-mode
 views and chain reports that release 1.2 added. Each reads every file back,
@@ -876,6 +895,13 @@ broken view.
        named register clock pin, no helper sourced
      - read against ``LEVEL.v`` at each corner with no unmatched name and no
        timer warning
+
+From release 1.4 each level also has ``LEVEL.spares.csv``, the spare cells
+with their cell, centre, cluster and tie net, read back against
+``LEVEL_physical.v``. From release 1.6 the top's table has a column ``use``
+that marks each spare free or in use, and the top's abstract is compared
+with release 1.3's: the same pins, directions, layers and shapes, and the
+same size.
 
 The timing models' ports on tie cells (19 constant bits of
 ``link_req_flit``) carry no arcs. Releases 1.0 and 1.1 hand off functional
