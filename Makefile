@@ -53,6 +53,7 @@ include flow/hrt_tracker_950/block.mk
 include flow/knifefish_hrt_950/block.mk
 include flow/hrt_tracker_950_spares/block.mk
 include flow/knifefish_hrt_950_spares/block.mk
+include flow/knifefish_hrt_eco2/block.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/netlist_sim.mk
@@ -88,15 +89,16 @@ SIGNOFF := signoff
 SIGNOFF_LEVELS := hrt_tracker knifefish_hrt
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES := 5
-# The ECO's configuration is judged on the patched copy.
+# The ECOs' configurations are judged on their patched copies.
 SIGNOFF_ECO_CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: signoff-ci early-hrt_tracker early-knifefish_hrt check-floorplan-hrt_tracker unit ci
 
-# Both levels and the ECO run side by side, each in its own folder. A
+# Both levels and the two ECOs run side by side, each in its own folder. A
 # failure that stands in signoff/pending leaves the verdict open, which
-# passes here.
-signoff-ci: eco1-source
+# passes here. Release 1.6's ECO is judged on its patched copy: the ECO
+# itself needs release 1.5's routed top, so it runs in make signoff only.
+signoff-ci: eco1-source r16-source
 	@$(MAKE) --no-print-directory signoff-ci-checks
 
 # the same without prerequisites, for CI to start beside the flow
@@ -109,9 +111,11 @@ signoff-ci-checks:
 	done; \
 	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml --only $(SIGNOFF_ECO_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
 	  > $(BUILD)/signoff-ci-knifefish_hrt_eco1.log 2>&1 & \
+	$(SIGNOFF) run signoff/knifefish_hrt_eco2.toml --only $(SIGNOFF_ECO_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  --out $(BUILD)/signoff/knifefish_hrt_eco2_ci > $(BUILD)/signoff-ci-knifefish_hrt_eco2.log 2>&1 & \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(SIGNOFF_LEVELS) knifefish_hrt_eco1; do \
+	for level in $(SIGNOFF_LEVELS) knifefish_hrt_eco1 knifefish_hrt_eco2; do \
 	  grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" $(BUILD)/signoff-ci-$$level.log; \
 	done; \
 	[ $$status -eq 0 ] || { grep -hE "^ +fail" $(BUILD)/signoff-ci-*.log | head -20; exit 1; }
@@ -160,14 +164,14 @@ check-netlists: $(NETLIST_TARGETS)
 CI_FLOW_JOBS := 3
 
 .PHONY: ci-flow
-ci-flow: test-withdrawn-macro test-handoff-readback test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker \
+ci-flow: test-withdrawn-macro test-handoff-readback test-lef-pins test-eco-patch ci-place-hrt_tracker check-floorplan-hrt_tracker \
     equivalence-hrt_tracker early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 \
     ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 \
     test-r15-patch ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_950_spares \
-    survey-random-start check-netlists
+    survey-random-start check-netlists test-r16-patch
 
-ci: eco1-source
+ci: eco1-source r16-source
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory signoff-ci-checks > $(BUILD)/signoff-ci.log 2>&1 & checks=$$!; \
 	flow=0; $(MAKE) --no-print-directory -j$(CI_FLOW_JOBS) --output-sync=target ci-flow || flow=$$?; \
@@ -199,26 +203,49 @@ signoff-own-checks: route-hrt_tracker route-knifefish_hrt
 signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table signoff-hrt_tracker signoff-knifefish_hrt
 	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_eco1.log
 
-signoff: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 signoff-own-checks-eco1 \
-    signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 signoff-knifefish_hrt_950 \
-    signoff-own-checks-950 signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5
+# make signoff judges the current design: release 1.5's partition and top,
+# from which release 1.6 starts, and release 1.6's top, each with its own
+# checks. make signoff-all adds every configuration of releases 1.0 to 1.4,
+# all one after another.
+.PHONY: signoff-all
+signoff: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5 \
+    signoff-knifefish_hrt_eco2 signoff-own-checks-1.6
+
+signoff-all: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 \
+    signoff-own-checks-eco1 signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 \
+    signoff-knifefish_hrt_950 signoff-own-checks-950 signoff-hrt_tracker_950_spares \
+    signoff-knifefish_hrt_950_spares signoff-own-checks-1.5 signoff-knifefish_hrt_eco2 signoff-own-checks-1.6
+
+# Release 1.5's [frozen] tables start from release 1.3's routed levels.
+signoff-hrt_tracker_950_spares: $(HRT950_DIR)/6_final.def
+signoff-knifefish_hrt_950_spares: $(TOP950_DIR)/6_final.def
+
+ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
+signoff-hrt_tracker_950_spares: | signoff-knifefish_hrt_950
+endif
 
 # parallel whole sign-off
-# With make -j3 signoff the layouts and the own checks run beside the one
-# sign-off at a time. The own checks read netlists of every level and share
-# build folders with each other, so in that run they wait for every layout,
-# go one after another, and run their own steps serially (-j1).
+# With make -j3 signoff (or signoff-all) the layouts and the own checks run
+# beside the one sign-off at a time. The own checks read netlists of every
+# level and share build folders with each other, so in that run they wait
+# for every layout, go one after another, and run their own steps serially
+# (-j1).
+CURRENT_ROUTES := route-hrt_tracker_950_spares route-knifefish_hrt_950_spares route-knifefish_hrt_eco2
 SIGNOFF_ROUTES := route-hrt_tracker route-knifefish_hrt route-knifefish_hrt_eco1 route-knifefish_hrt_impl2 \
-  route-hrt_tracker_950 route-knifefish_hrt_950 route-hrt_tracker_950_spares route-knifefish_hrt_950_spares
+  route-hrt_tracker_950 route-knifefish_hrt_950 $(CURRENT_ROUTES)
 OWN_CHECK_TARGETS := signoff-own-checks signoff-own-checks-eco1 signoff-own-checks-impl2 signoff-own-checks-950 \
-  signoff-own-checks-1.5
+  signoff-own-checks-1.5 signoff-own-checks-1.6
 
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
 $(OWN_CHECK_TARGETS): $(SIGNOFF_ROUTES)
 signoff-own-checks-eco1: | signoff-own-checks
 signoff-own-checks-impl2: | signoff-own-checks-eco1
 signoff-own-checks-950: | signoff-own-checks-impl2
 signoff-own-checks-1.5: | signoff-own-checks-950
+signoff-own-checks-1.6: | signoff-own-checks-1.5
+else ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-own-checks-1.5 signoff-own-checks-1.6: $(CURRENT_ROUTES)
+signoff-own-checks-1.6: | signoff-own-checks-1.5
 endif
 
 $(OWN_CHECK_TARGETS): MAKE += -j1

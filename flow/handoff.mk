@@ -250,6 +250,24 @@ HANDOFF_ROWS += \
   $(call handoff_row,$(HANDOFF_PARTITION_OUT)/hrt_tracker.spares.csv,hrt_tracker,spare_table,,,$(HANDOFF_PARTITION_DB),scripts/check_spares.py,$(HANDOFF_PARTITION_SPARES)) \
   $(call handoff_row,$(HANDOFF_TOP_OUT)/knifefish_hrt.spares.csv,knifefish_hrt,spare_table,,,$(HANDOFF_TOP_DB),scripts/check_spares.py,$(HANDOFF_TOP_SPARES))
 endif
+# The top's abstract against an earlier release's, pin for pin (release 1.6
+# on, whose chip integration keeps release 1.3's LEF). The reference is
+# written from that release's routed top by the same script.
+HANDOFF_LEF_REFERENCE_DB ?=
+ifneq ($(HANDOFF_LEF_REFERENCE_DB),)
+$(HANDOFF_LOGS)/reference/knifefish_hrt.lef: $(HANDOFF_LEF_REFERENCE_DB) flow/handoff/abstract.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_stage,abstract_reference,HANDOFF_DB=$(HANDOFF_LEF_REFERENCE_DB) \
+	  HANDOFF_SUPPLY_LAYERS='$(HANDOFF_TOP_SUPPLY_LAYERS)' HANDOFF_OUT=$@,abstract)
+
+$(HANDOFF_LOGS)/readback_lef_pins.ok: $(HANDOFF_TOP_OUT)/knifefish_hrt.lef $(HANDOFF_LOGS)/reference/knifefish_hrt.lef \
+    scripts/compare_lef_pins.py
+	$(call run_stage,readback_lef_pins,$(basename $@).log,python3 scripts/compare_lef_pins.py --macro knifefish_hrt \
+	  --reference $(HANDOFF_LOGS)/reference/knifefish_hrt.lef $<)
+	@touch $@
+
+HANDOFF_READBACKS += $(HANDOFF_LOGS)/readback_lef_pins.ok
+endif
+
 HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(firstword $(subst |, ,$(row))))
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) $(HANDOFF_READBACKS) scripts/handoff_manifest.py
@@ -298,3 +316,15 @@ test-handoff-readback:
 	$(call handoff_case_fails,unlabelled_pin,$(call handoff_case_layout,handoff_unlabelled_pin.cif),no label in $(HANDOFF_CASES)/handoff_unlabelled_pin.cif)
 	$(call handoff_case_fails,unmatched_name,$(call handoff_case_netlist,handoff_case.v,$(HANDOFF_CASES)/handoff_unmatched_name.sdc),u_none/D)
 	@echo "test-handoff-readback: every broken view refused"
+
+# The pin comparison must fail on an abstract with one pin moved.
+.PHONY: test-lef-pins
+test-lef-pins:
+	@python3 scripts/compare_lef_pins.py --macro lef_case --reference tests/cases/lef_pins/reference.lef \
+	  tests/cases/lef_pins/reference.lef > /dev/null || { echo "FAILED: equal abstracts differ"; exit 1; }
+	@if python3 scripts/compare_lef_pins.py --macro lef_case --reference tests/cases/lef_pins/reference.lef \
+	    tests/cases/lef_pins/pin_moved.lef > $(BUILD)/test-lef-pins.log 2>&1; then \
+	  echo "FAILED: a moved pin passed"; exit 1; fi
+	@grep -q "pin y differs" $(BUILD)/test-lef-pins.log || \
+	  { cat $(BUILD)/test-lef-pins.log; echo "FAILED: the moved pin failed for another reason"; exit 1; }
+	@echo "test-lef-pins: a moved pin fails the comparison"

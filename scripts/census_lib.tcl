@@ -4,12 +4,29 @@ proc census_is_buffer {inst} {
   regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]
 }
 
+# A spare gate or flop is in use once its output drives a load. Tie cells
+# always drive the spares' inputs and stay spares.
+proc census_spare_used {inst} {
+  if {[regexp {^TIE} [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The names that the layout steps give to the cells that they add.
 proc census_kind {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} { return macro }
-  if {[regexp {^spare_} $name]} { return spare }
+  # A spare that a fix has put to use counts as logic.
+  if {[regexp {^spare_} $name]} {
+    return [expr {[census_spare_used $inst] ? "logic" : "spare"}]
+  }
   if {[regexp {^FILLER|^DECAP} $master]} { return filler }
   if {[regexp {^TAPCELL} $master]} { return tap }
   if {[regexp {^hold} $name]} { return hold }

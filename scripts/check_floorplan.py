@@ -203,6 +203,9 @@ class Checker:
         cell_area = 0.0
         for name, component in self.design.components.items():
             macro = self.lef.macros.get(component['master'])
+            # Fill is no logic: a final layout is checked as a placed one.
+            if component['master'].startswith(('FILLER', 'DECAP')):
+                continue
             if macro and macro['class'].startswith('CORE'):
                 cell_area += macro['size'][0] * macro['size'][1]
         if row_area <= 0:

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Holds a final DEF to the spare-cell targets: complete clusters, their
-share of the instances, their reach, and every spare input tied."""
+share of the instances, their reach, and every spare input tied. After a
+metal-only fix, --used N counts the spares in use as logic, lists them by
+cluster, and reports the free share and each kind's reach."""
 
 import argparse
 import collections
@@ -34,6 +36,7 @@ def main():
     parser.add_argument('--share', required=True, help='lowest and highest share of spares, percent, as LOW,HIGH')
     parser.add_argument('--free-pins', default='CLK,SE', help='flop inputs that are not tied')
     parser.add_argument('--table', help='write the spare cells as a CSV table')
+    parser.add_argument('--used', type=int, help='spares that a fix has put to use, counted as logic')
     args = parser.parse_args()
 
     lef = Lef()
@@ -57,13 +60,50 @@ def main():
             width, height = height, width
         return component['x'] + width / 2, component['y'] + height / 2
 
+    # nets, their drivers and their loads
+    net_of = {}
+    for net, members in design.nets.items():
+        for member in members:
+            net_of[member] = net
+    driver_of = {}
+    loads_of = collections.defaultdict(list)
+    for net, members in design.nets.items():
+        for instance, pin in members:
+            if instance == 'PIN':
+                if design.pins.get(pin, {}).get('direction') == 'INPUT':
+                    driver_of[net] = 'PIN'
+                continue
+            component = design.components.get(instance)
+            if component is None:
+                continue
+            direction = lef.macros.get(component['master'], {}).get('pins', {}).get(pin, {}).get('direction')
+            if direction == 'OUTPUT':
+                driver_of[net] = instance
+            else:
+                loads_of[net].append(instance)
+    # spares in use: a gate or flop whose output drives a load
+    def drives_load(name):
+        component = design.components[name]
+        if component['master'] == args.tie:
+            return False
+        for pin, kind in lef.macros.get(component['master'], {}).get('pins', {}).items():
+            if kind['direction'] == 'OUTPUT' and loads_of.get(net_of.get((name, pin))):
+                return True
+        return False
+
+    used = set()
+    if args.used is not None:
+        used = {name for name in design.components if SPARE.match(name) and drives_load(name)}
+        if len(used) != args.used:
+            faults.append('%d spares are in use, not %d' % (len(used), args.used))
+
     # clusters and the rest
     clusters = collections.defaultdict(list)
     cells = []
     counted = 0
     for name, component in design.components.items():
         found = SPARE.match(name)
-        if found:
+        if found and name not in used:
             clusters[int(found.group(1))].append(name)
             continue
         if OTHER_CELLS.match(component['master']):
@@ -81,14 +121,20 @@ def main():
         ties = kinds.pop(args.tie, 0)
         missing = {master: count - kinds.get(master, 0) for master, count in mix.items() if kinds.get(master, 0) < count}
         if missing or not ties:
-            faults.append('cluster %02d lacks %s' % (number, ', '.join(
-                ['%d %s' % (count, master) for master, count in missing.items()] + ([] if ties else ['a tie cell']))))
+            # After a fix the clusters that gave cells to it are reported, not
+            # judged: the base's targets were met before the fix.
+            lack = 'cluster %02d lacks %s' % (number, ', '.join(
+                ['%d %s' % (count, master) for master, count in missing.items()] + ([] if ties else ['a tie cell'])))
+            if args.used is None:
+                faults.append(lack)
+            else:
+                print('spare check: %s' % lack)
         else:
             complete.append(number)
 
     # share of the instances, spares and fill, decap and tap cells not counted
     share = 100.0 * spares / counted if counted else 0.0
-    if not low <= share <= high:
+    if not low <= share <= high and args.used is None:
         faults.append('spares are %.2f%% of %d instances, not within %s%% to %s%%' % (share, counted, low, high))
 
     # reach: every standard cell to the nearest cell of a complete cluster
@@ -111,34 +157,21 @@ def main():
                 worst = (nearest, name)
             if nearest > args.reach:
                 far += 1
-    if far:
+    if far and args.used is None:
         faults.append('%d standard cells are farther than %.0f um from a complete cluster, the worst %s at %.1f um'
                       % (far, args.reach, worst[1], worst[0]))
 
     # ties: every spare input on a tie cell's net, except the flops' free pins
-    net_of = {}
-    for net, members in design.nets.items():
-        for member in members:
-            net_of[member] = net
-    driver_of = {}
-    loads_of = collections.defaultdict(list)
-    for net, members in design.nets.items():
-        for instance, pin in members:
-            if instance == 'PIN':
-                if design.pins.get(pin, {}).get('direction') == 'INPUT':
-                    driver_of[net] = 'PIN'
-                continue
-            component = design.components.get(instance)
-            if component is None:
-                continue
-            direction = lef.macros.get(component['master'], {}).get('pins', {}).get(pin, {}).get('direction')
-            if direction == 'OUTPUT':
-                driver_of[net] = instance
-            else:
-                loads_of[net].append(instance)
     untied = []
     in_use = []
     table = []
+    for name in sorted(used):
+        pins = lef.macros.get(design.components[name]['master'], {}).get('pins', {})
+        for pin, kind in sorted(pins.items()):
+            if kind['use'] in ('SIGNAL', 'CLOCK') and kind['direction'] != 'OUTPUT':
+                net = net_of.get((name, pin))
+                if net is None or driver_of.get(net) is None:
+                    untied.append('%s/%s (spare in use, input on no driven net)' % (name, pin))
     for number in sorted(clusters):
         for name in sorted(clusters[number]):
             component = design.components[name]
@@ -194,11 +227,22 @@ def main():
     if farthest > args.tie_reach:
         faults.append('a spare tie cell reaches %.1f um, over %.1f um' % (farthest, args.tie_reach))
 
+    # After a fix the table marks each spare free or in use, the used ones
+    # without a tie net.
     if args.table:
         with open(args.table, 'w') as out:
-            out.write('instance,cell,x_um,y_um,cluster,tie_net\n')
-            for name, master, x, y, number, nets in table:
-                out.write('%s,%s,%.3f,%.3f,%d,%s\n' % (name, master, x, y, number, nets))
+            if args.used is None:
+                out.write('instance,cell,x_um,y_um,cluster,tie_net\n')
+                for name, master, x, y, number, nets in table:
+                    out.write('%s,%s,%.3f,%.3f,%d,%s\n' % (name, master, x, y, number, nets))
+            else:
+                for name in used:
+                    x, y = centre(design.components[name])
+                    table.append((name, design.components[name]['master'], x, y, int(SPARE.match(name).group(1)), ''))
+                out.write('instance,cell,x_um,y_um,cluster,tie_net,use\n')
+                for name, master, x, y, number, nets in sorted(table, key=lambda row: (row[4], row[0])):
+                    out.write('%s,%s,%.3f,%.3f,%d,%s,%s\n' % (name, master, x, y, number, nets,
+                                                             'in use' if name in used else 'free'))
 
     print('spare check: %d clusters, %d complete, %d spare cells, %.2f%% of %d instances'
           % (len(clusters), len(complete), spares, share, counted))
@@ -210,6 +254,18 @@ def main():
                          for x, y in (centre(design.components[name]) for name in cells)), default=0.0)
         print('spare check: farthest of %d standard cells from any cluster, complete or not, %.1f um'
               % (len(cells), reach_any))
+    if args.used is not None:
+        by_cluster = collections.defaultdict(list)
+        for name in sorted(used):
+            by_cluster[int(SPARE.match(name).group(1))].append('%s (%s)' % (name, design.components[name]['master']))
+        for number in sorted(by_cluster):
+            print('spare check: in use in cluster %02d: %s' % (number, ', '.join(by_cluster[number])))
+        for master in mix:
+            free = [centre(design.components[name]) for members in clusters.values() for name in members
+                    if design.components[name]['master'] == master]
+            reach = max((min((abs(x - px) + abs(y - py) for px, py in free), default=float('inf'))
+                         for x, y in (centre(design.components[name]) for name in cells)), default=0.0)
+            print('spare check: %-22s %3d free, farthest standard cell %.1f um from one' % (master, len(free), reach))
     print('spare check: %d untied spare inputs, %d spare outputs in use, tie cells hold at most %d inputs'
           ' and reach %.1f um' % (len(untied), len(in_use), most_loads, farthest))
     for fault in faults:

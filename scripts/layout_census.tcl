@@ -10,9 +10,11 @@ source [file join [file dirname [file normalize [info script]]] census_lib.tcl]
 
 set kinds {}
 set classes {}
+set used_spares 0
 foreach inst [$block getInsts] {
   set kind [census_kind $inst]
   dict incr kinds $kind
+  if {$kind eq "logic" && [string match spare_* [$inst getName]]} { incr used_spares }
   if {$kind ne "hold"} continue
 
   set class [census_hold_class $inst]
@@ -30,6 +32,7 @@ dict for {kind count} $kinds {
   if {$kind ni {tap filler spare}} { incr instances $count }
 }
 puts $out [format "  %-8s %7d  (without fillers, taps and spares)" instances $instances]
+puts $out [format "  logic includes %d spares in use" $used_spares]
 puts $out "hold buffers by the path they sit on"
 foreach class [census_hold_classes] {
   puts $out [format "  %-18s %6d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Reads a spare-cell table back against the physical netlist handed off
 with it: every row's instance there with its cell and tie net, and every
-spare of the netlist in the table."""
+spare of the netlist in the table. A table written after a fix marks each
+spare free or in use, and a spare in use has no tie net."""
 
 import argparse
 import csv
@@ -28,8 +29,8 @@ def main():
     with open(args.table) as source:
         rows = list(csv.DictReader(source))
     expected = ['instance', 'cell', 'x_um', 'y_um', 'cluster', 'tie_net']
-    if not rows or list(rows[0].keys()) != expected:
-        sys.exit('read_spare_table: %s is empty or its columns are not %s' % (args.table, ','.join(expected)))
+    if not rows or list(rows[0].keys()) not in (expected, expected + ['use']):
+        sys.exit('read_spare_table: %s is empty or its columns are not %s[,use]' % (args.table, ','.join(expected)))
     listed = set()
     for row in rows:
         name = row['instance']
@@ -40,6 +41,11 @@ def main():
         cell, nets = cells[name]
         if cell != row['cell']:
             faults.append('%s is %s in the netlist, %s in the table' % (name, cell, row['cell']))
+        use = row.get('use', 'free')
+        if use not in ('free', 'in use'):
+            faults.append('%s is marked %r, not free or in use' % (name, use))
+        if use == 'in use' and row['tie_net'].split():
+            faults.append('%s is in use but listed on tie nets' % name)
         for net in row['tie_net'].split():
             if net not in nets:
                 faults.append('%s is not on tie net %s' % (name, net))
@@ -53,7 +59,9 @@ def main():
         print('read_spare_table: %s' % fault)
     if faults:
         sys.exit('read_spare_table: %d faults in %s' % (len(faults), args.table))
-    print('read_spare_table: %d spare cells of %s found in %s' % (len(rows), args.table, args.netlist))
+    in_use = sum(row.get('use') == 'in use' for row in rows)
+    print('read_spare_table: %d spare cells of %s found in %s, %d of them in use'
+          % (len(rows), args.table, args.netlist, in_use))
 
 
 if __name__ == '__main__':

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of release 1.5's reset fix, each run through the bench and the random-start survey."""
+"""Hand-made mutants of release 1.5's reset fix (each run through the bench and the random-start survey)
+and of release 1.6's ingress-busy bit (--set busy, through the bench)."""
 
 import argparse
 import pathlib
@@ -101,6 +102,82 @@ MUTANTS = [
     },
 ]
 
+# Release 1.6: STATUS.INGRESS_BUSY. Stuck at 0, each stage left out, the
+# address decode off by one bit, a write reaching the bit, and a register
+# read with the wrong polarity, as a wrong QN in the spare mapping would.
+BUSY_MUTANTS = [
+    {
+        "name": "a_bit_stuck_at_0",
+        "file": "rtl/hrt_regport.sv",
+        "old": "ADDRESS_STATUS: register_read = {30'd0, ingress_busy, status_core_reset};",
+        "new": "ADDRESS_STATUS: register_read = {30'd0, 1'b0, status_core_reset};",
+        "kill": True,
+    },
+    {
+        "name": "b_i0_left_out",
+        "file": "rtl/hrt_ingress.sv",
+        "old": "assign busy = in_valid || head_valid;",
+        "new": "assign busy = head_valid;",
+        "kill": True,
+    },
+    {
+        "name": "c_i1_left_out",
+        "file": "rtl/hrt_ingress.sv",
+        "old": "assign busy = in_valid || head_valid;",
+        "new": "assign busy = in_valid;",
+        "kill": True,
+    },
+    {
+        "name": "d_i2_left_out",
+        "file": "rtl/hrt_decode.sv",
+        "old": "assign busy = i2_valid || mesh_bnc_valid;",
+        "new": "assign busy = mesh_bnc_valid;",
+        "kill": True,
+    },
+    {
+        "name": "e_i3_left_out",
+        "file": "rtl/hrt_decode.sv",
+        "old": "assign busy = i2_valid || mesh_bnc_valid;",
+        "new": "assign busy = i2_valid;",
+        "kill": True,
+    },
+    {
+        "name": "f_decode_at_0x146",
+        "file": "rtl/hrt_regport.sv",
+        "old": "ADDRESS_STATUS: register_read = {30'd0, ingress_busy, status_core_reset};",
+        "new": "ADDRESS_STATUS: register_read = {31'd0, status_core_reset};\n        10'h146: register_read = {30'd0, ingress_busy, 1'b0};",
+        "kill": True,
+    },
+    {
+        "name": "g_decode_ignores_bit_1",
+        "file": "rtl/hrt_regport.sv",
+        "old": "ADDRESS_RANGE_ENABLE: register_read = 32'(range_enable);",
+        "new": "ADDRESS_RANGE_ENABLE: register_read = 32'(range_enable) | {30'd0, ingress_busy, 1'b0};",
+        "kill": True,
+    },
+    {
+        "name": "h_write_reaches_bit_1",
+        "file": "rtl/hrt_regport.sv",
+        "old": "command_addr == ADDRESS_STATUS && command_wdata[0]) begin",
+        "new": "command_addr == ADDRESS_STATUS && command_wdata[1]) begin",
+        "kill": True,
+    },
+    {
+        "name": "i_in_valid_polarity",
+        "file": "rtl/hrt_ingress.sv",
+        "old": "assign busy = in_valid || head_valid;",
+        "new": "assign busy = !in_valid || head_valid;",
+        "kill": True,
+    },
+    {
+        "name": "j_bounce_polarity",
+        "file": "rtl/hrt_decode.sv",
+        "old": "assign busy = i2_valid || mesh_bnc_valid;",
+        "new": "assign busy = i2_valid || !mesh_bnc_valid;",
+        "kill": True,
+    },
+]
+
 # A mutant that changes nothing, to show that a survivor fails the script
 NO_OP = {
     "name": "noop",
@@ -115,9 +192,14 @@ SURVEY_LINE = re.compile(r"^survey of (\d+) random starts .*: (\d+) pass, (\d+) 
 START_LINE = re.compile(r"^(test=\S+,start=\d+)\s+(.*)$")
 
 
+RUNS = None
+
+
 def make(source, sim_mk, build, target, period, threads, extra=()):
     command = ["make", "-s", "-C", str(source), "-f", str(sim_mk), f"SIM_BUILD={build}",
                f"SIM_PERIOD_NS={period}", f"SIM_THREADS={threads}", target, *extra]
+    if RUNS:
+        command.append(f"SIM_RUNS={RUNS}")
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     return done.returncode, done.stdout
 
@@ -223,12 +305,19 @@ def main():
     parser.add_argument("--no-survey", action="store_true")
     parser.add_argument("--no-baseline", action="store_true")
     parser.add_argument("--noop", action="store_true", help="add a mutant that changes nothing")
+    parser.add_argument("--set", choices=("reset", "busy"), default="reset",
+                        help="release 1.5's reset mutants or release 1.6's ingress-busy mutants")
+    parser.add_argument("--runs", help="the bench's runs, as the simulation makefile names them, "
+                        "in place of its own list")
     arguments = parser.parse_args()
+    global RUNS
+    RUNS = arguments.runs
     arguments.source = arguments.source.resolve()
     arguments.sim_mk = arguments.sim_mk.resolve()
     arguments.work = arguments.work.resolve()
 
-    chosen = [mutant for mutant in MUTANTS
+    mutants = BUSY_MUTANTS if arguments.set == "busy" else MUTANTS
+    chosen = [mutant for mutant in mutants
               if not arguments.only or any(mutant["name"].startswith(prefix) for prefix in arguments.only)]
     if arguments.noop:
         chosen.append(NO_OP)

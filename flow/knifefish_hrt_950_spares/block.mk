@@ -170,10 +170,10 @@ census-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.odb scripts/layout_census.
 	  { tail -n 5 $(TOPSP_DIR)/reports/census.log; exit 1; }
 	@grep "^census:" $(TOPSP_DIR)/reports/census.log
 
-# sign-off, partition first, since the top reads its result, each after the
-# earlier releases' configurations, one whole run at a time
+# sign-off, partition first, since the top reads its result, one whole run
+# at a time (make signoff-all puts them after the earlier releases')
 .PHONY: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5
-signoff-hrt_tracker_950_spares: route-hrt_tracker_950_spares signoff-knifefish_hrt_950
+signoff-hrt_tracker_950_spares: route-hrt_tracker_950_spares
 	$(SIGNOFF) run signoff/hrt_tracker_950_spares.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-hrt_tracker_950_spares.log
 
 signoff-knifefish_hrt_950_spares: route-knifefish_hrt_950_spares signoff-hrt_tracker_950_spares
