@@ -509,8 +509,8 @@ request in any of these places:
      - the decoder's register, where a local request waits for a bounce
        credit and a remote one for a free entry in its bank
    * - I3
-     - the bounce register, while ``mesh_bnc_valid`` is high and the mesh
-       stop has not yet sampled it
+     - the bounce register, for the one cycle in which ``mesh_bnc_valid`` is
+       high, up to the edge at which the mesh stop samples the bounce
 
 A remote request leaves I2 at the edge at which its bank's field of
 ``TRACKER_OCCUPANCY`` counts it, so at every edge it is seen by one of the two

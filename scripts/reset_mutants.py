@@ -193,6 +193,7 @@ START_LINE = re.compile(r"^(test=\S+,start=\d+)\s+(.*)$")
 
 
 RUNS = None
+BUDGET = None
 
 
 def make(source, sim_mk, build, target, period, threads, extra=()):
@@ -200,6 +201,8 @@ def make(source, sim_mk, build, target, period, threads, extra=()):
                f"SIM_PERIOD_NS={period}", f"SIM_THREADS={threads}", target, *extra]
     if RUNS:
         command.append(f"SIM_RUNS={RUNS}")
+    if BUDGET:
+        command.append(f"SIM_BUDGET_S={BUDGET}")
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     return done.returncode, done.stdout
 
@@ -309,9 +312,11 @@ def main():
                         help="release 1.5's reset mutants or release 1.6's ingress-busy mutants")
     parser.add_argument("--runs", help="the bench's runs, as the simulation makefile names them, "
                         "in place of its own list")
+    parser.add_argument("--budget", type=int, help="seconds that the bench's runs may take together")
     arguments = parser.parse_args()
-    global RUNS
+    global RUNS, BUDGET
     RUNS = arguments.runs
+    BUDGET = arguments.budget
     arguments.source = arguments.source.resolve()
     arguments.sim_mk = arguments.sim_mk.resolve()
     arguments.work = arguments.work.resolve()

@@ -122,6 +122,8 @@ ECO2_CENSUS_LIMITS := $(TOPSP_CENSUS_LIMITS)
 # release 1.6's bench runs beside release 1.5's
 R16_RUNS := test=busy_stages test=busy_edges test=busy_resets test=busy_writes test=busy_drain
 R16_SIM_RUNS := $(SIM_RUNS) $(R16_RUNS)
+# Release 1.5's 40 s for its twelve runs, scaled to the seventeen
+R16_SIM_BUDGET_S := 60
 ECO2_USED_SPARES := 8
 ECO2_850_DIR := $(ECO2_DIR)/at_850
 
@@ -170,11 +172,11 @@ sim-netlist-1.6: $(R16_SRC)/applied $(ECO2_DIR)/6_final.v
 
 busy-mutants-1.6: $(R16_SRC)/applied scripts/reset_mutants.py
 	python3 scripts/reset_mutants.py --set busy --source $(R16_SRC) --work $(R16_DIR)/busy_mutants \
-	  --runs '$(R16_SIM_RUNS)' --no-survey --jobs 3 --threads 4
+	  --runs '$(R16_SIM_RUNS)' --budget $(R16_SIM_BUDGET_S) --no-survey --jobs 3 --threads 4
 
 reset-mutants-1.6: $(R16_SRC)/applied scripts/reset_mutants.py
 	python3 scripts/reset_mutants.py --source $(R16_SRC) --work $(R16_DIR)/reset_mutants \
-	  --runs '$(R16_SIM_RUNS)' --jobs 3 --threads 4
+	  --runs '$(R16_SIM_RUNS)' --budget $(R16_SIM_BUDGET_S) --jobs 3 --threads 4
 
 timing-1.6-at-850: $(ECO2_DIR)/6_final.odb $(HRTSP_DIR)/6_final.odb $(TOPSP_850_SDC) scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call speed_grade_paths,$(ECO2_DIR)/6_final.odb,$(ECO2_DIR)/6_final.spef,$(TOPSP_850_SDC),$(HRTSP_VIEWS)/hrt_tracker_SS.lib,$(ECO2_850_DIR)/knifefish_hrt,$(TOP950_PATH_GROUPS))
