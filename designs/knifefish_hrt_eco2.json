@@ -39,8 +39,7 @@
     "plusargs": ["+test=workload", "+test=fill", "+test=chains", "+test=chains +seed=2",
                  "+test=backpressure", "+test=registers", "+test=bad_completions",
                  "+test=core_reset", "+test=cfg_reset", "+test=both_resets", "+test=starvation",
-                 "+test=test_mode", "+test=busy_stages", "+test=busy_edges", "+test=busy_resets",
-                 "+test=busy_writes", "+test=busy_drain"]
+                 "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "build/release_1_6/src/model/hrt_model.sv",

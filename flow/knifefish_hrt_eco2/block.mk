@@ -207,7 +207,7 @@ $(ECO2_DIR)/6_final_area.png: $(ECO2_DIR)/6_final.def $(HRTSP_VIEWS)/hrt_tracker
 	@mkdir -p -m 700 $(BUILD)/qt_runtime
 	$(call run_stage,picture,$(ECO2_DIR)/6_final_area.picture.log,QT_QPA_PLATFORM=offscreen \
 	  XDG_RUNTIME_DIR=$(abspath $(BUILD))/qt_runtime PICTURE_DEF=$< PICTURE_FILE=$@ \
-	  PICTURE_LEFS=$(HRTSP_VIEWS)/hrt_tracker.lef PICTURE_AREA='225 30 285 80' PICTURE_RESOLUTION=0.05 \
+	  PICTURE_LEFS=$(HRTSP_VIEWS)/hrt_tracker.lef PICTURE_AREA='225 30 285 80' PICTURE_RESOLUTION=0.08 \
 	  PICTURE_NETS="$$(sed -n 's/^touched nets [0-9]*: //p' $(ECO2_DIR)/reports/eco.mapping.rpt)" \
 	  $(OPENROAD) $(ECO2_FLOW)/picture.tcl)
 

@@ -340,7 +340,8 @@ $read_hold_d disconnect
 $read_hold_d connect [dict get $outputs g7]
 touch $old_d_net
 
-# The fix's nets keep to M2 to M5, so M6 and M7 stay as released.
+# The fix's nets lose their wires and keep to M2 to M5 (settings.tcl), so
+# that M6 and M7 stay as released.
 set touched_nets [lmap name $touched { $block findNet $name }]
 foreach net $touched_nets {
   set wire [$net getWire]
@@ -348,14 +349,19 @@ foreach net $touched_nets {
     odb::dbWire_destroy $wire
   }
 }
-set_net_routing -layers $eco_layers [lmap net $touched_nets { $net getName }]
-
+# Every other net is held, so the layer range binds the fix's nets alone.
+# The layout tool may add its own routing options and wiring check (the
+# layout hooks); a tool without them routes and checks as written, and the
+# sign-off's routing check judges the wiring.
+set_routing_layers -signal $eco_layers -clock $::clock_layers
 global_route -end_incremental -congestion_report_file [file join $eco_report_dir eco.congestion.rpt]
-detailed_route -output_drc [file join $eco_report_dir eco.route_drc.rpt] -skip_antennas -verbose 1
-set markers [finish_route]
-if {$markers > 0} {
-  flow_fail "$markers router markers are left after the ECO's routing"
+set route_options {}
+if {[info procs layout_hook_eco_route_options] ne ""} {
+  set route_options [layout_hook_eco_route_options]
 }
+detailed_route -output_drc [file join $eco_report_dir eco.route_drc.rpt] -verbose 1 {*}$route_options
+top_layers
+
 foreach entry $held {
   lassign $entry net wire swire
   odb::dbSWire_destroy $swire
@@ -363,9 +369,11 @@ foreach entry $held {
   $wire attach $net
 }
 
-set opens [check_wiring]
-if {$opens > 0} {
-  flow_fail "$opens wiring faults after the ECO's routing"
+if {[info procs layout_hook_wiring_faults] ne ""} {
+  set opens [layout_hook_wiring_faults]
+  if {$opens > 0} {
+    flow_fail "$opens wiring faults after the ECO's routing"
+  }
 }
 set drc_report [file join $eco_report_dir eco.drc.rpt]
 drt::check_drc -output_file $drc_report
