@@ -230,9 +230,11 @@ endif
 # level and share build folders with each other, so in that run they wait
 # for every layout, go one after another, and run their own steps serially
 # (-j1).
-CURRENT_ROUTES := route-hrt_tracker_950_spares route-knifefish_hrt_950_spares route-knifefish_hrt_eco2
+# Release 1.3's levels are built too, as release 1.5's frozen starts.
+CURRENT_ROUTES := route-hrt_tracker_950 route-knifefish_hrt_950 route-hrt_tracker_950_spares \
+  route-knifefish_hrt_950_spares route-knifefish_hrt_eco2
 SIGNOFF_ROUTES := route-hrt_tracker route-knifefish_hrt route-knifefish_hrt_eco1 route-knifefish_hrt_impl2 \
-  route-hrt_tracker_950 route-knifefish_hrt_950 $(CURRENT_ROUTES)
+  $(CURRENT_ROUTES)
 OWN_CHECK_TARGETS := signoff-own-checks signoff-own-checks-eco1 signoff-own-checks-impl2 signoff-own-checks-950 \
   signoff-own-checks-1.5 signoff-own-checks-1.6
 

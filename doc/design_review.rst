@@ -781,7 +781,7 @@ findings, all in the text.
      - minor
      - Text corrected: three levels from the address bits, four from g3 and
        the decoder's registers, five from I0 and I1. Timing is not affected.
-     - the ECO stage's path report: +554.7 ps of setup at SS through g4 and
+     - the ECO stage's path report: +555.2 ps of setup at SS through g4 and
        g8 (run Y1)
    * - E2-3
      - The specification first counted c14 among the clusters that still

@@ -69,7 +69,7 @@ synth-knifefish_hrt_eco2: $(ECO2_SYNTH)/synth.v
 # the ECO
 # Its settings (layers, setup margin) stand in settings.tcl.
 $(ECO2_DIR)/6_final.sum: $(ECO2_START) $(ECO2_FLOW)/eco.tcl $(ECO2_FLOW)/settings.tcl $(KNIFEFISH_FLOW)/setup.tcl \
-    $(TOPSP_SDC) $(HRTSP_VIEW_FILES) $(FLOW_LIBRARY) $(PLATFORM_TCL) FORCE
+    $(TOPSP_SDC) $(HRTSP_VIEW_FILES) $(FLOW_LIBRARY) $(PLATFORM_TCL) $(PNR_HOOKS) FORCE
 	$(content_stamp)
 
 $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v $(ECO2_DIR)/6_final.spef &: \
