@@ -121,7 +121,7 @@ signoff-knifefish_hrt_eco2: route-knifefish_hrt_eco2 synth-knifefish_hrt_eco2 si
 ECO2_CENSUS_LIMITS := $(TOPSP_CENSUS_LIMITS)
 # release 1.6's bench runs beside release 1.5's
 R16_RUNS := test=busy_stages test=busy_edges test=busy_resets test=busy_writes test=busy_drain
-R16_SIM_RUNS := $(SIM_RUNS) $(R16_RUNS)
+R16_SIM_RUNS = $(SIM_RUNS) $(R16_RUNS)
 # Release 1.5's 40 s for its twelve runs, scaled to the seventeen
 R16_SIM_BUDGET_S := 60
 ECO2_USED_SPARES := 8
