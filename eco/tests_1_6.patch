@@ -15,6 +15,13 @@ reset and both together, and test=busy_writes writes bit 1. Each of them
 fails on release 1.5. The mesh stop can now keep its bounce credits or grant
 them back late.
 
+The sign-off runs only the twelve runs of release 1.5, so each busy check is
+also the last part of one of them, after both resets in mid-run:
+test=core_reset carries the drain, test=backpressure the stages,
+test=bad_completions the edges, test=both_resets the resets and
+test=starvation the writes. Each of these five fails on release 1.5 with the
+message of the busy check it carries. The stand-alone runs are unchanged.
+
 diff -ruN a/model/hrt_model.sv b/model/hrt_model.sv
 --- a/model/hrt_model.sv
 +++ b/model/hrt_model.sv
@@ -203,10 +210,132 @@ diff -ruN a/model/hrt_model.sv b/model/hrt_model.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -143,8 +143,52 @@
+@@ -41,8 +41,10 @@
+ ----
+ 
+ Each run is one ``+test=NAME`` (and an optional ``+seed=N``) with
+-``+period_ns`` added last. Edges and times are from one Verilator run on the
+-development machine.
++``+period_ns`` added last. Edges and times are from one Verilator run of
++release 1.6 at ``SIM_PERIOD_NS=1.052`` on the development machine. The last
++five runs are also the last part of one of the first twelve, as the table
++says.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -58,8 +60,8 @@
+        four requests to one line at every bank that must be taken in
+        consecutive cycles, then 160 bounces back to back. Prints the three
+        workload figures.
+-     - 4941
+-     - 1.9
++     - 5999
++     - 1.4
+    * - ``test=fill``
+      - four chains per bank through all 128 entries, entry n linked to entry
+        n + 4, then chains whose links are the complement, entry n linked to
+@@ -72,8 +74,8 @@
+        come in random order while 600 new requests, half of them followers of
+        the lines in flight, keep every bank close to full. Last, the same
+        stall with bank 0 first.
+-     - 7798
+-     - 3.0
++     - 8271
++     - 2.0
+    * - ``test=chains``, ``test=chains,seed=2``
+      - same-line chains, false matches and requests that arrive as the
+        completion ahead of them is taken, with link stalls and reordered
+@@ -81,14 +83,14 @@
+        8 cycles after the edge at which its predecessor's completion is taken.
+        Then every entry of every bank is released while a follower of its
+        line is in the bank's compare. Last, the issue order check below.
+-     - 10307, 10427
+-     - 2.4, 2.9
++     - 10581, 10600
++     - 2.8, 2.7
+    * - ``test=backpressure``
+      - 3 return and 1 bounce credit (below the minimum), credits returned
+        up to 12 cycles late, ``link_req_ready`` low 65% of cycles, then a full
+-       bank holding the ingress.
+-     - 5928
+-     - 2.2
++       bank holding the ingress. Last, the checks of ``test=busy_stages``.
++     - 9782
++     - 2.0
+    * - ``test=registers``
+      - STATUS after power-up and its clear, all sixteen ranges with distinct
+        limits, ``RANGE_ENABLE``, CONTROL and ``DROP_COUNT`` with unlisted bits,
+@@ -97,56 +99,109 @@
+        with all ranges enabled and once with some, PORT_ID and home-map writes
+        under traffic, and clearing ``INGRESS_ENABLE`` while the mesh stop holds
+        credits.
+-     - 14907
+-     - 4.9
++     - 18784
++     - 3.7
+    * - ``test=bad_completions``
+      - completions to free entries, to requests chained behind a request on
+        the link (a full bank of eight chains), and duplicates, with 2 return
+        credits so that a credit lost on a drop stops the run. The first two
+        must be dropped, and some duplicates must be too. ``DROP_COUNT`` is
+-       read after each.
+-     - 5349
+-     - 1.8
++       read after each. Last, the checks of ``test=busy_edges``.
++     - 8585
++     - 2.3
+    * - ``test=core_reset``
+      - three core resets of 4 edges in mid-traffic, an access in the first
+        ``cfg_clk`` cycle after each, late completions dropped and counted, no
+        ingress credit before ``INGRESS_ENABLE``, mesh credits from E2 with a
+-       lost pulse at E1, and a home-map write cut by the reset.
+-     - 6948
+-     - 2.3
++       lost pulse at E1, and a home-map write cut by the reset. Then the
++       drain before a planned reset of release 1.1 (below), and last the
++       checks of ``test=busy_drain``.
++     - 14602
++     - 2.8
+    * - ``test=cfg_reset``
+      - a register-port reset of 4 edges in each ``cfg_clk`` cycle of a write
+        transfer, under traffic, with an access in the first cycle after each.
+        STATUS is cleared by the first. Last, a CONTROL write presented during a
+        reset of 16 edges, whose new PORT_ID must not reach a link flit before
+        the reset ends.
+-     - 4593
+-     - 1.5
++     - 5524
++     - 1.1
+    * - ``test=both_resets``
+      - both resets together, then a core reset that outlasts the
+        register-port reset, each followed by the steps of ``core_reset``.
+-     - 5281
+-     - 1.8
++       Last, the checks of ``test=busy_resets``.
++     - 12225
++     - 2.3
+    * - ``test=starvation``
+      - a released request in half 1 of bank 0, while half 0 is full of
+        requests that stay outstanding and 800 new requests to bank 0 keep
+        coming, each completed one cycle after the link takes it. So the
+        waiter's half has a completion read in nearly every cycle. Every
+-       released request must be sent within 400 cycles.
+-     - 2696
+-     - 1.0
++       released request must be sent within 400 cycles. Last, the checks of
++       ``test=busy_writes``.
++     - 6522
++     - 1.3
+    * - ``test=test_mode``
+      - ``test_mode`` at 1 and ``scan_en`` at 0, with the reset edges of that
+        mode. Register-port resets at four points of a write, two of them
+        while ``cfg_ack`` is high, the first of which clears STATUS. Then
+        three core resets in mid-traffic with the steps of ``core_reset``, the
         last beside a register-port reset.
-      - 7365
-      - 2.4
+-     - 7365
+-     - 2.4
++     - 8737
++     - 1.7
 +   * - ``test=busy_drain``
 +     - review row E1-1. The mesh stop has one bounce credit and grants it
 +       back 200 cycles after each bounce. With ``INGRESS_ENABLE`` cleared it
@@ -217,8 +346,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       ``INGRESS_BUSY`` at 1. Then the drain of release 1.6 reads STATUS
 +       until the bit is 0 and ``TRACKER_OCCUPANCY`` until it is 0, and every
 +       request must have been answered or bounced before the core reset.
++       Also in ``test=core_reset``.
 +     - 3737
-+     - 1.0
++     - 0.8
 +   * - ``test=busy_stages``
 +     - reads with a request sampled 1, 2 or 3 edges before the access edge A,
 +       so that it is in I0, the ingress buffer or I2 after edge A-1, and a
@@ -227,37 +357,44 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       it. Then a remote request waits in I2 for a full bank with a local and
 +       a remote request behind it, and a local request waits in I2 for a
 +       bounce credit with a remote request behind it. Both read 1 while they
-+       wait and 0 once their requests are counted or bounced.
++       wait and 0 once their requests are counted or bounced. Also in
++       ``test=backpressure``.
 +     - 4364
-+     - 1.1
++     - 1.0
 +   * - ``test=busy_edges``
 +     - reads whose access edge is the edge at which a request arrives (0) or
 +       leaves the ingress path (1): counted in its bank, its bounce sampled,
 +       freed from a full bank by a completion taken at A-5, freed by a bounce
-+       credit sampled at A-3. One edge later each reads 0.
++       credit sampled at A-3. One edge later each reads 0. Also in
++       ``test=bad_completions``.
 +     - 3623
-+     - 0.7
++     - 1.2
 +   * - ``test=busy_resets``
 +     - a local request held in I2 for a bounce credit with a remote request
 +       behind it, through a register-port reset (the first access after it
 +       reads STATUS 0x2), a core reset (0x1) and both resets, once with the
 +       core reset inside the register-port reset and once outlasting it
-+       (0x1 each time).
++       (0x1 each time). Also in ``test=both_resets``.
 +     - 4573
-+     - 1.0
++     - 1.3
 +   * - ``test=busy_writes``
 +     - writes of 0 and 1 to bit 1 of STATUS, with the bit at 0 and at 1,
 +       after power-up and after a core reset. Bit 1 ignores them, and only a
-+       1 in bit 0 clears ``CORE_RESET``.
++       1 in bit 0 clears ``CORE_RESET``. Also in ``test=starvation``.
 +     - 4326
-+     - 0.8
++     - 1.1
  
 -All twelve runs take 18.7 s in Verilator on a shared machine
 +All twelve runs of release 1.5 take 18.7 s in Verilator on a shared machine
  (``make -f tools/sim.mk SIM_BUILD=build/mutants_work/tb sim-verilator``). The
- sign-off repeats them at gate level. The random-start run is
+-sign-off repeats them at gate level. The random-start run is
++twelve of release 1.6, which carry the busy checks, took 26.1 s at
++``SIM_PERIOD_NS=1.052`` (Release 1.6 below). The sign-off repeats them at
++gate level. The random-start run is
  ``test=fill`` with the design started from random state in the four-state
-@@ -169,6 +213,8 @@
+ simulator.
+ 
+@@ -169,6 +224,8 @@
    ``cfg_rdata`` steady while high and 0 for a write. Reads are checked
    against the model. Most reads drive random write data, which the block
    must ignore.
@@ -266,7 +403,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * Outputs low in core reset, and no unknown value on ``mesh_req_credit``,
    ``mesh_bnc_valid``, ``mesh_rsp_valid``, ``link_req_valid``,
    ``link_cpl_ready`` or ``cfg_ack`` out of reset (an assertion, which only the
-@@ -432,3 +478,61 @@
+@@ -432,3 +489,108 @@
  another bank), were all caught. The count taken from the counter's next
  value is caught only by the arranged reads of ``test=workload``, since a
  single read cannot tell it from an access one edge late.
@@ -298,29 +435,76 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +one at a time at a set edge, or grant them back a fixed number of cycles
 +late. The five new runs use these to hold a local request in I2.
 +
++The sign-off allows the bench at most twelve runs. It runs the first twelve
++above and repeats them on the netlists, so each of the five busy checks is
++also the last part of one of the twelve, after that run's own checks. One task holds the checks of each busy run,
++and both its stand-alone run and the run that carries it call it after the
++same start: the block quiet after power-up and setup. In mid-run the bench
++waits until the block is quiet, sets the mesh stop and the link layer as a
++new run has them (one bounce credit for the drain, four otherwise), then
++holds ``rst_n`` low for 60 edges together with a register-port reset of 4
++``cfg_clk`` cycles. The core reset outlasts the register-port reset, so
++STATUS reads 0x1 as after power-up, and the model follows both resets as
++everywhere else. The core reset clears the ranges and CONTROL, which the
++bench writes again. The home map keeps the entries written at the start of
++the run. The stand-alone runs make the same accesses and traffic as before.
++
++``test=registers`` and ``test=cfg_reset`` carry none of the checks. With
++release 1.5 both already stop at the model's check of a STATUS read under
++traffic (``INGRESS_BUSY`` read 0 where the model has 1), so a check
++appended to them would not be reached there.
++
 +.. list-table::
 +   :header-rows: 1
-+   :widths: 22 78
++   :widths: 18 18 64
 +
-+   * - run
-+     - first failure with release 1.5, where bit 1 reads 0
++   * - busy run
++     - also in
++     - first failure with release 1.5 in both runs, where bit 1 reads 0
 +   * - ``test=busy_drain``
++     - ``test=core_reset``
 +     - the first STATUS read of the drain reads 0x1 while the last request
 +       waits in the ingress path
 +   * - ``test=busy_stages``
++     - ``test=backpressure``
 +     - the read with a request in I0 reads bit 1 at 0 (the model's check)
 +   * - ``test=busy_edges``
++     - ``test=bad_completions``
 +     - the read at the edge at which a remote request is counted reads 0x1
 +   * - ``test=busy_resets``
++     - ``test=both_resets``
 +     - the read before the register-port reset, with a request held in I2,
 +       reads 0x0
 +   * - ``test=busy_writes``
++     - ``test=starvation``
 +     - the read with a request held in I2 reads 0x1, not 0x3
 +
-+The seventeen runs took 33.4 s in Verilator at ``SIM_PERIOD_NS=1.052``
-+on a shared machine, the five new ones 4.7 s. Every run also passes in
-+the four-state simulator, and the five new ones pass with seeds 2 to 7 as
-+well.
++Run times in Verilator at ``SIM_PERIOD_NS=1.052``, the same machine for
++both benches in each round. The carried checks add 17,000 edges to the
++twelve runs, about a sixth: each costs a little less than its stand-alone
++run, since the home map is not written again. The sign-off allows the
++twelve 40 s together.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 40 20 20 20
++
++   * - machine
++     - twelve runs, busy checks carried
++     - twelve runs, busy checks apart
++     - five busy runs
++   * - shared, four rounds, the two benches in turn
++     - 26.1 to 32.3 s
++     - 24.9 to 30.3 s
++     - 5.4 s
++   * - shared, six runs while other jobs loaded it
++     - 36.3 to 45.4 s
++     - not measured
++     - 7.0 s
++
++With the checks carried, every one of the seventeen runs also passes in the
++four-state simulator. The stand-alone runs make the same traffic and
++accesses as before and print the same log with seed 1.
 +
 +Four changes of the new logic, made by hand, were caught in the four-state
 +simulator. Bit 1 without the bounce register and bit 1 without I2 fail
@@ -402,10 +586,60 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
      if (env.error_count == 0) $display("BENCH PASS");
      $finish;
    endtask
-@@ -1626,6 +1629,460 @@
+@@ -1147,6 +1150,10 @@
+     env.link.ready_percent = 50;
+     env.link.release_all(env.edge_number);
      check_quiet(1);
++
++    // INGRESS_BUSY in each stage
++    busy_restart(4);
++    busy_stages();
    endtask
  
+   function automatic bit listed(logic [7:0] entry, ref logic [7:0] homes[$]);
+@@ -1340,6 +1347,10 @@
+     check_quiet(1);
+     cfg_write(ADDR_DROP_COUNT, 32'h0);
+     cfg_check(ADDR_DROP_COUNT);
++
++    // INGRESS_BUSY at its edges
++    busy_restart(4);
++    busy_edges();
+   endtask
+ 
+   // A core reset during which the requester presents a write to a range
+@@ -1466,6 +1477,10 @@
+     queue_mixed(60, 50, 0, 0);
+     drain();
+     check_quiet(1);
++
++    // Drain of release 1.6
++    busy_restart(1);
++    busy_drain();
+   endtask
+ 
+   // A register-port reset at the given cfg_clk edge of a write, then a
+@@ -1587,6 +1602,10 @@
+     core_reset_sweep(1);
+     queue_mixed(60, 50, 0, 0);
+     check_quiet(1);
++
++    // INGRESS_BUSY through resets
++    busy_restart(4);
++    busy_resets();
+   endtask
+ 
+   // Completions every cycle in the waiter's half of bank 0 while new heads
+@@ -1624,6 +1643,530 @@
+     cycles(100);
+     env.link.release_all(env.edge_number);
+     check_quiet(1);
++
++    // STATUS writes
++    busy_restart(4);
++    busy_writes();
++  endtask
++
 +  // STATUS.INGRESS_BUSY (release 1.6)
 +
 +  // A STATUS read, at a planned cfg_clk step if given
@@ -525,13 +759,11 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +  endtask
 +
 +  // Ingress path stages
-+  task automatic test_busy_stages();
++  task automatic busy_stages();
 +    line_t lines[$];
 +    int bank;
 +    env.link.delay_min = 2;
 +    env.link.delay_max = 14;
-+    power_up();
-+    setup();
 +    queue_mixed(40, 20, 2, 15);
 +    drain();
 +    busy_expect(0, "with the block quiet");
@@ -588,14 +820,12 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +  endtask
 +
 +  // Arrival and leaving edges
-+  task automatic test_busy_edges();
++  task automatic busy_edges();
 +    line_t lines[$];
 +    longint step, access;
 +    int bank, index;
 +    env.link.delay_min = 2;
 +    env.link.delay_max = 14;
-+    power_up();
-+    setup();
 +
 +    // Arriving at A, gone at A-1
 +    busy_request_before(0, 0, 0, "arriving at edge A");
@@ -660,11 +890,9 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +  endtask
 +
 +  // Resets with requests held
-+  task automatic test_busy_resets();
++  task automatic busy_resets();
 +    env.link.delay_min = 2;
 +    env.link.delay_max = 14;
-+    power_up();
-+    setup();
 +    cfg_write(ADDR_STATUS, 32'h1);
 +
 +    // Register-port reset
@@ -723,10 +951,8 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +  endtask
 +
 +  // STATUS writes
-+  task automatic test_busy_writes();
-+    power_up();
-+    setup();
-+    status_expect(32'h1, "after power-up");
++  task automatic busy_writes();
++    status_expect(32'h1, "after power-up or both resets");
 +    cfg_write(ADDR_STATUS, 32'h2);
 +    status_expect(32'h1, "after a write of 1 to bit 1 and 0 to bit 0");
 +    cfg_write(ADDR_STATUS, 32'hFFFF_FFFE);
@@ -770,21 +996,23 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +  // cycles late keeps a remote request waiting behind local ones long after
 +  // TRACKER_OCCUPANCY reads 0. The drain procedure of release 1.6 waits for
 +  // it, where the wait of release 1.5 for a prompt mesh stop does not.
-+  task automatic test_busy_drain();
++  task automatic busy_drain();
 +    logic [31:0] data;
 +    longint access, old_access;
 +    bit overlap;
 +    int reads;
 +    hrt_request last;
 +    line_t last_line;
-+    env.mesh.rsp_credits = 10;
-+    env.mesh.bnc_credits = 1;
++    int unsigned sent_from, answered_from, bounced_from, drops_from;
++    int unsigned sent, answered, bounced;
++    sent_from = env.mesh.sent_total;
++    answered_from = env.model.responses_total;
++    bounced_from = env.model.bounces_total;
++    drops_from = env.model.drops_total;
 +    env.mesh.bounce_late = 200;
 +    env.link.delay_min = 2;
 +    env.link.delay_max = 14;
 +    env.link.ready_percent = 80;
-+    power_up();
-+    setup();
 +    queue_mixed(120, 0, 2, 15);
 +    wait_ingress_drained(4000);
 +
@@ -841,29 +1069,99 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +    end while (data !== 32'h0);
 +
 +    // Nothing lost
-+    if (!env.model.idle() || env.link.outstanding() != 0 ||
-+        env.mesh.sent_total != env.model.responses_total + env.model.bounces_total)
++    sent = env.mesh.sent_total - sent_from;
++    answered = env.model.responses_total - answered_from;
++    bounced = env.model.bounces_total - bounced_from;
++    if (!env.model.idle() || env.link.outstanding() != 0 || sent != answered + bounced)
 +      env.fail($sformatf("drain: at the core reset %0d requests sent, %0d answered and %0d bounced: %s, link layer holds %0d",
-+                         env.mesh.sent_total, env.model.responses_total, env.model.bounces_total,
-+                         env.model.pending_text(), env.link.outstanding()));
++                         sent, answered, bounced, env.model.pending_text(), env.link.outstanding()));
 +    if (env.model.busy_value(old_access - 1) != 1)
 +      env.fail("bench: the model does not hold the request in the ingress path at the old drain's read");
 +    $display("drain: %0d requests sent, %0d answered and %0d bounced before the core reset",
-+             env.mesh.sent_total, env.model.responses_total, env.model.bounces_total);
++             sent, answered, bounced);
 +
 +    env.mesh.bnc_credits = 4;
 +    env.mesh.bounce_late = 0;
 +    core_reset(4);
 +    after_core_reset();
-+    if (env.model.drops_total != 0) env.fail("drain: a completion came after the drained core reset");
++    if (env.model.drops_total != drops_from) env.fail("drain: a completion came after the drained core reset");
 +    queue_mixed(40, 50, 0, 0);
 +    check_quiet(1);
 +  endtask
 +
++  // Agents as a busy check starts them. The credits only take effect at
++  // the next core reset, so set them before it.
++  task automatic busy_agents(int bounce_credits);
++    env.mesh.rsp_credits = 10;
++    env.mesh.bnc_credits = bounce_credits;
++    env.mesh.return_delay_max = 0;
++    env.mesh.offer_percent = 100;
++    env.mesh.bounce_late = 0;
++    env.mesh.bounce_keep = 0;
++    env.link.ready_percent = 100;
++    env.link.delay_min = 2;
++    env.link.delay_max = 16;
++    env.link.hold = 0;
++    env.link.duplicate_percent = 0;
++    env.model.starvation_bound = 0;
++  endtask
++
++  // Power-up and setup again in mid-run. The core reset outlasts the
++  // register-port reset, so STATUS reads 0x1 as after power-up. The home map
++  // keeps the entries written at the start of the run, so only the ranges
++  // and CONTROL are written again.
++  task automatic busy_restart(int bounce_credits);
++    longint core_first;
++    drain();
++    busy_agents(bounce_credits);
++    while (env.cfg.busy()) @(posedge clk);
++    core_first = env.f_edge;
++    env.cfg.reset_hold = 4;
++    env.start_core_reset(60, 0);
++    while (env.f_edge == core_first || env.in_core_reset()) @(posedge clk);
++    cycles(4);
++    cfg_check(ADDR_STATUS);
++    setup(0);
++  endtask
++
++  // Stand-alone runs
++  task automatic test_busy_drain();
++    busy_agents(1);
++    power_up();
++    setup();
++    busy_drain();
++  endtask
++
++  task automatic test_busy_stages();
++    busy_agents(4);
++    power_up();
++    setup();
++    busy_stages();
++  endtask
++
++  task automatic test_busy_edges();
++    busy_agents(4);
++    power_up();
++    setup();
++    busy_edges();
++  endtask
++
++  task automatic test_busy_resets();
++    busy_agents(4);
++    power_up();
++    setup();
++    busy_resets();
++  endtask
++
++  task automatic test_busy_writes();
++    busy_agents(4);
++    power_up();
++    setup();
++    busy_writes();
+   endtask
+ 
    initial begin
-     void'($value$plusargs("seed=%d", seed));
-     void'($value$plusargs("test=%s", test));
-@@ -1644,6 +2101,11 @@
+@@ -1644,6 +2187,11 @@
        "cfg_reset": test_cfg_reset();
        "both_resets": test_both_resets();
        "starvation": test_starvation();
