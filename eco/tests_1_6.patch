@@ -403,7 +403,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * Outputs low in core reset, and no unknown value on ``mesh_req_credit``,
    ``mesh_bnc_valid``, ``mesh_rsp_valid``, ``link_req_valid``,
    ``link_cpl_ready`` or ``cfg_ack`` out of reset (an assertion, which only the
-@@ -432,3 +489,108 @@
+@@ -448,3 +505,108 @@
  another bank), were all caught. The count taken from the counter's next
  value is caught only by the arranged reads of ``test=workload``, since a
  single read cannot tell it from an access one edge late.
