@@ -6,8 +6,131 @@ one tracker partition. Release 1.0 is the whole block at 850 MHz. Release 1.1
 adds one read-only register by a functional ECO on the routed top, and
 release 1.2 lays the top out again with release 1.1's function. Release 1.3
 is a 950 MHz speed grade of release 1.2, release 1.4 adds spare cells to that
-grade, and release 1.5 fixes the core reset on release 1.4's base. Every
+grade, release 1.5 fixes the core reset on release 1.4's base, and release
+1.6 adds a status bit to release 1.5's routed top in metal alone. Every
 figure names the run that made it, and the run records are in ``runs/``.
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``STATUS`` bit 1, ``INGRESS_BUSY``, and closes review row
+E1-1: the drain before a planned core reset waits on the bit, read before
+``TRACKER_OCCUPANCY``, instead of on the mesh stop's bounce credits. It is
+made as a fix after tapeout is made, on release 1.5's routed top from eight
+of its spare gates, with release 1.5's partition as it is. Cells, fill and
+taps are release 1.5's, the fix's wires lie on V1 to M5, and every layer
+from V5 up is unchanged, so chip integration keeps release 1.3's LEF. The
+top's level is ``knifefish_hrt_eco2``. Releases 1.0 to 1.5 keep their
+sources, scripts and databases, and their verdicts are run X8's.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL, as a patch on release 1.5's sources (``eco/busy_1_6.patch``, applied
+  by make to a copy under ``build/release_1_6/``). The bit is the OR of the
+  ingress's mesh input register and buffer and the decoder's I2 and bounce
+  registers, read as bit 1 of ``STATUS`` (Knifefish-HRT interface, Ingress
+  busy). Writes to it are ignored.
+* Testbench (``eco/tests_1_6.patch``). The model checks bit 1 of every
+  ``STATUS`` read where it knows it. Five checks (the failing case of E1-1
+  drained by the new procedure with bounce credits granted 200 cycles late,
+  the bit in each ingress stage, at the edges a request arrives and leaves,
+  through each reset, and writes to it) run as runs of their own and inside
+  five of the twelve runs that the sign-off takes, each failing on release
+  1.5.
+* The ECO stage (``flow/knifefish_hrt_eco2/eco.tcl``) maps the bit onto
+  eight spares from clusters c11, c16 and c14, each from the cluster
+  nearest its pins, and routes only the 34 nets whose pins change, with
+  every other wire held, so that the router moves none of them
+  (Knifefish-HRT specification, Release 1.6).
+* The spare check counts the spares in use as logic and lists them by
+  cluster, the census counts them as logic, and the hand-off's spare table
+  marks them. ``make handoff-1.6`` compares the top's abstract pin for pin
+  with one written from release 1.3's routed top.
+* ``make signoff`` now judges the current design (release 1.5's partition
+  and top, and release 1.6's top, each with its own checks), and ``make
+  signoff-all`` every configuration of releases 1.0 to 1.6.
+
+Sign-off
+~~~~~~~~
+
+From a clean checkout of commit 93290c2, one ``make -j3 signoff`` rebuilt
+the current design and signed off its three configurations with
+``--record`` (run Y). Its five layouts (release 1.3's two levels, release
+1.5's two and release 1.6's ECO) were built ahead, in eight minutes, by a
+``make`` of their route targets in the same build at the commit before,
+which differs only in the test patch, an input of none of them. Every
+database came out as in the main build, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+   * - ``hrt_tracker_950_spares`` (release 1.5's partition)
+     - SIGNOFF PASS (29 checks passed, setup +51.4 ps, hold +10.8 ps)
+   * - ``knifefish_hrt_950_spares`` (release 1.5's top)
+     - SIGNOFF PASS (30 checks passed, setup +62.0 ps, hold +6.1 ps)
+   * - ``knifefish_hrt_eco2`` (release 1.6's top)
+     - SIGNOFF PASS (30 checks passed, setup +62.0 ps, hold +6.1 ps)
+
+signoff/pending is empty. The ECO's goals were met: 0 cells added,
+removed, moved and resized, and 34 nets rerouted against the bound of 34.
+The own checks of release 1.5 passed inside that make with run X8's
+figures (flat timing +56.5 ps and +8.2 ps, census, spare checks, scan, both
+equivalence proofs, random starts 64 of 64 and 16 of 16, the trial of the
+worked fixes, 12 of 12 reset mutants killed). Release 1.6's own checks
+passed there too: flat timing at 1,052 ps (+56.5 ps setup, +8.1 ps hold,
+30,939 of 30,939 registers timed in both modes) and under the 850 MHz
+constraints (+180.5 ps, +8.1 ps), the netlist targets, the census (16,886
+instances with the eight used spares as logic, 380 hold buffers, 82 on scan
+paths, 4 registers off the chains), the spare check with the used spares
+listed and its bad case, the scan shift through all 40 chains, the
+equivalence of the final netlist with the patched RTL, the floorplan check,
+the seventeen runs in four states and from random starts on the RTL, the 16
+random starts of both final netlists, and the stale-patch test.
+The last two own checks of the make, the hand-made mutants of the change
+and release 1.5's reset mutants on release 1.6's sources, were still
+running when this release was written up, so run Y did not end: of the ten
+mutants of the change, the six judged by then (bit stuck at 0, each of the
+four stages left out, the decode at 0x146) were all killed, and in the main
+build all ten were killed with the stand-alone runs of the bench's first
+version (run Y2). The reset mutants were not run to their end on release
+1.6's sources.
+
+The sign-off's draw of mutants left four survivors that its bar allows,
+all in the partition's RTL and of kinds answered before: 2, 99 and 100, an
+entry's ``issued`` bit reset to 1 (run X7), and 8, the inverted tag-gate
+clock (run R5). ``make handoff-1.6`` built and read back 30 files on the
+same build; the top's abstract equals release 1.3's in all 572 pins, and
+the spare table marks the eight spares in use. ``signoff run --release`` of ``knifefish_hrt_eco2`` was started on that
+build once its recorded sign-off had passed, and had passed every check it
+had reached (placement to IR drop, bench and gate-level runs) when this was
+written, without a verdict yet.
+
+Open points and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Three clusters gave cells to the fix, so c11 and c16 no longer hold every
+  kind and c14 one OR2x2 of two. A standard cell can then be 33.7 um from a
+  cluster with the whole mix, 35.6 um from a free AND3x1 and 35.3 um from a
+  free AND5x1, against the 30 um to which the base was built (run Y2). The
+  spare check reports this for the ECO's top and does not judge it.
+* The limit compare's worked fix has one OR-capable spare fewer beside the
+  compares, so by the count one more range would take its OR gate from 18
+  to 30 um away. That was reasoned, not timed.
+* The bench's model leaves bit 1 open for a remote request that waits in I2
+  for a full bank. The runs busy_stages and busy_edges check those cases
+  exactly at the interface's edges. The host runs of the five checks were
+  run at one seed.
+* The interface leaves two points of the core reset loose, both older than
+  this release: the read data of an access under way when the core reset
+  begins, and the overlap of the two resets that keeps ``CORE_RESET`` set,
+  which is stated for the domains but not in terms of the pins. The bench
+  skips reads that overlap a core reset.
+* Power and IR drop are estimates, as in every release: the memories have
+  typical views and the specification's power.
+* Release 1.5's open points stand (below), R4-2's +17.5 ps among them.
 
 Release 1.5
 -----------

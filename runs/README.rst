@@ -646,10 +646,45 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 0
      - every level's databases as X's (tops' GDS apart from record dates);
        runs/signoff.csv unchanged; all own checks passed
+   * - Y1
+     - top
+     - release 1.6's ECO on release 1.5's routed top: eight spares, 34 nets
+       routed again; three trials of holding the other nets' wires
+     - 6_final (ECO)
+     - +55.4 (stage), new bit +555.2
+     - 0
+     - +8.1 (stage), new bit +57.9
+     - 0
+     - 0
+     - cells as release 1.5; 36, 70 and 34 nets changed in the three trials
+   * - Y2
+     - top
+     - sign-off without the function checks and own checks, main build
+     - sign-off
+     - +62.0
+     - 0
+     - +6.1
+     -
+     - 0
+     - 22 checks passed; the design list's 17 runs refused (at most 12)
+   * - Y
+     - current three
+     - ``make -j3 signoff`` from a clean checkout of 93290c2 (release 1.5's
+       partition and top, release 1.6's ECO)
+     - SIGNOFF PASS at all three, recorded
+     - +62.0 (release 1.6's top)
+     - 0
+     - +6.1
+     -
+     - 0
+     - databases as the main build's; 34 nets rerouted; own checks of
+       releases 1.5 and 1.6 passed
 
 Records
 -------
 
+* ``knifefish_hrt/y_release_1_6.rst``: Y1, Y2 and Y, release 1.6 (the
+  ingress-busy bit made in metal on release 1.5's top).
 * ``knifefish_hrt/x_release_1_5.rst``: X1 to X8 and X, release 1.5 (the reset
   fix), its design choice, trials, surviving mutants and sign-off.
 

@@ -108,6 +108,22 @@ knifefish_hrt_eco1,setup_slack_ns,0.034787
 knifefish_hrt_eco1,synth_cells,13332
 knifefish_hrt_eco1,timed_endpoints,25432
 knifefish_hrt_eco1,wire_length_um,290453
+knifefish_hrt_eco2,bench_completion_latency_cycles,6
+knifefish_hrt_eco2,bench_completions_per_cycle,0.9993
+knifefish_hrt_eco2,bench_requests_per_cycle,1
+knifefish_hrt_eco2,cell_area_um2,3458.81
+knifefish_hrt_eco2,core_area_um2,44315.1
+knifefish_hrt_eco2,die_area_um2,44315.1
+knifefish_hrt_eco2,excepted_endpoints,548
+knifefish_hrt_eco2,exceptions,13
+knifefish_hrt_eco2,hold_slack_ns,0.006073
+knifefish_hrt_eco2,max_delays_ns,17.577
+knifefish_hrt_eco2,period_ns,1.052
+knifefish_hrt_eco2,power_mw,93.3561
+knifefish_hrt_eco2,setup_slack_ns,0.062033
+knifefish_hrt_eco2,synth_cells,13390
+knifefish_hrt_eco2,timed_endpoints,25446
+knifefish_hrt_eco2,wire_length_um,279982
 knifefish_hrt_impl2,bench_completion_latency_cycles,6
 knifefish_hrt_impl2,bench_completions_per_cycle,0.9996
 knifefish_hrt_impl2,bench_requests_per_cycle,1
