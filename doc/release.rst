@@ -89,24 +89,22 @@ listed and its bad case, the scan shift through all 40 chains, the
 equivalence of the final netlist with the patched RTL, the floorplan check,
 the seventeen runs in four states and from random starts on the RTL, the 16
 random starts of both final netlists, and the stale-patch test.
-The last two own checks of the make, the hand-made mutants of the change
-and release 1.5's reset mutants on release 1.6's sources, were still
-running when this release was written up, so run Y did not end: of the ten
-mutants of the change, the six judged by then (bit stuck at 0, each of the
-four stages left out, the decode at 0x146) were all killed, and in the main
-build all ten were killed with the stand-alone runs of the bench's first
-version (run Y2). The reset mutants were not run to their end on release
-1.6's sources.
+The ten hand-made mutants of the change (the bit stuck at 0, each stage
+left out, the decode at 0x146 and with bit 1 ignored, a write reaching bit
+1, and two registers read with the wrong polarity) were all killed inside
+the make. Its last own check, release 1.5's reset mutants on release 1.6's
+sources, was still running when this release was written up, so run Y did
+not end, and that check has not been run to its end on release 1.6.
 
 The sign-off's draw of mutants left four survivors that its bar allows,
 all in the partition's RTL and of kinds answered before: 2, 99 and 100, an
 entry's ``issued`` bit reset to 1 (run X7), and 8, the inverted tag-gate
 clock (run R5). ``make handoff-1.6`` built and read back 30 files on the
 same build; the top's abstract equals release 1.3's in all 572 pins, and
-the spare table marks the eight spares in use. ``signoff run --release`` of ``knifefish_hrt_eco2`` was started on that
-build once its recorded sign-off had passed, and had passed every check it
-had reached (placement to IR drop, bench and gate-level runs) when this was
-written, without a verdict yet.
+the spare table marks the eight spares in use. ``signoff run --release`` of ``knifefish_hrt_eco2`` then ran on the same
+build, alone among the sign-offs: SIGNOFF PASS, 31 checks passed, its
+figures within 2% of ``runs/signoff.csv``. Its draw of mutants left three
+survivors of the same kinds (8, 99 and 100) and set two aside by rule.
 
 Open points and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
