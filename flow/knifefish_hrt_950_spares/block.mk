@@ -13,6 +13,10 @@ TOPSP_DIR := $(BUILD)/knifefish_hrt_950_spares
 TOPSP_FLOW := flow/knifefish_hrt_950_spares
 TOPSP_SYNTH := $(TOPSP_DIR)/synth
 TOPSP_SDC := constraints/knifefish_hrt_1_5.sdc
+# Release 1.7's top runs these rules again on its own sources and folder
+# (flow/knifefish_hrt_1_7/block.mk).
+TOPSP_SOURCE_DIR ?= $(R15_SRC)
+TOPSP_SOURCES = $(addprefix $(TOPSP_SOURCE_DIR)/,$(KNIFEFISH_SOURCES) rtl/hrt_reset_sync.sv)
 TOPSP_COMMON := $(TOP950_COMMON) $(TOPSP_SDC) $(TOPSP_SYNTH)/synth.v $(HRTSP_VIEW_FILES) \
   $(TOPSP_FLOW)/floorplan_settings.tcl $(TOPSP_FLOW)/cells.tcl
 
@@ -20,16 +24,16 @@ TOPSP_COMMON := $(TOP950_COMMON) $(TOPSP_SDC) $(TOPSP_SYNTH)/synth.v $(HRTSP_VIE
 
 # synthesis of the patched top at 1,052 ps, the partition a black box timed
 # by release 1.5's view
-$(TOPSP_SYNTH)/inputs.sum: $(R15_SRC)/applied $(TOPSP_SDC) $(SYNTH_SCRIPT) $(TOPSP_FLOW)/cells.tcl \
+$(TOPSP_SYNTH)/inputs.sum: $(TOPSP_SOURCE_DIR)/applied $(TOPSP_SDC) $(SYNTH_SCRIPT) $(TOPSP_FLOW)/cells.tcl \
     $(PLATFORM_TCL) tools/tools.mk $(HRTSP_VIEWS)/hrt_tracker_SS.lib FORCE
 	@mkdir -p $(@D)
-	@md5sum $(R15_TOP_SOURCES) $(filter-out $(R15_SRC)/applied FORCE,$^) > $@.new
+	@md5sum $(TOPSP_SOURCES) $(filter-out $(TOPSP_SOURCE_DIR)/applied FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOPSP_SYNTH)/synth.v: $(TOPSP_SYNTH)/inputs.sum
 	$(call run_stage,synth,$(@D)/synth.log,SYNTH_BOX_LIBS=$(HRTSP_VIEWS)/hrt_tracker_SS.lib \
 	  SYNTH_SETTINGS=$(TOPSP_FLOW)/cells.tcl \
-	  $(call synthesize,knifefish_hrt,$(@D),$(TOPSP_SDC),$(R15_TOP_SOURCES),hrt_tracker))
+	  $(call synthesize,knifefish_hrt,$(@D),$(TOPSP_SDC),$(TOPSP_SOURCES),hrt_tracker))
 
 synth-knifefish_hrt_950_spares: $(TOPSP_SYNTH)/synth.v
 
@@ -139,7 +143,7 @@ route-knifefish_hrt_950_spares: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.gd
 TOPSP_LEC_NETLIST ?= $(TOPSP_DIR)/6_final.v
 .PHONY: equivalence-knifefish_hrt_950_spares
 equivalence-knifefish_hrt_950_spares: $(TOPSP_LEC_NETLIST) $(TOPSP_SYNTH)/synth.v
-	$(call equivalence_top,$<,$(R15_TOP_SOURCES),$(TOPSP_SYNTH)/stages,$(TOPSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out,$(HRTSP_VIEWS)/hrt_tracker_SS.lib)
+	$(call equivalence_top,$<,$(TOPSP_SOURCES),$(TOPSP_SYNTH)/stages,$(TOPSP_DIR)/equivalence/$(basename $(notdir $<)),scan_out,$(HRTSP_VIEWS)/hrt_tracker_SS.lib)
 
 # floorplan and scan targets, and the spare check, as for the partition
 TOPSP_LEFS := $(subst $(KNIFEFISH_VIEWS),$(HRTSP_VIEWS),$(KNIFEFISH_LEFS))
@@ -200,19 +204,39 @@ signoff-own-checks-1.5: route-knifefish_hrt_950_spares route-hrt_tracker_950_spa
 	$(MAKE) check-spares-knifefish_hrt_950_spares
 
 # recovery and removal of the reset registers' set and clear pins on the
-# routed top, in both modes at SS and FF; a negative or missing figure fails
-.PHONY: reset-timing-1.5
+# routed top, in both modes at SS and FF; a negative slack, a check without
+# a path that no stated exception lifts, or a reset register not found fails
+# The one stated exception (specification, Release 1.5, Timing of the
+# reset): removal at the synchronizer's clear pins, lifted in func by the
+# false hold path from rst_n and in shift by release 1.5's constraint.
+RESET_REQUIRED := u_reset.u_core_sync.meta* u_reset.u_core_sync.q* u_reset.rst_partition* u_reset.rst_core*
+RESET_UNTIMED := func:removal:u_reset.u_core_sync.* shift:removal:u_reset.u_core_sync.*
+# $(call reset_timing,MODE,CORNER,REPORT,LOG,UNTIMED)
+reset_timing = RESET_DB=$(TOPSP_DIR)/6_final.odb RESET_SPEF=$(TOPSP_DIR)/6_final.spef RESET_SDC=$(TOPSP_SDC) \
+  RESET_VIEWS=$(HRTSP_VIEWS) RESET_MODE=$(1) RESET_CORNER=$(2) RESET_REPORT=$(3) \
+  RESET_REQUIRED='$(RESET_REQUIRED)' RESET_UNTIMED='$(5)' $(call place_and_route,scripts/reset_timing.tcl) > $(4) 2>&1
+
+.PHONY: reset-timing-1.5 test-reset-timing
 reset-timing-1.5: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.spef $(HRTSP_VIEW_FILES) scripts/reset_timing.tcl
 	@mkdir -p $(TOPSP_DIR)/reports
 	@rm -f $(TOPSP_DIR)/reports/reset_timing.rpt
 	@for mode in func shift; do for corner in SS FF; do \
-	  RESET_DB=$(TOPSP_DIR)/6_final.odb RESET_SPEF=$(TOPSP_DIR)/6_final.spef RESET_SDC=$(TOPSP_SDC) \
-	    RESET_VIEWS=$(HRTSP_VIEWS) RESET_MODE=$$mode RESET_CORNER=$$corner \
-	    RESET_REPORT=$(TOPSP_DIR)/reports/reset_timing.rpt $(call place_and_route,scripts/reset_timing.tcl) \
-	    > $(TOPSP_DIR)/reports/reset_timing_$${mode}_$$corner.log 2>&1 || \
-	    { tail -n 3 $(TOPSP_DIR)/reports/reset_timing_$${mode}_$$corner.log; exit 1; }; \
+	  log=$(TOPSP_DIR)/reports/reset_timing_$${mode}_$$corner.log; \
+	  $(call reset_timing,$$mode,$$corner,$(TOPSP_DIR)/reports/reset_timing.rpt,$$log,$(RESET_UNTIMED)) || \
+	    { cat $(TOPSP_DIR)/reports/reset_timing.rpt; tail -n 3 $$log; exit 1; }; \
 	done; done
 	@cat $(TOPSP_DIR)/reports/reset_timing.rpt
+
+# Without the stated exception the synchronizer's untimed removal must fail
+# the check.
+test-reset-timing: $(TOPSP_DIR)/6_final.odb $(TOPSP_DIR)/6_final.spef $(HRTSP_VIEW_FILES) scripts/reset_timing.tcl
+	@mkdir -p $(TOPSP_DIR)/tests
+	@rm -f $(TOPSP_DIR)/tests/reset_timing_bad.rpt
+	@if $(call reset_timing,func,FF,$(TOPSP_DIR)/tests/reset_timing_bad.rpt,$(TOPSP_DIR)/tests/reset_timing_bad.log,); then \
+	  echo "test-reset-timing: the check passed with the exception taken away"; exit 1; fi
+	@grep -q "untimed, no exception: FAIL" $(TOPSP_DIR)/tests/reset_timing_bad.rpt || \
+	  { tail -n 5 $(TOPSP_DIR)/tests/reset_timing_bad.log; echo "test-reset-timing: failed for another reason"; exit 1; }
+	@echo "test-reset-timing: an untimed removal without its exception fails the check"
 
 # Release 1.5's routed levels under the released 850 MHz constraints: each
 # level alone, and flat in both modes at both corners
