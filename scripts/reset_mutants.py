@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of release 1.5's reset fix (each run through the bench and the random-start survey)
-and of release 1.6's ingress-busy bit (--set busy, through the bench)."""
+"""Hand-made mutants of release 1.5's reset fix (each run through the bench and the random-start survey),
+of release 1.6's ingress-busy bit (--set busy) and of release 1.7's register-port mend (--set regport),
+the last two through the bench."""
 
 import argparse
 import pathlib
@@ -82,8 +83,8 @@ MUTANTS = [
     {
         "name": "j_access_start_in_reset",
         "file": "rtl/hrt_regport.sv",
-        "old": "assign start = request_seen && !busy && !done && !core_reset_synced;",
-        "new": "assign start = request_seen && !busy && !done;",
+        "old": " && !core_reset_synced;",
+        "new": ";",
         "kill": True,
     },
     {
@@ -174,6 +175,41 @@ BUSY_MUTANTS = [
         "file": "rtl/hrt_decode.sv",
         "old": "assign busy = i2_valid || mesh_bnc_valid;",
         "new": "assign busy = i2_valid || !mesh_bnc_valid;",
+        "kill": True,
+    },
+]
+
+# Release 1.7: done held back until the register port's copy of the core
+# reset shows the access edge. The check left out, its polarity inverted,
+# done raised at the access edge as before the mend, and the start not held
+# off while the check is pending.
+REGPORT_MUTANTS = [
+    {
+        "name": "a_check_left_out",
+        "file": "rtl/hrt_regport.sv",
+        "old": "if (access_checked && !core_reset_synced) begin",
+        "new": "if (access_checked) begin",
+        "kill": True,
+    },
+    {
+        "name": "b_check_polarity",
+        "file": "rtl/hrt_regport.sv",
+        "old": "if (access_checked && !core_reset_synced) begin",
+        "new": "if (access_checked && core_reset_synced) begin",
+        "kill": True,
+    },
+    {
+        "name": "c_done_at_access_edge",
+        "file": "rtl/hrt_regport.sv",
+        "old": "if (access_checked && !core_reset_synced) begin",
+        "new": "if ((register_cycle || map_wait) && !core_reset_synced) begin",
+        "kill": True,
+    },
+    {
+        "name": "d_start_during_check",
+        "file": "rtl/hrt_regport.sv",
+        "old": "!done && !access_made && !access_checked && !core_reset_synced;",
+        "new": "!done && !core_reset_synced;",
         "kill": True,
     },
 ]
@@ -308,8 +344,9 @@ def main():
     parser.add_argument("--no-survey", action="store_true")
     parser.add_argument("--no-baseline", action="store_true")
     parser.add_argument("--noop", action="store_true", help="add a mutant that changes nothing")
-    parser.add_argument("--set", choices=("reset", "busy"), default="reset",
-                        help="release 1.5's reset mutants or release 1.6's ingress-busy mutants")
+    parser.add_argument("--set", choices=("reset", "busy", "regport"), default="reset",
+                        help="release 1.5's reset mutants, release 1.6's ingress-busy mutants or release "
+                        "1.7's register-port mutants")
     parser.add_argument("--runs", help="the bench's runs, as the simulation makefile names them, "
                         "in place of its own list")
     parser.add_argument("--budget", type=int, help="seconds that the bench's runs may take together")
@@ -321,7 +358,7 @@ def main():
     arguments.sim_mk = arguments.sim_mk.resolve()
     arguments.work = arguments.work.resolve()
 
-    mutants = BUSY_MUTANTS if arguments.set == "busy" else MUTANTS
+    mutants = {"reset": MUTANTS, "busy": BUSY_MUTANTS, "regport": REGPORT_MUTANTS}[arguments.set]
     chosen = [mutant for mutant in mutants
               if not arguments.only or any(mutant["name"].startswith(prefix) for prefix in arguments.only)]
     if arguments.noop:
