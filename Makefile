@@ -53,7 +53,7 @@ include flow/hrt_tracker_950/block.mk
 include flow/knifefish_hrt_950/block.mk
 include flow/hrt_tracker_950_spares/block.mk
 include flow/knifefish_hrt_950_spares/block.mk
-include flow/knifefish_hrt_eco2/block.mk
+include flow/knifefish_hrt_1_7/block.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/netlist_sim.mk
@@ -94,11 +94,10 @@ SIGNOFF_ECO_CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: signoff-ci early-hrt_tracker early-knifefish_hrt check-floorplan-hrt_tracker unit ci
 
-# Both levels and the two ECOs run side by side, each in its own folder. A
-# failure that stands in signoff/pending leaves the verdict open, which
-# passes here. Release 1.6's ECO is judged on its patched copy: the ECO
-# itself needs release 1.5's routed top, so it runs in make signoff only.
-signoff-ci: eco1-source r16-source
+# Both levels, release 1.1's ECO and release 1.7's top run side by side,
+# each in its own folder, on their sources and patched copies. A failure
+# that stands in signoff/pending leaves the verdict open, which passes here.
+signoff-ci: eco1-source r17-source
 	@$(MAKE) --no-print-directory signoff-ci-checks
 
 # the same without prerequisites, for CI to start beside the flow
@@ -111,11 +110,11 @@ signoff-ci-checks:
 	done; \
 	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml --only $(SIGNOFF_ECO_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
 	  > $(BUILD)/signoff-ci-knifefish_hrt_eco1.log 2>&1 & \
-	$(SIGNOFF) run signoff/knifefish_hrt_eco2.toml --only $(SIGNOFF_ECO_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
-	  --out $(BUILD)/signoff/knifefish_hrt_eco2_ci > $(BUILD)/signoff-ci-knifefish_hrt_eco2.log 2>&1 & \
+	$(SIGNOFF) run signoff/knifefish_hrt_1_7.toml --only $(SIGNOFF_ECO_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  --out $(BUILD)/signoff/knifefish_hrt_1_7_ci > $(BUILD)/signoff-ci-knifefish_hrt_1_7.log 2>&1 & \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(SIGNOFF_LEVELS) knifefish_hrt_eco1 knifefish_hrt_eco2; do \
+	for level in $(SIGNOFF_LEVELS) knifefish_hrt_eco1 knifefish_hrt_1_7; do \
 	  grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" $(BUILD)/signoff-ci-$$level.log; \
 	done; \
 	[ $$status -eq 0 ] || { grep -hE "^ +fail" $(BUILD)/signoff-ci-*.log | head -20; exit 1; }
@@ -168,10 +167,10 @@ ci-flow: test-withdrawn-macro test-handoff-readback test-lef-pins test-eco-patch
     equivalence-hrt_tracker early-hrt_tracker scan-sim-hrt_tracker ci-place-knifefish_hrt early-knifefish_hrt \
     scan-sim-knifefish_hrt ci-place-knifefish_hrt_impl2 early-knifefish_hrt_impl2 \
     ci-place-hrt_tracker_950 early-hrt_tracker_950 early-knifefish_hrt_950 \
-    test-r15-patch ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_950_spares \
-    survey-random-start check-netlists test-r16-patch
+    test-r15-patch ci-place-hrt_tracker_950_spares early-hrt_tracker_950_spares early-knifefish_hrt_1_7 \
+    survey-random-start check-netlists test-r17-patch
 
-ci: eco1-source r16-source
+ci: eco1-source r17-source
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory signoff-ci-checks > $(BUILD)/signoff-ci.log 2>&1 & checks=$$!; \
 	flow=0; $(MAKE) --no-print-directory -j$(CI_FLOW_JOBS) --output-sync=target ci-flow || flow=$$?; \
@@ -203,22 +202,22 @@ signoff-own-checks: route-hrt_tracker route-knifefish_hrt
 signoff-knifefish_hrt_eco1: route-knifefish_hrt_eco1 check-eco1-frozen-table signoff-hrt_tracker signoff-knifefish_hrt
 	$(SIGNOFF) run signoff/knifefish_hrt_eco1.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff-knifefish_hrt_eco1.log
 
-# make signoff judges the current design: release 1.5's partition and top,
-# from which release 1.6 starts, and release 1.6's top, each with its own
-# checks. make signoff-all adds every configuration of releases 1.0 to 1.4,
-# all one after another.
+# make signoff judges the current design, release 1.5's partition and
+# release 1.7's top, with their own checks. make signoff-all adds every
+# configuration of releases 1.0 to 1.5, all one after another. Release
+# 1.6's metal fix is not built (README, Releases).
 .PHONY: signoff-all
-signoff: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_950_spares signoff-own-checks-1.5 \
-    signoff-knifefish_hrt_eco2 signoff-own-checks-1.6
+signoff: signoff-hrt_tracker_950_spares signoff-knifefish_hrt_1_7 signoff-own-checks-1.7
 
 signoff-all: signoff-hrt_tracker signoff-knifefish_hrt signoff-own-checks signoff-knifefish_hrt_eco1 \
     signoff-own-checks-eco1 signoff-knifefish_hrt_impl2 signoff-own-checks-impl2 signoff-hrt_tracker_950 \
     signoff-knifefish_hrt_950 signoff-own-checks-950 signoff-hrt_tracker_950_spares \
-    signoff-knifefish_hrt_950_spares signoff-own-checks-1.5 signoff-knifefish_hrt_eco2 signoff-own-checks-1.6
+    signoff-knifefish_hrt_950_spares signoff-own-checks-1.5 signoff-knifefish_hrt_1_7 signoff-own-checks-1.7
 
-# Release 1.5's [frozen] tables start from release 1.3's routed levels.
+# Release 1.5's and 1.7's [frozen] tables start from release 1.3's routed
+# levels.
 signoff-hrt_tracker_950_spares: $(HRT950_DIR)/6_final.def
-signoff-knifefish_hrt_950_spares: $(TOP950_DIR)/6_final.def
+signoff-knifefish_hrt_950_spares signoff-knifefish_hrt_1_7: $(TOP950_DIR)/6_final.def
 
 ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
 signoff-hrt_tracker_950_spares: | signoff-knifefish_hrt_950
@@ -232,11 +231,11 @@ endif
 # (-j1).
 # Release 1.3's levels are built too, as release 1.5's frozen starts.
 CURRENT_ROUTES := route-hrt_tracker_950 route-knifefish_hrt_950 route-hrt_tracker_950_spares \
-  route-knifefish_hrt_950_spares route-knifefish_hrt_eco2
+  route-knifefish_hrt_1_7
 SIGNOFF_ROUTES := route-hrt_tracker route-knifefish_hrt route-knifefish_hrt_eco1 route-knifefish_hrt_impl2 \
-  $(CURRENT_ROUTES)
+  route-knifefish_hrt_950_spares $(CURRENT_ROUTES)
 OWN_CHECK_TARGETS := signoff-own-checks signoff-own-checks-eco1 signoff-own-checks-impl2 signoff-own-checks-950 \
-  signoff-own-checks-1.5 signoff-own-checks-1.6
+  signoff-own-checks-1.5 signoff-own-checks-1.7
 
 ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
 $(OWN_CHECK_TARGETS): $(SIGNOFF_ROUTES)
@@ -244,10 +243,9 @@ signoff-own-checks-eco1: | signoff-own-checks
 signoff-own-checks-impl2: | signoff-own-checks-eco1
 signoff-own-checks-950: | signoff-own-checks-impl2
 signoff-own-checks-1.5: | signoff-own-checks-950
-signoff-own-checks-1.6: | signoff-own-checks-1.5
+signoff-own-checks-1.7: | signoff-own-checks-1.5
 else ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-own-checks-1.5 signoff-own-checks-1.6: $(CURRENT_ROUTES)
-signoff-own-checks-1.6: | signoff-own-checks-1.5
+signoff-own-checks-1.7: $(CURRENT_ROUTES)
 endif
 
 $(OWN_CHECK_TARGETS): MAKE += -j1
