@@ -812,6 +812,87 @@ the new bit's paths only, and that the other loads of the 20 rerouted nets,
 scan hops included, are timed by the stage's whole-design check in
 functional mode and by the sign-off in both modes.
 
+Release 1.7 (the register port's accesses at the start of a core reset) had
+a review of its own once the RTL patch and the texts were written. A
+reviewer who had no part in it got the requirements, the interface's
+register port and reset sections, the specification's Release 1.5 and 1.7
+sections and the RTL before and after the patch, and hunted faults that it
+could show with a failing case. It simulated directed benches of the reset
+control, the register port and the home map on the RTL of releases 1.0, 1.6
+and 1.7. Rows E3-1 to E3-5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E3-1
+     - Software writes ``CONTROL`` with ``INGRESS_ENABLE`` = 1 during traffic,
+       and an unplanned core reset begins so that the write's edge A is
+       F+1. The write is made again at E7, the mesh stop samples an ingress
+       credit at E9, and new requests enter while completions of the
+       forgotten requests can still arrive, before software has seen
+       ``cfg_ack`` or ``STATUS.CORE_RESET``. Release 1.6 lost that write,
+       but already made one requested a few edges later in the same way.
+     - serious
+     - Not changed in the RTL: the mend keeps the rule that an access met
+       by the core reset is made once the core has left reset. The
+       interface states the case and what software must do (check
+       ``STATUS.CORE_RESET`` after such a write). Open as a decision on the
+       rule: a replay that leaves ``INGRESS_ENABLE`` at 0 would close it.
+     - the reviewer's directed simulation; the bench's write of
+       ``CONTROL`` at A = F+1 (run ``regport_core_reset``)
+   * - E3-2
+     - The specification said that releases 1.0 to 1.4 are not affected.
+       There the start reads ``rst_core``, which rises just after F+3, so
+       an access that starts at F+3 is made at F+4 with ``rst_core`` set,
+       acknowledged and lost (simulated on release 1.0's RTL).
+     - minor
+     - Texts corrected: the interface's Earlier releases lists the fault of
+       releases 1.0 to 1.4, which are not changed.
+     - the reviewer's directed simulation
+   * - E3-3
+     - With ``rst_n`` falling within a setup time before F, the register
+       port's copy of the reset can take it at F, so an access at F is made
+       again after the reset, where the interface said it is made before.
+     - minor
+     - Interface: an access at F is made before the reset or made again
+       after it.
+     - text
+   * - E3-4
+     - In ``test_mode`` the core leaves reset at E2, so the access is made
+       again at E5, not E7.
+     - minor
+     - Interface (test ports) and specification state E5.
+     - the reviewer's directed simulation
+   * - E3-5
+     - Four texts were untrue of the RTL: a read at A = F in releases 1.5
+       and 1.6 returns the state before the reset, not after; a home-map
+       access of release 1.6 started at F+1 is acknowledged; a home-map
+       write of release 1.7 reaches the macro at F to F+2 as well as after
+       the reset; and a home-map access made again has its access edge at
+       E8, with the macro's access at E7.
+     - minor
+     - Texts corrected in the interface's Core reset and Earlier releases
+       sections.
+     - text
+
+The reviewer also found sound, by simulation: register writes and reads
+and home-map writes and reads with A from F-2 to F+2 end as the interface's
+table says, and the check at A+2 always shows ``rst_core`` as sampled at A;
+a core reset of the minimum length and a second core reset at each edge
+from E3 to E8; no hang; a register-port reset alone and with a core reset,
+falling at each edge from A-4 to A+14; ``cfg_rdata`` steady while
+``cfg_ack`` is high; ``STATUS`` write-1-to-clear, ``DROP_COUNT``,
+``core_reset_seen`` and the rule of edge A for ``TRACKER_OCCUPANCY`` and
+``STATUS``. It confirmed that the egress pick needs no mend (it can pick at
+F only, and everything that it loads is cleared at F), and that no other
+handshake reads a synchronized copy of the core reset.
+
 Checked and found sound in the first review: the A1, A2 and T1 bypass and the
 three release rules, at most one live tail per tag, the six-cycle completion
 latency with the bank mux inside it, the SRAM read and write cycles with the

@@ -829,11 +829,29 @@ reads 1 while a request waits in the ingress path. A chip test that compares
 a ``STATUS`` read exactly with the value of release 1.5 or earlier must
 expect that bit or mask it.
 
+Release 1.7 is not a metal fix. It lays the top out again from release
+1.6's function with one mend in the register port, over release 1.5's
+partition as it is (Knifefish-HRT specification, Release 1.7). Its pins,
+outline and supply straps are release 1.3's, which the sign-off holds, and
+``make handoff-1.7`` compares the top's abstract pin for pin with release
+1.3's, so the chip keeps release 1.3's LEF, floorplan and feed. The top's
+spares are placed anew, none in use, and its spare table lists them again.
+For chip-level simulation take release 1.7's netlist or its patched RTL. A
+test sees two changes from release 1.6. A register access that meets a core
+reset is made once the core has left reset, and its ``cfg_ack`` waits for
+it. Every access raises its done level two ``clk`` cycles later than
+before, so ``cfg_ack`` can rise one ``cfg_clk`` cycle later. With
+releases 1.5 and 1.6, software must not rely on a register access whose
+``cfg_req`` was raised shortly before ``rst_n`` fell, since the access can
+be made in the reset's first edges and its write lost (Knifefish-HRT
+interface, Earlier releases).
+
 Hand-off files
 --------------
 
-``make handoff-1.6`` builds the hand-off set of the current release into
-``build/handoff_1.6/LEVEL/``. ``make handoff`` builds the set of release 1.2
+``make handoff-1.7`` builds the hand-off set of the current release into
+``build/handoff_1.7/LEVEL/``. Release 1.6's set (``make handoff-1.6``) is
+built at its own commit, named in the README. ``make handoff`` builds the set of release 1.2
 from the routed databases into ``build/handoff/LEVEL/``: the top's from the
 second implementation's final database, the partition's as released. ``make
 handoff-1.1`` and ``make handoff-1.0`` build the earlier releases' sets into

@@ -420,7 +420,9 @@ is high. For a write, ``cfg_rdata`` is 0 while ``cfg_ack`` is high. The
 requester then drops ``cfg_req``, and the block drops ``cfg_ack``. A new
 request may start once ``cfg_ack`` has been seen low. An access takes about
 eight ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, since the request
-and the acknowledge each cross two synchronizers.
+and the acknowledge each cross two synchronizers. An access that meets a
+core reset is made again once the core has left reset, and ``cfg_ack``
+waits for it (Resets, Core reset).
 
 Register map
 ~~~~~~~~~~~~
@@ -531,9 +533,10 @@ edge b+2 or later no longer shows it (with a bounce credit already counted,
 b is e+3, so reads at e+1 to e+4 return 1).
 
 Writes to bit 1 are ignored, and a write to ``STATUS`` acts on bit 0 alone.
-The core reset empties all four places at edge F (Resets), so a read made at
-edge F+1 or later returns 0 until the mesh stop sends a flit again, which it
-can do only after software has set ``INGRESS_ENABLE``. The register-port reset
+The core reset empties all four places at edge F (Resets). A read whose
+edge A is F or later is made after the reset, so it returns 0, and so does
+every read until the mesh stop sends a flit again, which it can do only
+after software has set ``INGRESS_ENABLE``. The register-port reset
 does not change the bit. After a scan shift the bit shows whatever the shift
 left in those registers, like ``TRACKER_OCCUPANCY``.
 
@@ -601,9 +604,10 @@ field is correct for edge A-1.
 The rule of edge A holds across a core reset too. With F and E4 as in
 Resets, the core reset sets every field to 0 at edge F and holds it there
 until E4 (at edge F+4 in releases 1.0 to 1.4, which never count the requests
-taken at edges F+1 to F+3). So a read made at edge A up to F returns the
-count after edge A-1, and a read made at F+1 or later returns 0 until
-traffic counts again. The core reset does not
+taken at edges F+1 to F+3). So a read made at edge A up to F-1 returns the
+count after edge A-1. A read whose edge A is F or later is made again after
+the reset, at edge E7, and returns 0 until traffic counts again. The core
+reset does not
 touch the read data once it is taken, so ``cfg_rdata`` stays steady while
 ``cfg_ack`` is high. A write to 0x144 changes no register, and its
 ``cfg_rdata`` is 0 like that of every write. The register-port reset does not
@@ -668,9 +672,9 @@ Resets
 Both resets are active low and may be asserted at any time. The core reset
 takes effect as soon as ``rst_n`` falls, between ``clk`` edges too, and ends a
 few edges after the pin rises. The register-port reset is synchronized
-inside the block at both ends. This section describes releases 1.5 and 1.6. Releases
-1.0 to 1.4 differ only in the core reset's assertion (Earlier releases,
-below).
+inside the block at both ends. This section describes releases 1.5 to 1.7.
+Releases 1.0 to 1.6 differ in the core reset's assertion and in the
+register accesses that meet it (Earlier releases, below).
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +692,8 @@ block's reset. Every other output changes only just after an edge. If ``rst_n``
 falls within about a register's setup time before F, the block's state after
 F is not specified, every register is cleared at F+1 instead, and the rules
 below hold from F+1: nothing that the block takes at F outlives the reset,
-and a register-port read made at F+1 returns data that is not specified. Let E0 be the
+and a register access made at F is either made before the reset or made
+again after it. Let E0 be the
 first ``clk`` edge that samples ``rst_n`` high again. The core leaves reset at
 edge E4: edge E4 is the first at which the core can take a transfer. The
 counters of mesh-granted credits leave reset earlier: a pulse on
@@ -740,15 +745,45 @@ after new requests have been sent could complete a new request in the same
 entry, and a new request to a line could go on the link while a request to
 that line from before the reset is still outstanding.
 
-The core reset does not reset the register port's handshake. It only holds
-off the start of an access: the ``clk`` half sees the core reset through its
-own two-flop synchronizer, so an access can still start at edges F and F+1,
-and a request seen later while the core is in reset is made two edges after
-the core leaves reset. An access that has started when the core reset begins
-still completes with ``cfg_ack``. If it writes a register that the core reset
-clears, the write is lost, and its read data is not specified. A write to the
-home map that overlaps the core reset lands, because the home map is not
-reset and the register port's accesses to it are not cut.
+The core reset does not reset the register port's handshake, and no
+register access made while the core is in reset stands. With A the access
+edge of Timing of a read (for the home map, the edge after the macro's own
+access):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - access
+     - what happens
+   * - A at F-1 or earlier
+     - made before the reset. A write to a register that the core reset
+       clears is then cleared at F like the rest of the register, and a read
+       returns the value after edge A-1.
+   * - A at F or later, and a request that arrives while the core is in
+       reset
+     - made once the core has left reset, at edge E7 (a home-map access at
+       E8, with the macro's access at E7), and only then does ``cfg_ack``
+       rise. A write lands after the reset, and a read returns the state
+       after the reset.
+
+An access whose edge A falls in the reset is still carried out at A, but
+the block then sees that the core reset was active at A, withholds
+``cfg_ack`` and makes the access again after the reset. Writing again is
+harmless in every register: the core reset clears what the first write
+changed, and the home map, which the reset does not touch, takes the same
+word twice.
+
+A write of ``CONTROL`` with ``INGRESS_ENABLE`` = 1 that meets the start of a
+core reset is therefore made after it: with A at F+1 the bit is set at E7
+and the mesh stop samples the first ingress credit at E9, before software
+has seen ``cfg_ack`` or ``STATUS.CORE_RESET``. The block then takes new
+requests while completions of the requests that the reset forgot may still
+arrive (the rule on ``INGRESS_ENABLE`` above). Software that can write
+``CONTROL`` while an unplanned core reset may begin must check
+``STATUS.CORE_RESET`` after each such write and, if it is set, clear
+``INGRESS_ENABLE`` and wait for the link layer as after any core reset
+(review row E3-1).
 
 Register-port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -782,8 +817,20 @@ that the reset has not yet cleared, so from a random power-up state a store
 can be read and written at one address at one of the first edges, and the
 block's first state is then not defined. A chip-level simulation of those
 releases from a random start must hold ``rst_n`` low from time 0 and judge
-no memory check before F+4. Release timing, the register-port reset and the
-test-mode edges are the same in every release.
+no memory check before F+4. In those releases a register access whose edge
+A is F+4, the first edge of the core reset there, is made in the reset and
+acknowledged, and its write to a register that the reset clears is lost.
+Release timing, the register-port reset and the test-mode edges are the
+same in every release.
+
+In releases 1.5 and 1.6 the start of a register access sees the core reset
+two edges late. A register access whose edge A is F, F+1 or F+2 is then
+made during the reset and acknowledged: its write to a register that the
+core reset clears is lost, and its read returns the state after edge A-1,
+which is the state before the reset for A at F and the reset state for F+1
+and F+2. A home-map access whose macro access is at F+2 or earlier is
+acknowledged too (its write lands, since the home map is not reset). Later
+accesses are held off and made after the reset, as in release 1.7.
 
 Test ports
 ----------
@@ -802,8 +849,9 @@ synchronizers, so that a tester controls it. With ``scan_en`` at 0 the block
 then works as in functional mode, except for the reset edges: the pin sets
 the core reset at once (in releases 1.0 to 1.4 the core is in reset from
 edge F+2), the core leaves reset at edge E2, mesh credits are counted from
-edge E0, and the register port's halves follow ``cfg_rst_n`` at the first
-edge of their own clock that samples it.
+edge E0, a register access that meets the core reset is made at edge E5,
+and the register port's halves follow ``cfg_rst_n`` at the first edge of
+their own clock that samples it.
 
 Figures of the sustained workload
 ---------------------------------

@@ -1773,3 +1773,149 @@ Targets
        share and each kind's reach; every chain shifts
    * - power of the sustained workload at TT, static IR drop
      - stated against run X, no limit
+
+
+Release 1.7: register accesses in a core reset
+----------------------------------------------
+
+Release 1.7 mends the register port, whose accesses at the start of a core
+reset were made and acknowledged while the core was already in reset. The
+top is synthesized and laid out again from release 1.6's sources with the
+mend, by release 1.5's top flow, over release 1.5's partition as it is. The
+level is ``knifefish_hrt_1_7``. The sign-off holds its ports, pin shapes,
+pin order and outline to release 1.3's routed DEF, as for release 1.5, so
+chip integration keeps release 1.3's LEF. ``STATUS.INGRESS_BUSY`` is now
+synthesized from release 1.6's RTL patch like any other logic, so release
+1.6's metal fix and its stage are no longer built (README, Releases).
+
+The fault
+~~~~~~~~~
+
+Since release 1.5, ``rst_core`` is set as soon as ``rst_n`` falls, between
+``clk`` edges. The ``clk`` half of the register port must not see a signal
+change between edges, so it reads the core reset through its own two-flop
+synchronizer (``u_regport.u_core_reset_sync``), which shows the reset two
+edges late. Let F be the first ``clk`` edge after ``rst_n`` falls and A the
+access edge (Knifefish-HRT interface, Timing of a read). An access that
+starts at F-1, F or F+1 is made at A = F, F+1 or F+2, while ``rst_core`` is
+set. A range register then loads 0, because the write value is forced to 0
+in core reset, and ``RANGE_ENABLE``, ``CONTROL``, ``DROP_COUNT`` and
+``STATUS`` take their reset instead of the write. A read made at F+1 or F+2
+returns the state that the reset has left. Either way ``done`` rises and
+software gets ``cfg_ack``, for example for a write of ``RANGE_BASE_LO[5]``
+that reads back as 0 after the reset. In releases 1.0 to 1.4 the start
+reads ``rst_core``, a plain register there that rises just after edge F+3,
+so an access that starts at F+3 is made at F+4, the first edge of their
+core reset, with the same result. Those releases are not changed, and the
+interface lists the fault (Knifefish-HRT interface, Earlier releases).
+
+Design
+~~~~~~
+
+The synchronizer has to stay, so the start still reads the late copy.
+Instead, ``done`` now waits two edges after the access edge, when the copy
+shows whether ``rst_core`` was set at A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - ``clk`` half of the register port
+   * - S
+     - ``start`` (request seen, idle, copy of the core reset 0): ``busy`` set
+   * - A = S+1
+     - register access (home map: the cycle after the macro's access),
+       ``read_hold`` loaded, ``busy`` cleared, ``access_made`` set
+   * - A+1
+     - ``access_checked`` set. The copy now holds ``rst_core`` as the first
+       stage sampled it at A.
+   * - A+2
+     - ``done`` set if the copy reads 0. Otherwise ``done`` stays low, and
+       the request, which the requester still holds high, starts the access
+       again once the copy reads 0.
+
+``start`` also waits while ``access_made`` or ``access_checked`` is set, so
+no second access begins during the check. The core leaves reset at E4, the
+copy reads 0 from E5, so the access starts again at E6 and is made at E7,
+the same edge as an access that was requested during the reset and held off
+by ``start``. Making an access twice is harmless. Every register that the
+first write could have changed is cleared by the reset, and the home map,
+which the reset does not clear, takes the same word twice. Every access
+raises ``done`` two ``clk`` cycles later than in release 1.6, so ``cfg_ack``
+can rise one ``cfg_clk`` cycle later.
+
+If ``rst_n`` falls within a setup time of edge A, the registers and the
+synchronizer's first stage can see the reset at different edges. Then either
+the access is made before the reset and its write is cleared with the rest
+of the register, or it is made again after the reset. The interface allows
+both for an access at F.
+
+A write of ``CONTROL`` that sets ``INGRESS_ENABLE`` and meets the start of a
+core reset is made after the reset like any other, so the block grants
+ingress credits again from E9 before software knows of the reset. That is
+the rule that the mend was asked to keep (an access met by the reset is made
+once the core has left it), and in release 1.6 it already held for accesses
+requested a few edges later. It stands as review row E3-1, and the interface
+tells software what to do.
+
+In ``test_mode`` the core leaves reset at E2, so the access is made again at
+E5.
+
+The same cause was looked for wherever a handshake or transfer that acts on
+the core's state reads a synchronized copy of the core reset. Two other
+places read one. The egress pick (``u_egress.u_core_reset_sync``) can still
+pick at F (not at F+1, since the issue buffers are empty and the queue has
+no room from F), but everything that the pick loads is cleared by
+``rst_core`` at the same edge, which takes priority: the issue buffer's
+pointers, ``last_bank``, the issue credit and ``pack_valid``. The pack
+registers load a header that no later stage takes, since ``pack_valid`` is
+0, and the home map is only read. So no transfer is made and nothing outlives
+the reset. ``core_reset_seen`` in the register port reads the copy too, but
+it only decides whether a register-port reset clears ``STATUS.CORE_RESET``,
+and the core reset sets that bit directly. The partitions read no copy of
+the core reset: they register ``rst_partition`` once more, which is
+synchronous there.
+
+Cost: two flops (``access_made``, ``access_checked``), both scan flops on
+the chains, and a few gates.
+
+Reset timing check
+~~~~~~~~~~~~~~~~~~
+
+``make reset-timing-1.5`` (run on each top of release 1.5's flow) reports
+recovery and removal of every set and clear pin of the reset registers at
+SS and FF in both modes. It now fails on a negative slack, on a check with
+no path that no stated exception lifts, and when one of the four reset
+registers has no set or clear pin. The one stated exception is removal at
+the synchronizer's clear pins (Release 1.5, Timing of the reset), listed in
+``RESET_UNTIMED`` in the make file. The set pins of ``rst_partition`` and
+``rst_core`` must be timed for both checks at both corners in both modes.
+``make test-reset-timing`` runs the check without the exception and must see
+it fail.
+
+Targets
+~~~~~~~
+
+Release 1.7 keeps release 1.5's targets for the top (above) and adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - sign-off of ``knifefish_hrt_1_7``
+     - SIGNOFF PASS, with ``[frozen]`` against release 1.3's routed DEF
+       (ports, pins, pin order, outline)
+   * - register accesses at the start of a core reset
+     - a write with A at F+1 and F+2 reads back after the reset, for a range
+       register and ``CONTROL`` (bench run ``regport_core_reset``, also
+       inside the ``core_reset`` run)
+   * - reset timing of the top
+     - every set and clear pin timed for recovery and removal at SS and FF
+       in both modes, but for the stated exception, slack at least 0
+   * - hand-made mutants of the mend (``make regport-mutants-1.7``)
+     - every one killed
+   * - release 1.5's reset mutants and release 1.6's ingress-busy mutants on
+       release 1.7's sources
+     - every one killed
