@@ -12,7 +12,12 @@ R17_SRC := $(R17_DIR)/src
 R17_PATCHES := eco/busy_1_6.patch eco/tests_1_6.patch eco/regport_1_7.patch eco/tests_1_7.patch
 
 TOP17_DIR := $(BUILD)/knifefish_hrt_1_7
-TOP17_MAKE = $(MAKE) --no-print-directory TOPSP_DIR=$(TOP17_DIR) TOPSP_SOURCE_DIR=$(R17_SRC)
+# The layout stages also hold the range compares to the room that the limit
+# compare's metal fix needs (constraints/knifefish_hrt_1_7_impl.sdc). Laid
+# out with release 1.5's constraints alone, the fix left -27.0 ps (run Z3).
+TOP17_IMPL_SDC := constraints/knifefish_hrt_1_7_impl.sdc
+TOP17_MAKE = $(MAKE) --no-print-directory TOPSP_DIR=$(TOP17_DIR) TOPSP_SOURCE_DIR=$(R17_SRC) \
+  TOPSP_IMPL_SDC=$(TOP17_IMPL_SDC)
 
 .PHONY: r17-source test-r17-patch synth-knifefish_hrt_1_7 route-knifefish_hrt_1_7
 
@@ -127,7 +132,8 @@ pictures-1.7: $(TOP17_DIR)/6_final_small.png
 # netlist with its RTL, the floorplan checks, the reset timing and its bad
 # case, the bench in four states and from random starts on the RTL and on
 # the final netlists, the random-start survey, the mutants of this release,
-# of release 1.6 and of release 1.5's reset fix, and last the spare checks.
+# of release 1.6 and of release 1.5's reset fix, the spare checks, and last
+# the trial of release 1.4's worked fixes on this top.
 signoff-own-checks-1.7: route-knifefish_hrt_1_7 route-hrt_tracker_950_spares
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP17_DIR)/6_final.v FLAT_TOP_SPEF=$(TOP17_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(HRTSP_DIR)/6_final.v FLAT_PARTITION_SPEF=$(HRTSP_DIR)/6_final.spef \
@@ -144,6 +150,7 @@ signoff-own-checks-1.7: route-knifefish_hrt_1_7 route-hrt_tracker_950_spares
 	$(MAKE) busy-mutants-1.7
 	$(MAKE) check-spares-hrt_tracker_950_spares test-spare-check
 	$(TOP17_MAKE) check-spares-knifefish_hrt_950_spares
+	$(TOP17_MAKE) trial-spares
 
 # hand-off of release 1.7: this top with release 1.5's partition, the
 # shift-mode views, the chain reports, the spare tables, and the top's

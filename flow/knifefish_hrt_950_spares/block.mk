@@ -17,7 +17,10 @@ TOPSP_SDC := constraints/knifefish_hrt_1_5.sdc
 # (flow/knifefish_hrt_1_7/block.mk).
 TOPSP_SOURCE_DIR ?= $(R15_SRC)
 TOPSP_SOURCES = $(addprefix $(TOPSP_SOURCE_DIR)/,$(KNIFEFISH_SOURCES) rtl/hrt_reset_sync.sv)
-TOPSP_COMMON := $(TOP950_COMMON) $(TOPSP_SDC) $(TOPSP_SYNTH)/synth.v $(HRTSP_VIEW_FILES) \
+# The layout stages may read constraints of their own, which add to the
+# sign-off's (release 1.7).
+TOPSP_IMPL_SDC ?= $(TOPSP_SDC)
+TOPSP_COMMON := $(TOP950_COMMON) $(sort $(TOPSP_SDC) $(TOPSP_IMPL_SDC)) $(TOPSP_SYNTH)/synth.v $(HRTSP_VIEW_FILES) \
   $(TOPSP_FLOW)/floorplan_settings.tcl $(TOPSP_FLOW)/cells.tcl
 
 .PHONY: synth-knifefish_hrt_950_spares
@@ -44,7 +47,7 @@ TOPSP_ECO_HOLD_FLOOR := 8
 
 # $(call topsp_stage,SCRIPT,STAGE)
 topsp_stage = $(call run_stage,$(2),$(TOPSP_DIR)/logs/$(2).log,TOP_BUILD=$(TOPSP_DIR) \
-  TOP_SDC=$(TOPSP_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOPSP_SYNTH)/synth.v \
+  TOP_SDC=$(TOPSP_IMPL_SDC) TOP_VIEWS=$(HRTSP_VIEWS) TOP_NETLIST=$(TOPSP_SYNTH)/synth.v \
   PINS_FROM=$(IMPL2_PINS) HOLD_REPAIR_OPTIONS='$(PNR_HOLD_REPAIR_OPTIONS)' \
   CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' ECO_HOLD_FLOOR=$(TOPSP_ECO_HOLD_FLOOR) \
   PLACE_STEPS=$(TOPSP_FLOW)/spares.tcl TOP_FLOORPLAN_SETTINGS=$(TOPSP_FLOW)/floorplan_settings.tcl $(3) $(call place_and_route,$(1)))
