@@ -61,6 +61,12 @@ synth-knifefish_hrt_1_7: $(R17_SRC)/applied
 route-knifefish_hrt_1_7: $(R17_SRC)/applied
 	$(TOP17_MAKE) route-knifefish_hrt_950_spares
 
+# The partition and its views are built by this make before release 1.7's
+# own make starts, which then finds them up to date. Two makes that build
+# one folder at once break each other's stage stamps: a clean -j3 sign-off
+# stopped so in its power grid stage.
+synth-knifefish_hrt_1_7 route-knifefish_hrt_1_7: $(HRTSP_VIEW_FILES)
+
 # sign-off, after the partition's, since the top reads its result
 .PHONY: signoff-knifefish_hrt_1_7
 signoff-knifefish_hrt_1_7: route-knifefish_hrt_1_7 signoff-hrt_tracker_950_spares
