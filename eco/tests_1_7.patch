@@ -6,7 +6,10 @@ F-1, F, F+1, F+2 and F+3 against a core reset of random phase, checks that A
 was where it was planned, and reads each register back after the reset. The
 same check ends the core_reset run. Every cfg_ack is checked not to come
 while the core is in reset for an access made after F, and the model judges
-writes that a core reset meets by their edge A.
+writes that a core reset meets by their edge A. A CONTROL write with
+INGRESS_ENABLE = 1 and A after F must give its first ingress credit at E9
+(E7 in test mode), two edges after the write is made again once the core
+has left reset.
 
 diff -ruN a/model/hrt_model.sv b/model/hrt_model.sv
 --- a/model/hrt_model.sv
@@ -176,7 +179,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * STATUS reads as described in Release 1.6 below. Bit 1 must match the
    model's ingress path after edge A-1 wherever the model knows it.
  * Outputs low in core reset, and no unknown value on ``mesh_req_credit``,
-@@ -610,3 +624,109 @@
+@@ -610,3 +624,124 @@
  ``test=busy_stages``. Bit 1 that also counts the dispatch register fails
  both. ``test=busy_drain`` passes on all four, since each still holds the
  bit while a request waits in I1 or I2.
@@ -220,6 +223,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +the CONTROL write at F+1, which release 1.6 would then acknowledge inside the
 +reset.
 +
++The mesh stop samples the first ingress credit two edges after the write
++that sets ``INGRESS_ENABLE`` (Knifefish-HRT interface, Request path), so the
++edge at which a held-off CONTROL write is made shows at the ports: for each
++CONTROL write with A after F, the first ``mesh_req_credit`` sampled high from
++E0 on must be at E9 (E7 in test mode), or the run fails. A register port
++whose start ignores the core reset starts the access again every fourth edge
++through the reset, and the access that stands is made at one of E4 to E7.
++The writes at F+1 (reset of 40 edges) and F+2 are then made at E5 and E6, and
++the run stops at the first (``BENCH FAIL edge 1759: first ingress credit
++after the core reset at edge 1603 (E0+7), expected at edge 1605 (E0+9)``, and
++at edge 15048 in ``test=core_reset``, in Verilator). The write at F+3 with
++a reset of 4 edges lands at E7 either way, so it cannot tell the two apart.
++The landing edge follows from A - F and the reset's length alone, not from
++the seed.
++
 +.. list-table::
 +   :header-rows: 1
 +   :widths: 10 40 10 40
@@ -235,7 +253,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   * - F+1
 +     - write of CONTROL
 +     - 40
-+     - the written value, and 8 ingress credits follow
++     - the written value, the first ingress credit at E9, and 8 in all
 +   * - F+2
 +     - write of range 6, base high (0x119)
 +     - 4
@@ -243,7 +261,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   * - F+2
 +     - write of CONTROL
 +     - 4
-+     - the written value, and 8 ingress credits follow
++     - the written value, the first ingress credit at E9, and 8 in all
 +   * - F+1
 +     - read of CONTROL, which holds the last write
 +     - 4
@@ -255,7 +273,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   * - F+3
 +     - write of CONTROL
 +     - 4
-+     - the written value, and 8 ingress credits follow
++     - the written value, the first ingress credit at E9, and 8 in all
 +   * - F
 +     - write of range 9, base low (0x124)
 +     - 4
@@ -285,11 +303,30 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +shared machine, with the design of release 1.7, the twelve runs took 29.7
 +and 29.8 s with the bench of release 1.6 and 29.0 to 31.0 s with this one
 +(35.0 s once while a build ran beside it), inside the 40 s that the
-+sign-off allows. The four-state runs of the new checks were not made.
++sign-off allows. The eighteen runs pass in the four-state simulation too.
 diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
 --- a/tb/hrt_tb_pkg.sv
 +++ b/tb/hrt_tb_pkg.sv
-@@ -567,21 +567,24 @@
+@@ -479,6 +479,10 @@
+     bit test_mode;
+     int reset_edges;
+ 
++    // First edge from E0 on at which mesh_req_credit is sampled high, FAR
++    // until then. Cleared at each F.
++    longint req_credit_first;
++
+     // Where rst_n moves, in clk periods after the step that starts the
+     // reset or ends it (0 is the step at the falling edge itself). A fall
+     // later than the rising edge makes the next edge F. With agents_at_fall
+@@ -520,6 +524,7 @@
+       reset_hold = 0;
+       f_edge = -1;
+       e0_edge = FAR;
++      req_credit_first = FAR;
+       reset_low = 1;
+       powered_up = 0;
+       fall_offset = 0;
+@@ -567,21 +572,24 @@
      // A core reset of hold edges. kind 0: rst_n falls at the step, and the
      // mesh stop and the link layer drive nothing from F on. kind 1: the same
      // fall, but both drive edge F. kind 2: rst_n falls and rises at random
@@ -318,7 +355,24 @@ diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
      endfunction
  
      // Core clock cycle
-@@ -734,6 +737,7 @@
+@@ -609,6 +617,7 @@
+         reset_low = 1;
+         f_edge = x;
+         e0_edge = FAR;
++        req_credit_first = FAR;
+         fall_edge = FAR;
+         at_fall = agents_at_fall;
+         if (!at_fall) begin
+@@ -628,6 +637,8 @@
+         mesh.reset_rise(e0_edge + reset_edges - 2);
+       end
+       active = x >= e0_edge + reset_edges && !reset_low;
++      if (x >= e0_edge && req_credit_first == FAR && outputs.mesh_req_credit === 1'b1)
++        req_credit_first = x;
+ 
+       // Mesh stop and link layer. At edge F the link layer offers its next
+       // completion early, so that the reset meets one.
+@@ -734,6 +745,7 @@
        cfg_inputs_t pins;
        longint y;
        bit uncertain;
@@ -326,7 +380,7 @@ diff -ruN a/tb/hrt_tb_pkg.sv b/tb/hrt_tb_pkg.sv
        y = cfg.cfg_edge;
  
        // Register-port reset pin, at a set edge of a transfer if asked
-@@ -807,13 +811,25 @@
+@@ -807,13 +819,25 @@
              cfg.rdata_held = rdata;
              cfg.last_access = cfg.access_edge;
              cfg.last_overlap = f_edge != FAR && cfg.start_edge <= e0_edge + 4 && edge_number >= f_edge;
@@ -398,7 +452,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
    endtask
  
    // A register-port reset at the given cfg_clk edge of a write, then a
-@@ -2098,6 +2106,118 @@
+@@ -2098,6 +2106,131 @@
      check_quiet(1);
    endtask
  
@@ -454,6 +508,8 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +    logic [31:0] written, read, unused;
 +    bit ok;
 +    int waited;
++    longint credit_due;
++    string credit_text;
 +    written = addr == ADDR_CONTROL ? data & CONTROL_MASK :
 +              env.model.in_range_block(addr) ? data & env.model.range_mask(addr) : data;
 +    regport_access_at(1, addr, data, after_f, hold, unused);
@@ -467,13 +523,24 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
 +                         addr, read, written, after_f_text(after_f)));
 +    $display("regport: 0x%03h read back 0x%08h", addr, read);
 +
-+    // INGRESS_ENABLE set after the reset grants the ingress credits
++    // INGRESS_ENABLE set after the reset grants the ingress credits. A write
++    // with A after F is made again at E7 (E5 in test mode), and the mesh
++    // stop samples the first credit two edges after the write (Knifefish-HRT
++    // interface, Core reset and Request path).
 +    if (addr == ADDR_CONTROL && read[0]) begin
 +      waited = 0;
 +      while (env.mesh.req_credits != INGRESS_DEPTH) begin
 +        @(posedge clk);
 +        if (++waited > 100) env.fail("ingress credits not granted after INGRESS_ENABLE was written in a core reset");
 +      end
++      credit_due = env.e0_edge + env.reset_edges + 5;
++      if (env.req_credit_first == FAR) credit_text = "none";
++      else credit_text = $sformatf("edge %0d (E0+%0d)", env.req_credit_first, env.req_credit_first - env.e0_edge);
++      if (after_f > 0 && env.req_credit_first != credit_due)
++        env.fail($sformatf("first ingress credit after the core reset at %s, expected at edge %0d (E0+%0d), for the CONTROL write with INGRESS_ENABLE = 1 and A = %s (F at edge %0d, E0 %0d)",
++                           credit_text, credit_due, credit_due - env.e0_edge, after_f_text(after_f),
++                           env.f_edge, env.e0_edge));
++      $display("regport: first ingress credit after the core reset at %s", credit_text);
 +    end
 +  endtask
 +
@@ -517,7 +584,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
    // Agents as a busy check starts them. The credits only take effect at
    // the next core reset, so set them before it.
    task automatic busy_agents(int bounce_credits);
-@@ -2169,6 +2289,12 @@
+@@ -2169,6 +2302,12 @@
      busy_writes();
    endtask
  
@@ -530,7 +597,7 @@ diff -ruN a/tb/knifefish_hrt_tb.sv b/tb/knifefish_hrt_tb.sv
    initial begin
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("test=%s", test));
-@@ -2192,6 +2318,7 @@
+@@ -2192,6 +2331,7 @@
        "busy_edges": test_busy_edges();
        "busy_resets": test_busy_resets();
        "busy_writes": test_busy_writes();
