@@ -502,7 +502,10 @@ that the sign-off found later.
        aim and the second mapping misses it by 2.5 ps: range 8 takes its
        OR from 24 um away (+17.5 ps) and range 9, whose compare is the
        top's worst path (+63.7 ps before the fix), keeps +19.6 ps with an
-       OR 8 um away. Listed in the release note.
+       OR 8 um away. Listed in the release note. On release 1.7's top,
+       laid out with those compare paths held 90 ps short of the period,
+       the fix keeps +74.9 ps with the specification's mapping and +72.8
+       ps with the second (run Z).
    * - R4-3
      - All 16 compare gates have one nearest cluster, which holds only four
        OR-type gates, so "the fix takes its cells from the nearest cluster"

@@ -6,9 +6,146 @@ one tracker partition. Release 1.0 is the whole block at 850 MHz. Release 1.1
 adds one read-only register by a functional ECO on the routed top, and
 release 1.2 lays the top out again with release 1.1's function. Release 1.3
 is a 950 MHz speed grade of release 1.2, release 1.4 adds spare cells to that
-grade, release 1.5 fixes the core reset on release 1.4's base, and release
-1.6 adds a status bit to release 1.5's routed top in metal alone. Every
-figure names the run that made it, and the run records are in ``runs/``.
+grade, release 1.5 fixes the core reset on release 1.4's base, release 1.6
+adds a status bit to release 1.5's routed top in metal alone, and release
+1.7 lays the top out again with a mend of the register port. Every figure
+names the run that made it, and the run records are in ``runs/``.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the register port, which made and acknowledged register
+accesses at the first edges of a core reset in releases 1.5 and 1.6 (and at
+the first edge of the core reset in releases 1.0 to 1.4, review row E3-2),
+so that a write was lost while software saw ``cfg_ack``. An access whose
+edge A falls in the core reset is now made again once the core has left
+reset, at edge E7, and only then acknowledged (Knifefish-HRT interface,
+Resets). The top is synthesized and laid out again from release 1.6's
+sources with the mend, by release 1.5's top flow, over release 1.5's
+partition as it is. The level is ``knifefish_hrt_1_7``, and the sign-off
+holds its ports, pins, pin order and outline to release 1.3's routed top, so
+chip integration keeps release 1.3's LEF. Release 1.6's bit is now
+synthesized with the rest, so its metal fix is superseded.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL, as a patch on release 1.6's sources (``eco/regport_1_7.patch``,
+  applied by make after release 1.5's and 1.6's patches to a copy under
+  ``build/release_1_7/``). The register port raises its done level two
+  ``clk`` edges after the access edge, when its own copy of the core reset
+  shows whether the reset was set at that edge, and otherwise leaves it low
+  so that the access is made again (Knifefish-HRT specification, Release
+  1.7). Two flops and a few gates.
+* Testbench (``eco/tests_1_7.patch``). The run ``regport_core_reset``
+  places the access edge of writes at F-1, F, F+1, F+2 and F+3 against a
+  core reset and reads each back after it, and its check also ends the
+  ``core_reset`` run. Every ``cfg_ack`` is checked not to come in the reset
+  for an access made after F, and a ``CONTROL`` write that sets
+  ``INGRESS_ENABLE`` with A after F must give its first ingress credit at
+  E9, two edges after it is made again at E7. It fails on release 1.6.
+* The reset timing check fails on a check without a path that no stated
+  exception lifts and on a reset register that it does not find, and
+  ``make test-reset-timing`` shows it failing without the exception.
+* ``make signoff`` judges release 1.5's partition and release 1.7's top
+  with their own checks. Release 1.6's ECO stage (``flow/knifefish_hrt_eco2``),
+  its configuration and ``make handoff-1.6`` stay in the tree but leave the
+  build and CI. They run at commit 93290c2.
+* The interface states by access edge which register accesses a core reset
+  meets and what they do, and lists the faults of the earlier releases.
+* The layout stages read one more constraint file
+  (``constraints/knifefish_hrt_1_7_impl.sdc``), which holds the range
+  compares into the ingress buffer 90 ps short of the period, so that the
+  limit compare's worked fix keeps its margin on the new top (Knifefish-HRT
+  specification, Release 1.7, Layout). The sign-off and the own checks do
+  not read it. The worked-fix trial (``make trial-spares``) is now the last
+  of release 1.7's own checks.
+
+Sign-off
+~~~~~~~~
+
+From a clean checkout of commit 8be8915, on a newly installed machine, one
+``make -j3 signoff`` rebuilt the current design from its sources, signed
+off both configurations with ``--record`` and ran release 1.7's own checks
+(run Z). It stopped in those checks at release 1.5's reset mutants, whose
+mutant j (the start of an access no longer reading the register port's
+copy of the core reset) survived: such a port makes the held-off access at
+one of E4 to E7, and the bench did not see the edge. The bench's check of
+the first ingress credit (commit 63578b2, above) kills it. On the new
+bench, in a copy of the same build with the same databases, the top was
+signed off again with ``--record``, and the own checks that read the bench
+ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run Z
+   * - ``hrt_tracker_950_spares`` (release 1.5's partition)
+     - SIGNOFF PASS (29 checks passed, setup +51.4 ps, hold +10.8 ps)
+   * - ``knifefish_hrt_1_7`` (release 1.7's top), bench of 8be8915
+     - SIGNOFF PASS (30 checks passed, setup +42.8 ps, hold +6.05 ps,
+       93.4 mW, IR drop VDD 0.91% and VSS 1.77%)
+   * - ``knifefish_hrt_1_7``, bench of 63578b2
+     - SIGNOFF PASS (30 checks passed, every figure as above, recorded)
+
+signoff/pending is empty. The sign-off holds the top's ports, pins, pin
+order and outline to release 1.3's routed top. Release 1.7's own checks
+passed: flat timing at 1,052 ps (+39.0 ps setup, +8.1 ps hold, 30,941 of
+30,941 registers timed in both modes) and under the 850 MHz constraints
+(+101.0 ps, +8.1 ps), the netlist targets (SLVT 0.9% in the partition,
+7.5% at the top), the census (17,335 instances, 316 hold buffers, 37 on
+scan paths, the 4 reset registers off the chains, 483 spares), the scan
+shift through all 8 and 40 chains, the equivalence of both final netlists
+with their RTL, the floorplan checks, the reset timing with every check
+timed or lifted by its stated exception (the least removal slack at a set
+pin 37.4 ps, shift mode at FF) and its bad case, the stale-patch test, the
+spare checks of both levels and their bad case (top 2.79% of the
+instances, every standard cell within 25.4 um of a complete cluster;
+partition 1.39%, 20.7 um), and last the worked-fix trial (limit +74.9 ps,
+limit_out +72.8 ps, busy +61.7 ps at SS). On the new bench: the eighteen
+runs in the four-state simulation and the random starts of ``test=fill``,
+16 of 16 random starts of the final netlists, 64 of 64 starts in the
+survey, and mutant j, now killed (``first ingress credit after the core
+reset at edge 1603 (E0+7), expected at edge 1605 (E0+9)``). The four
+mutants of the mend, the other eleven reset mutants and release 1.6's ten
+busy mutants were killed on the bench of 8be8915. The new check adds no
+stimulus and no random draw, so they are killed on the new bench too;
+they were not run on it again.
+
+The sign-off's draw of mutants left two survivors at the top that its bar
+allows, both in the partition's RTL and of kinds answered before: 2, an
+entry's ``issued`` bit reset to 1 (run X7), and 8, the inverted tag-gate
+clock (run R5). ``make handoff-1.7`` built and read back 30 files in the
+build of the new bench; the top's abstract equals release 1.3's in all 572
+pins. ``signoff run --release`` of ``knifefish_hrt_1_7`` was not run: the
+time left after run Z did not hold another whole sign-off, so the release
+verdict of release 1.7 is still to be taken.
+
+Open points
+~~~~~~~~~~~
+
+* Review row E3-1: a ``CONTROL`` write that sets ``INGRESS_ENABLE`` and
+  meets an unplanned core reset is made after the reset, so the block takes
+  new requests before software knows of the reset, while completions of
+  the forgotten requests may still arrive. This follows the rule that the
+  mend keeps, and release 1.6 did the same for accesses requested a few
+  edges later. The interface tells software to check
+  ``STATUS.CORE_RESET`` after such a write. A replay that leaves
+  ``INGRESS_ENABLE`` at 0 would close it, and is a decision on the rule.
+* The bench cannot place a fall of ``rst_n`` within a setup time of F, so
+  the branch in which an access at F is made before the reset is reasoned,
+  not simulated. The placed cases run at one seed, and no test places a
+  write of ``DROP_COUNT`` or ``STATUS`` in the reset. The edge E7 of a
+  held-off access shows at the ports only for ``CONTROL`` writes that set
+  ``INGRESS_ENABLE``, through the first ingress credit, and only in
+  functional mode. A start that ignores the core reset makes the access
+  again every fourth edge, and the write at F+3 with a 4-edge reset would
+  then still land at E7, so that check rests on the writes at F+1 and F+2.
+* Releases 1.0 to 1.6 keep their faults at the start of a core reset
+  (Knifefish-HRT interface, Earlier releases).
+* Release 1.6's open points on spare reach no longer apply, since the top
+  has new spares and none is used. Release 1.5's open points stand (below).
 
 Release 1.6
 -----------

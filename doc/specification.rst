@@ -1880,6 +1880,21 @@ synchronous there.
 Cost: two flops (``access_made``, ``access_checked``), both scan flops on
 the chains, and a few gates.
 
+Layout
+~~~~~~
+
+The top runs release 1.5's stage scripts on the new netlist, with one
+setting of its own. The worked fix of the limit compare (Release 1.4,
+Worked fixes) puts an OR gate from a spare cluster into each range's
+compare and adds its wire to the load of the line address bit, which costs
+up to about 100 ps at SS. Laid out with release 1.5's constraints alone, the
+compare paths from the range registers and the mesh input register into the
+ingress buffer kept only 55.7 to 85.4 ps, and the fix fell to -27.0 ps (run
+Z3). So the layout stages read ``constraints/knifefish_hrt_1_7_impl.sdc``,
+which adds to release 1.5's constraints a maximum delay of the period less
+90 ps on those paths in functional mode. The sign-off and every own check
+read release 1.5's constraints without it.
+
 Reset timing check
 ~~~~~~~~~~~~~~~~~~
 
@@ -1919,3 +1934,6 @@ Release 1.7 keeps release 1.5's targets for the top (above) and adds these:
    * - release 1.5's reset mutants and release 1.6's ingress-busy mutants on
        release 1.7's sources
      - every one killed
+   * - worked fixes on the routed top (``make trial-spares``), among
+       release 1.5's targets above
+     - setup at SS at least +20 ps through each fix, hold at FF at least 0

@@ -679,10 +679,76 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 0
      - databases as the main build's; 34 nets rerouted; own checks of
        releases 1.5 and 1.6 passed
+   * - Z1
+     - top (RTL)
+     - release 1.7's mend of the register port, its bench run and mutants
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - the new run fails on release 1.6 and passes on 1.7; 4 of 4 mutants
+       killed
+   * - Z2
+     - top
+     - release 1.5's top flow on release 1.7's sources, main build
+     - 6_final
+     - +38.3 (stage)
+     - 0
+     - +8.2 (stage)
+     -
+     - 0
+     - sign-off without ``--record``: 30 checks passed
+   * - Z3
+     - current two
+     - ``make -j3 signoff`` from a clean checkout of 469d57a
+     - SIGNOFF PASS at both, stopped in the own checks
+     - +46.8 (top)
+     - 0
+     - +5.9
+     -
+     - 0
+     - worked-fix trial: limit -27.0 ps, limit_out -33.0 ps
+   * - Z4
+     - top
+     - the layout held to the fix's room (range compares at the period less
+       90 ps), main build
+     - 6_final
+     - +38.0 (stage)
+     - 0
+     - +8.1 (stage)
+     -
+     - 0
+     - worked-fix trial: limit +74.9 ps, limit_out +72.8 ps
+   * - Z5
+     - current two
+     - ``make -j3 signoff`` from a clean checkout of bf083b4
+     - stopped after 5 s
+     -
+     -
+     -
+     -
+     -
+     - two makes built the partition at once; fixed in 8be8915
+   * - Z
+     - current two
+     - ``make -j3 signoff`` from a clean checkout of 8be8915; the top's
+       sign-off and the bench's own checks again on the bench of 63578b2
+     - SIGNOFF PASS at both, recorded
+     - +42.8 (top)
+     - 0
+     - +6.05
+     -
+     - 0
+     - own checks passed but reset mutant j, which survived on the bench
+       of 8be8915 and is killed on that of 63578b2
 
 Records
 -------
 
+* ``knifefish_hrt/z_release_1_7.rst``: Z1 to Z5 and Z, release 1.7 (the
+  register port's accesses at the start of a core reset).
 * ``knifefish_hrt/y_release_1_6.rst``: Y1, Y2 and Y, release 1.6 (the
   ingress-busy bit made in metal on release 1.5's top).
 * ``knifefish_hrt/x_release_1_5.rst``: X1 to X8 and X, release 1.5 (the reset

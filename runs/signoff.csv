@@ -60,6 +60,22 @@ knifefish_hrt,setup_slack_ns,0.054048
 knifefish_hrt,synth_cells,13247
 knifefish_hrt,timed_endpoints,25432
 knifefish_hrt,wire_length_um,269972
+knifefish_hrt_1_7,bench_completion_latency_cycles,6
+knifefish_hrt_1_7,bench_completions_per_cycle,0.9993
+knifefish_hrt_1_7,bench_requests_per_cycle,1
+knifefish_hrt_1_7,cell_area_um2,3481.57
+knifefish_hrt_1_7,core_area_um2,44315.1
+knifefish_hrt_1_7,die_area_um2,44315.1
+knifefish_hrt_1_7,excepted_endpoints,552
+knifefish_hrt_1_7,exceptions,13
+knifefish_hrt_1_7,hold_slack_ns,0.00605
+knifefish_hrt_1_7,max_delays_ns,17.577
+knifefish_hrt_1_7,period_ns,1.052
+knifefish_hrt_1_7,power_mw,93.3847
+knifefish_hrt_1_7,setup_slack_ns,0.042757
+knifefish_hrt_1_7,synth_cells,13375
+knifefish_hrt_1_7,timed_endpoints,25454
+knifefish_hrt_1_7,wire_length_um,276380
 knifefish_hrt_950,bench_completion_latency_cycles,6
 knifefish_hrt_950,bench_completions_per_cycle,0.9993
 knifefish_hrt_950,bench_requests_per_cycle,1
