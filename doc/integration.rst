@@ -319,7 +319,9 @@ through a synchronizer on ``clk``.
        the home map
    * - ``cfg_rst_n`` (register-port reset)
      - 4 rising edges of ``cfg_clk``
-     - both halves of the register-port handshake, nothing else
+     - both halves of the register-port handshake and
+       ``STATUS.CORE_RESET`` (Knifefish-HRT interface, Register map),
+       nothing else
 
 No order between the two is required. Either may be asserted at any time and
 either may end first. After a power-up with both, ``STATUS.CORE_RESET`` reads
@@ -388,9 +390,11 @@ of the final netlists (16 random starts of both, among the own checks of
 release 1.5).
 
 A register-port reset alone abandons the access in progress and holds
-``cfg_ack`` low until three ``cfg_clk`` edges after ``cfg_rst_n`` rises.
-Traffic, credits and registers are not touched. The requester must drop
-``cfg_req`` while ``cfg_rst_n`` is low. A write of the abandoned access may
+``cfg_ack`` low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
+until three ``cfg_clk`` edges after it rises.
+Traffic, credits and every register but ``STATUS.CORE_RESET`` (Knifefish-HRT
+interface, Register map) are not touched. ``cfg_req`` may stay high through
+the reset, and is then made once after it. A write of the abandoned access may
 still be made up to three ``clk`` edges after ``cfg_rst_n`` falls. The exact
 edges are in the Knifefish-HRT interface, section Resets.
 
@@ -558,7 +562,8 @@ shift both are 1, the flops take their scan input and the clock gates stay
 open. Under ``test_mode`` each reset pin drives its reset directly, past the
 synchronizers, so that the tester controls the resets. With ``scan_en`` at 0
 the block then works as in functional mode except for the reset edges: the
-core is in reset from edge F+2 and leaves it at E2, mesh credits count from
+pin sets the core reset at once (from edge F+2 in releases 1.0 to 1.4), and
+the core leaves reset at E2, mesh credits count from
 E0, and each half of the register port follows ``cfg_rst_n`` at the first edge
 of its own clock that samples it.
 

@@ -224,9 +224,13 @@ which it is high. The mesh stop may send one flit (``mesh_req_valid`` high
 with ``mesh_req_flit``) for each credit it holds. The block has an 8-flit
 ingress buffer, so it never holds more than 8 credits out. After a core reset
 the block grants nothing until software sets ``CONTROL.INGRESS_ENABLE``. It
-then grants its 8 credits, one per cycle, and after that one credit for each
-flit that leaves the ingress buffer. Clearing ``INGRESS_ENABLE`` stops new
-grants; flits sent on credits already granted are still accepted. Sending a
+then grants its 8 credits, one per cycle, the first sampled by the mesh stop
+at edge A+2, where A is the edge at which the write of ``INGRESS_ENABLE`` is
+made (Timing of a read), and after that one credit for each flit that
+leaves the ingress buffer. Clearing ``INGRESS_ENABLE`` stops new grants;
+flits sent on credits already granted are still accepted. Credits owed for
+flits that left the buffer while ``INGRESS_ENABLE`` was 0 are granted, one
+per cycle, once it is set again. Sending a
 flit without a credit is a protocol error and its outcome is not specified.
 
 Requests are taken from the ingress buffer in arrival order. Each is compared
@@ -293,6 +297,10 @@ A completion is dropped when its tag names an entry that does not exist (entry
 ``>= TRACKER_ENTRIES``), is free, or holds a request that has not yet been
 issued. A dropped completion gives no response, frees nothing, releases
 nothing, returns its reserved return credit and adds one to ``DROP_COUNT``.
+For a completion taken at edge t, the return-credit counter and
+``DROP_COUNT`` count the drop at edge t+6: ``link_cpl_ready`` can then take
+a completion on that credit at t+7, and a register read made at t+7 or
+later sees the count.
 
 A request is issued when it leaves its bank for the egress queue, which is
 some cycles before ``link_req_valid`` shows it and before the link layer takes
@@ -485,8 +493,10 @@ The home map is not reset and reads as unknown until written. The range
 registers, ``RANGE_ENABLE``, ``CONTROL`` and ``DROP_COUNT`` are cleared by the
 core reset. ``STATUS.CORE_RESET`` is set in every cycle in which the core reset
 is active, and this takes priority over a clear. It is cleared by writing 1 to
-it, or by a register-port reset that no core reset overlaps. After a power-up
-with both resets it reads 1, whichever reset ends first.
+it, or by a register-port reset, at the third ``clk`` edge after ``cfg_rst_n``
+falls (the first in test mode), unless the core reset is active at that
+edge. After a power-up with both resets
+it reads 1, whichever reset ends first.
 
 Ingress busy
 ~~~~~~~~~~~~
@@ -789,16 +799,20 @@ Register-port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cfg_rst_n`` must be held low for at least 4 rising edges of ``cfg_clk``.
-It resets both halves of the register-port handshake and nothing else: no
-register, no traffic and no credit is affected. While it is low, and for three
-``cfg_clk`` edges after it rises, ``cfg_ack`` is low and no access is made. An
-access in progress when it falls is abandoned. Its write may still be made up
-to three ``clk`` edges after ``cfg_rst_n`` falls, because the ``clk`` half sees
-the reset through its own synchronizer, and a write made before that stays
-made. A request first presented while ``cfg_rst_n`` is low is never made
-during the reset. The requester must drop
-``cfg_req`` while ``cfg_rst_n`` is low. A request that is still high after the
-reset ends counts as a new request and is made once.
+It resets both halves of the register-port handshake and clears
+``STATUS.CORE_RESET`` (Register map). No other register, no traffic and no
+credit is affected. The ``cfg_clk`` half takes the reset through its own
+synchronizer, two ``cfg_clk`` edges after the pin, so ``cfg_ack`` can still
+rise, or stay high, at the first two ``cfg_clk`` edges after ``cfg_rst_n``
+falls. It is low from the third such edge (from the first in test mode)
+until three ``cfg_clk`` edges after ``cfg_rst_n`` rises. An access in
+progress when it falls is abandoned. Its write may still be made up to three
+``clk`` edges after ``cfg_rst_n`` falls, because the ``clk`` half sees the
+reset through its own synchronizer, and a write made before that stays made.
+A request first presented while ``cfg_rst_n`` is low is never made during
+the reset. ``cfg_req`` may stay high through the reset. It is then sampled
+at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises (the first in test
+mode) and made once.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -820,8 +834,11 @@ releases from a random start must hold ``rst_n`` low from time 0 and judge
 no memory check before F+4. In those releases a register access whose edge
 A is F+4, the first edge of the core reset there, is made in the reset and
 acknowledged, and its write to a register that the reset clears is lost.
-Release timing, the register-port reset and the test-mode edges are the
-same in every release.
+A register access that the core reset holds off is made at edge E5 there
+(a home-map access at E6, with the macro's access at E5), and at E3 in test
+mode. Release timing and the register-port reset are the same in every
+release, and the test-mode edges differ only as the Test ports section
+states.
 
 In releases 1.5 and 1.6 the start of a register access sees the core reset
 two edges late. A register access whose edge A is F, F+1 or F+2 is then
@@ -830,7 +847,8 @@ core reset clears is lost, and its read returns the state after edge A-1,
 which is the state before the reset for A at F and the reset state for F+1
 and F+2. A home-map access whose macro access is at F+2 or earlier is
 acknowledged too (its write lands, since the home map is not reset). Later
-accesses are held off and made after the reset, as in release 1.7.
+accesses are held off and made after the reset at edge E7, as in release
+1.7.
 
 Test ports
 ----------
@@ -849,9 +867,11 @@ synchronizers, so that a tester controls it. With ``scan_en`` at 0 the block
 then works as in functional mode, except for the reset edges: the pin sets
 the core reset at once (in releases 1.0 to 1.4 the core is in reset from
 edge F+2), the core leaves reset at edge E2, mesh credits are counted from
-edge E0, a register access that meets the core reset is made at edge E5,
-and the register port's halves follow ``cfg_rst_n`` at the first edge of
-their own clock that samples it.
+edge E0, a register access that meets the core reset is made at edge E5 (E3
+in releases 1.0 to 1.4), and the register port's halves follow
+``cfg_rst_n`` at the first edge of their own clock that samples it. A
+register write whose edge A is the first ``clk`` edge to sample
+``cfg_rst_n`` low is still made.
 
 Figures of the sustained workload
 ---------------------------------

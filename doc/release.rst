@@ -258,11 +258,7 @@ Open points and estimates
   for a full bank. The runs busy_stages and busy_edges check those cases
   exactly at the interface's edges. The host runs of the five checks were
   run at one seed.
-* The interface leaves two points of the core reset loose, both older than
-  this release: the read data of an access under way when the core reset
-  begins, and the overlap of the two resets that keeps ``CORE_RESET`` set,
-  which is stated for the domains but not in terms of the pins. The bench
-  skips reads that overlap a core reset.
+* The bench skips reads that overlap a core reset.
 * Power and IR drop are estimates, as in every release: the memories have
   typical views and the specification's power.
 * Release 1.5's open points stand (below), R4-2's +17.5 ps among them.

@@ -128,6 +128,9 @@ One request is accepted every cycle.
        tail is cleared and its next pointer written; the header is written
        into its SRAM half; a head issues
 
+A1 is the cycle after A0 loads, not a register stage. A2 loads one edge
+after A0.
+
 The range compare and the bank hash are worked out as each flit is written
 into the ingress buffer, and stored with it. This keeps the 16 pairs of
 46-bit magnitude compares off the I2 hold decision, which then only picks a
@@ -239,6 +242,10 @@ no earlier completion has reserved. Because the credit is reserved at T0, the
 path never stalls. A completion for an entry that does not exist, is free or
 has not been issued is dropped at T1. The bank reports the drop at T4, and the
 top gives the reserved credit back at T5 and counts it in ``DROP_COUNT``.
+For a completion taken at edge t, the return-credit counter and
+``DROP_COUNT`` count the drop at edge t+6, so ``link_cpl_ready`` can take a
+completion on that credit at t+7, and a read made at t+7 or later sees the
+count.
 
 Release and its ordering rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,7 +415,8 @@ Knifefish-HRT interface, Resets).
 
 ``cfg_rst_n`` has a two-flop synchronizer on ``cfg_clk`` for the register
 port's own side and a second one on ``clk`` for the ``clk`` half of the
-handshake. It reaches nothing else.
+handshake. Beyond the handshake it clears only ``STATUS.CORE_RESET``
+(Knifefish-HRT interface, Register map).
 
 In ``test_mode`` each reset pin drives its reset directly, past the
 synchronizers, so that scan controls the resets.
