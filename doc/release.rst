@@ -64,30 +64,26 @@ What changed
 Sign-off
 ~~~~~~~~
 
-From a clean checkout of commit 8be8915, on a newly installed machine, one
-``make -j3 signoff`` rebuilt the current design from its sources, signed
-off both configurations with ``--record`` and ran release 1.7's own checks
-(run Z). It stopped in those checks at release 1.5's reset mutants, whose
-mutant j (the start of an access no longer reading the register port's
-copy of the core reset) survived: such a port makes the held-off access at
-one of E4 to E7, and the bench did not see the edge. The bench's check of
-the first ingress credit (commit 63578b2, above) kills it. On the new
-bench, in a copy of the same build with the same databases, the top was
-signed off again with ``--record``, and the own checks that read the bench
-ran again.
+One ``make -j3 signoff`` of a clean checkout of commit 24b8321, whose
+sources, bench, patches, constraints and scripts are those of the release
+commit 63578b2, rebuilt the current design from its sources, signed off
+both configurations with ``--record`` and ran every own check of release
+1.7, all of which passed (run Z6). ``signoff run --release`` then ran on
+the same build, one configuration at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
-     - run Z
+     - ``make signoff``
+     - ``signoff run --release``
    * - ``hrt_tracker_950_spares`` (release 1.5's partition)
      - SIGNOFF PASS (29 checks passed, setup +51.4 ps, hold +10.8 ps)
-   * - ``knifefish_hrt_1_7`` (release 1.7's top), bench of 8be8915
+     - SIGNOFF PASS (30 checks passed)
+   * - ``knifefish_hrt_1_7`` (release 1.7's top)
      - SIGNOFF PASS (30 checks passed, setup +42.8 ps, hold +6.05 ps,
        93.4 mW, IR drop VDD 0.91% and VSS 1.77%)
-   * - ``knifefish_hrt_1_7``, bench of 63578b2
-     - SIGNOFF PASS (30 checks passed, every figure as above, recorded)
+     - SIGNOFF PASS (31 checks passed)
 
 signoff/pending is empty. The sign-off holds the top's ports, pins, pin
 order and outline to release 1.3's routed top. Release 1.7's own checks
@@ -99,28 +95,24 @@ scan paths, the 4 reset registers off the chains, 483 spares), the scan
 shift through all 8 and 40 chains, the equivalence of both final netlists
 with their RTL, the floorplan checks, the reset timing with every check
 timed or lifted by its stated exception (the least removal slack at a set
-pin 37.4 ps, shift mode at FF) and its bad case, the stale-patch test, the
-spare checks of both levels and their bad case (top 2.79% of the
-instances, every standard cell within 25.4 um of a complete cluster;
-partition 1.39%, 20.7 um), and last the worked-fix trial (limit +74.9 ps,
-limit_out +72.8 ps, busy +61.7 ps at SS). On the new bench: the eighteen
-runs in the four-state simulation and the random starts of ``test=fill``,
-16 of 16 random starts of the final netlists, 64 of 64 starts in the
-survey, and mutant j, now killed (``first ingress credit after the core
-reset at edge 1603 (E0+7), expected at edge 1605 (E0+9)``). The four
-mutants of the mend, the other eleven reset mutants and release 1.6's ten
-busy mutants were killed on the bench of 8be8915. The new check adds no
-stimulus and no random draw, so they are killed on the new bench too;
-they were not run on it again.
+pin 37.4 ps, shift mode at FF) and its bad case, the eighteen runs in the
+four-state simulation and the random starts of ``test=fill``, 16 of 16
+random starts of the final netlists, 64 of 64 starts in the survey, the
+stale-patch test, the four mutants of the mend, the twelve reset mutants
+and the ten busy mutants (every one killed), the spare checks of both
+levels and their bad case (top 2.79% of the instances, every standard cell
+within 25.4 um of a complete cluster; partition 1.39%, 20.7 um), and last
+the worked-fix trial (limit +74.9 ps, limit_out +72.8 ps, busy +61.7 ps at
+SS).
 
-The sign-off's draw of mutants left two survivors at the top that its bar
-allows, both in the partition's RTL and of kinds answered before: 2, an
-entry's ``issued`` bit reset to 1 (run X7), and 8, the inverted tag-gate
-clock (run R5). ``make handoff-1.7`` built and read back 30 files in the
-build of the new bench; the top's abstract equals release 1.3's in all 572
-pins. ``signoff run --release`` of ``knifefish_hrt_1_7`` was not run: the
-time left after run Z did not hold another whole sign-off, so the release
-verdict of release 1.7 is still to be taken.
+The sign-off's draw of mutants left survivors that its bar allows, all in
+the partition's RTL and of kinds answered before: at the top 2, an entry's
+``issued`` bit reset to 1 (run X7), and 8, the inverted tag-gate clock
+(run R5); in the partition's release run 25 and 90, the picker and
+starvation survivors that the partition's unit testbench answers (runs R5
+and X7). ``make handoff-1.7`` built and read back 30 files on the same
+databases (run Z); the top's abstract equals release 1.3's in all 572
+pins.
 
 Open points
 ~~~~~~~~~~~

@@ -743,10 +743,24 @@ uncertainty for setup, and at FF for hold once the clock tree is built
      - 0
      - own checks passed but reset mutant j, which survived on the bench
        of 8be8915 and is killed on that of 63578b2
+   * - Z6
+     - current two
+     - ``make -j3 signoff`` from a clean checkout of 24b8321 (the sources
+       of 63578b2), then ``signoff run --release`` of both
+     - SIGNOFF PASS at both, recorded; release runs SIGNOFF PASS
+     - +42.8 (top)
+     - 0
+     - +6.05
+     -
+     - 0
+     - every own check passed, with 4 of 4, 12 of 12 and 10 of 10 mutants
+       killed; databases as run Z's
 
 Records
 -------
 
+* ``knifefish_hrt/z6_release_run_1_7.rst``: Z6, the release run of release
+  1.7.
 * ``knifefish_hrt/z_release_1_7.rst``: Z1 to Z5 and Z, release 1.7 (the
   register port's accesses at the start of a core reset).
 * ``knifefish_hrt/y_release_1_6.rst``: Y1, Y2 and Y, release 1.6 (the
